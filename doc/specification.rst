@@ -1,0 +1,520 @@
+Wurtzite-SHC specification
+==========================
+
+The soft-handover combiner (SHC) merges the four receive branches of a
+dual-satellite terminal into one symbol stream. The terminal receives two
+relays on two polarizations each, and every branch has its own front end and
+its own instance of the lane partition ``shc_lane``. A lane despreads its
+branch on the branch's forwarded sample clock and writes symbols into an
+elastic buffer. The top level ``shc`` reads the four buffers on the 115 MHz
+core clock, aligns them by slot tag, removes each branch's carrier phase with
+a pilot phase loop, combines them by maximal ratio and streams combined slots
+out over AXI4-Stream. The kit is IHP SG13G2.
+
+Ports, packet formats and registers are given in the interface description
+(*Wurtzite-SHC interface*). This document gives the function bit by bit, so
+that the reference model and the RTL can be compared word for word, and the
+clocking, reset, floorplan and timing plan.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - level
+     - instance
+     - units
+   * - ``shc``
+     - top
+     - ``cmd_parser``, ``lane_cfg_bridge`` (x4), ``buf_reader`` (x4),
+       ``aligner``, ``phase_loop``, ``pilot_history``, ``mrc``,
+       ``slot_stager``, five ``clock_mux``
+   * - ``shc_lane``
+     - ``u_lane0`` .. ``u_lane3``
+     - ``sample_capture``, ``derotator``, ``code_gen``, ``searcher`` (behind
+       a ``clock_gate``), ``tracker``, ``despreader``, ``buf_writer``,
+       ``buf_read_port``, ``lane_cfg``
+   * - common
+     - both
+     - ``sram_2p_512x32``, ``sram_1p_512x32``, ``clock_gate``,
+       ``clock_mux``, ``sync_2ff``, ``reset_sync``, ``sine_table``
+
+The lane is hardened once and placed four times, with no parameter override.
+Its one sizing parameter is ``SEARCH_PHASES``, the number of code phases that
+the searcher correlates in parallel (16 to 48). The value is set from the
+first synthesis and recorded in the closing records of the runs.
+
+Number formats
+--------------
+
+All data are two's complement integers. ``x >>> k`` is an arithmetic shift
+right (rounding toward minus infinity). ``sat_n(x)`` clamps ``x`` to
+``[-2^(n-1), 2^(n-1)-1]``. ``wrap_n(x)`` keeps the low ``n`` bits and reads
+them as signed where the register is signed. ``|x|`` is the absolute value.
+Tags compare modulo 256: tag ``a`` is *ahead* of tag ``b`` when
+``(a - b) mod 256`` lies in ``[1, 127]``.
+
+Signal format
+-------------
+
+Chips run at 30.72 Mchip/s and the lane clock at 61.44 MHz, so every lane
+clock cycle carries one complex sample (``sample_i``, ``sample_q``, 10 bits
+each) and every chip two samples. A slot is 2,048 chips (4,096 samples,
+66.67 us).
+
+Scrambling code
+   Two 11-bit linear feedback shift registers restart at chip 0 of every
+   slot, ``a = 11'h001`` and ``b = 11'h7FF``. For each chip the code bits are
+   ``a[0]`` and ``b[0]``; then ``a <= {a[0]^a[2], a[10:1]}`` and
+   ``b <= {b[0]^b[2]^b[5]^b[8], b[10:1]}``. Both sequences have period
+   2,047. The chip's code value is ``cI = 1 - 2*a[0]`` and
+   ``cQ = 1 - 2*b[0]``.
+
+Channel codes
+   Channel ``ch`` (0 to 3) has spreading factor ``SF = 16 << sf_code``
+   (``sf_code`` 0 to 4, so SF 16 to 256, ``L = log2(SF)``) and code index
+   ``n`` (only the low ``L`` bits are used). Chip ``j`` of a symbol
+   (``j = 0 .. SF-1``) has channel sign ``w = 1 - 2*parity(j & bitrev_L(n))``,
+   where ``bitrev_L`` reverses the low ``L`` bits. Channel 0 is the pilot
+   channel: it always uses code 0 (``w = +1``), and its transmitted symbol is
+   always ``+1`` on I.
+
+Symbol order in a slot
+   Symbol ``m`` of channel ``ch`` covers chips ``m*SF .. m*SF + SF - 1`` of
+   the slot. Symbols are ordered by their last chip and, for equal last chips,
+   by channel number. A slot holds ``sum(2048 / SF)`` symbols over the enabled
+   channels, from 8 (channel 0 alone at SF 256) to 512 (four channels at
+   SF 16). The index of a symbol in its slot is its position in this order.
+
+Lane function
+-------------
+
+Sample count and code phase
+   ``sample_capture`` registers both sample ports on every rising edge of
+   ``lane_clk`` and counts the samples in a 24-bit ``sample_count``, which is
+   0 for the sample presented at the first rising edge at which the lane is out
+   of reset (the third rising edge after ``lane_rst_n`` rises). The lane's
+   *code phase* ``P`` (12 bits) places the slots: every sample whose count
+   satisfies ``count mod 4096 = P`` is the first sample of a slot, and the
+   sample ``P + 2k`` (modulo 4096 from that first sample) is the *prompt*
+   sample of chip ``k``. The samples one before and one after are the early
+   and late samples of that chip.
+
+Derotator
+   A 24-bit phase accumulator advances by ``carrier_freq`` (24-bit signed)
+   every sample: ``acc[n+1] = wrap_24(acc[n] + carrier_freq)``. Sample ``n``
+   is derotated with phase index ``p = acc[n][23:14]``:
+
+   ``yI = (sI*cos(p) + sQ*sin(p)) >>> 10``, ``yQ = (sQ*cos(p) - sI*sin(p)) >>> 10``
+
+   ``cos`` and ``sin`` are read from ``sine_table`` (below). The results fit
+   12 bits. When the lane starts (see *Start and tags*), the accumulator is
+   cleared so that ``acc = 0`` for the sample two before the first sample of
+   the start slot. Before that its value is free; the searcher does not
+   depend on it.
+
+Sine table
+   ``T[k] = floor(2047*sin(pi*k/512) + 0.5)`` for ``k = 0 .. 256``. For a
+   10-bit phase ``p`` with quadrant ``q = p[9:8]`` and ``i = p[7:0]``,
+   ``sin(p)`` is ``T[i]``, ``T[256-i]``, ``-T[i]``, ``-T[256-i]`` for ``q`` =
+   0, 1, 2, 3, and ``cos(p) = sin((p + 256) mod 1024)``. The RTL module
+   ``sine_table`` is generated from this rule by the model's table generator
+   and committed with it.
+
+Despreading
+   For chip ``k`` of the slot with derotated prompt sample ``y`` and code
+   values ``cI``, ``cQ`` and channel sign ``w``:
+
+   ``tI = w*(yI*cI + yQ*cQ)``, ``tQ = w*(yQ*cI - yI*cQ)``
+
+   A channel's symbol sums ``SI``, ``SQ`` add ``t`` over the symbol's ``SF``
+   chips (21 bits). The written symbol is
+   ``sat_12(S >>> (L - 4 + sym_shift))`` on I and Q, with ``sym_shift`` from
+   the lane's ``LOOP`` register.
+
+Tracker
+   For each pilot symbol the prompt sums ``P`` are channel 0's sums above, and
+   the early and late sums ``E`` and ``Lt`` are the same sums over the early
+   and late samples of each chip. Then, in this order:
+
+   - ``p = P >>> L`` (13 bits), ``mag(x) = |xI| + |xQ|``
+   - ``d_code = mag(E) - mag(Lt)``, ``code_acc = wrap_32(code_acc + d_code)``
+   - for every pilot symbol after the first since the start:
+     ``d_freq = prev_I*pQ - prev_Q*pI``, ``freq_acc = wrap_32(freq_acc + d_freq)``;
+     then ``prev = p``
+   - ``steer = wrap_24(steer_base + (code_acc >>> code_shift) + (freq_acc >>> freq_shift))``
+   - lock detection: if ``mag(p) < lock_threshold`` the miss count rises by
+     one, else it clears. At 16 misses in a row the lane loses lock.
+
+   ``code_acc``, ``freq_acc`` and the miss count are cleared when the lane
+   starts. While the lane is not tracking, ``steer`` equals ``steer_base``.
+   The steering word changes once per pilot symbol, a few lane cycles after
+   its last late sample.
+
+Searcher
+   A search tests 256 hypotheses ``h = 0 .. 255``, which are the code phases
+   ``W + h`` (modulo 4096) from the window start ``W``, in half-chip steps
+   (128 chips). ``SEARCH_PHASES`` correlators run side by side, so a search
+   takes ``ceil(256 / SEARCH_PHASES)`` dwells (8 at 32); in dwell ``d``
+   correlator ``k`` tests ``h = d*SEARCH_PHASES + k`` and ignores ``h > 255``.
+   Under hypothesis ``h`` sample ``n`` belongs to chip
+   ``((n - W - h) mod 4096) >> 1`` of the scrambling code, so both samples of
+   a chip are used. A block sum ``C`` adds ``y * conj(c)``
+   (``yI*cI + yQ*cQ`` and ``yQ*cI - yI*cQ``) over 512 consecutive samples. The
+   energy of a hypothesis adds, over ``nnc`` blocks (1 to 16, not necessarily
+   back to back), ``e = sat_12(CI >>> 9)^2 + sat_12(CQ >>> 9)^2``. After the
+   last dwell the hypothesis with the largest energy is the peak (the lowest
+   ``h`` among equal energies). If its energy reaches ``search_threshold``,
+   the lane locks with ``P = (W + h_peak) mod 4096``.
+
+   The blocks start wherever the dwell is ready, so energies vary a little
+   with the command's arrival; the peak hypothesis does not at the signal
+   levels the bench uses. The correlator bank is clocked through one
+   ``clock_gate``, which is open only during a search (and in test mode).
+
+Start and tags
+   Slots exist once the lane is locked. The slot tag is the slot count modulo
+   256. A ``TAG_REF`` write with tag ``S`` and count ``N`` gives tag ``S`` to
+   the first slot whose first sample has a count at or after ``N`` (24-bit
+   counts compared modulo 2^24 within half their range); each later slot has
+   the next tag. The *current* tag is that of the slot in progress.
+
+   An ``ENABLE`` write with start tag ``T`` is accepted only when the lane is
+   locked, its tag is valid and ``T`` is ahead of the current tag by 2 to 127
+   slots. The lane then starts at the first sample of slot ``T``: the
+   derotator's accumulator is cleared as above, the tracker's loops and
+   miss count are cleared, and symbol writing begins. An ``ENABLE`` write to a
+   lane that is already started only checks the tag and changes nothing. A
+   disable stops writing and tracking at the end of the current slot.
+
+Whole slots and overflow
+   A lane writes whole slots only. Writing is decided at each slot boundary:
+   it writes the slot when it is started, not stopping, and its buffer is not
+   full. When a symbol finds the buffer full (1,024 words unread), that symbol
+   and the rest of the slot are dropped, the sticky ``overflow`` status bit is
+   set, and writing resumes at the first slot boundary that finds space. A
+   lane that locks, is enabled or overflows therefore always resumes at the
+   first symbol of a slot, and a symbol's index in its slot is its count since
+   the tag changed.
+
+Loss of lock
+   Loss of lock (16 weak pilots in a row, a ``CODE_PHASE`` write with the
+   lock bit clear, or a new search) clears ``locked``, invalidates the tag
+   and stops the lane at once: the rest of the slot is not written and
+   tracking stops.
+
+Order changes
+   The enabled channels and their spreading factors (the lane's ``ORDER``
+   register, with the channel codes from ``CODES``) change the symbol order.
+   While a lane is stopped, an ``ORDER`` write marked immediate applies at
+   once. While it runs, an ``ORDER`` write names an activation tag ``A`` that
+   must be ahead of the current tag by 2 to 127 slots; the new order applies
+   from the first chip of slot ``A``. A second change before ``A`` replaces
+   the first. Every other datapath register (``CARRIER_FREQ``, ``TRACK``,
+   ``LOOP``) is refused while the lane runs, so that the symbol stream is a
+   function of the samples, the start tag and the activation tags only.
+
+Buffer
+   ``buf_writer`` writes symbol words ``{I[11:0], Q[11:0], tag[7:0]}`` at its
+   11-bit write pointer (address bits 8:0 within the SRAM that bit 9 selects)
+   through port A of two ``sram_2p_512x32`` wrappers. The write pointer
+   crosses to the core as the Gray code ``wr_gray``; the top's read pointer
+   returns as ``rd_gray`` through a ``sync_2ff`` in ``buf_writer``. The buffer
+   is full when the pointers differ by 1,024. ``buf_read_port`` serves the
+   top's reads on port B in the core clock: the address registered by the top
+   at cycle 0 is captured by the SRAM at cycle 1; each SRAM's output has its
+   own 32-bit read register beside its ``B_DOUT`` pins (cycle 2), and the two
+   are selected by a registered copy of address bit 9 onto ``rd_data``, which
+   the top registers at cycle 3. A word is read only after its write pointer
+   has crossed and written only after its read has finished, so the ports of
+   one word never meet in one cycle.
+
+Top function
+------------
+
+Combining point and branch states
+   The aligner keeps a *combining point* ``(tag, index)`` and a state for
+   each branch: inactive, joining (with a start tag) or active. Branches that
+   are active are read in lockstep, one symbol each for every combining point,
+   in branch order. The index runs over the slot length of the top's active
+   order; after the last index the tag advances and the index returns to 0.
+
+Start and join
+   A ``START`` command names a branch mask and a start tag ``T``. The command
+   parser reads each named lane's current tag and refuses the command unless
+   every named lane is locked with a valid tag and ``T`` is ahead of each
+   current tag by 4 to 127 slots (2 more than the lane demands, to cover the
+   configuration crossings), and, while combining, ahead of the combining
+   point. It then enables each named lane with ``T``. With no branch active
+   the combining point becomes ``(T, 0)``. A joining branch discards every
+   head symbol whose tag is behind ``T``. When its head is the first symbol
+   of slot ``T`` it waits; it becomes active when the combining point reaches
+   ``(T, 0)``. If the combining point is at ``(T, 0)`` and a joining branch
+   has not arrived yet, combining pauses and the active branches hold the
+   difference in their buffers. A join is refused (the branch returns to
+   inactive and an event is recorded) when its head is already past
+   ``(T, 0)``, or when, during that pause, the fill of an active or arrived
+   branch reaches 1,012.
+
+Leaving the active set
+   A branch leaves the active set, with an event that names the cause, when:
+
+   - its lane interface is held in reset (either reset);
+   - its synchronized ``locked`` is low;
+   - another active branch's fill reaches 1,012 while this one is empty;
+   - its head symbol, when read for the combining point, has a tag other than
+     the combining point's (a gap left by an overflow);
+   - a ``STOP`` command names it.
+
+   It returns only through a new join. When the last branch leaves, combining
+   stops. The buffer of every inactive branch is read and discarded at once,
+   so a joining branch never finds a stale head.
+
+Phase loop
+   Each branch ``b`` has a 16-bit phase ``phi`` and a 16-bit signed frequency
+   ``nu``, both cleared when it becomes active. Every symbol ``x`` (12-bit I
+   and Q) of an active branch is derotated with ``p = phi[15:6]``:
+
+   ``zI = (xI*cos(p) + xQ*sin(p)) >>> 11``, ``zQ = (xQ*cos(p) - xI*sin(p)) >>> 11``
+
+   (13 bits). When ``x`` is a pilot (channel 0 in the top's order), after its
+   own derotation: ``e = zQ``, ``nu = wrap_16(nu + (e >>> k2))``,
+   ``phi = wrap_16(phi + (e >>> k1) + nu)``, using the new ``nu``. The new
+   phase applies to the branch's next symbol. ``k1``, ``k2`` are in the top's
+   ``LOOP`` register.
+
+   The pipeline, counted in core cycles from the read address leaving
+   ``buf_reader``:
+
+   ======  =====================================================
+   cycle   step
+   ======  =====================================================
+   0       read address registered in ``buf_reader``
+   1       SRAM captures the address
+   2       lane read register
+   3       top input register
+   4, 5    derotation (12 x 12 complex multiply, two stages)
+   6       pilot phase error
+   7       loop filter (``nu``)
+   8       NCO phase update (``phi``)
+   9, 10   sine and cosine table, registered; the corrected phase applies
+   ======  =====================================================
+
+   The bound is 12 cycles from a branch symbol's read to its corrected phase
+   applying, so two cycles are spare. After a pilot of branch ``b`` is read,
+   the aligner reads ``b`` again no earlier than 7 cycles later, so that the
+   next symbol reaches derotation (cycle 4) after the new phase applies
+   (cycle 11). An assertion in ``phase_loop`` checks both the bound and the
+   ordering in every bench run. At one read of a branch every 12 cycles a
+   branch would still be read at 115 / 12 = 9.6 Msym/s, above the peak of
+   7.68 Msym/s.
+
+Amplitude estimate
+   ``pilot_history`` keeps, for each branch, the last 128 values ``a = zI`` of
+   its derotated pilots in the pilot-history SRAM (branch ``b`` at addresses
+   ``128*b .. 128*b + 127``), and their sum ``S`` (20 bits). For each pilot
+   ``S = S + a - old``, where ``old`` is the value that the new one replaces
+   (0 until 128 pilots have been stored since the branch became active). The
+   branch weight ``wgt = clamp(S >>> 7, 0, 4095)`` (12 bits) is renewed after
+   each pilot and applies from the branch's next symbol. ``S``, the pilot count
+   and ``wgt`` are cleared when the branch becomes active.
+
+Maximal-ratio combining
+   For a combining point, ``mrc`` adds ``wgt_b * z_b`` over the active
+   branches (27 bits) and outputs ``sat_16(sum >>> out_shift)`` on I and Q
+   (``out_shift`` in the top's ``LOOP`` register). The multiplies take two
+   stages after the derotation.
+
+Slot staging and output
+   ``slot_stager`` writes the combined symbols of a slot into one of two
+   ``sram_1p_512x32`` slot buffers (``{I[15:0], Q[15:0]}``) and streams a slot
+   out once it is complete, while the next slot fills the other buffer. Each
+   stream word carries ``axis_tdata = {I, Q}``, ``axis_tuser`` = the slot's
+   tag, and ``axis_tlast`` on the slot's last symbol. When combining stops in
+   mid-slot, the partial slot is streamed with ``axis_tlast`` on its last
+   symbol. When both buffers hold slots that have not been streamed,
+   combining pauses; the lanes' buffers then fill, and a lane that overflows
+   leaves the active set when the combining point reaches its gap.
+
+Order changes at the top
+   The top's ``ORDER`` command carries the new order and either the immediate
+   bit (refused while combining) or an activation tag ``A``. The command
+   parser refuses a tagged change unless combining, ``A`` is ahead of the
+   combining point, ``A`` is ahead of the current tag of every lane out of
+   reset by 4 to 127 slots, and the change keeps the present differential
+   delay within the buffer: with ``F`` the largest fill of an active branch,
+   ``len`` and ``len'`` the old and new slot lengths,
+   ``(ceil(F / len) + 1) * len'`` must not exceed 1,008. It then writes the
+   order to every lane out of reset with the same tag, and switches its own
+   schedule when the combining point moves to ``(A, 0)``.
+
+Throughput
+   The combiner takes one branch symbol a core cycle. At the peak (four
+   channels at SF 16) each lane delivers 7.68 Msym/s, so four branches load it
+   to 4 x 7.68 / 115 = 27%. The bench's workload run measures the combined
+   output rate over four whole slots and prints it as
+   ``FIGURE combined_msym_s``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - mode
+   * - ``core_clk``
+     - system PLL
+     - 8.695 ns (115 MHz)
+     - 0.25 / 0.05 ns
+     - func
+   * - ``lane0_clk`` .. ``lane3_clk`` (``lane_clk`` in ``shc_lane``)
+     - front end N, forwarded
+     - 16.275 ns (61.44 MHz + 50 ppm)
+     - 0.4 / 0.05 ns
+     - func
+   * - ``scan_clk``
+     - tester
+     - 40 ns (25 MHz)
+     - 0.25 / 0.05 ns
+     - shift
+
+The lane clocks are asynchronous to the core clock and to each other. In
+``shift`` mode ``test_mode`` is 1 and the ``clock_mux`` at each of the five
+clock roots in ``shc`` selects ``scan_clk``, so ``shc_lane`` receives
+``scan_clk`` on both ``lane_clk`` and ``core_clk``.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - scheme
+   * - ``wr_gray[10:0]``, one per lane
+     - lane to core
+     - Gray register in ``buf_writer``, ``sync_2ff`` in ``buf_reader``
+   * - ``rd_gray[10:0]``, one per lane
+     - core to lane
+     - Gray register in ``buf_reader``, ``sync_2ff`` in ``buf_writer``
+   * - configuration request, address and write data
+     - core to lane
+     - toggle through ``sync_2ff``, address and data held (qualified)
+   * - configuration acknowledge and read data
+     - lane to core
+     - toggle through ``sync_2ff``, read data held (qualified)
+   * - ``locked``
+     - lane to core
+     - level through ``sync_2ff``
+   * - the reset pins
+     - pin to domain
+     - ``reset_sync`` for the own domain, ``sync_2ff`` for the interface hold
+
+Each Gray bus is bounded at 6.0 ns from its launch flop's clock pin to the
+first synchronizer flop, clock latency excluded, with a bit-to-bit spread of
+at most 1.0 ns, at both corners, measured flat. The lane's share is 2.0 ns
+and 0.3 ns, the top's 3.0 ns and 0.4 ns, which leaves 1.0 ns and 0.3 ns of
+margin. The launch and first-stage flops of one bus are placed in one cluster
+beside their pins.
+
+Resets
+------
+
+Every domain has its own active-low reset pin: ``core_rst_n`` and
+``laneN_rst_n`` (``lane_rst_n`` and ``core_rst_n`` at the lane). Each is
+asserted asynchronously and released through a ``reset_sync`` (two stages)
+in its own domain. In ``test_mode`` every ``reset_sync`` passes its input
+straight through, so the reset pins control every asynchronous reset during
+scan, and they are held inactive during shift.
+
+Lane interface hold
+   The interface between lane N and the top (both pointers and their Gray
+   registers and synchronizers, the configuration handshake, the top's reader
+   and the branch state of lane N) is cleared when either ``core_rst_n`` or
+   ``laneN_rst_n`` is low, but never asynchronously from the other domain.
+   Each side passes the AND of the two pins through its own ``sync_2ff`` to
+   form a *hold*. While held, a side ignores the other side's pointer,
+   toggles and lock level. The hold then clears the side's own interface
+   registers synchronously, after 1 more cycle in the lane and 6 more in the
+   core. These delays order the two sides: the lane's ``wr_gray`` cannot
+   change before 32.5 ns after the pin falls, by which time the core's hold
+   (at most three core edges, 26.1 ns) is in force; the core's ``rd_gray``
+   cannot change before 60.9 ns, by which time the lane's hold (at most three
+   lane edges, 48.8 ns) is in force. Both sides restart from zero when their
+   hold releases; the side that restarts first sees the other's pointer at
+   zero.
+
+Core reset alone
+   Clears the command parser, the top's registers, the aligner (no branch
+   active, combining stopped), the phase loops, the amplitude estimates, the
+   combiner, the slot stager (any slot not yet streamed is lost) and all four
+   lane interfaces. Inside the lanes only the interface and the read port are
+   cleared: search, lock, tags, tracking and the lanes' registers keep
+   running, and a started lane resumes writing at the next slot boundary that
+   follows its interface's release. ``cmd_ready``, ``rsp_valid`` and
+   ``axis_tvalid`` are low while the core is in reset.
+
+Lane reset alone
+   Clears lane N's logic and registers (it is unlocked, stopped and back to
+   its register defaults) and lane N's interface on both sides. The top
+   removes branch N from the active set (event: reset), drops its reads in
+   flight, and combining goes on with the other branches. A configuration
+   transfer to lane N that the hold cuts ends with status 4; a command to lane
+   N while its hold is in force is refused with status 2.
+
+Minimum reset length
+   Each reset pin must be held low for at least 200 ns, with every clock that
+   it clears running: that is 23 core cycles and 12 cycles of a lane clock,
+   which covers the two synchronizer stages and the hold delays on both sides
+   (the longest, the core side's 9 edges, is 78.3 ns) with margin. No port
+   accepts a transfer while the logic behind it is in reset or held.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle. Every level is filled to 56%, where a level's
+utilization is its own standard-cell area (taps, buffers and clock tree in,
+fill and decap out) over its placeable area: a lane's core less its SRAMs, and
+the top's core less the lane stack (the four lanes and the channels between
+them) and less its SRAMs. The four lanes stack on the west edge in R0 with
+channels of at most 30 um; data flows west to east through a lane, from
+sample capture at its west edge to the two 2P SRAMs along its north edge,
+whose pins face south into a logic strip that holds the despreader, the
+buffer writer and the read registers. The top's logic and its three 1P SRAMs
+(R90, pins facing the logic) take the east column. Each ``buf_reader`` with
+its synchronizers sits against its lane's east edge, so every Gray bus crosses
+only the boundary. The sizes are derived in *Wurtzite-SHC floorplan*.
+
+Partitions route Metal1 to Metal5 and carry their grid on Metal5 and
+TopMetal1 (TopMetal1 straps are the lane's supply pins). The top routes to
+TopMetal1 and TopMetal2 carries power across the die. Static IR drop is at
+most 3% a rail in all, shared as 1.5% inside a lane and 1.5% in the top.
+
+Clock trees
+-----------
+
+``core_clk`` reaches the top's registers, its three SRAMs and each lane's
+``core_clk`` pin; its insertion is at most 5.1 ns from the pin and its skew at
+most 0.6 ns over every core sink in the top and all lanes, SRAM clock pins
+counted. Each lane clock has insertion at most 2.7 ns from the top's pin and
+skew at most 0.5 ns. The searcher bank hangs behind one clock gate with a
+test enable.
+
+Timing budget
+-------------
+
+With 0.25 ns uncertainty and 5% derate a core path has about 7.9 ns. An
+SRAM's clock to output at the slow corner is 6.62 ns (2P) and 6.45 ns (1P), so
+every SRAM output bit has its own read register right at its pin, and the SRAM
+clock pins must not arrive late. Multiplies in the core clock take two stages.
+Lane-side ports are timed from the forwarded clock's pin (samples in: 7.3 ns
+max, 0.5 ns min; steering out: 6.5 ns); core-side ports from the mean clock
+arrival (command and response 3.5 ns, stream 4.3 ns). Every port, clocks
+included, is driven as by ``sg13g2_buf_4`` and loads 20 fF.
