@@ -169,7 +169,11 @@ Searcher
    ``h`` among equal energies). If its energy reaches ``search_threshold``,
    the lane locks with ``P = (W + h_peak) mod 4096``.
 
-   The blocks start wherever the dwell is ready, so energies vary a little
+   Because both samples of a chip count, a signal whose even samples fall on
+   chip centres gives hypotheses ``h`` and ``h - 1`` the same expected energy;
+   the peak is then decided by noise. The bench's signals are therefore
+   sampled a quarter chip early, which makes the right hypothesis clearly the
+   largest. The blocks start wherever the dwell is ready, so energies vary a little
    with the command's arrival; the peak hypothesis does not at the signal
    levels the bench uses. The correlator bank is clocked through one
    ``clock_gate``, which is open only during a search (and in test mode).
@@ -240,6 +244,9 @@ Combining point and branch states
    are active are read in lockstep, one symbol each for every combining point,
    in branch order. The index runs over the slot length of the top's active
    order; after the last index the tag advances and the index returns to 0.
+   The top is *combining* from an accepted ``START`` until no branch is
+   active or joining any more, including while it waits at the start tag for
+   its first branches.
 
 Start and join
    A ``START`` command names a branch mask and a start tag ``T``. The command
@@ -283,7 +290,9 @@ Phase loop
    own derotation: ``e = zQ``, ``nu = wrap_16(nu + (e >>> k2))``,
    ``phi = wrap_16(phi + (e >>> k1) + nu)``, using the new ``nu``. The new
    phase applies to the branch's next symbol. ``k1``, ``k2`` are in the top's
-   ``LOOP`` register.
+   ``LOOP`` register. Because the shifts round toward minus infinity, the
+   frequency term ignores positive errors below ``2^k2``, which leaves a small
+   steady phase error (about 0.04 rad at the bench's pilot level).
 
    The pipeline, counted in core cycles from the read address leaving
    ``buf_reader``:
