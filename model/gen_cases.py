@@ -1,0 +1,587 @@
+#!/usr/bin/env python3
+import os
+import sys
+import zlib
+
+import numpy as np
+
+from shc_model import (SLOT_SAMPLES, LaneConfig, Order, TopConfig, channel_signs, combine,
+                       run_lane, search_energies)
+from transmitter import Branch, Transmitter
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "tests", "cases")
+
+# defaults of every run
+NOISE = 48.0
+GAINS = [1.0, 0.85, 0.7, 0.55]
+CARRIER_WORDS = [1024, -731, 455, -1310]
+RESIDUAL_WORDS = [40, -55, 25, -70]
+START_PHASES = [0.4, -0.7, 1.1, -0.2]
+PPM_NONE = [0, 0, 0, 0]
+LANE_CONFIG = dict(code_shift=8, freq_shift=12, sym_shift=2, lock_threshold=100, steer_base=0x400000)
+TOP_CONFIG = TopConfig(k1=1, k2=6, out_shift=8)
+SEARCH_THRESHOLD = 6000
+SETUP_LINES = 1024
+PADDING = 512
+STEER_MARGIN = 200
+SEARCH_PHASES = 32
+SEARCH_START = 600
+
+PEAK = Order.pack({0: 16, 1: 16, 2: 16, 3: 16})
+PEAK_CODES = Order.pack_codes({1: 1, 2: 2, 3: 3})
+
+
+def carrier_frequency(lane):
+    return (CARRIER_WORDS[lane] + RESIDUAL_WORDS[lane]) / float(1 << 24)
+
+
+class Case:
+    """One bench run: branches, orders, starts and the expected outputs."""
+
+    def __init__(self, name, first_slot, first_line, delays, order, codes, lanes=0xF,
+                 ppm=PPM_NONE, setup_lines=SETUP_LINES, timing=0.0, noise=NOISE, data_gain=45.0):
+        self.name = name
+        self.seed = zlib.crc32(name.encode())
+        self.first_slot = first_slot
+        self.lanes = [lane for lane in range(4) if lanes >> lane & 1]
+        self.lane_mask = lanes
+        self.ppm = ppm
+        self.setup_lines = setup_lines
+        self.own_lines = 0
+        self.lane_settings = dict(LANE_CONFIG)
+        self.top_config = TOP_CONFIG
+        self.timing = timing
+        self.noise = noise
+        self.data_gain = data_gain
+        self.changes = [(-10 ** 6, Order(order, codes))]
+        check_codes(self.changes[0][1])
+        self.offsets = {lane: first_line + delays[lane] - SLOT_SAMPLES * first_slot
+                        for lane in self.lanes}
+        self.fade = {}
+        self.params = {}
+        self.loose = []
+        self.events = 0
+        self.samples = None
+        self.starts = {}
+        self.stop_lines = {}
+        self.notes = []
+        self.steer_limits = {}
+
+    # geometry
+
+    def slot_line(self, lane, slot):
+        return self.offsets[lane] + SLOT_SAMPLES * slot
+
+    def slot_at(self, lane, line):
+        return (line - self.offsets[lane]) // SLOT_SAMPLES
+
+    def lagging_lane(self, lanes=None):
+        lanes = self.lanes if lanes is None else lanes
+        return max(lanes, key=lambda lane: self.offsets[lane])
+
+    def first_slot_after(self, lane, line):
+        slot = self.slot_at(lane, line)
+        if self.slot_line(lane, slot) < line:
+            slot += 1
+        return slot
+
+    def start_tag_for(self, lanes, line, margin=1500):
+        """Earliest tag that is 4 ahead of every lane's current tag from line to line + margin."""
+        return max(self.slot_at(lane, line + margin) for lane in lanes) + 4
+
+    def lane_config(self, lane):
+        return LaneConfig(CARRIER_WORDS[lane], **self.lane_settings)
+
+    # orders
+
+    def order_at(self, slot):
+        order = None
+        for first, value in self.changes:
+            if slot >= first:
+                order = value
+        return order
+
+    def change_order(self, slot, order, codes):
+        self.changes.append((slot, Order(order, codes)))
+        check_codes(self.changes[-1][1])
+
+    # signal
+
+    def branches(self):
+        result = {}
+        for lane in self.lanes:
+            start = self.starts.get(lane, self.first_slot)
+            result[lane] = Branch(
+                offset=self.offsets[lane], gain=GAINS[lane], frequency=carrier_frequency(lane),
+                phase=START_PHASES[lane], phase_line=self.slot_line(lane, start) - 2,
+                noise=self.noise, seed=[self.seed, lane], timing=self.timing,
+                fade_slot=self.fade.get(lane))
+        return result
+
+    def generate_samples(self):
+        transmitter = Transmitter(self.seed, self.order_at, data_gain=self.data_gain)
+        branches = self.branches()
+        self.sample_data = {lane: branches[lane].samples(transmitter, self.samples)
+                            for lane in self.lanes}
+
+    def run_lanes(self):
+        self.results = {}
+        for lane, start in self.starts.items():
+            samples_i, samples_q = self.sample_data[lane]
+            end_line = self.stop_lines.get(lane, self.samples)
+            self.results[lane] = run_lane(samples_i, samples_q,
+                                          lambda slot, lane=lane: self.slot_line(lane, slot),
+                                          start, self.order_at, self.lane_config(lane), end_line)
+
+    # common keys
+
+    def common_params(self, start_mask, start_slot, start_after, search=False):
+        params = self.params
+        params["lanes"] = self.lane_mask
+        params["samples"] = self.samples
+        for lane in range(4):
+            params[f"lane{lane}_ppm_x10"] = self.ppm[lane]
+        for lane in self.lanes:
+            slot0 = self.first_slot_after(lane, self.setup_lines)
+            params[f"lane{lane}_phase"] = self.offsets[lane] % SLOT_SAMPLES
+            params[f"lane{lane}_slot0"] = self.slot_line(lane, slot0)
+            params[f"lane{lane}_tag0"] = slot0 % 256
+            params[f"lane{lane}_freq"] = CARRIER_WORDS[lane]
+            params[f"lane{lane}_thresh"] = SEARCH_THRESHOLD
+        params["search"] = int(search)
+        first = self.order_at(self.first_slot)
+        params["order"] = first.word
+        params["codes"] = first.codes
+        params["slot_len"] = first.slot_len
+        params["lane_loop"] = self.lane_config(0).loop_word()
+        params["track"] = self.lane_settings["steer_base"]
+        params["top_loop"] = self.top_config.loop_word()
+        params["start_mask"] = start_mask
+        params["start_tag"] = start_slot % 256
+        params["start_after"] = start_after
+        params["setup_lines"] = self.setup_lines
+        params["own_lines"] = self.own_lines
+        params["tready_percent"] = 100
+
+    def slot0_ready(self, lanes=None):
+        lanes = self.lanes if lanes is None else lanes
+        return max(self.slot_line(lane, self.first_slot_after(lane, self.setup_lines))
+                   for lane in lanes) + 200
+
+    # outputs
+
+    def expect(self, membership, first_slot, last_slot):
+        symbols = {lane: result.symbols for lane, result in self.results.items()}
+        words, points = combine(symbols, membership, self.order_at, first_slot, last_slot,
+                                self.top_config)
+        self.words = words
+        self.stream_slots = sum(last for last, _, _ in words)
+        return words
+
+    def end_line(self, lane, slot):
+        """Line by which lane has presented every sample of slot."""
+        return self.slot_line(lane, slot + 1) + 2
+
+    def write(self):
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        for name in os.listdir(folder):
+            os.remove(os.path.join(folder, name))
+        params = self.params
+        params["stream_words"] = len(self.words)
+        params["stream_slots"] = self.stream_slots
+        params["loose_count"] = len(self.loose)
+        for index, slot in enumerate(self.loose):
+            params[f"loose{index}"] = slot % 256
+        params["events"] = self.events
+        for lane in self.lanes:
+            samples_i, samples_q = self.sample_data[lane]
+            with open(os.path.join(folder, f"lane{lane}.hex"), "w") as handle:
+                for value_i, value_q in zip(samples_i, samples_q):
+                    handle.write(f"{((int(value_i) & 0x3FF) << 10) | (int(value_q) & 0x3FF):05x}\n")
+        with open(os.path.join(folder, "expect_stream.hex"), "w") as handle:
+            for last, tag, data in self.words:
+                handle.write(f"{(last << 40) | (tag << 32) | data:011x}\n")
+        for lane, result in self.results.items():
+            limit = self.steer_limits.get(lane)
+            count = sum(1 for line in result.steer_lines if limit is None or line <= limit)
+            params[f"lane{lane}_steer_min"] = count
+            with open(os.path.join(folder, f"expect_steer{lane}.hex"), "w") as handle:
+                for value in result.steer:
+                    handle.write(f"{value:06x}\n")
+            with open(os.path.join(folder, f"expect_sym{lane}.hex"), "w") as handle:
+                for word in result.words():
+                    handle.write(f"{word:08x}\n")
+        with open(os.path.join(folder, "params.txt"), "w") as handle:
+            for key, value in params.items():
+                handle.write(f"{key} {int(value)}\n")
+        return folder
+
+
+def check_codes(order):
+    """Every pair of channels must be orthogonal over each symbol of the shorter code."""
+    for first in order.channels:
+        for second in order.channels:
+            if first[0] >= second[0]:
+                continue
+            length = max(first[1], second[1])
+            short = min(first[1], second[1])
+            signs_first = np.tile(channel_signs(first[2], first[3]), length // first[1])
+            signs_second = np.tile(channel_signs(second[2], second[3]), length // second[1])
+            products = (signs_first * signs_second).reshape(-1, short).sum(axis=1)
+            if products.any():
+                raise ValueError(f"channels {first[0]} and {second[0]} are not orthogonal")
+
+
+def check_rules(case):
+    """Tags named by the bench's commands must be 4 to 127 ahead while they are sent."""
+    params = case.params
+    commands = [(params["start_mask"], params["start_tag"], params["start_after"])]
+    for index in range(params.get("join_count", 0)):
+        commands.append((params[f"join{index}_mask"], params[f"join{index}_tag"],
+                         params[f"join{index}_after"]))
+    if "restart_tag" in params:
+        commands.append((params["restart_mask"], params["restart_tag"], params["restart_after"]))
+    if "act_tag" in params:
+        commands.append((case.lane_mask, params["act_tag"], params["act_after"]))
+    for mask, tag, line in commands:
+        for lane in case.lanes:
+            if not mask >> lane & 1:
+                continue
+            if params[f"lane{lane}_slot0"] > line:
+                raise RuntimeError(f"{case.name}: lane {lane} has no tag at line {line}")
+            for moment in (line, line + 1500):
+                ahead = (tag - case.slot_at(lane, moment)) % 256
+                if not 4 <= ahead <= 127:
+                    raise RuntimeError(f"{case.name}: tag {tag} is {ahead} ahead of lane {lane}")
+    for lane in case.lanes:
+        if params[f"lane{lane}_slot0"] < case.setup_lines:
+            raise RuntimeError(f"{case.name}: lane {lane} slot0 before setup_lines")
+
+
+def event_bit(lane, cause):
+    return 1 << (5 * lane + cause)
+
+
+# runs
+
+def finish(case, membership, first, last, end_lane, steer_limits=None, min_samples=0):
+    """Samples up to the end of slot last on end_lane, lanes, stream and steering."""
+    case.samples = max(case.end_line(end_lane, last) + PADDING, min_samples)
+    case.generate_samples()
+    case.run_lanes()
+    case.expect(membership, first, last)
+    limit = case.end_line(end_lane, last) - STEER_MARGIN
+    case.steer_limits = {lane: limit for lane in case.results}
+    for lane, line in (steer_limits or {}).items():
+        case.steer_limits[lane] = min(limit, line)
+
+
+def simple_start(case, mask=0xF):
+    lanes = [lane for lane in case.lanes if mask >> lane & 1]
+    start_after = case.slot0_ready()
+    start = case.start_tag_for(lanes, start_after)
+    case.starts = {lane: start for lane in lanes}
+    return start_after, start
+
+
+def run_workload():
+    case = Case("workload", first_slot=250, first_line=1100, delays=[0, 40, 96, 150],
+                order=PEAK, codes=PEAK_CODES)
+    start_after, start = simple_start(case)
+    last = start + 5
+    membership = [(lane, (start, 0), None) for lane in case.lanes]
+    finish(case, membership, start, last, case.lagging_lane())
+    case.common_params(0xF, start, start_after)
+    case.params["figure_tag"] = (start + 1) % 256
+    case.params["figure_slots"] = 4
+    return case
+
+
+def run_ppm_delay():
+    case = Case("ppm_delay", first_slot=40, first_line=1250, delays=[0, 100, 4036, 8000],
+                order=PEAK, codes=PEAK_CODES, ppm=[500, -500, 215, -387])
+    start_after, start = simple_start(case)
+    last = start + 2
+    membership = [(lane, (start, 0), None) for lane in case.lanes]
+    finish(case, membership, start, last, case.lagging_lane())
+    case.common_params(0xF, start, start_after)
+    return case
+
+
+def acquire_peaks(phases):
+    """Four peaks in different dwells, each with h - 2 .. h + 2 inside its own dwell."""
+    dwells = -(-256 // phases)
+    chosen = []
+    for dwell in (0, dwells // 3, (2 * dwells) // 3, dwells - 1):
+        low = dwell * phases + 3
+        high = min(dwell * phases + phases - 3, 253)
+        chosen.append(min(high, low + 2 + 7 * len(chosen)))
+    return chosen
+
+
+def run_acquire():
+    order = Order.pack({0: 32, 1: 64, 2: 128})
+    codes = Order.pack_codes({1: 5, 2: 7})
+    dwells = -(-256 // SEARCH_PHASES)
+    search_lines = SEARCH_START + dwells * (512 + 64)
+    setup_lines = search_lines + 600
+    case = Case("acquire", first_slot=70, first_line=setup_lines + 80, delays=[0, 60, 140, 230],
+                order=order, codes=codes, setup_lines=setup_lines, timing=-0.25, noise=24.0,
+                data_gain=24.0)
+    start_after, start = simple_start(case)
+    last = start + 1
+    membership = [(lane, (start, 0), None) for lane in case.lanes]
+    finish(case, membership, start, last, case.lagging_lane())
+    case.common_params(0xF, start, start_after, search=True)
+    case.params["search_phases"] = SEARCH_PHASES
+    for lane, peak in zip(case.lanes, acquire_peaks(SEARCH_PHASES)):
+        phase = case.offsets[lane] % SLOT_SAMPLES
+        window = (phase - peak) % SLOT_SAMPLES
+        samples_i, samples_q = case.sample_data[lane]
+        neighbour_ratio, lowest_peak, highest_far = search_margin(
+            samples_i, samples_q, window, lane, peak, setup_lines)
+        if neighbour_ratio < 1.3 or lowest_peak < 1.5 * highest_far:
+            raise RuntimeError(f"acquire lane {lane}: peak {lowest_peak}, ratio {neighbour_ratio:.2f}, "
+                               f"far {highest_far}")
+        case.params[f"lane{lane}_win"] = window
+        case.params[f"lane{lane}_nnc"] = 1
+        case.params[f"lane{lane}_peak"] = peak
+        case.params[f"lane{lane}_thresh"] = lowest_peak // 2
+        case.notes.append(f"lane {lane} peak {peak}: energy at least {lowest_peak}, "
+                          f"{neighbour_ratio:.2f} times its neighbours, others at most {highest_far}")
+    return case
+
+
+def search_margin(samples_i, samples_q, window, lane, peak, last_line):
+    """Worst cases over block positions every 16 lines.
+
+    The neighbours h - 2 .. h + 2 lie in the peak's dwell and share its
+    blocks, so they are compared block by block; every other hypothesis is
+    compared with the peak's lowest energy.
+    """
+    neighbour_ratio = None
+    lowest_peak = None
+    highest_far = 0
+    near = [peak + offset for offset in (-2, -1, 1, 2)]
+    for block_start in range(200, last_line - 512, 16):
+        energies = search_energies(samples_i, samples_q, window, CARRIER_WORDS[lane], block_start)
+        ratio = energies[peak] / max(1, int(energies[near].max()))
+        far = np.delete(energies, [peak] + near)
+        neighbour_ratio = ratio if neighbour_ratio is None else min(neighbour_ratio, ratio)
+        lowest_peak = energies[peak] if lowest_peak is None else min(lowest_peak, energies[peak])
+        highest_far = max(highest_far, int(far.max()))
+    return neighbour_ratio, int(lowest_peak), highest_far
+
+
+def run_config():
+    case = Case("config", first_slot=0, first_line=4200, delays=[0, 30, 70, 110],
+                order=0x0001, codes=0, setup_lines=4096)
+    case.own_lines = case.setup_lines - 1024
+    start_after, start = simple_start(case)
+    last = start
+    membership = [(lane, (start, 0), None) for lane in case.lanes]
+    finish(case, membership, start, last, case.lagging_lane())
+    case.common_params(0xF, start, start_after)
+    return case
+
+
+def run_reset_core():
+    order = Order.pack({0: 16, 1: 32})
+    codes = Order.pack_codes({1: 3})
+    case = Case("reset_core", first_slot=10, first_line=1100, delays=[0, 60, 130, 210],
+                order=order, codes=codes)
+    start_after, start = simple_start(case)
+    lagging = case.lagging_lane()
+    reset_line = case.slot_line(lagging, start + 1) + 1200
+    restart_after = reset_line + 400
+    restart = case.start_tag_for(case.lanes, restart_after)
+    last = restart
+    membership = [(lane, (start, 0), (start + 1, 0)) for lane in case.lanes]
+    membership += [(lane, (restart, 0), None) for lane in case.lanes]
+    finish(case, membership, start, last, lagging)
+    case.common_params(0xF, start, start_after)
+    case.params["core_reset_line"] = reset_line
+    case.params["core_reset_cycles"] = 40
+    case.params["restart_mask"] = 0xF
+    case.params["restart_tag"] = restart % 256
+    case.params["restart_after"] = restart_after
+    return case
+
+
+def run_reset_lane():
+    case = Case("reset_lane", first_slot=120, first_line=1100, delays=[0, 90, 170, 260],
+                order=PEAK, codes=PEAK_CODES)
+    start_after, start = simple_start(case)
+    # resets in the middle of combining slots, timed on the lagging active lane
+    resets = [(1, start + 1, 0.25, 12), (3, start + 1, 0.75, 20), (2, start + 3, 0.5, 12),
+              (0, start + 5, 0.1, 30)]
+    active = list(case.lanes)
+    lines = {}
+    for lane, slot, fraction, cycles in resets:
+        lagging = case.lagging_lane(active)
+        lines[lane] = case.slot_line(lagging, slot) + int(fraction * SLOT_SAMPLES)
+        active.remove(lane)
+    case.stop_lines = dict(lines)
+    membership = [(lane, (start, 0), (slot, 0)) for lane, slot, _, _ in resets]
+    last = start + 4
+    case.loose = [start + 1, start + 3]
+    finish(case, membership, start, last, 0,
+           steer_limits={lane: lines[lane] - STEER_MARGIN for lane in lines},
+           min_samples=lines[0] + PADDING)
+    case.common_params(0xF, start, start_after)
+    case.params["reset_count"] = len(resets)
+    for index, (lane, slot, fraction, cycles) in enumerate(resets):
+        case.params[f"reset{index}_lane"] = lane
+        case.params[f"reset{index}_line"] = lines[lane]
+        case.params[f"reset{index}_cycles"] = cycles
+        case.events |= event_bit(lane, 0)
+    return case
+
+
+def run_reset_min():
+    order = Order.pack({0: 32, 3: 16})
+    codes = Order.pack_codes({3: 5})
+    case = Case("reset_min", first_slot=200, first_line=8300, delays=[0, 20, 50, 80],
+                order=order, codes=codes, setup_lines=8192)
+    case.own_lines = case.setup_lines - 1024
+
+    # smaller shifts than the defaults, so that this run saturates symbols and output
+    case.lane_settings["sym_shift"] = 1
+    case.top_config = TopConfig(k1=1, k2=6, out_shift=7)
+    start_after, start = simple_start(case)
+    last = start + 1
+    membership = [(lane, (start, 0), None) for lane in case.lanes]
+    finish(case, membership, start, last, case.lagging_lane())
+    case.common_params(0xF, start, start_after)
+    return case
+
+
+def run_backpressure():
+    case = Case("backpressure", first_slot=30, first_line=1100, delays=[0, 4046, 4080, 4120],
+                order=PEAK, codes=PEAK_CODES)
+    start_after, start = simple_start(case)
+    # with tready low from the start both slot buffers are full at (start + 2, 0);
+    # lane 0 then overflows near (start + 4, 0) and leaves there
+    release = case.slot_line(0, start + 4) + 1500
+    last = start + 5
+    membership = [(0, (start, 0), (start + 4, 0))]
+    membership += [(lane, (start, 0), None) for lane in (1, 2, 3)]
+    case.loose = [start + 4]
+    finish(case, membership, start, last, case.lagging_lane())
+    case.common_params(0xF, start, start_after)
+    case.params["tready_percent"] = 50
+    case.params["tready_release_line"] = release
+    case.params["overflow_lane"] = 0
+    case.events = event_bit(0, 2)
+    return case
+
+
+def run_reconfig():
+    case = Case("reconfig", first_slot=160, first_line=1250, delays=[0, 100, 4036, 8000],
+                order=PEAK, codes=PEAK_CODES)
+    start_after, start = simple_start(case)
+    act_after = start_after + 300
+    activation = case.start_tag_for(case.lanes, act_after)
+    if activation <= start:
+        activation = start + 1
+    new_order = Order.pack({0: 64, 1: 16, 2: 256})
+    new_codes = Order.pack_codes({1: 2, 2: 100})
+    case.change_order(activation, new_order, new_codes)
+    last = activation + 1
+    membership = [(lane, (start, 0), None) for lane in case.lanes]
+    finish(case, membership, start, last, case.lagging_lane())
+    case.common_params(0xF, start, start_after)
+    case.params["late_tag"] = start % 256
+    case.params["act_order"] = new_order
+    case.params["act_codes"] = new_codes
+    case.params["act_tag"] = activation % 256
+    case.params["act_after"] = act_after
+    case.params["act_slot_len"] = case.order_at(activation).slot_len
+    return case
+
+
+def run_join():
+    order = Order.pack({0: 16, 1: 16, 2: 64})
+    codes = Order.pack_codes({1: 1, 2: 9})
+    case = Case("join", first_slot=90, first_line=1100, delays=[0, 50, 120, 200],
+                order=order, codes=codes)
+    first_ready = max(case.slot_line(lane, case.first_slot_after(lane, case.setup_lines))
+                      for lane in (0, 1, 3)) + 200
+    start = case.start_tag_for((0, 1, 3), first_ready)
+    lock_line = case.slot_line(2, case.first_slot) + 1700
+    lane2_slot0 = case.first_slot_after(2, lock_line + 300)
+    join_after = case.slot_line(2, lane2_slot0) + 200
+    join = start + 3
+    if join < case.start_tag_for((2, 3), join_after):
+        raise RuntimeError("join tag too early")
+    case.starts = {0: start, 1: start, 3: start, 2: join}
+    last = join + 1
+    membership = [(0, (start, 0), None), (1, (start, 0), None),
+                  (2, (join, 0), None), (3, (join, 0), None)]
+    finish(case, membership, start, last, case.lagging_lane())
+    case.common_params(0xB, start, first_ready)
+    case.params["lane2_slot0"] = case.slot_line(2, lane2_slot0)
+    case.params["lane2_tag0"] = lane2_slot0 % 256
+    case.params["lane2_lock_line"] = lock_line
+    case.params["stop_mask"] = 0x8
+    case.params["stop_after"] = first_ready + 100
+    case.params["join_count"] = 1
+    case.params["join0_mask"] = 0xC
+    case.params["join0_tag"] = join % 256
+    case.params["join0_after"] = join_after
+    return case
+
+
+def run_fade():
+    case = Case("fade", first_slot=180, first_line=1250, delays=[0, 100, 4036, 8000],
+                order=PEAK, codes=PEAK_CODES)
+    start_after, start = simple_start(case)
+    fade_slot = start + 1
+    case.fade = {3: fade_slot}
+    reset_line = case.slot_line(2, start + 3) + SLOT_SAMPLES // 2
+    case.stop_lines = {2: reset_line}
+    last = start + 4
+    membership = [(0, (start, 0), None), (1, (start, 0), None),
+                  (2, (start, 0), (start + 3, 0)), (3, (start, 0), (start + 1, 0))]
+    case.loose = [start + 1, start + 3]
+    finish(case, membership, start, last, 1,
+           steer_limits={2: reset_line - STEER_MARGIN})
+    lost = case.results[3].lock_lost
+    if lost is None or lost[0] != fade_slot:
+        raise RuntimeError(f"fade: lane 3 lock loss {lost}")
+    case.notes.append(f"lane 3 loses lock at chip {lost[1]} of slot {fade_slot % 256}, line {lost[2]}")
+    case.common_params(0xF, start, start_after)
+    case.params["fade_lane"] = 3
+    case.params["fade_tag"] = fade_slot % 256
+    case.params["reset_count"] = 1
+    case.params["reset0_lane"] = 2
+    case.params["reset0_line"] = reset_line
+    case.params["reset0_cycles"] = 12
+    case.events = event_bit(3, 1) | event_bit(2, 0)
+    return case
+
+
+RUNS = [run_workload, run_ppm_delay, run_acquire, run_config, run_reset_core, run_reset_lane,
+        run_reset_min, run_backpressure, run_reconfig, run_join, run_fade]
+
+
+def main():
+    only = sys.argv[1:]
+    print(f"{'run':14} {'lines':>7} {'slots':>6} {'words':>6} {'start':>6}")
+    for build in RUNS:
+        name = build.__name__[4:]
+        if only and name not in only:
+            continue
+        case = build()
+        check_rules(case)
+        case.write()
+        print(f"{case.name:14} {case.samples:7d} {case.samples / SLOT_SAMPLES:6.1f} "
+              f"{len(case.words):6d} {case.params['start_tag']:6d}")
+        for note in case.notes:
+            print(f"{'':14} {note}")
+
+
+if __name__ == "__main__":
+    main()
