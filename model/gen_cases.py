@@ -25,7 +25,20 @@ SEARCH_THRESHOLD = 6000
 SETUP_LINES = 1024
 PADDING = 512
 STEER_MARGIN = 200
-SEARCH_PHASES = 32
+
+
+def lane_search_phases():
+    # the lane's default, so the acquire run follows the RTL's setting
+    path = os.path.join(os.path.dirname(__file__), "..", "rtl", "lane", "shc_lane.sv")
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if words[:3] == ["parameter", "int", "SEARCH_PHASES"]:
+                return int(words[4])
+    raise RuntimeError("SEARCH_PHASES not found in " + path)
+
+
+SEARCH_PHASES = lane_search_phases()
 SEARCH_START = 600
 
 PEAK = Order.pack({0: 16, 1: 16, 2: 16, 3: 16})
