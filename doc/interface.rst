@@ -235,6 +235,12 @@ has taken effect in its target, a read's once the data are known.
      - partly done: a fanned-out write was refused by a lane after others
        had taken it
 
+A fanned-out command (``START``, a tagged ``ORDER``) reads the named lanes'
+``STATUS`` first, checks them, and then writes the lanes in branch order,
+stopping at the first refusal. A tagged ``ORDER`` skips lanes that answer 2 or
+4 and takes effect at the top on status 0 or 5. A bad opcode still carries one
+data word.
+
 Top registers (target 8)
 ------------------------
 
@@ -258,7 +264,7 @@ Top registers (target 8)
    * - 0x02
      - ``POSITION``
      - R
-     - [8:0] combining index, [15:8] combining tag, [31:16] 0
+     - [8:0] combining index, [23:16] combining tag, other bits 0
    * - 0x03
      - ``EVENTS``
      - R, W1C
@@ -269,16 +275,22 @@ Top registers (target 8)
    * - 0x04
      - ``START``
      - W
-     - [3:0] branch mask, [15:8] start tag; see *Start and join*
+     - [3:0] branch mask, [15:8] start tag; see *Start and join*; refused
+       for an empty mask or a branch already active or joining; reads answer
+       status 1
    * - 0x05
      - ``STOP``
      - W
-     - [3:0] branches that leave the active or joining state (no event)
+     - [3:0] branches that leave the active or joining state (no event);
+       reads answer status 1
    * - 0x06
      - ``ORDER``
      - R/W
      - [15:0] order as in the lane's ``ORDER``, [23:16] activation tag,
-       [24] immediate; reads return the active order in [15:0]
+       [24] immediate; an immediate change (refused while combining) sets
+       the top's order alone, a tagged one is forwarded to every lane; reads
+       return the active order in [15:0] (reset value: channel 0 alone at
+       SF 16)
    * - 0x07
      - ``LOOP``
      - R/W
@@ -383,7 +395,10 @@ interface is held the command is answered with status 2.
      - R
      - [23:0] present steering word
 
-Unlisted addresses answer status 1. Register defaults are 0 unless stated.
+Unlisted addresses and writes to read-only lane registers are answered by
+the top with status 1, without a transfer. Register defaults are 0 unless
+stated. ``sf_code`` is checked only for enabled channels. A configuration
+access that reaches the lane exactly on a slot boundary waits one cycle.
 
 Where requests meet
 -------------------

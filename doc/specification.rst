@@ -150,8 +150,9 @@ Tracker
 
    ``code_acc``, ``freq_acc`` and the miss count are cleared when the lane
    starts. While the lane is not tracking, ``steer`` equals ``steer_base``.
-   The steering word changes once per pilot symbol, a few lane cycles after
-   its last late sample.
+   The steering word changes once per pilot symbol, 17 lane cycles after its
+   last late sample. The last pilot of a stopping slot still shows its value
+   before ``steer`` returns to ``steer_base``.
 
 Searcher
    A search tests 256 hypotheses ``h = 0 .. 255``, which are the code phases
@@ -173,7 +174,9 @@ Searcher
    chip centres gives hypotheses ``h`` and ``h - 1`` the same expected energy;
    the peak is then decided by noise. The bench's signals are therefore
    sampled a quarter chip early, which makes the right hypothesis clearly the
-   largest. The blocks start wherever the dwell is ready, so energies vary a little
+   largest. All hypotheses of a dwell share one 512-sample window, which
+   starts on an even sample of the dwell's first hypothesis within 255
+   samples of the dwell's start. The blocks start wherever the dwell is ready, so energies vary a little
    with the command's arrival; the peak hypothesis does not at the signal
    levels the bench uses. The correlator bank is clocked through one
    ``clock_gate``, which is open only during a search (and in test mode).
@@ -191,7 +194,13 @@ Start and tags
    derotator's accumulator is cleared as above, the tracker's loops and
    miss count are cleared, and symbol writing begins. An ``ENABLE`` write to a
    lane that is already started only checks the tag and changes nothing. A
-   disable stops writing and tracking at the end of the current slot.
+   disable stops writing and tracking at the end of the current slot. The lane
+   counts as *started* from an accepted ``ENABLE`` (including the wait for
+   slot ``T``) until it stops; a second ``ENABLE`` during the wait keeps the
+   first tag, an ``ENABLE`` after a disable but before the slot ends cancels
+   the stop, and a disable during the wait cancels the start. ``TAG_REF`` is
+   refused while started. A ``CODE_PHASE`` write, a search start or a new
+   lock invalidates the tag and cancels a pending order change.
 
 Whole slots and overflow
    A lane writes whole slots only. Writing is decided at each slot boundary:
@@ -199,6 +208,7 @@ Whole slots and overflow
    full. When a symbol finds the buffer full (1,024 words unread), that symbol
    and the rest of the slot are dropped, the sticky ``overflow`` status bit is
    set, and writing resumes at the first slot boundary that finds space. A
+   slot whose first symbol finds the buffer full sets the bit too. A
    lane that locks, is enabled or overflows therefore always resumes at the
    first symbol of a slot, and a symbol's index in its slot is its count since
    the tag changed.
@@ -206,8 +216,9 @@ Whole slots and overflow
 Loss of lock
    Loss of lock (16 weak pilots in a row, a ``CODE_PHASE`` write with the
    lock bit clear, or a new search) clears ``locked``, invalidates the tag
-   and stops the lane at once: the rest of the slot is not written and
-   tracking stops.
+   and stops the lane at once: the symbols that end on the chip of the last
+   weak pilot are still written, the rest of the slot is not, and tracking
+   stops.
 
 Order changes
    The enabled channels and their spreading factors (the lane's ``ORDER``
@@ -262,8 +273,12 @@ Start and join
    has not arrived yet, combining pauses and the active branches hold the
    difference in their buffers. A join is refused (the branch returns to
    inactive and an event is recorded) when its head is already past
-   ``(T, 0)``, or when, during that pause, the fill of an active or arrived
-   branch reaches 1,012.
+   ``(T, 0)``, when the combining point has passed ``(T, 0)`` before the
+   branch's lane was enabled, or when, during that pause, the fill of an
+   active or arrived branch reaches 1,012. A joining branch also leaves on its
+   lane's hold, on loss of lock and on ``STOP``. When the last active branch
+   leaves while others are still joining, the combining point moves to the
+   nearest start tag.
 
 Leaving the active set
    A branch leaves the active set, with an event that names the cause, when:
@@ -315,8 +330,10 @@ Phase loop
    applying, so two cycles are spare. After a pilot of branch ``b`` is read,
    the aligner reads ``b`` again no earlier than 7 cycles later, so that the
    next symbol reaches derotation (cycle 4) after the new phase applies
-   (cycle 11). An assertion in ``phase_loop`` checks both the bound and the
-   ordering in every bench run. At one read of a branch every 12 cycles a
+   (cycle 11). Pilots of any branches enter the phase loop at least two
+   cycles apart, because the pilot-history SRAM has one port and each pilot
+   needs a read and a write. Assertions in ``phase_loop`` check both the bound
+   and the ordering in every bench run. At one read of a branch every 12 cycles a
    branch would still be read at 115 / 12 = 9.6 Msym/s, above the peak of
    7.68 Msym/s.
 
