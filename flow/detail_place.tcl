@@ -1,0 +1,20 @@
+source flow/lib/design.tcl
+source flow/lib/checks.tcl
+source flow/lib/timing.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set_thread_count $::env(THREADS)
+
+load_stage 3_place_global
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+check_constrained_endpoints
+check_supply_pins
+save_report placed_area.rpt report_design_area
+report_placed_timing [stage_path reports/placed_timing.rpt] $placed_slack_targets
+save_stage 4_place

@@ -1,0 +1,349 @@
+proc flop_masters {} {
+  return {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  }
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Swap every flop for the scan flop of the same function. The new instance
+# keeps the old name, place and nets, and its SCE pin joins the enable port.
+proc swap_scan_flops {enable_port} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [port_net $enable_port]
+  set swaps [flop_masters]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $swaps $master]} {
+      continue
+    }
+    set scan_master [$db findMaster [dict get $swaps $master]]
+    set name [$inst getName]
+    set origin [$inst getOrigin]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $connections {
+      [$flop findITerm $pin] connect $net
+    }
+    [$flop findITerm SCE] connect $enable_net
+    $flop setOrient $orient
+    $flop setOrigin {*}$origin
+    $flop setPlacementStatus $status
+    if {$group ne "NULL"} {
+      $group addInst $flop
+    }
+    incr swapped
+  }
+  set tied 0
+  foreach flop [scan_flops] {
+    set sce [$flop findITerm SCE]
+    if {[$sce getNet] ne $enable_net} {
+      $sce disconnect
+      $sce connect $enable_net
+      incr tied
+    }
+  }
+  global_connect
+  puts "scan: $swapped flops swapped, $tied scan flops joined to $enable_port"
+  if {$swapped + $tied == 0} {
+    error "no flop to swap"
+  }
+}
+
+proc flop_clock {flop} {
+  set clocks {}
+  set pin [string map {[ \\[ ] \\]} [$flop getName]]/CLK
+  foreach clock [get_property [get_pins $pin] clocks] {
+    lappend clocks [get_name $clock]
+  }
+  return [join [lsort $clocks] +]
+}
+
+proc driver_inst {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# A first synchronizer stage takes its D from ports or from flops of another
+# clock, through at most three gates, and its Q feeds only the D of the
+# second stage. Scan connections are left out, so that stitched chains read
+# the same.
+proc first_sync_stages {flops domain_of} {
+  set stages {}
+  foreach flop $flops {
+    set domain [dict get $domain_of $flop]
+    set q_net [[$flop findITerm Q] getNet]
+    set d_net [[$flop findITerm D] getNet]
+    if {$q_net eq "NULL" || $d_net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [net_loads $q_net] {
+      if {[[$load getMTerm] getName] ne "SCD" && ![string match scan_* [[$load getInst] getName]]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+      continue
+    }
+    set second [[lindex $loads 0] getInst]
+    if {![dict exists $domain_of $second] || [dict get $domain_of $second] ne $domain} {
+      continue
+    }
+    if {[foreign_source $d_net $domain $domain_of 3]} {
+      lappend stages $flop
+    }
+  }
+  return $stages
+}
+
+proc foreign_source {net domain domain_of depth} {
+  if {[$net getBTermCount] > 0} {
+    return 1
+  }
+  set source [driver_inst $net]
+  if {$source eq ""} {
+    return 0
+  }
+  if {[dict exists $domain_of $source]} {
+    return [expr {[dict get $domain_of $source] ne $domain}]
+  }
+  if {$depth == 0 || [[$source getMaster] findMTerm CLK] ne "NULL"} {
+    return 0
+  }
+  foreach iterm [$source getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+      if {$input eq "NULL" || ![foreign_source $input $domain $domain_of [expr {$depth - 1}]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc serpentine {flops band} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $flop]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Take an output port off the net that ties it low, remove the tie cells
+# left without loads, and give the port a net of its own.
+proc free_port {name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  $port disconnect
+  while {$net ne "NULL" && [$net getBTermCount] == 0 && [llength [net_loads $net]] == 0} {
+    set driver [driver_inst $net]
+    odb::dbNet_destroy $net
+    set net "NULL"
+    if {$driver ne "" && [input_count $driver] <= 1} {
+      set input [$driver getFirstInput]
+      if {$input ne "NULL"} {
+        set net [$input getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
+  }
+  if {[$block findNet $name] eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  } else {
+    set net [odb::dbNet_create $block ${name}_scan]
+  }
+  $port connect $net
+  return $net
+}
+
+proc input_count {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc new_cell {master name near} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrigin {*}[$near getLocation]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+# Stitch the scan flops by place into chains of near equal length, each
+# ordered along serpentine bands. A lockup latch, open while
+# the launching clock is low, is put where a chain passes to another clock.
+proc stitch_scan_chains {scan_ins scan_outs clock_order lockup_master} {
+  set block [ord::get_db_block]
+  set flops [scan_flops]
+  set domain_of {}
+  foreach flop $flops {
+    dict set domain_of $flop [flop_clock $flop]
+  }
+  set domains [lsort -unique [dict values $domain_of]]
+  set ordered_domains {}
+  foreach clock $clock_order {
+    foreach domain $domains {
+      if {[lsearch -exact [split $domain +] $clock] >= 0 && [lsearch -exact $ordered_domains $domain] < 0} {
+        lappend ordered_domains $domain
+      }
+    }
+  }
+  foreach domain $domains {
+    if {[lsearch -exact $ordered_domains $domain] < 0} {
+      if {$domain eq ""} {
+        error "[llength [dict keys [dict filter $domain_of value {}]]] scan flops have no clock"
+      }
+      lappend ordered_domains $domain
+    }
+  }
+
+  set core [$block getCoreArea]
+  set chain_count [llength $scan_ins]
+  set band [expr {max(1, [$core dy] / (4 * $chain_count))}]
+  set main_domain [lindex $ordered_domains 0]
+  set main_flops [serpentine [dict keys [dict filter $domain_of value $main_domain]] $band]
+  set sync_firsts [first_sync_stages $flops $domain_of]
+
+  # other clocks ride in the middle of the last chains, so that every chain
+  # starts and ends on the first clock
+  set inserts [lrepeat $chain_count {}]
+  set target [expr {$chain_count - 1}]
+  foreach domain [lrange $ordered_domains 1 end] {
+    set members [serpentine [dict keys [dict filter $domain_of value $domain]] $band]
+    lset inserts $target [concat [lindex $inserts $target] $members]
+    set target [expr {($target + $chain_count - 1) % $chain_count}]
+  }
+  set total [llength $flops]
+  set length [expr {($total + $chain_count - 1) / $chain_count}]
+
+  set start 0
+  set lockups 0
+  set open_outputs 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set extra [lindex $inserts $chain]
+    if {$chain == $chain_count - 1} {
+      set share [expr {[llength $main_flops] - $start}]
+    } else {
+      set share [expr {max(2, $length - [llength $extra])}]
+    }
+    set own [lrange $main_flops $start [expr {$start + $share - 1}]]
+    incr start $share
+    set half [expr {[llength $own] / 2}]
+    set members [concat [lrange $own 0 [expr {$half - 1}]] $extra [lrange $own $half end]]
+
+    # keep a first synchronizer stage off the chain end
+    set last [expr {[llength $members] - 1}]
+    set swap $last
+    while {$swap > 0 && [lsearch -exact $sync_firsts [lindex $members $swap]] >= 0} {
+      incr swap -1
+    }
+    if {$swap != $last} {
+      set tail [lindex $members $last]
+      lset members $last [lindex $members $swap]
+      lset members $swap $tail
+    }
+
+    set scan_net [port_net [lindex $scan_ins $chain]]
+    set previous ""
+    foreach flop $members {
+      if {$previous ne "" && [dict get $domain_of $previous] ne [dict get $domain_of $flop]} {
+        set latch [new_cell $lockup_master scan_lockup_$lockups $flop]
+        set tie [new_cell sg13g2_tiehi scan_tie_$lockups $flop]
+        set tie_net [new_net scan_tie_$lockups]
+        [$tie findITerm L_HI] connect $tie_net
+        [$latch findITerm RESET_B] connect $tie_net
+        [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+        [$latch findITerm D] connect $scan_net
+        set scan_net [new_net scan_lockup_$lockups]
+        [$latch findITerm Q] connect $scan_net
+        incr lockups
+      }
+      [$flop findITerm SCD] connect $scan_net
+      set q [$flop findITerm Q]
+      set scan_net [$q getNet]
+      if {$scan_net eq "NULL"} {
+        set scan_net [new_net scan_q_[incr open_outputs]]
+        $q connect $scan_net
+      }
+      set previous $flop
+    }
+
+    # drive the scan output from the chain end through a buffer
+    set out_name [lindex $scan_outs $chain]
+    set out_net [free_port $out_name]
+    set buffer [new_cell sg13g2_buf_1 scan_out_buffer_$chain $previous]
+    [$buffer findITerm A] connect $scan_net
+    [$buffer findITerm X] connect $out_net
+    puts "scan chain $chain: [llength $members] flops, [lindex $scan_ins $chain] to [lindex $scan_outs $chain]"
+  }
+  global_connect
+  puts "scan: $total flops in $chain_count chains, $lockups lockup latches, [llength $sync_firsts] first synchronizer stages kept off chain ends"
+}

@@ -1,0 +1,363 @@
+# Holds a placed level and the flow's settings to the floorplan and scan
+# targets of the specification. Every miss is printed, and any miss fails.
+set utilization_as_library 1
+source scripts/utilization.tcl
+source flow/lib/scan.tcl
+
+set level $::env(LEVEL)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_place"}]
+set layout $::env(PNR_DIR)/$stage.odb
+if {![file exists $layout]} {
+  set layout $::env(PNR_DIR)/$stage.def
+}
+read_layout $level $layout
+source flow/lib/design.tcl
+source flow/lib/floorplan.tcl
+source flow/$level/setup.tcl
+
+set targets {
+  shc_lane {top_layer Metal5 supply_layer TopMetal1 sram_orientation R0 sram_pins south}
+  shc      {top_layer TopMetal1 supply_layer TopMetal2 sram_orientation R90 sram_pins east
+            lane_orientation R0 aspect 1.5 channel_min 10.0 channel_max 30.0}
+}
+set target [dict get $targets $level]
+set block [ord::get_db_block]
+set misses 0
+
+proc miss {text} {
+  puts "check miss: $text"
+  incr ::misses
+}
+
+proc pass {text} {
+  puts "check pass: $text"
+}
+
+proc layer_number {name} {
+  return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
+}
+
+# utilization
+if {[report_utilization $level [stage_growth $stage]]} {
+  pass "utilization"
+} else {
+  miss "utilization outside $utilization_target% +/- $utilization_margin points"
+}
+
+# macro orientation, pin side and keep-out
+set macros {}
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      lappend macros $inst
+    } else {
+      lappend lanes $inst
+    }
+  }
+}
+foreach sram $macros {
+  set name [$sram getName]
+  if {[$sram getOrient] ne [dict get $target sram_orientation]} {
+    miss "$name stands in [$sram getOrient], not [dict get $target sram_orientation]"
+  }
+  lassign [box_microns [$sram getBBox]] x0 y0 x1 y1
+  set wrong 0
+  foreach iterm [$sram getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [box_microns [$iterm getBBox]] px0 py0 px1 py1
+    set side [dict get $target sram_pins]
+    if {($side eq "south" && $py0 > $y0 + 1.0) || ($side eq "east" && $px1 < $x1 - 1.0)} {
+      incr wrong
+    }
+  }
+  if {$wrong > 0} {
+    miss "$name has $wrong signal pins off its [dict get $target sram_pins] edge"
+  }
+}
+
+set keep_outs {}
+foreach sram $macros {
+  lassign [box_microns [$sram getBBox]] x0 y0 x1 y1
+  lappend keep_outs [list [$sram getName] [expr {$x0 - $sram_halo}] [expr {$y0 - $sram_halo}] \
+    [expr {$x1 + $sram_halo}] [expr {$y1 + $sram_halo}]]
+}
+if {[llength $lanes] > 0} {
+  lassign [box_microns [[lindex $lanes 0] getBBox]] sx0 sy0 sx1 sy1
+  foreach lane $lanes {
+    lassign [box_microns [$lane getBBox]] x0 y0 x1 y1
+    set sx0 [expr {min($sx0, $x0)}]
+    set sy0 [expr {min($sy0, $y0)}]
+    set sx1 [expr {max($sx1, $x1)}]
+    set sy1 [expr {max($sy1, $y1)}]
+  }
+  lappend keep_outs [list "lane stack" $sx0 $sy0 [expr {$sx1 + $lane_halo}] $sy1]
+}
+foreach keep_out $keep_outs {
+  lassign $keep_out name kx0 ky0 kx1 ky1
+  set inside 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    if {$x0 < $kx1 - 0.001 && $kx0 < $x1 - 0.001 && $y0 < $ky1 - 0.001 && $ky0 < $y1 - 0.001} {
+      incr inside
+    }
+  }
+  if {$inside > 0} {
+    miss "$inside cells inside the keep-out of $name"
+  }
+}
+if {[llength $keep_outs] > 0} {
+  pass "[llength $macros] srams and [llength $lanes] lanes checked for orientation and keep-outs"
+}
+
+# lane stack and outline
+if {[llength $lanes] > 0} {
+  set lanes [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $lanes]
+  set core [$block getCoreArea]
+  set previous ""
+  foreach lane $lanes {
+    if {[$lane getOrient] ne [dict get $target lane_orientation]} {
+      miss "[$lane getName] stands in [$lane getOrient]"
+    }
+    if {abs([microns [expr {[[$lane getBBox] xMin] - [$core xMin]}]] - $west_strip) > 0.001} {
+      miss "[$lane getName] does not stand at the west strip"
+    }
+    if {$previous ne ""} {
+      set channel [microns [expr {[[$lane getBBox] yMin] - [[$previous getBBox] yMax]}]]
+      if {$channel < [dict get $target channel_min] || $channel > [dict get $target channel_max]} {
+        miss "channel of $channel um below [$lane getName]"
+      }
+    }
+    set previous $lane
+  }
+  set die [$block getDieArea]
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  if {abs($aspect - [dict get $target aspect]) > 0.01} {
+    miss [format "outline %.3f to 1, not 3:2" $aspect]
+  }
+  pass "lane stack and outline checked"
+}
+
+# pins by edge
+set die [$block getDieArea]
+proc port_side {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  set die [[ord::get_db_block] getDieArea]
+  set box [$port getBBox]
+  if {[$box xMin] <= [$die xMin]} {
+    return west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    return east
+  } elseif {[$box yMin] <= [$die yMin]} {
+    return south
+  } elseif {[$box yMax] >= [$die yMax]} {
+    return north
+  }
+  return inside
+}
+set sides 0
+foreach {side groups} $pin_sides {
+  foreach group $groups {
+    foreach name [port_names $group] {
+      incr sides
+      if {[port_side $name] ne $side} {
+        miss "port $name is on the [port_side $name] edge, not $side"
+      }
+    }
+  }
+}
+pass "$sides ports checked for their edge"
+foreach {lane patterns} $lane_pin_spans {
+  set inst [$block findInst $lane]
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  foreach name [port_names $patterns] {
+    lassign [box_microns [[$block findBTerm $name] getBBox]] px0 py0 px1 py1
+    if {$py0 < $y0 || $py1 > $y1} {
+      miss "port $name lies outside the span of $lane"
+    }
+  }
+}
+
+# routing layers
+set top_layer [lindex [split $signal_layers -] 1]
+if {$top_layer ne [dict get $target top_layer]} {
+  miss "the flow routes up to $top_layer, not [dict get $target top_layer]"
+}
+set highest [layer_number [dict get $target top_layer]]
+foreach port [$block getBTerms] {
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$port getSigType] eq "POWER" || [$port getSigType] eq "GROUND"} {
+        if {[$layer getName] ne [dict get $target supply_layer]} {
+          miss "supply pin [$port getName] on [$layer getName]"
+        }
+      } elseif {[$layer getRoutingLevel] > $highest} {
+        miss "pin [$port getName] on [$layer getName]"
+      }
+    }
+  }
+}
+set wired 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $highest} {
+      incr wired
+    }
+  }
+}
+if {$wired > 0} {
+  miss "$wired signal wire shapes above [dict get $target top_layer]"
+}
+pass "routing layers up to [dict get $target top_layer], supply pins on [dict get $target supply_layer]"
+
+# scan chains
+# the port that drives a pin, through buffers, clock gates and the
+# functional side of clock muxes
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    if {[$net getBTermCount] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next "NULL"
+    foreach pin {CLK A0 A} {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        set next [$inst findITerm $pin]
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# the next chain element on a net, through buffers that repair put in
+proc next_in_chain {net} {
+  set found {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" || ([string match scan_lockup_* [$inst getName]] && $pin eq "D") ||
+        [string match scan_out_buffer_* [$inst getName]]} {
+      lappend found $inst
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found {*}[next_in_chain [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+set flops [scan_flops]
+set loose 0
+foreach flop $flops {
+  if {[clock_root [$flop findITerm SCE]] ne $scan_enable} {
+    incr loose
+  }
+}
+if {$loose > 0} {
+  miss "$loose scan flops have SCE off $scan_enable"
+}
+set test_net [[$block findBTerm test_mode] getNet]
+if {$test_net eq "NULL" || [llength [net_loads $test_net]] == 0} {
+  miss "test_mode drives nothing"
+}
+pass "[llength $flops] scan flops on $scan_enable, test_mode connected"
+
+set domain_of {}
+foreach flop $flops {
+  dict set domain_of $flop [clock_root [$flop findITerm CLK]]
+}
+set stitched 0
+foreach flop $flops {
+  if {[[$flop findITerm SCD] getNet] ne "NULL"} {
+    incr stitched
+  }
+}
+if {$stitched == 0} {
+  pass "scan chains not stitched yet at $stage"
+} else {
+  set sync_firsts [first_sync_stages $flops $domain_of]
+  set visited {}
+  foreach scan_in $scan_ins scan_out $scan_outs {
+    set net [[$block findBTerm $scan_in] getNet]
+    set length 0
+    set last ""
+    set latch ""
+    set ended 0
+    while {$net ne "NULL" && $length <= [llength $flops]} {
+      set next [next_in_chain $net]
+      if {[llength $next] != 1} {
+        miss "chain from $scan_in forks or breaks after $length flops"
+        break
+      }
+      set inst [lindex $next 0]
+      if {[string match scan_out_buffer_* [$inst getName]]} {
+        set out [[$inst findITerm X] getNet]
+        while {[$out getBTermCount] == 0 && [llength [net_loads $out]] == 1 &&
+               [string match sg13g2_buf_* [[[[lindex [net_loads $out] 0] getInst] getMaster] getName]]} {
+          set out [[[[lindex [net_loads $out] 0] getInst] findITerm X] getNet]
+        }
+        if {[$out getBTermCount] == 0 || [[lindex [$out getBTerms] 0] getName] ne $scan_out} {
+          miss "chain from $scan_in does not end at $scan_out"
+        }
+        set ended 1
+        break
+      }
+      if {[string match scan_lockup_* [$inst getName]]} {
+        set latch $inst
+        set net [[$inst findITerm Q] getNet]
+        continue
+      }
+      if {[dict exists $visited $inst]} {
+        miss "[$inst getName] is in two chains"
+        break
+      }
+      dict set visited $inst 1
+      if {$last ne "" && [dict get $domain_of $last] ne [dict get $domain_of $inst]} {
+        if {$latch eq "" || [clock_root [$latch findITerm GATE_N]] ne [dict get $domain_of $last]} {
+          miss "chain from $scan_in passes from [dict get $domain_of $last] to [dict get $domain_of $inst] without a lockup latch"
+        }
+      }
+      set latch ""
+      set last $inst
+      incr length
+      set net [[$inst findITerm Q] getNet]
+    }
+    if {$ended} {
+      if {$last ne "" && $last in $sync_firsts} {
+        miss "chain from $scan_in ends on the first synchronizer stage [$last getName]"
+      }
+      if {[dict get $domain_of $last] ne [lindex $scan_clock_order 0]} {
+        miss "chain from $scan_in ends on [dict get $domain_of $last]"
+      }
+      puts "check chain $scan_in: $length flops"
+    }
+  }
+  if {[dict size $visited] != [llength $flops]} {
+    miss "[expr {[llength $flops] - [dict size $visited]}] scan flops are in no chain"
+  }
+  pass "[llength $scan_ins] scan chains traced over [dict size $visited] flops"
+}
+
+if {$misses > 0} {
+  error "$misses floorplan or scan misses"
+}
+puts "check: all floorplan and scan targets met"
