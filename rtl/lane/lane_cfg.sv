@@ -82,7 +82,11 @@ module lane_cfg (
     endfunction
 
     logic        req_sync;
-    logic        req_seen;
+    logic        req_taken;
+    logic        held_valid;
+    logic        held_we;
+    logic [7:0]  held_addr;
+    logic [31:0] held_wdata;
     logic        alive;
     logic        access;
     logic        write_access;
@@ -123,31 +127,52 @@ module lane_cfg (
         .sync_out (req_sync)
     );
 
+    // held fields, taken into the lane clock once the toggle has crossed
+    always_ff @(posedge clk) begin
+        if (hold) begin
+            req_taken  <= 1'b0;
+            held_valid <= 1'b0;
+        end else if (access) begin
+            held_valid <= 1'b0;
+        end else if (req_sync != req_taken) begin
+            req_taken  <= req_sync;
+            held_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (req_sync != req_taken) begin
+            held_we    <= cfg_we;
+            held_addr  <= cfg_addr;
+            held_wdata <= cfg_wdata;
+        end
+    end
+
     // slot position of the captured sample
     assign since_phase = sample_count - {12'd0, code_phase};
     assign slot_offset = since_phase[11:0];
     assign boundary = locked && slot_offset == 12'd0;
 
     // an access waits out a slot boundary, so that it sees one tag and state
-    assign access = req_sync != req_seen && !hold && alive && !boundary;
-    assign write_access = access && cfg_we;
+    assign access = held_valid && !hold && alive && !boundary;
+    assign write_access = access && held_we;
     assign running = state != Stopped;
 
     always_comb begin
         refused = 1'b0;
-        case (cfg_addr)
+        case (held_addr)
             AddrCarrierFreq: refused = running;
-            AddrSearch:      refused = cfg_wdata[16] && (running || search_busy || search_lock);
+            AddrSearch:      refused = held_wdata[16] && (running || search_busy || search_lock);
             AddrCodePhase:   refused = running || search_busy || search_lock;
             AddrTagRef:      refused = !locked || running;
-            AddrEnable:      refused = cfg_wdata[8] && !(tag_valid && tag_window(cfg_wdata[7:0], current_tag));
+            AddrEnable:      refused = held_wdata[8] && !(tag_valid && tag_window(held_wdata[7:0], current_tag));
             AddrOrder: begin
-                if (!order_valid(cfg_wdata[15:0]))
+                if (!order_valid(held_wdata[15:0]))
                     refused = 1'b1;
-                else if (cfg_wdata[24])
+                else if (held_wdata[24])
                     refused = running;
                 else
-                    refused = !(tag_valid && tag_window(cfg_wdata[23:16], current_tag));
+                    refused = !(tag_valid && tag_window(held_wdata[23:16], current_tag));
             end
             AddrTrack:       refused = running;
             AddrLoop:        refused = running;
@@ -160,14 +185,14 @@ module lane_cfg (
     // slot number of the first slot at or after a TAG_REF count, and the
     // distance of the slot in progress from it; only the half-range bit and
     // the tag bits of the distance matter
-    assign written_slot = 12'((cfg_wdata[31:8] - {12'd0, code_phase} + 24'd4095) >> 12);
+    assign written_slot = 12'((held_wdata[31:8] - {12'd0, code_phase} + 24'd4095) >> 12);
     assign written_distance = since_phase[23:12] - written_slot;
     assign written_behind = written_distance[11];
 
     // every change of the lock point drops the tag
     assign lose_tag = lock_lost || search_lock
-                   || (accepted && cfg_addr == AddrCodePhase)
-                   || (accepted && cfg_addr == AddrSearch && cfg_wdata[16]);
+                   || (accepted && held_addr == AddrCodePhase)
+                   || (accepted && held_addr == AddrSearch && held_wdata[16]);
 
     // the derotator starts from zero two samples before the start slot
     assign phase_clear = state == Pending && tag_valid && current_tag + 8'd1 == start_tag
@@ -239,43 +264,43 @@ module lane_cfg (
 
             // register writes
             if (accepted) begin
-                case (cfg_addr)
+                case (held_addr)
                     AddrStatus:
-                        if (cfg_wdata[6])
+                        if (held_wdata[6])
                             overflow_flag <= 1'b0;
                     AddrCarrierFreq:
-                        carrier_freq <= cfg_wdata[23:0];
+                        carrier_freq <= held_wdata[23:0];
                     AddrSearch: begin
-                        search_window <= cfg_wdata[11:0];
-                        search_blocks <= cfg_wdata[15:12];
-                        search_start  <= cfg_wdata[16];
-                        if (cfg_wdata[16])
+                        search_window <= held_wdata[11:0];
+                        search_blocks <= held_wdata[15:12];
+                        search_start  <= held_wdata[16];
+                        if (held_wdata[16])
                             locked <= 1'b0;
                     end
                     AddrSearchThreshold:
-                        search_threshold <= cfg_wdata[27:0];
+                        search_threshold <= held_wdata[27:0];
                     AddrCodePhase: begin
-                        code_phase <= cfg_wdata[11:0];
-                        locked     <= cfg_wdata[16];
+                        code_phase <= held_wdata[11:0];
+                        locked     <= held_wdata[16];
                     end
                     AddrTagRef: begin
-                        ref_tag    <= cfg_wdata[7:0];
-                        ref_sample <= cfg_wdata[31:8];
+                        ref_tag    <= held_wdata[7:0];
+                        ref_sample <= held_wdata[31:8];
                         ref_slot   <= written_slot;
                         if (!written_behind) begin
                             tag_valid   <= 1'b1;
                             tag_waiting <= 1'b0;
-                            current_tag <= cfg_wdata[7:0] + written_distance[7:0];
+                            current_tag <= held_wdata[7:0] + written_distance[7:0];
                         end else begin
                             tag_valid   <= 1'b0;
                             tag_waiting <= 1'b1;
                         end
                     end
                     AddrEnable:
-                        if (cfg_wdata[8]) begin
+                        if (held_wdata[8]) begin
                             if (state == Stopped) begin
                                 state     <= Pending;
-                                start_tag <= cfg_wdata[7:0];
+                                start_tag <= held_wdata[7:0];
                             end else if (state == Stopping) begin
                                 state <= Started;
                             end
@@ -286,24 +311,24 @@ module lane_cfg (
                                 state <= Stopping;
                         end
                     AddrOrder:
-                        if (cfg_wdata[24]) begin
-                            order         <= cfg_wdata[15:0];
+                        if (held_wdata[24]) begin
+                            order         <= held_wdata[15:0];
                             codes         <= codes_written;
                             order_waiting <= 1'b0;
                         end else begin
-                            order_pending <= cfg_wdata[15:0];
-                            order_tag     <= cfg_wdata[23:16];
+                            order_pending <= held_wdata[15:0];
+                            order_tag     <= held_wdata[23:16];
                             order_waiting <= 1'b1;
                         end
                     AddrCodes:
-                        codes_written <= cfg_wdata[23:0];
+                        codes_written <= held_wdata[23:0];
                     AddrTrack:
-                        steer_base <= cfg_wdata[23:0];
+                        steer_base <= held_wdata[23:0];
                     AddrLoop: begin
-                        code_shift     <= cfg_wdata[4:0];
-                        freq_shift     <= cfg_wdata[9:5];
-                        sym_shift      <= cfg_wdata[15:12];
-                        lock_threshold <= cfg_wdata[28:16];
+                        code_shift     <= held_wdata[4:0];
+                        freq_shift     <= held_wdata[9:5];
+                        sym_shift      <= held_wdata[15:12];
+                        lock_threshold <= held_wdata[28:16];
                     end
                     default: ;
                 endcase
@@ -332,7 +357,7 @@ module lane_cfg (
 
     // register read
     always_comb begin
-        case (cfg_addr)
+        case (held_addr)
             AddrLaneId:          read_value = LaneId;
             AddrStatus:          read_value = {4'd0, code_phase, current_tag, order_waiting, overflow_flag,
                                                search_found, search_done, search_busy, tag_valid,
@@ -358,13 +383,11 @@ module lane_cfg (
     // handshake state, cleared by the hold only
     always_ff @(posedge clk) begin
         if (hold) begin
-            req_seen  <= 1'b0;
             cfg_ack   <= 1'b0;
             cfg_rdata <= '0;
         end else if (access) begin
-            req_seen  <= req_sync;
             cfg_ack   <= !cfg_ack;
-            cfg_rdata <= cfg_we ? {24'd0, refused ? StatusRefused : StatusDone} : read_value;
+            cfg_rdata <= held_we ? {24'd0, refused ? StatusRefused : StatusDone} : read_value;
         end
     end
 
