@@ -196,7 +196,8 @@ module slot_stager (
     assign axis_tvalid = queue_valid[0];
     assign axis_tdata = queue_data[0];
     assign axis_tuser = queue_tag[0];
-    assign axis_tlast = queue_last[0];
+    // tlast is held low outside valid words, since the queue's last flags have no reset
+    assign axis_tlast = queue_valid[0] && queue_last[0];
 
     // a slot never streams from the buffer that is filling
     assert property (@(posedge clk) disable iff (!rst_n) !(write && stream_issue && fill_select == stream_select));
