@@ -179,7 +179,9 @@ Searcher
    samples of the dwell's start. The blocks start wherever the dwell is ready, so energies vary a little
    with the command's arrival; the peak hypothesis does not at the signal
    levels the bench uses. The correlator bank is clocked through one
-   ``clock_gate``, which is open only during a search (and in test mode).
+   ``clock_gate``, which is open only during a search, in reset (so that the
+   bank's registers clear even when reset is held from power-up) and in test
+   mode.
 
 Start and tags
    Slots exist once the lane is locked. The slot tag is the slot count modulo

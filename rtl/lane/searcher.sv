@@ -232,10 +232,12 @@ module searcher #(
 
     assign lock_phase = window_start + 12'(peak_hypothesis);
 
-    // correlator bank, clocked only during a search
+    // correlator bank, clocked only during a search and in reset; simulation
+    // clears a register on a falling reset or on a clock edge, and a reset that
+    // is low from power-up has no falling edge
     clock_gate u_bank_gate (
         .clk         (clk),
-        .enable      (busy),
+        .enable      (busy || !rst_n),
         .test_enable (test_mode),
         .gated_clk   (bank_clk)
     );

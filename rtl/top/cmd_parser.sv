@@ -196,6 +196,12 @@ module cmd_parser (
         endcase
     end
 
+    // the aligner's combining flag trails the branch sets while a combining point
+    // drains or a start rebases, so commands are decided only once both agree
+    logic settled;
+
+    assign settled = combining == (|(active | joining));
+
     // lane addresses answered without a transfer
     logic lane_address_bad;
 
@@ -251,69 +257,71 @@ module cmd_parser (
                 end
 
                 DECODE: begin
-                    status <= STATUS_DONE;
-                    state <= RESPOND;
-                    if (!is_read && !is_write) begin
-                        status <= STATUS_BAD;
-                    end else if (target < 4'd4) begin
-                        if (lane_address_bad) begin
+                    if (settled) begin
+                        status <= STATUS_DONE;
+                        state <= RESPOND;
+                        if (!is_read && !is_write) begin
                             status <= STATUS_BAD;
-                        end else begin
-                            operation <= SINGLE;
-                            lane_mask <= 4'b0001 << target[1:0];
-                            state <= NEXT;
-                        end
-                    end else if (target != TARGET_TOP) begin
-                        status <= STATUS_BAD;
-                    end else if (is_read) begin
-                        if (!top_read_legal) begin
+                        end else if (target < 4'd4) begin
+                            if (lane_address_bad) begin
+                                status <= STATUS_BAD;
+                            end else begin
+                                operation <= SINGLE;
+                                lane_mask <= 4'b0001 << target[1:0];
+                                state <= NEXT;
+                            end
+                        end else if (target != TARGET_TOP) begin
                             status <= STATUS_BAD;
-                        end
-                    end else begin
-                        case (address)
-                            8'h03: begin
-                                events <= (events & ~data[19:0]) | event_set;
-                            end
-                            8'h04: begin
-                                if (start_mask == 4'd0) begin
-                                    status <= STATUS_REFUSED;
-                                end else begin
-                                    operation <= START_READ;
-                                    lane_mask <= start_mask;
-                                    taken <= 1'b0;
-                                    state <= NEXT;
-                                end
-                            end
-                            8'h05: begin
-                                stop_request <= data[3:0];
-                            end
-                            8'h06: begin
-                                taken <= 1'b0;
-                                if (!order_legal(data[15:0]) || (immediate && combining)) begin
-                                    status <= STATUS_REFUSED;
-                                end else if (immediate) begin
-                                    order_immediate <= 1'b1;
-                                end else begin
-                                    operation <= ORDER_READ;
-                                    lane_mask <= ~held;
-                                    write_mask <= '0;
-                                    state <= NEXT;
-                                end
-                            end
-                            8'h07: begin
-                                if (combining) begin
-                                    status <= STATUS_REFUSED;
-                                end else begin
-                                    loop <= data[11:0];
-                                end
-                            end
-                            8'h0c: begin
-                                scratch <= data;
-                            end
-                            default: begin
+                        end else if (is_read) begin
+                            if (!top_read_legal) begin
                                 status <= STATUS_BAD;
                             end
-                        endcase
+                        end else begin
+                            case (address)
+                                8'h03: begin
+                                    events <= (events & ~data[19:0]) | event_set;
+                                end
+                                8'h04: begin
+                                    if (start_mask == 4'd0) begin
+                                        status <= STATUS_REFUSED;
+                                    end else begin
+                                        operation <= START_READ;
+                                        lane_mask <= start_mask;
+                                        taken <= 1'b0;
+                                        state <= NEXT;
+                                    end
+                                end
+                                8'h05: begin
+                                    stop_request <= data[3:0];
+                                end
+                                8'h06: begin
+                                    taken <= 1'b0;
+                                    if (!order_legal(data[15:0]) || (immediate && combining)) begin
+                                        status <= STATUS_REFUSED;
+                                    end else if (immediate) begin
+                                        order_immediate <= 1'b1;
+                                    end else begin
+                                        operation <= ORDER_READ;
+                                        lane_mask <= ~held;
+                                        write_mask <= '0;
+                                        state <= NEXT;
+                                    end
+                                end
+                                8'h07: begin
+                                    if (combining) begin
+                                        status <= STATUS_REFUSED;
+                                    end else begin
+                                        loop <= data[11:0];
+                                    end
+                                end
+                                8'h0c: begin
+                                    scratch <= data;
+                                end
+                                default: begin
+                                    status <= STATUS_BAD;
+                                end
+                            endcase
+                        end
                     end
                 end
 
@@ -322,7 +330,7 @@ module cmd_parser (
                         lane <= lowest(lane_mask);
                         bridge_start <= 4'b0001 << lowest(lane_mask);
                         state <= TRANSFER;
-                    end else begin
+                    end else if (settled) begin
                         case (operation)
                             START_READ: begin
                                 if ((start_mask & (active | joining)) != 4'd0

@@ -245,9 +245,11 @@ module phase_loop (
         end
     end
 
-    // loop bound: a pilot's phase applies ten cycles after its read, two inside the bound of twelve
-    assert property (@(posedge clk) disable iff (!rst_n)
-        table_valid |-> $past(issue_valid && issue_pilot, 9) && $past(issue_branch, 9) == table_branch);
+    // loop bound: a pilot's phase applies ten cycles after its read, two inside the bound of twelve;
+    // checked from the cycle after rst_n is seen high, as a random start can leave it high at the
+    // first edge, before its synchronizer has cleared
+    assert property (@(posedge clk) disable iff (!rst_n) rst_n |=>
+        (table_valid |-> $past(issue_valid && issue_pilot, 9) && $past(issue_branch, 9) == table_branch));
 
     // no symbol is derotated while its branch has a pilot update still in the pipeline
     logic [1:0] check_branch;
@@ -261,6 +263,6 @@ module phase_loop (
                             || (update_valid && update_branch == check_branch)
                             || (table_valid && table_branch == check_branch);
 
-    assert property (@(posedge clk) disable iff (!rst_n) entry_valid |-> !update_pending);
+    assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> (entry_valid |-> !update_pending));
 
 endmodule

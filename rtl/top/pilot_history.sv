@@ -133,7 +133,9 @@ module pilot_history (
         end
     end
 
-    // a pilot needs the single port twice, so pilots enter the loop at least two cycles apart
-    assert property (@(posedge clk) disable iff (!rst_n) !(pilot_read_valid && pilot_valid));
+    // a pilot needs the single port twice, so pilots enter the loop at least two cycles apart;
+    // checked from the cycle after rst_n is seen high, as a random start can leave it high
+    // at the first edge, before its synchronizer has cleared
+    assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> !(pilot_read_valid && pilot_valid));
 
 endmodule

@@ -199,7 +199,9 @@ module slot_stager (
     // tlast is held low outside valid words, since the queue's last flags have no reset
     assign axis_tlast = queue_valid[0] && queue_last[0];
 
-    // a slot never streams from the buffer that is filling
-    assert property (@(posedge clk) disable iff (!rst_n) !(write && stream_issue && fill_select == stream_select));
+    // a slot never streams from the buffer that is filling; checked from the cycle after
+    // rst_n is seen high, as a random start can leave it high at the first edge, before
+    // its synchronizer has cleared
+    assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> !(write && stream_issue && fill_select == stream_select));
 
 endmodule
