@@ -5,7 +5,7 @@ import zlib
 
 import numpy as np
 
-from shc_model import (SLOT_SAMPLES, LaneConfig, Order, TopConfig, channel_signs, combine,
+from shc_model import (SLOT_SAMPLES, LaneConfig, LaneResult, Order, TopConfig, channel_signs, combine,
                        run_lane, search_energies)
 from transmitter import Branch, Transmitter
 
@@ -78,6 +78,7 @@ class Case:
         self.samples = None
         self.starts = {}
         self.stop_lines = {}
+        self.early_runs = {}
         self.notes = []
         self.steer_limits = {}
 
@@ -139,13 +140,21 @@ class Case:
                             for lane in self.lanes}
 
     def run_lanes(self):
+        """Each lane from its start, after any earlier runs that a disable ended."""
         self.results = {}
         for lane, start in self.starts.items():
             samples_i, samples_q = self.sample_data[lane]
+            slot_line = lambda slot, lane=lane: self.slot_line(lane, slot)
+            config = self.lane_config(lane)
+            pieces = []
+            for first, stop in self.early_runs.get(lane, []):
+                end_line = self.slot_line(lane, stop + 1) + 1
+                pieces.append((run_lane(samples_i, samples_q, slot_line, first, self.order_at, config,
+                                        end_line), end_line))
             end_line = self.stop_lines.get(lane, self.samples)
-            self.results[lane] = run_lane(samples_i, samples_q,
-                                          lambda slot, lane=lane: self.slot_line(lane, slot),
-                                          start, self.order_at, self.lane_config(lane), end_line)
+            pieces.append((run_lane(samples_i, samples_q, slot_line, start, self.order_at, config,
+                                    end_line), end_line))
+            self.results[lane] = join_runs(pieces, config.steer_base)
 
     # common keys
 
@@ -232,6 +241,27 @@ class Case:
         return folder
 
 
+def join_runs(pieces, steer_base):
+    """One lane's runs, each with the line at which it stopped; in between, steer rests at steer_base."""
+    if len(pieces) == 1:
+        return pieces[0][0]
+    result = LaneResult()
+    result.steer = []
+    result.steer_lines = []
+    for number, (piece, stop_line) in enumerate(pieces):
+        result.symbols.update(piece.symbols)
+        steer = list(zip(piece.steer, piece.steer_lines))
+        if number < len(pieces) - 1:
+            steer.append((steer_base, stop_line))
+        for value, line in steer:
+            if not result.steer or value != result.steer[-1]:
+                result.steer.append(value)
+                result.steer_lines.append(line)
+        result.lock_lost = piece.lock_lost
+        result.last_slot = piece.last_slot
+    return result
+
+
 def check_codes(order):
     """Every pair of channels must be orthogonal over each symbol of the shorter code."""
     for first in order.channels:
@@ -268,6 +298,19 @@ def check_rules(case):
                 ahead = (tag - case.slot_at(lane, moment)) % 256
                 if not 4 <= ahead <= 127:
                     raise RuntimeError(f"{case.name}: tag {tag} is {ahead} ahead of lane {lane}")
+
+    # a lane's own ENABLE needs 2 slots, and the bench's commands take at most 300 lines
+    for index in range(params.get("enable_count", 0)):
+        lane = params[f"enable{index}_lane"]
+        line = params[f"enable{index}_after"]
+        value = params[f"enable{index}_value"]
+        if value & 0x100:
+            for moment in (line, line + 300):
+                ahead = (value - case.slot_at(lane, moment)) % 256
+                if not 2 <= ahead <= 127:
+                    raise RuntimeError(f"{case.name}: ENABLE tag {value & 255} is {ahead} ahead of lane {lane}")
+        if case.slot_at(lane, line) != case.slot_at(lane, line + 300):
+            raise RuntimeError(f"{case.name}: ENABLE of lane {lane} at line {line} too near a slot boundary")
     for lane in case.lanes:
         if params[f"lane{lane}_slot0"] < case.setup_lines:
             raise RuntimeError(f"{case.name}: lane {lane} slot0 before setup_lines")
@@ -338,7 +381,10 @@ def run_acquire():
     order = Order.pack({0: 32, 1: 64, 2: 128})
     codes = Order.pack_codes({1: 5, 2: 7})
     dwells = -(-256 // SEARCH_PHASES)
-    search_lines = SEARCH_START + dwells * (512 + 64)
+
+    # two blocks a dwell on three lanes, so that a dwell's blocks are summed
+    blocks = [2, 2, 1, 2]
+    search_lines = SEARCH_START + dwells * (512 * max(blocks) + 64)
     setup_lines = search_lines + 600
     case = Case("acquire", first_slot=70, first_line=setup_lines + 80, delays=[0, 60, 140, 230],
                 order=order, codes=codes, setup_lines=setup_lines, timing=-0.25, noise=24.0,
@@ -359,11 +405,11 @@ def run_acquire():
             raise RuntimeError(f"acquire lane {lane}: peak {lowest_peak}, ratio {neighbour_ratio:.2f}, "
                                f"far {highest_far}")
         case.params[f"lane{lane}_win"] = window
-        case.params[f"lane{lane}_nnc"] = 1
+        case.params[f"lane{lane}_nnc"] = blocks[lane]
         case.params[f"lane{lane}_peak"] = peak
-        case.params[f"lane{lane}_thresh"] = lowest_peak // 2
-        case.notes.append(f"lane {lane} peak {peak}: energy at least {lowest_peak}, "
-                          f"{neighbour_ratio:.2f} times its neighbours, others at most {highest_far}")
+        case.params[f"lane{lane}_thresh"] = blocks[lane] * lowest_peak // 2
+        case.notes.append(f"lane {lane} peak {peak} over {blocks[lane]} blocks: energy at least {lowest_peak} "
+                          f"a block, {neighbour_ratio:.2f} times its neighbours, others at most {highest_far}")
     return case
 
 
@@ -443,7 +489,32 @@ def run_reset_lane():
     finish(case, membership, start, last, 0,
            steer_limits={lane: lines[lane] - STEER_MARGIN for lane in lines},
            min_samples=lines[0] + PADDING)
+
+    # lane 0's reset cuts the last slot; its words up to the cut are expected as well
+    cut = start + 5
+    order = case.order_at(cut)
+    first = case.slot_line(0, cut)
+    kept = sum(1 for last_chip in order.last_chips if first + 2 * last_chip + 1 < lines[0])
+    samples_i, samples_q = case.sample_data[0]
+    padding = np.zeros(case.slot_line(0, cut + 1) + 2 - len(samples_i), dtype=np.int64)
+    tail = run_lane(np.concatenate([samples_i, padding]), np.concatenate([samples_q, padding]),
+                    lambda slot: case.slot_line(0, slot), start, case.order_at, case.lane_config(0))
+    values_i, values_q = tail.symbols[cut]
+    if len(values_i) < kept:
+        raise RuntimeError(f"reset_lane: lane 0 lost lock before its reset in slot {cut}")
+    symbols = {lane: dict(result.symbols) for lane, result in case.results.items()}
+    fill = order.slot_len - len(values_i)
+    symbols[0][cut] = (np.pad(values_i, (0, fill)), np.pad(values_q, (0, fill)))
+    membership[-1] = (0, (start, 0), None)
+    words, _ = combine(symbols, membership, case.order_at, start, cut, case.top_config)
+    case.words = words[:len(words) - order.slot_len + kept]
+    _, tag, data = case.words[-1]
+    case.words[-1] = (1, tag, data)
+    case.results[0].symbols[cut] = (values_i[:kept], values_q[:kept])
+    case.notes.append(f"lane 0 reset after {kept} symbols of slot {cut % 256}")
+
     case.common_params(0xF, start, start_after)
+    case.params["partial_tag"] = cut % 256
     case.params["reset_count"] = len(resets)
     for index, (lane, slot, fraction, cycles) in enumerate(resets):
         case.params[f"reset{index}_lane"] = lane
@@ -529,6 +600,13 @@ def run_join():
     join = start + 3
     if join < case.start_tag_for((2, 3), join_after):
         raise RuntimeError("join tag too early")
+
+    # lane 2 runs one slot on its own ENABLE while it waits to join, and restarts at the join tag
+    early = lane2_slot0 + 2
+    enables = [(case.slot_line(2, lane2_slot0) + 60, 0x100 | early % 256),
+               (case.slot_line(2, early) + 1500, 0x000),
+               (case.slot_line(2, early + 1) + 500, 0x100 | join % 256)]
+    case.early_runs = {2: [(early, early)]}
     case.starts = {0: start, 1: start, 3: start, 2: join}
     last = join + 1
     membership = [(0, (start, 0), None), (1, (start, 0), None),
@@ -538,8 +616,14 @@ def run_join():
     case.params["lane2_slot0"] = case.slot_line(2, lane2_slot0)
     case.params["lane2_tag0"] = lane2_slot0 % 256
     case.params["lane2_lock_line"] = lock_line
-    case.params["stop_mask"] = 0x8
-    case.params["stop_after"] = first_ready + 100
+    case.params["stop_count"] = 1
+    case.params["stop0_mask"] = 0x8
+    case.params["stop0_after"] = first_ready + 100
+    case.params["enable_count"] = len(enables)
+    for index, (line, value) in enumerate(enables):
+        case.params[f"enable{index}_lane"] = 2
+        case.params[f"enable{index}_after"] = line
+        case.params[f"enable{index}_value"] = value
     case.params["join_count"] = 1
     case.params["join0_mask"] = 0xC
     case.params["join0_tag"] = join % 256

@@ -609,8 +609,8 @@ module shc_tb;
     phase = phase_of_line(lane, lane_key(lane, "phase"));
     if (!status_word[0] || status_word[27:16] != phase)
       fail($sformatf("lane %0d after search: STATUS %08h, expected locked at code phase %03h", lane, status_word, phase));
-    $display("lane %0d search: peak %0d, found %0d, code phase %03h, done by line %0d",
-             lane, result[7:0], result[9], status_word[27:16], line_now());
+    $display("lane %0d search over %0d blocks: peak %0d, found %0d, energy %0d, code phase %03h, done by line %0d",
+             lane, lane_key(lane, "nnc"), result[7:0], result[9], energy[27:0], status_word[27:16], line_now());
   endtask
 
   task automatic write_tag_ref(int lane, int line, int tag);
@@ -758,7 +758,7 @@ module shc_tb;
   end
 
   // events after the start, in line order
-  typedef enum int {EventJoin, EventLock, EventStop, EventChange, EventLaneReset, EventCoreReset,
+  typedef enum int {EventJoin, EventLock, EventStop, EventEnable, EventChange, EventLaneReset, EventCoreReset,
                     EventRestart, EventReadyRelease} event_kind;
 
   typedef struct {
@@ -787,8 +787,10 @@ module shc_tb;
     for (int lane = 0; lane < 4; lane++)
       if (lanes[lane] && has_lock_line(lane))
         add_event(lane_key(lane, "lock_line"), EventLock, lane);
-    if (params.has("stop_after"))
-      add_event(key("stop_after"), EventStop, 0);
+    for (int number = 0; number < key("stop_count"); number++)
+      add_event(key($sformatf("stop%0d_after", number)), EventStop, number);
+    for (int number = 0; number < key("enable_count"); number++)
+      add_event(key($sformatf("enable%0d_after", number)), EventEnable, number);
     if (params.has("act_after"))
       add_event(key("act_after"), EventChange, 0);
     for (int reset = 0; reset < key("reset_count"); reset++)
@@ -874,6 +876,21 @@ module shc_tb;
     expect_register(TargetTop, TopStatus, 32'(1) << lane, 32'h0, "active bit of the reset lane");
   endtask
 
+  // the lane's own ENABLE register, outside a START
+  task automatic lane_enable_event(int number);
+    int lane;
+    logic [31:0] value;
+
+    lane = key($sformatf("enable%0d_lane", number));
+    value = 32'(key($sformatf("enable%0d_value", number)));
+    write_ok(4'(lane), LaneEnable, value);
+    expect_register(4'(lane), LaneEnable, value[8] ? 32'h0000_01FF : 32'h0000_0100, value, "ENABLE after a write");
+    if (value[8] && !steer_started[lane]) begin
+      steer_started[lane] = 1;
+      lane_steer_start(lane);
+    end
+  endtask
+
   task automatic run_schedule();
     build_schedule();
     foreach (schedule[k]) begin
@@ -891,7 +908,11 @@ module shc_tb;
         end
         EventStop: begin
           wait_line(item.line);
-          write_ok(TargetTop, TopStop, 32'(key("stop_mask")));
+          write_ok(TargetTop, TopStop, 32'(key($sformatf("stop%0d_mask", item.number))));
+        end
+        EventEnable: begin
+          wait_line(item.line);
+          lane_enable_event(item.number);
         end
         EventChange: begin
           wait_line(item.line);
@@ -1179,7 +1200,7 @@ module shc_tb;
     end
   endtask
 
-  // acquire: a search over the zero samples past the file finds the lowest hypothesis, below threshold
+  // acquire: a second search, over the zero samples past the file, restarts its peak at hypothesis 0
   task automatic search_silence();
     logic [31:0] result;
     logic [31:0] energy;
@@ -1188,9 +1209,6 @@ module shc_tb;
     wait_line(key("samples") + 64);
     for (int lane = 0; lane < 4; lane++) begin
       lane_steer_stop(lane);
-      start_pulse(0, 4'(1 << lane), 0.0, MinimumReset);
-      wait_pulse_done();
-      first_access_after_lane_reset(lane);
       write_ok(4'(lane), LaneSearchThreshold, 32'h1);
       write_ok(4'(lane), LaneSearch, 32'h0001_0000);
     end
@@ -1444,6 +1462,8 @@ module shc_tb;
       stream.set_ready(key("tready_percent"));
     for (int loose = 0; loose < key("loose_count"); loose++)
       stream.set_loose(8'(key($sformatf("loose%0d", loose))));
+    if (params.has("partial_tag"))
+      stream.set_partial(8'(key("partial_tag")));
     if (params.has("tready_release_line"))
       stream.holding = 1;
 

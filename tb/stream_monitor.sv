@@ -34,6 +34,7 @@ module stream_monitor (
   bit have_previous_tag;
   logic [7:0] previous_tag;
   bit loose_tag [256];
+  bit partial_tag [256];
   bit resync_pending;
   logic [7:0] resync_tag;
   bit done;
@@ -71,8 +72,10 @@ module stream_monitor (
     current_tag = '0;
     have_previous_tag = 0;
     previous_tag = '0;
-    foreach (loose_tag[t])
+    foreach (loose_tag[t]) begin
       loose_tag[t] = 0;
+      partial_tag[t] = 0;
+    end
     resync_pending = 0;
     resync_tag = '0;
     done = 0;
@@ -148,6 +151,11 @@ module stream_monitor (
     loose_tag[tag] = 1;
   endfunction
 
+  // a slot that combining may leave early, with tlast on its last word
+  function automatic void set_partial(logic [7:0] tag);
+    partial_tag[tag] = 1;
+  endfunction
+
   // after a core reset the next slot must be `tag`, and slots before it are lost
   function automatic void resync(logic [7:0] tag);
     if (in_slot && matched_slot >= 0)
@@ -177,7 +185,10 @@ module stream_monitor (
     if (matched_slot >= 0) begin
       if (word_in_slot == slot_length[matched_slot] && by_tlast)
         whole_slots_matched++;
-      else begin
+      else if (partial_tag[current_tag] && by_tlast && word_in_slot < slot_length[matched_slot]) begin
+        if (matched_slot == slot_count - 1)
+          done = 1;
+      end else begin
         report($sformatf("slot tag %0d ended after %0d words, expected %0d",
                          current_tag, word_in_slot, slot_length[matched_slot]));
         mismatches++;
@@ -252,6 +263,8 @@ module stream_monitor (
         mismatches++;
       end else begin
         want = expected[slot_start[matched_slot] + word_in_slot];
+        if (partial_tag[current_tag] && word[40])
+          want[40] = 1'b1;
         if (word[40:32] != want[40:32] || (word[31:0] != want[31:0] && !loose_tag[current_tag])) begin
           report($sformatf("word %0d (slot tag %0d index %0d): got last %0d tag %0d data %08h, expected last %0d tag %0d data %08h",
                            slot_start[matched_slot] + word_in_slot, current_tag, word_in_slot,
