@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 LEVELS := shc_lane shc
 STAMPS := build/stamps
@@ -9,7 +10,7 @@ SIGNOFF_JOBS := 4
 OPENROAD := openroad -no_splash -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eq eq-place early early-ci bench place ci signoff FORCE
+.PHONY: all synth eq eq-place early early-ci bench bench-lane coverage place layout ci signoff FORCE
 
 all: synth
 
@@ -18,18 +19,19 @@ rtl_files = $(shell sed -e 's@//.*@@' -e 's@#.*@@' -e '/^[[:space:]]*[-+]/d' rtl
 kit_libs := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-signoff_config = signoff/$(1).toml signoff/$(1).limits.toml $(if $(filter shc,$(1)),design.json,designs/$(1).json)
+signoff_config = signoff/$(1).toml signoff/$(1).limits.toml signoff/pending \
+  $(if $(filter shc,$(1)),design.json signoff/shc_lane_placed.toml signoff/shc_lane_none.toml,designs/$(1).json)
 constraints = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/common.sdc
-lane_views = $(if $(filter shc,$(1)),$(wildcard $(PNR_DIR)/shc_lane/shc_lane.lef $(PNR_DIR)/shc_lane/shc_lane_*.lib))
 
 # content stamps
-# $(call stamp,NAME,FILES,VERSION) names a file that is rewritten only when the content of FILES or the
-# tool version changes, so a stage that depends on it is redone for a change of content, never of date
+# $(call stamp_rule,NAME,FILES,VERSION,HASHED) writes a file that changes only with the content of FILES
+# and HASHED or with the version, so that a stage redoes for a change of content and never of date alone.
+# FILES are made first where a rule makes them, HASHED files only count where they already stand.
 stamp = $(STAMPS)/$(1).sha256
 define stamp_rule
 $(STAMPS)/$(1).sha256: FORCE $(2)
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new && echo '$(3)' >> $$@.new
+	@sha256sum $(2) $(4) > $$@.new && echo '$(3)' >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -69,11 +71,18 @@ eq-place: $(STAMPS)/eq-shc_lane-place.pass
 EARLY_shc_lane ?= build/synth/shc_lane/synth.v
 EARLY_shc ?= build/synth/shc/synth.v
 
+# The top takes the lane's views once the layout has written all four, and the lane's RTL ports before
+# that. The views are only read here, because a rule that made them would start the lane's layout.
+lane_view_files := $(addprefix $(PNR_DIR)/shc_lane/,shc_lane.lef shc_lane_slow.lib shc_lane_typ.lib shc_lane_fast.lib)
+LANE_VIEWS ?= $(if $(filter-out $(wildcard $(lane_view_files)),$(lane_view_files)),none,placed)
+early_options_shc = -D lane_views=$(LANE_VIEWS)
+early_hashed_shc = $(if $(filter placed,$(LANE_VIEWS)),$(lane_view_files))
+
 define early_rules
-$(eval $(call stamp_rule,early-$(1),$(EARLY_$(1)) $(call constraints,$(1)) $(call signoff_config,$(1)) $(call lane_views,$(1)),$(SIGNOFF_VERSION) $(EARLY_$(1))))
+$(eval $(call stamp_rule,early-$(1),$(EARLY_$(1)) $(call constraints,$(1)) $(call signoff_config,$(1)),$(SIGNOFF_VERSION) $(EARLY_$(1)) $(early_options_$(1)),$(early_hashed_$(1))))
 $(STAMPS)/early-$(1).pass: $(call stamp,early-$(1))
 	@rm -f $$@
-	$(SIGNOFF) run signoff/$(1).toml --early $(EARLY_$(1)) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(1).toml --early $(EARLY_$(1)) $(early_options_$(1)) -j $(SIGNOFF_JOBS)
 	@touch $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
@@ -84,25 +93,40 @@ early: $(foreach level,$(LEVELS),$(STAMPS)/early-$(level).pass)
 early-ci: $(PNR_DIR)/shc_lane/3_place_global.def
 	$(MAKE) early EARLY_shc_lane=$(PNR_DIR)/shc_lane/3_place_global.def
 
-# bench on the RTL
+# bench and mutants on the RTL, for each level
+BENCH_CHECKS_shc := lock,design,bench,mutants
+BENCH_CHECKS_shc_lane := lock,design,bench
 bench_files := $(shell find tb tests/cases -type f 2>/dev/null) $(call rtl_files,shc)
-$(eval $(call stamp_rule,bench,rtl/shc.f $(bench_files) $(call signoff_config,shc),$(SIGNOFF_VERSION)))
-$(STAMPS)/bench.pass: $(call stamp,bench)
-	@rm -f $@
-	$(SIGNOFF) run signoff/shc.toml --only lock,design,bench --out build/signoff/shc.bench -j $(SIGNOFF_JOBS)
-	@touch $@
 
-bench: $(STAMPS)/bench.pass
+define bench_rules
+$(eval $(call stamp_rule,bench-$(1),rtl/shc.f $(bench_files) $(call signoff_config,$(1)),$(SIGNOFF_VERSION) $(BENCH_CHECKS_$(1))))
+$(STAMPS)/bench-$(1).pass: $(call stamp,bench-$(1))
+	@rm -f $$@
+	$(SIGNOFF) run signoff/$(1).toml --only $(BENCH_CHECKS_$(1)) --out build/signoff/$(1).bench -j $(SIGNOFF_JOBS)
+	@touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call bench_rules,$(level))))
+
+bench: $(STAMPS)/bench-shc.pass
+
+bench-lane: $(STAMPS)/bench-shc_lane.pass
+
+# coverage of the RTL by every bench run, outside CI until the RTL is frozen
+coverage:
+	$(SIGNOFF) run signoff/shc.toml --only coverage --out build/signoff/shc.coverage -j $(SIGNOFF_JOBS)
 
 # layout
 place: pnr-place
 
-# continuous integration
-ci: bench pnr-ci eq-place early-ci
+layout: pnr-final
 
-# whole sign-off of every level, the lane first
-signoff: synth place
+# continuous integration, step by step in .ci/run
+ci: bench bench-lane synth eq pnr-ci eq-place early-ci
+
+# whole sign-off of every level, the lane first, then the project's own checks
+signoff: synth layout
 	$(SIGNOFF) run signoff/shc_lane.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/shc.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) checks
 
 FORCE:

@@ -45,11 +45,23 @@
   ],
   "bench": {
     "top": "shc_tb",
-    "files": ["tb/shc_tb.sv"],
+    "files": ["tb/case_params.sv", "tb/lane_source.sv", "tb/stream_monitor.sv", "tb/shc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=ppm_delay",
+      "+test=acquire",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_lane",
+      "+test=reset_min",
+      "+test=backpressure",
+      "+test=reconfig",
+      "+test=join",
+      "+test=fade"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/shc_model.py",

@@ -60,8 +60,7 @@ foreach lane $lanes {
 }
 
 # crossings between core_clk and each lane clock, bounded over the flat path from the launch flop to
-# the first synchronizer flop; of each bound the lane holds 2.0 ns inside its own pins, and 5.0 ns for
-# the held configuration inputs
+# the first synchronizer flop, of which the lane holds 2.0 ns inside its own pins
 foreach lane $lanes {
     set toward_core [get_pins "u_lane${lane}/wr_gray[*] u_lane${lane}/cfg_ack u_lane${lane}/cfg_rdata[*] u_lane${lane}/locked"]
     set toward_lane [get_pins "u_lane${lane}/rd_gray[*] u_lane${lane}/cfg_req u_lane${lane}/cfg_we u_lane${lane}/cfg_addr[*] u_lane${lane}/cfg_wdata[*]"]

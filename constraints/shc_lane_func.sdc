@@ -26,17 +26,20 @@ if {[info exists test_pins] && $test_pins eq "held"} {
 source $here/common.sdc
 source /opt/signoff/sdc.tcl
 
-# front end, from the lane_clk pin
-# samples: the top's 7.3 / 0.5 ns at the forwarded clock's pin, plus up to 0.2 ns of the top's input
-# buffer and wire, less up to 0.3 ns of the top's clock mux and root buffer ahead of lane_clk
+# front end, from the mean lane_clk arrival
+# The top times these ports from its laneN_clk pin, and the lane clock reaches the lane's registers up
+# to 2.7 ns after that pin, so each budget here covers the whole range of insertion. The samples keep
+# the top's 7.3 ns max plus 0.2 ns for the top's input buffer and wire, and its 0.5 ns min less the
+# 2.7 ns of insertion. The lane therefore repairs the hold of its sample capture on its own.
+set lane [at_mean_arrival lane_clk]
 set samples [get_ports {sample_i[*] sample_q[*]}]
-set_input_delay -clock lane_clk -max 7.5 $samples
-set_input_delay -clock lane_clk -min 0.2 $samples
+set_input_delay {*}$lane -max 7.5 $samples
+set_input_delay {*}$lane -min -2.2 $samples
 
-# steering word: the top's 6.5 ns, plus 0.2 ns of the top's wire and output buffer and 0.3 ns by which
-# lane_clk lags the top's pin
-set_output_delay -clock lane_clk -max 7.0 [get_ports steer[*]]
-set_output_delay -clock lane_clk -min 0.0 [get_ports steer[*]]
+# The steering word keeps the top's 6.5 ns plus the 2.7 ns of insertion and 0.2 ns for the top's wire
+# and output buffer.
+set_output_delay {*}$lane -max 9.4 [get_ports steer[*]]
+set_output_delay {*}$lane -min 0.0 [get_ports steer[*]]
 
 # buffer read port, from the mean core_clk arrival
 # rd_en and rd_addr leave a buf_reader register beside the lane's east edge and reach the SRAM's B port
@@ -52,7 +55,6 @@ set_output_delay {*}$core -max 3.0 [get_ports rd_data[*]]
 set_output_delay {*}$core -min 0.0 [get_ports rd_data[*]]
 
 # scan outputs in the functional mode, where every chain ends on the lane_clk tree
-set lane [at_mean_arrival lane_clk]
 set_output_delay {*}$lane -max 4.0 [get_ports scan_out[*]]
 set_output_delay {*}$lane -min 0.0 [get_ports scan_out[*]]
 
@@ -72,9 +74,9 @@ set_false_path -hold -from [get_ports cfg_req]
 
 set held [get_ports {cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_input_delay -clock core_clk 0.0 $held
-# write enable, address and data held while the toggle crosses: lane_cfg decodes them straight from
-# the pins, so the lane takes 5.0 ns of the 6.0 ns and the top 1.0 ns from its launch flop to the pin
-set_max_delay 5.0 -ignore_clock_latency -from $held -to [get_clocks lane_clk]
+# write enable, address and data are held while the toggle crosses and registered on the synchronized
+# toggle before any decode, so they take the same 2.0 ns share
+set_max_delay 2.0 -ignore_clock_latency -from $held -to [get_clocks lane_clk]
 # asynchronous crossing, no hold check
 set_false_path -hold -from $held
 

@@ -23,17 +23,43 @@
     {"port": "lane_clk", "period_ns": 16.275, "target_ns": 16.275}
   ],
   "reset": {"port": "lane_rst_n", "active": "low", "sync": false},
-  "more_resets": [
-    {"port": "core_rst_n", "active": "low", "sync": false}
-  ],
+  "more_resets": [{"port": "core_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "shc_tb",
-    "files": ["rtl/common/sram_1p_512x32.sv", "rtl/common/clock_mux.sv", "rtl/top/buf_reader.sv", "rtl/top/lane_cfg_bridge.sv", "rtl/top/cmd_parser.sv", "rtl/top/aligner.sv", "rtl/top/phase_loop.sv", "rtl/top/pilot_history.sv", "rtl/top/mrc.sv", "rtl/top/slot_stager.sv", "rtl/top/shc.sv", "tb/shc_tb.sv"],
+    "files": [
+      "rtl/common/sram_1p_512x32.sv",
+      "rtl/common/clock_mux.sv",
+      "rtl/top/buf_reader.sv",
+      "rtl/top/lane_cfg_bridge.sv",
+      "rtl/top/cmd_parser.sv",
+      "rtl/top/aligner.sv",
+      "rtl/top/phase_loop.sv",
+      "rtl/top/pilot_history.sv",
+      "rtl/top/mrc.sv",
+      "rtl/top/slot_stager.sv",
+      "rtl/top/shc.sv",
+      "tb/case_params.sv",
+      "tb/lane_source.sv",
+      "tb/stream_monitor.sv",
+      "tb/shc_tb.sv"
+    ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 12,
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ppm_delay",
+      "+test=acquire",
+      "+test=config",
+      "+test=reset_core",
+      "+test=reset_lane",
+      "+test=reset_min",
+      "+test=backpressure",
+      "+test=reconfig",
+      "+test=join",
+      "+test=fade"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/shc_model.py",

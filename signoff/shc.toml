@@ -1,5 +1,9 @@
-include = "signoff/shc.limits.toml"
+include = ["signoff/shc.limits.toml", "signoff/shc_lane_$lane_views.toml"]
 design = "design.json"
+
+# the lane's views from its layout ("placed"), or its RTL's ports alone for an early run before it has any ("none")
+[vars]
+lane_views = "placed"
 
 [files]
 synth = "build/synth/shc/synth.v"
@@ -20,12 +24,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "shc_lane"
-lef = "build/pnr/shc_lane/shc_lane.lef"
-gds = "build/pnr/shc_lane/final.gds"
-lib = { slow = "build/pnr/shc_lane/shc_lane_slow.lib", typical = "build/pnr/shc_lane/shc_lane_typ.lib", fast = "build/pnr/shc_lane/shc_lane_fast.lib" }
 
 # resets count from their pins, and their bound is a set_max_delay
 [[timing.port]]

@@ -18,16 +18,20 @@ sdc = ["constraints/shc_lane_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the top's SRAM, simulated only, since the lane is tested where it stands in the top's bench
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 # the lane's share of the top's port budgets, derived beside the functional constraints
 [[timing.port]]
 name = "sample_*"
 modes = ["func"]
-input_ns = [0.2, 7.5]
+input_ns = [-2.2, 7.5]
 
 [[timing.port]]
 name = "steer*"
 modes = ["func"]
-output_ns = [0.0, 7.0]
+output_ns = [0.0, 9.4]
 
 [[timing.port]]
 name = "rd_en"

@@ -1,0 +1,2 @@
+[[macro]]
+name = "shc_lane"
