@@ -1,0 +1,221 @@
+Runs
+====
+
+Every synthesis and layout run of a level has a row below, in the order in
+which the runs were made. Synthesis figures are the synthesis tool's own
+estimate with ideal clocks. Layout figures come from the flow's reports in
+``build/pnr/LEVEL/reports`` and its logs, at the last stage that the run
+reached, and no sign-off run has judged any of them yet. Setup slack (WNS,
+TNS) is at the slow corner and hold slack at the worse of the slow and fast
+corners, all in ns. Overflow is the placer's final overflow for a run that
+stopped at placement, and the global router's count of gcell edges with more
+wires than free tracks for a routed one. DRC is the detailed router's count.
+Area is the standard-cell area in um2, without SRAMs and, at the top, without
+the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 18 8 9 8 10 6 10 15
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - P1
+     - ``shc``
+     - detailed placement, on a netlist before S1
+     - -6.08
+     - -697.29
+     - -0.50
+     - 0.095
+     - not routed
+     - 294,372
+     -
+   * - S1
+     - ``shc_lane``
+     - synthesis, held configuration inputs at 5.0 ns
+     - +0.14
+     - 0
+     -
+     -
+     -
+     - 293,945
+     - `lane_held_inputs.rst <lane_held_inputs.rst>`_
+   * - S1
+     - ``shc``
+     - synthesis
+     - +0.08
+     - 0
+     -
+     -
+     -
+     - 247,545
+     -
+   * - P1
+     - ``shc_lane``
+     - detailed placement, on S1
+     - -2.19
+     - -445.29
+     - -0.61
+     - 0.098
+     - not routed
+     - 350,297
+     - `lane_held_inputs.rst <lane_held_inputs.rst>`_
+   * - S2
+     - ``shc_lane``
+     - synthesis, held configuration inputs registered, 2.0 ns
+     - +0.005
+     - 0
+     -
+     -
+     -
+     - 297,702
+     - `lane_held_inputs.rst <lane_held_inputs.rst>`_,
+       `lane_port_budgets.rst <lane_port_budgets.rst>`_
+   * - S2
+     - ``shc``
+     - synthesis
+     - +0.08
+     - 0
+     -
+     -
+     -
+     - 247,545
+     - `early_top_views.rst <early_top_views.rst>`_,
+       `bench_mutants.rst <bench_mutants.rst>`_
+   * - P2
+     - ``shc_lane``
+     - final, with its three timing views, on S2
+     - +0.94
+     - 0
+     - +0.08
+     - 8 edges
+     - 0
+     - 370,074
+     - `lane_port_budgets.rst <lane_port_budgets.rst>`_
+   * - P2
+     - ``shc``
+     - final, on S2 with the lane views of P2
+     - +1.08
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - 324,466
+     - `early_top_views.rst <early_top_views.rst>`_
+   * - C1, C2
+     - ``shc_lane``
+     - global placement, two CI runs on clean clones, on S2
+     -
+     -
+     -
+     - 0.100
+     - not routed
+     - 331,843
+     -
+   * - P3
+     - ``shc_lane``
+     - final, with its three timing views, on S2
+     - +0.82
+     - 0
+     - +0.06
+     - 2 edges
+     - 0
+     - 370,800
+     -
+   * - P3
+     - ``shc``
+     - final, on S2 with the lane views of P3
+     - +0.91
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 311,943
+     -
+   * - S3
+     - ``shc_lane``
+     - synthesis, after changes to the searcher
+     - +1.06
+     - 0
+     -
+     -
+     -
+     - 297,498
+     -
+   * - S3
+     - ``shc``
+     - synthesis, after changes to the phase loop, pilot history and slot
+       stager
+     - +0.01
+     - 0
+     -
+     -
+     -
+     - 247,182
+     -
+   * - P4
+     - ``shc_lane``
+     - final, with its three timing views, on S3, outline 2,260.8 x 438.5 um
+     - +0.90
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 370,922
+     -
+   * - P4
+     - ``shc``
+     - final, on S3 with the lane views of P4
+     - +0.80
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 317,682
+     -
+   * - S4
+     - ``shc``
+     - synthesis in CI on a clean clone, after further phase loop changes
+     - +0.13
+     - 0
+     -
+     -
+     -
+     - 247,869
+     -
+   * - C3
+     - ``shc_lane``
+     - global placement, CI on a clean clone, on S3, new lane outline
+     -
+     -
+     -
+     - 0.098
+     - not routed
+     - 331,424
+     -
+
+Notes on the rows:
+
+- The P1 rows time the design with ideal clocks, before the clock tree and
+  hold repair.
+- P2 to P4 reached the end of the layout flow. The slack figures are the
+  flow's own, with its own parasitics, and the top's are read through the
+  lane's Liberty views, so paths inside the lanes are not in them.
+- The layout's make repeated S3 once, with the same figures. A lane run that
+  stopped at global placement between P3 and P4 left no report and has no
+  row.
+- The project's utilization and floorplan check ran in CI on C1 and C2
+  (50.9% as placed and 56.0% with the allowance for repair and the tree) and
+  on C3 (49.6% as placed, 56.0% with the allowance), with every floorplan and
+  scan target met, and on P1 of ``shc`` (55.2%). It has not run on P2 to P4.
+- None of these layouts has been through the sign-off command's timing,
+  layout or deck checks. The project's flat timing, Gray report, scan flush
+  and four-state reset check keep their own reports and are not summarized
+  here.
