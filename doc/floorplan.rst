@@ -8,6 +8,12 @@ whole number of sites and rows inside margins of 4.80 um (ten sites) on the
 east and west and 3.78 um (one row) on the north and south. The floorplan
 follows *Wurtzite-SHC specification*, section "Floorplan".
 
+The layout reads the technology LEF, cell LEF and cell Liberty of the
+OpenROAD flow's ihp-sg13g2 platform, the views that the sign-off command
+reads, and the SRAM views of the kit. The kit's own technology LEF has a via
+rule (``viaTop1Array``) that the platform's lacks, and a DEF that used it
+could not be read at sign-off.
+
 Utilization
 -----------
 
@@ -20,16 +26,17 @@ the reader strip all count. Both levels are held to 56% within 2 points.
 
 The outline is sized from the synthesized netlists. Flops count as the scan
 flops that replace them, and the buffers that synthesis added are left out,
-because the floorplan removes them. Repair and the clock tree then add about
-10%: the first placed lane gained 8.7% in ``repair_design`` alone, as the
-kit's fanout limit of 8 buffers every wide net. Before repair the figure is
-therefore judged as measured times 1.10.
+because the floorplan removes them. Repair, port buffers, hold cells, the
+clock trees and antenna diodes then add about 13%, since the kit's fanout
+limit of 8 buffers every wide net. The first routed levels gained 11.9%
+(lane) and 14.2% (top) over the figure before repair. Before repair the
+figure is therefore judged as measured times 1.13.
 
 Outline
 -------
 
 The two outlines are worked out together. The lane's core area is its cells
-times 1.10 over 0.56, plus its SRAMs. The top is a 3:2 die whose core is four
+times 1.13 over 0.56, plus its SRAMs. The top is a 3:2 die whose core is four
 lane heights and three channels high, and its placeable area is what that die
 leaves beside the lane stack. The top's area is therefore the small difference
 of two large ones: one row more of lane height moves it by some five points
@@ -37,20 +44,19 @@ of two large ones: one row more of lane height moves it by some five points
 56% with its channel nearest 15 um, and then the channel, on the 0.42 um
 track pitch between 10 and 30 um, that brings the top nearest 56%.
 
-With the plan's estimates of 16,000 cells a lane and 14,000 in the top, at
-about 20 um2 a cell after scan and repair, the netlists hold 290,909 um2 and
-254,545 um2 before repair. The outline then comes out as follows.
+The present synthesis gives 331,358 um2 in a lane and 278,238 um2 in the top
+before repair, and the outline comes out as follows.
 
 ============================ ======================================
 Figure                       Value
 ============================ ======================================
-lane core                    108 rows of 4,454 sites, 872,784 um2
-lane die                     2,147.52 x 415.80 um
-lane placeable area          571,484 um2 (56.0% with repair)
-channel                      17.64 um
-top core                     454 rows of 5,366 sites
-top die                      2,585.52 x 1,723.68 um (3:2)
-top placeable area           495,614 um2 (56.5% with repair)
+lane core                    114 rows of 4,690 sites, 970,087 um2
+lane die                     2,260.80 x 438.48 um
+lane placeable area          668,787 um2 (56.0% with repair)
+channel                      16.38 um
+top core                     477 rows of 5,638 sites
+top die                      2,715.93 x 1,810.62 um (3:2)
+top placeable area           563,995 um2 (55.7% with repair)
 ============================ ======================================
 
 For the same cells, a taller lane gives the top less room:
@@ -58,9 +64,9 @@ For the same cells, a taller lane gives the top less room:
 ========== =========== ============ ========================
 Lane rows  Lane sites  Top channel  Top with repair
 ========== =========== ============ ========================
-108        4,454       17.64 um     56.5%
-110        4,373       10.08 um     47.8%
-112        4,295       10.08 um     37.6%
+114        4,690       16.38 um     55.7%
+115        4,649       10.08 um     53.5%
+116        4,609       10.08 um     46.9%
 ========== =========== ============ ========================
 
 The flow recomputes the outline from every synthesis and prints it in its
@@ -79,7 +85,7 @@ so they take the east 1,381 um. Their pins all lie on the south edge and face
 the logic strip. A keep-out of 10 um surrounds each SRAM: the rows are cut
 back by that much and a hard placement blockage covers it, so that the router
 reaches every pin from the south. The strip under the SRAMs is as high as the
-core less 229.77 um (170.91 um in the example above).
+core less 229.77 um (201.15 um in the outline above).
 
 Regions
 ~~~~~~~
@@ -211,20 +217,171 @@ TopMetal1 straps         north-south 2.2        75.6           13.6
 TopMetal2 straps         east-west   4.0        lane pitch / 4 14.0
 ======================== =========== ========== ============== ===========
 
+Placement
+---------
+
+Global placement runs with the unit regions at a target density of 0.64 and
+leaves timing aside. The regions are then released. Detailed placement first
+puts a buffer on every port, so that no port meets logic directly, then
+repairs slew, capacitance and fanout, and repairs setup at the slow corner
+against ideal clocks. Hold waits for the trees.
+
 Scan chains
 -----------
 
 Every flop becomes the kit's scan flop of the same function after the
 floorplan (``sg13g2_dfrbp`` to ``sg13g2_sdfrbp``, ``sg13g2_dfrbpq`` to
 ``sg13g2_sdfrbpq``), with ``SCE`` on ``scan_en``. After global placement each
-level is stitched into four chains along serpentine bands. Each chain starts
-and ends on the level's main clock (``lane_clk`` in a lane, ``core_clk`` in
-the top), and the flops of any other clock ride in the middle of the last
-chains behind an ``sg13g2_dllrq_1`` lockup latch, which is open while the
-launching clock is low and has its reset tied inactive. No chain ends on the
-first stage of a synchronizer. In the functional mode a path that leaves a
-lockup latch joins two unrelated clocks, so the layout flow bounds it by a
-plain 4.0 ns delay and gives it no hold check.
+level is stitched into four chains of near equal length. Along every chain the
+clocks follow a fixed order, each in serpentine bands across the core, so
+every chain ends on the last clock of that order, whose tree times the scan
+outputs in the functional mode.
+
+===== ============================================ ==============
+Level Clock order along a chain                    Chains end on
+===== ============================================ ==============
+lane  ``core_clk``, ``lane_clk``                   ``lane_clk``
+top   ``lane0_clk`` to ``lane3_clk``, ``core_clk`` ``core_clk``
+===== ============================================ ==============
+
+Where a chain passes to the next clock, an ``sg13g2_dllrq_1`` lockup latch,
+open while the launching clock is low and with its reset tied inactive, is put
+between the two flops. The lane's 68 ``core_clk`` flops all fall in the first
+chain, so a lane has one lockup latch. The top has no flop on a lane clock.
+No chain ends on the first stage of a synchronizer, whose output would then
+reach a scan port unsynchronized: the nearest other flop of the last clock
+takes the end. In the functional mode a path that leaves a lockup latch joins
+two unrelated clocks, so the layout flow bounds it by a plain 4.0 ns delay
+and gives it no hold check.
+
+Repair may later drive a scan input through buffers, hold delay cells or a
+pair of inverters. The floorplan check follows chains through all three.
+
+Clock trees
+-----------
+
+The trees are built after detailed placement. A leaf drives at most eight
+sinks, the kit's fanout limit, and spans at most 60 um. The tree builder's
+own skew limit is held at 0.15 ns a tree among the tool settings in
+``tools/``: left free, it clocked the lane's SRAM read ports 0.7 ns ahead of
+their read registers, which helps the read paths but breaks the skew targets.
+
+In a lane, ``lane_clk`` reaches the SRAM write ports and every lane register,
+the searcher bank behind its clock gate, and ``core_clk`` the SRAM read
+ports, the read registers and the synchronizers into the core. The tree
+builder balances the gated bank against the free branch. The clock report of
+the stage lists the arrival at every sink by the gate it hangs behind, so a
+bank left early or late shows as a group of its own, and is then balanced by
+hand.
+
+At the top, ``core_clk`` reaches the top's registers, its three SRAMs and each
+lane's ``core_clk`` pin. The tree builder counts the lane's own tree into the
+arrival at that pin, as the lane's timing view gives it, so every core sink
+of the top and the lanes is balanced together. Each lane clock runs from its
+pin through its clock mux to the lane's ``lane_clk`` pin in the west strip.
+``scan_clk`` is no clock of the functional constraints, so repair treats its
+net as data. In the clock stage the five clock mux inputs are put back on the
+net of its port buffer, the clock is created for a moment with ``test_mode``
+held at 1, and that net alone is built, balanced against the trees behind the
+muxes, with the functional trees held. The lanes' trees run longer behind
+their muxes than the core tree, so any mux input that the scan clock still
+reaches more than 0.1 ns early gets delay cells, and shift sees one tree.
+Left apart by 1 ns, the lanes' Gray outputs missed hold at the top's
+synchronizers in shift.
+
+Once the trees stand, the constraints are read again with propagated clocks
+(``clock_tree_built`` set), so that the port budgets count from the mean
+arrival of each clock's registers. Setup and hold are then repaired at the
+slow and fast corners together, with a hold margin of 0.1 ns, which the
+SRAM data inputs need.
+
+Routing and finishing
+---------------------
+
+=========== ==================== ===================
+Level       Signal layers        Clock layers
+=========== ==================== ===================
+lane        Metal2 to Metal5     Metal3 to Metal5
+top         Metal2 to TopMetal1  Metal3 to TopMetal1
+=========== ==================== ===================
+
+Global routing gets 65% less capacity on Metal2, 50% less on Metal3 and 15%
+less above, because a crowded Metal2 slows detailed routing most. Timing is
+repaired again on the global routes, at both corners, and the nets that the
+repair touched are routed again. Antenna violations are then repaired with
+diodes, keeping 10% below the kit's ratios. At the top, every lane input pin
+and every gate that a lane output drives gets an ``sg13g2_antennanp`` beside
+it before global routing, because a block's abstract may carry no antenna
+values, and the wire that crosses its edge could break the rule unseen.
+
+After detailed routing the layout is extracted with the kit's extraction
+rules, the ones that sign-off uses. The ECO stage (``flow/LEVEL/eco.tcl``)
+runs on the routed database: it repairs setup and hold once more where any
+end misses setup or a hold margin of 0.05 ns, and routes again only the nets
+that it changed. The rows are then filled with fill cells alone, since the
+kit's decap cells break its Metal1 spacing rule. The final stage writes the
+DEF, the netlist without fill cells and the extracted SPEF.
+
+The GDS is streamed from the final DEF with the kit's layer map. Cells, SRAMs
+and, at the top, the lane come from their own GDS, never from LEF shapes, and
+the stream stops if a placed master has no drawing or no via came through.
+The map puts each pin on the pin datatype and on the drawing one; a pin shape
+found on the pin datatype alone is copied to the drawing one, so that the
+top's wires reach the lane's pins.
+
+Lane views
+----------
+
+The top reads the routed lane through an abstract and one timing view a
+corner (slow, typical and fast), each view written in a session that loads
+its corner alone. With several corners loaded, every view would get the slow
+clock to output, which hides hold misses at the top. The views come from the
+functional constraints with their driving cells left out, because the model
+would otherwise count the clock port's driver into every arc, and from the
+lane's final extracted parasitics with the tree built. The abstract blocks
+every layer that the lane uses over its whole area but its pins, which leaves
+TopMetal2 to the top's supply straps.
+
+Layout stages
+-------------
+
+Each stage reads the database of the one before and saves its own database
+and a DEF in ``build/pnr/LEVEL/``, with reports in ``reports/``. A stage is
+done again only when the content of what it reads changes: its script, the
+flow library, the level's settings, the constraints, the database before it
+and, at the top, the lane's views. A hash of these stands in
+``build/stamps/pnr-LEVEL-STAGE.sha256`` and is rewritten only when it
+changes. The lane is finished first, since the top's stages read its views.
+
+================ =================== ========================================
+Database         Script              Work
+================ =================== ========================================
+1_floorplan      floorplan.tcl       outline, macros, pins, regions, grid
+2_scan           scan.tcl            scan flops swapped in
+3_place_global   global_place.tcl    global placement, chains stitched
+4_place          detail_place.tcl    repair, legal placement
+5_clock          clock.tcl           trees, repair at both corners
+6_route_global   global_route.tcl    global routes, repair, antennas
+7_route          detail_route.tcl    detailed routes, extraction
+8_eco            eco.tcl             repair on the routed layout
+9_fill           fill.tcl            fill cells
+final            final.tcl           DEF, netlist, SPEF
+================ =================== ========================================
+
+=========================== ================================================
+Make target                 Builds
+=========================== ================================================
+``pnr-ci``                  the lane through global placement, checked
+``pnr-place``               both levels through detailed placement
+``pnr-route``               both levels through detailed routing
+``pnr-final``               final DEF, netlist and GDS of both levels, and
+                            the lane's views
+``pnr-abstract``            the lane's LEF and its three timing views
+``pnr-pictures``            a placed and a routed picture of each level
+``pnr-check``               the floorplan check on ``PNR_CHECK_STAGE``
+                            (``final`` unless given)
+``pnr-utilization``         utilization alone, on the same stage
+=========================== ================================================
 
 Checks
 ------
@@ -242,12 +399,15 @@ Macro orientation  lane SRAMs R0 with pins south, top SRAMs R90 with pins east,
 Lane stack         lanes at the west strip, channels from 10 to 30 um, outline 3:2
 Pin sides          every port on its edge, each lane's ports within its span
 Scan               every scan flop on ``scan_en`` and in exactly one chain, a
-                   lockup latch at each change of clock, no chain end on a first
-                   synchronizer stage, ``test_mode`` connected
+                   lockup latch at each change of clock, every chain ending on
+                   the last clock of its order and on no first synchronizer
+                   stage, no chain inverted, ``test_mode`` connected
 Routing layers     signal pins and wires up to Metal5 (lane) or TopMetal1 (top),
                    supply pins on TopMetal1 (lane) or TopMetal2 (top)
 ================== ================================================================
 
-The layout flow itself stops on a constraint that matches nothing, an
-unconstrained endpoint, an illegal macro placement or an unconnected supply
-pin, at the floorplan and again after global placement.
+The layout flow itself stops on an unconnected supply pin at every stage from
+the floorplan to the fill, on a constraint that matches nothing or an
+unconstrained endpoint at every stage that reads the constraints but the swap
+of scan flops, whose scan inputs stay open until the chains are stitched, and
+on an illegal macro placement at the floorplan and after global placement.

@@ -7,7 +7,10 @@ set_thread_count $::env(THREADS)
 load_stage 3_place_global
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
+# every port gets a buffer of its own, so that no port meets logic directly
+buffer_ports -inputs -outputs
 repair_design
+repair_timing -setup -setup_margin $placed_setup_margin
 detailed_placement
 check_placement
 optimize_mirroring
@@ -16,5 +19,6 @@ estimate_parasitics -placement
 check_constrained_endpoints
 check_supply_pins
 save_report placed_area.rpt report_design_area
-report_placed_timing [stage_path reports/placed_timing.rpt] $placed_slack_targets
+report_design_rules [stage_path reports/placed_rules.rpt]
+report_stage_timing [stage_path reports/placed_timing.rpt] $placed_slack_targets
 save_stage 4_place

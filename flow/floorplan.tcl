@@ -7,9 +7,7 @@ source flow/lib/scan.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set_thread_count $::env(THREADS)
 
-foreach lef $lef_files {
-  read_lef $lef
-}
+read_lefs
 read_libraries
 read_verilog $::env(NETLIST)
 link_design $design

@@ -3,65 +3,116 @@ PNR_SYNTH_DIR ?= build/synth
 PNR_THREADS ?= 4
 PNR_LEVELS := shc_lane shc
 PNR_LIB := $(wildcard flow/lib/*.tcl)
+PNR_STAMPS := build/stamps
+KLAYOUT ?= klayout
 
 pnr_env = LEVEL=$(1) PNR_DIR=$(PNR_DIR)/$(1) THREADS=$(PNR_THREADS) \
   NETLIST=$(PNR_SYNTH_DIR)/$(1)/synth.v SDC=constraints/$(1)_func.sdc \
-  LANE_NETLIST=$(PNR_SYNTH_DIR)/shc_lane/synth.v TOP_NETLIST=$(PNR_SYNTH_DIR)/shc/synth.v
+  LANE_NETLIST=$(PNR_SYNTH_DIR)/shc_lane/synth.v TOP_NETLIST=$(PNR_SYNTH_DIR)/shc/synth.v \
+  CTS_ARGS='$(CTS_ARGS)'
 
-# $(call pnr_stage,LEVEL,SCRIPT)
+# $(call pnr_stage,LEVEL,SCRIPT[,LOG[,SETTINGS]])
 define pnr_stage
 	@mkdir -p $(PNR_DIR)/$(1)/reports
-	$(pnr_env) $(PNR) flow/$(2).tcl > $(PNR_DIR)/$(1)/$(2).log 2>&1 || \
-	  { tail -n 40 $(PNR_DIR)/$(1)/$(2).log; exit 1; }
+	@echo "layout $(1): $(or $(3),$(2))"
+	@start=$$(date +%s); \
+	$(pnr_env) $(4) $(PNR) flow/$(2).tcl > $(PNR_DIR)/$(1)/$(or $(3),$(2)).log 2>&1 || \
+	  { tail -n 40 $(PNR_DIR)/$(1)/$(or $(3),$(2)).log; exit 1; }; \
+	echo "$(1) $(or $(3),$(2)) $$(( $$(date +%s) - start )) s" >> $(PNR_DIR)/$(1)/runtimes.txt
 endef
 
-.PHONY: pnr-ci pnr-place pnr-abstract pnr-pictures pnr-utilization pnr-check \
-  $(addprefix pnr-floorplan-,$(PNR_LEVELS)) $(addprefix pnr-global-,$(PNR_LEVELS)) \
-  $(addprefix pnr-place-,$(PNR_LEVELS))
+# content stamps
+# $(call pnr_stamp_rule,NAME,FILES[,SETTINGS]) names a file that is rewritten only when the content of
+# FILES, the router's version or the SETTINGS change, so that a stage is redone for a change of content
+# only
+define pnr_stamp_rule
+$(PNR_STAMPS)/pnr-$(1).sha256: FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new && echo '$(PNR_VERSION) $(3)' >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+pnr_stamp = $(PNR_STAMPS)/pnr-$(1).sha256
 
-PNR_STAGES := 1_floorplan 2_scan 3_place_global 4_place
-.SECONDARY: $(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(PNR_DIR)/$(level)/$(stage).odb))
+# what every stage of a level reads: its settings, the library, its constraints and, at the top, the
+# lane's views
+pnr_lane_views := $(PNR_DIR)/shc_lane/shc_lane.lef $(foreach corner,slow typ fast,$(PNR_DIR)/shc_lane/shc_lane_$(corner).lib)
+pnr_common = flow/$(1)/setup.tcl $(PNR_LIB) constraints/$(1)_func.sdc constraints/common.sdc \
+  $(if $(filter shc,$(1)),$(pnr_lane_views))
 
-# stages, where both outlines come from both netlists
-$(PNR_DIR)/%/1_floorplan.odb: $(PNR_SYNTH_DIR)/shc_lane/synth.v $(PNR_SYNTH_DIR)/shc/synth.v constraints/%_func.sdc \
-    flow/floorplan.tcl flow/%/setup.tcl flow/%/floorplan.tcl $(PNR_LIB)
-	$(call pnr_stage,$*,floorplan)
+# $(call pnr_stage_rule,LEVEL,STAGE,SCRIPT,INPUTS[,SETTINGS])
+define pnr_stage_rule
+$(eval $(call pnr_stamp_rule,$(1)-$(2),$(4) flow/$(3).tcl $(call pnr_common,$(1)),$(5)))
+$(PNR_DIR)/$(1)/$(2).odb: $(call pnr_stamp,$(1)-$(2))
+	$$(call pnr_stage,$(1),$(3))
+endef
 
-$(PNR_DIR)/%/2_scan.odb: $(PNR_DIR)/%/1_floorplan.odb flow/scan.tcl
-	$(call pnr_stage,$*,scan)
+# stages of a level, where both outlines come from both netlists
+define pnr_level_rules
+$(eval $(call pnr_stage_rule,$(1),1_floorplan,floorplan,$(PNR_SYNTH_DIR)/shc_lane/synth.v $(PNR_SYNTH_DIR)/shc/synth.v flow/$(1)/floorplan.tcl))
+$(eval $(call pnr_stage_rule,$(1),2_scan,scan,$(PNR_DIR)/$(1)/1_floorplan.odb))
+$(eval $(call pnr_stage_rule,$(1),3_place_global,global_place,$(PNR_DIR)/$(1)/2_scan.odb))
+$(eval $(call pnr_stage_rule,$(1),4_place,detail_place,$(PNR_DIR)/$(1)/3_place_global.odb))
+$(eval $(call pnr_stage_rule,$(1),5_clock,clock,$(PNR_DIR)/$(1)/4_place.odb flow/$(1)/clock.tcl,$(CTS_ARGS)))
+$(eval $(call pnr_stage_rule,$(1),6_route_global,global_route,$(PNR_DIR)/$(1)/5_clock.odb))
+$(eval $(call pnr_stage_rule,$(1),7_route,detail_route,$(PNR_DIR)/$(1)/6_route_global.odb))
+$(eval $(call pnr_stage_rule,$(1),8_eco,eco,$(PNR_DIR)/$(1)/7_route.odb flow/$(1)/eco.tcl))
+$(eval $(call pnr_stage_rule,$(1),9_fill,fill,$(PNR_DIR)/$(1)/8_eco.odb))
+$(eval $(call pnr_stage_rule,$(1),final,final,$(PNR_DIR)/$(1)/9_fill.odb))
 
-$(PNR_DIR)/%/3_place_global.odb: $(PNR_DIR)/%/2_scan.odb flow/global_place.tcl
-	$(call pnr_stage,$*,global_place)
-
-$(PNR_DIR)/%/4_place.odb: $(PNR_DIR)/%/3_place_global.odb flow/detail_place.tcl
-	$(call pnr_stage,$*,detail_place)
+$(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.v: $(PNR_DIR)/$(1)/final.odb ;
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level_rules,$(level))))
 
 # each stage also writes a DEF, and global placement the stitched netlist
 $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb ;
 $(PNR_DIR)/%/place.v: $(PNR_DIR)/%/3_place_global.odb ;
 
-# lane abstract for the top
-$(PNR_DIR)/shc_lane/shc_lane.lef $(PNR_DIR)/shc_lane/shc_lane_slow.lib &: \
-    $(PNR_DIR)/shc_lane/4_place.odb flow/abstract.tcl
-	$(call pnr_stage,shc_lane,abstract)
+# GDS: the routed DEF streamed with the kit's layer map, merged with the cells, the SRAMs and, at the
+# top, the lane
+gds_inputs = $(PNR_DIR)/$(1)/final.def flow/gds.py $(if $(filter shc,$(1)),$(PNR_DIR)/shc_lane/final.gds)
+define pnr_gds_rule
+$(eval $(call pnr_stamp_rule,$(1)-gds,$(call gds_inputs,$(1))))
+$(PNR_DIR)/$(1)/final.gds: $(call pnr_stamp,$(1)-gds)
+	@echo "layout $(1): gds"
+	@LEVEL=$(1) PNR_DIR=$(PNR_DIR)/$(1) LANE_GDS=$(PNR_DIR)/shc_lane/final.gds \
+	  $(KLAYOUT) -zz -r flow/gds.py > $(PNR_DIR)/$(1)/gds.log 2>&1 || \
+	  { tail -n 20 $(PNR_DIR)/$(1)/gds.log; exit 1; }
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_gds_rule,$(level))))
 
-$(PNR_DIR)/shc/1_floorplan.odb: $(PNR_DIR)/shc_lane/shc_lane.lef $(PNR_DIR)/shc_lane/shc_lane_slow.lib
+# lane views from the routed lane: the abstract, and one timing view a corner, each written in a
+# session that loads that corner alone
+$(eval $(call pnr_stamp_rule,shc_lane-abstract,$(PNR_DIR)/shc_lane/final.odb flow/abstract.tcl $(call pnr_common,shc_lane)))
+$(pnr_lane_views) &: $(call pnr_stamp,shc_lane-abstract)
+	$(call pnr_stage,shc_lane,abstract,abstract_slow,CORNER=slow)
+	$(call pnr_stage,shc_lane,abstract,abstract_typ,CORNER=typ)
+	$(call pnr_stage,shc_lane,abstract,abstract_fast,CORNER=fast)
 
 # pictures
 $(PNR_DIR)/%/place.png: $(PNR_DIR)/%/4_place.odb flow/image.tcl
-	LEVEL=$* PNR_DIR=$(PNR_DIR)/$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
-	  > $(PNR_DIR)/$*/image.log 2>&1 || { tail -n 20 $(PNR_DIR)/$*/image.log; exit 1; }
+	LEVEL=$* PNR_DIR=$(PNR_DIR)/$* STAGE=4_place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
+	  > $(PNR_DIR)/$*/image_place.log 2>&1 || { tail -n 20 $(PNR_DIR)/$*/image_place.log; exit 1; }
+
+$(PNR_DIR)/%/route.png: $(PNR_DIR)/%/final.odb flow/image.tcl
+	LEVEL=$* PNR_DIR=$(PNR_DIR)/$* STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
+	  > $(PNR_DIR)/$*/image_route.log 2>&1 || { tail -n 20 $(PNR_DIR)/$*/image_route.log; exit 1; }
 
 # targets
+.PHONY: pnr-ci pnr-place pnr-route pnr-final pnr-abstract pnr-pictures pnr-utilization pnr-check \
+  $(foreach stage,floorplan global place clock route final,$(addprefix pnr-$(stage)-,$(PNR_LEVELS)))
+
 $(addprefix pnr-floorplan-,$(PNR_LEVELS)): pnr-floorplan-%: $(PNR_DIR)/%/1_floorplan.odb
 $(addprefix pnr-global-,$(PNR_LEVELS)): pnr-global-%: $(PNR_DIR)/%/3_place_global.odb
 $(addprefix pnr-place-,$(PNR_LEVELS)): pnr-place-%: $(PNR_DIR)/%/4_place.odb
+$(addprefix pnr-clock-,$(PNR_LEVELS)): pnr-clock-%: $(PNR_DIR)/%/5_clock.odb
+$(addprefix pnr-route-,$(PNR_LEVELS)): pnr-route-%: $(PNR_DIR)/%/7_route.odb
+$(addprefix pnr-final-,$(PNR_LEVELS)): pnr-final-%: $(PNR_DIR)/%/final.def $(PNR_DIR)/%/final.v $(PNR_DIR)/%/final.gds
 
 pnr-place: $(addprefix pnr-place-,$(PNR_LEVELS))
-
-pnr-abstract: $(PNR_DIR)/shc_lane/shc_lane.lef $(PNR_DIR)/shc_lane/shc_lane_slow.lib
-
-pnr-pictures: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/place.png)
+pnr-route: $(addprefix pnr-route-,$(PNR_LEVELS))
+pnr-final: $(addprefix pnr-final-,$(PNR_LEVELS)) pnr-abstract
+pnr-abstract: $(pnr_lane_views)
+pnr-pictures: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/place.png $(PNR_DIR)/$(level)/route.png)
 
 # $(call pnr_script,SCRIPT,STAGE,LEVELS)
 define pnr_script
@@ -72,13 +123,14 @@ define pnr_script
 	done; exit $$status
 endef
 
-pnr-utilization: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/4_place.odb)
-	$(call pnr_script,scripts/utilization.tcl,4_place,$(PNR_LEVELS))
+PNR_CHECK_STAGE ?= final
 
-pnr-check: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/4_place.odb)
-	$(call pnr_script,scripts/check_floorplan.tcl,4_place,$(PNR_LEVELS))
+pnr-utilization: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/$(PNR_CHECK_STAGE).odb)
+	$(call pnr_script,scripts/utilization.tcl,$(PNR_CHECK_STAGE),$(PNR_LEVELS))
+
+pnr-check: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/$(PNR_CHECK_STAGE).odb)
+	$(call pnr_script,scripts/check_floorplan.tcl,$(PNR_CHECK_STAGE),$(PNR_LEVELS))
 
 # the lane through global placement for continuous integration, held to its floorplan
 pnr-ci: $(PNR_DIR)/shc_lane/3_place_global.odb
 	$(call pnr_script,scripts/check_floorplan.tcl,3_place_global,shc_lane)
-

@@ -33,6 +33,29 @@ proc pass {text} {
   puts "check pass: $text"
 }
 
+# signal wire segments above a routing level, read from the DEF's NETS
+proc wires_above {def_file highest} {
+  set channel [open $def_file]
+  set in_nets 0
+  set count 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      break
+    } elseif {$in_nets} {
+      foreach {match name} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)} $line] {
+        set layer [[ord::get_db_tech] findLayer $name]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $highest} {
+          incr count
+        }
+      }
+    }
+  }
+  close $channel
+  return $count
+}
+
 proc layer_number {name} {
   return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
 }
@@ -203,20 +226,9 @@ foreach port [$block getBTerms] {
     }
   }
 }
-set wired 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $highest} {
-      incr wired
-    }
-  }
-}
+set wired [wires_above [file rootname $layout].def $highest]
 if {$wired > 0} {
-  miss "$wired signal wire shapes above [dict get $target top_layer]"
+  miss "$wired signal wire segments above [dict get $target top_layer]"
 }
 pass "routing layers up to [dict get $target top_layer], supply pins on [dict get $target supply_layer]"
 
@@ -249,17 +261,34 @@ proc clock_root {iterm} {
   return ""
 }
 
-# the next chain element on a net, through buffers that repair put in
-proc next_in_chain {net} {
+# repair puts buffers and hold delay cells into chains
+proc repeater {inst} {
+  return [matches_any {sg13g2_buf_* sg13g2_dlygate*} [[$inst getMaster] getName]]
+}
+
+# The next chain elements on a net, each a flop, a lockup latch or a scan
+# output port (kind cell or port), with the parity of the inverters on the
+# way. Repair may drive
+# a scan input or output through buffers, delay cells or a pair of inverters.
+proc next_in_chain {net {inverted 0} {depth 0}} {
   set found {}
+  if {$net eq "NULL" || $depth > 16} {
+    return $found
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getName] in $::scan_outs} {
+      lappend found [list port $port $inverted]
+    }
+  }
   foreach iterm [net_loads $net] {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SCD" || ([string match scan_lockup_* [$inst getName]] && $pin eq "D") ||
-        [string match scan_out_buffer_* [$inst getName]]} {
-      lappend found $inst
-    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend found {*}[next_in_chain [[$inst findITerm X] getNet]]
+    if {$pin eq "SCD" || ([string match scan_lockup_* [$inst getName]] && $pin eq "D")} {
+      lappend found [list cell $inst $inverted]
+    } elseif {[repeater $inst]} {
+      lappend found {*}[next_in_chain [[$inst findITerm X] getNet] $inverted [expr {$depth + 1}]]
+    } elseif {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      lappend found {*}[next_in_chain [[$inst findITerm Y] getNet] [expr {!$inverted}] [expr {$depth + 1}]]
     }
   }
   return $found
@@ -308,15 +337,13 @@ if {$stitched == 0} {
         miss "chain from $scan_in forks or breaks after $length flops"
         break
       }
-      set inst [lindex $next 0]
-      if {[string match scan_out_buffer_* [$inst getName]]} {
-        set out [[$inst findITerm X] getNet]
-        while {[$out getBTermCount] == 0 && [llength [net_loads $out]] == 1 &&
-               [string match sg13g2_buf_* [[[[lindex [net_loads $out] 0] getInst] getMaster] getName]]} {
-          set out [[[[lindex [net_loads $out] 0] getInst] findITerm X] getNet]
-        }
-        if {[$out getBTermCount] == 0 || [[lindex [$out getBTerms] 0] getName] ne $scan_out} {
-          miss "chain from $scan_in does not end at $scan_out"
+      lassign [lindex $next 0] kind inst inverted
+      if {$inverted} {
+        miss "chain from $scan_in is inverted ahead of [$inst getName]"
+      }
+      if {$kind eq "port"} {
+        if {[$inst getName] ne $scan_out} {
+          miss "chain from $scan_in ends at [$inst getName], not $scan_out"
         }
         set ended 1
         break
@@ -345,7 +372,7 @@ if {$stitched == 0} {
       if {$last ne "" && $last in $sync_firsts} {
         miss "chain from $scan_in ends on the first synchronizer stage [$last getName]"
       }
-      if {[dict get $domain_of $last] ne [lindex $scan_clock_order 0]} {
+      if {[dict get $domain_of $last] ne [lindex $scan_clock_order end]} {
         miss "chain from $scan_in ends on [dict get $domain_of $last]"
       }
       puts "check chain $scan_in: $length flops"

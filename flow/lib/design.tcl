@@ -1,25 +1,70 @@
 set kit_refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
+# The layout reads the platform's technology and cell views, which the
+# sign-off command reads too. The kit's own technology LEF has via rules that
+# the platform's lacks, and a DEF that used them could not be read there.
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# corner: cell library conditions, SRAM library conditions
+set corner_conditions {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C   typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
 proc stage_path {name} {
   return $::env(PNR_DIR)/$name
 }
 
-proc read_libraries {} {
-  foreach lib $::lib_files {
-    read_liberty $lib
+proc corner_libs {corner} {
+  lassign [dict get $::corner_conditions $corner] cells srams
+  set libs [list $::platform_dir/lib/sg13g2_stdcell_$cells.lib]
+  foreach master $::sram_masters {
+    lappend libs $::kit_refs/sg13g2_sram/lib/${master}_$srams.lib
+  }
+  foreach view $::block_views {
+    lappend libs ${view}_$corner.lib
+  }
+  return $libs
+}
+
+# Setup and hold are repaired at the slow and fast corners together. A
+# timing view is written with its own corner alone.
+proc read_libraries {{corners {slow fast}}} {
+  set ::timing_corners $corners
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
-proc load_stage {name} {
-  read_libraries
+proc read_lefs {} {
+  foreach lef $::lef_files {
+    read_lef $lef
+  }
+}
+
+proc load_stage {name {corners {slow fast}}} {
+  read_libraries $corners
   read_db [stage_path $name.odb]
   read_timing_setup
 }
 
+# Once the tree is built (clock_tree_built set), the constraints time
+# propagated clocks, and port budgets count from the mean arrival of each
+# clock's registers.
 proc read_timing_setup {} {
   read_constraints $::env(SDC)
   constrain_scan_lockups
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform_dir/setRC.tcl
 }
 

@@ -4,7 +4,7 @@
 # top reaches the target with its channel nearest the preferred one, then
 # the channel takes up the rest.
 set outline_utilization 0.56
-set outline_repair_growth 0.10
+set outline_repair_growth 0.13
 set outline_aspect 1.5
 set outline_margin_x 4.80
 set outline_margin_y 3.78

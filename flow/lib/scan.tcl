@@ -237,9 +237,12 @@ proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# Stitch the scan flops by place into chains of near equal length, each
-# ordered along serpentine bands. A lockup latch, open while
-# the launching clock is low, is put where a chain passes to another clock.
+# Stitch the scan flops by place into chains of near equal length. Along
+# every chain the clocks follow the given order, each in serpentine bands,
+# so every chain ends on the last clock of the list, and a lockup latch, open
+# while the launching clock is low, is put where a chain passes to the next
+# clock. No chain ends on the first stage of a synchronizer, because its
+# output would then reach a port or the next level unsynchronized.
 proc stitch_scan_chains {scan_ins scan_outs clock_order lockup_master} {
   set block [ord::get_db_block]
   set flops [scan_flops]
@@ -248,62 +251,49 @@ proc stitch_scan_chains {scan_ins scan_outs clock_order lockup_master} {
     dict set domain_of $flop [flop_clock $flop]
   }
   set domains [lsort -unique [dict values $domain_of]]
-  set ordered_domains {}
-  foreach clock $clock_order {
-    foreach domain $domains {
-      if {[lsearch -exact [split $domain +] $clock] >= 0 && [lsearch -exact $ordered_domains $domain] < 0} {
-        lappend ordered_domains $domain
-      }
-    }
-  }
   foreach domain $domains {
-    if {[lsearch -exact $ordered_domains $domain] < 0} {
-      if {$domain eq ""} {
-        error "[llength [dict keys [dict filter $domain_of value {}]]] scan flops have no clock"
-      }
-      lappend ordered_domains $domain
+    if {$domain eq ""} {
+      error "[llength [dict keys [dict filter $domain_of value {}]]] scan flops have no clock"
+    }
+    if {$domain ni $clock_order} {
+      error "scan flops on $domain, which the chain order $clock_order leaves out"
     }
   }
 
   set core [$block getCoreArea]
   set chain_count [llength $scan_ins]
   set band [expr {max(1, [$core dy] / (4 * $chain_count))}]
-  set main_domain [lindex $ordered_domains 0]
-  set main_flops [serpentine [dict keys [dict filter $domain_of value $main_domain]] $band]
+  set sequence {}
+  set last_domain ""
+  foreach clock $clock_order {
+    if {$clock in $domains} {
+      lappend sequence {*}[serpentine [dict keys [dict filter $domain_of value $clock]] $band]
+      set last_domain $clock
+    }
+  }
   set sync_firsts [first_sync_stages $flops $domain_of]
 
-  # other clocks ride in the middle of the last chains, so that every chain
-  # starts and ends on the first clock
-  set inserts [lrepeat $chain_count {}]
-  set target [expr {$chain_count - 1}]
-  foreach domain [lrange $ordered_domains 1 end] {
-    set members [serpentine [dict keys [dict filter $domain_of value $domain]] $band]
-    lset inserts $target [concat [lindex $inserts $target] $members]
-    set target [expr {($target + $chain_count - 1) % $chain_count}]
-  }
-  set total [llength $flops]
-  set length [expr {($total + $chain_count - 1) / $chain_count}]
-
-  set start 0
+  set total [llength $sequence]
   set lockups 0
   set open_outputs 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set extra [lindex $inserts $chain]
-    if {$chain == $chain_count - 1} {
-      set share [expr {[llength $main_flops] - $start}]
-    } else {
-      set share [expr {max(2, $length - [llength $extra])}]
-    }
-    set own [lrange $main_flops $start [expr {$start + $share - 1}]]
-    incr start $share
-    set half [expr {[llength $own] / 2}]
-    set members [concat [lrange $own 0 [expr {$half - 1}]] $extra [lrange $own $half end]]
-
-    # keep a first synchronizer stage off the chain end
+    set first [expr {$chain * $total / $chain_count}]
+    set next [expr {($chain + 1) * $total / $chain_count}]
+    set members [lrange $sequence $first [expr {$next - 1}]]
     set last [expr {[llength $members] - 1}]
+    if {[dict get $domain_of [lindex $members $last]] ne $last_domain} {
+      error "scan chain $chain would end on [dict get $domain_of [lindex $members $last]], not $last_domain"
+    }
+
+    # move the nearest flop of the last clock that is no first
+    # synchronizer stage to the end
     set swap $last
-    while {$swap > 0 && [lsearch -exact $sync_firsts [lindex $members $swap]] >= 0} {
+    while {$swap >= 0 && ([lindex $members $swap] in $sync_firsts ||
+                          [dict get $domain_of [lindex $members $swap]] ne $last_domain)} {
       incr swap -1
+    }
+    if {$swap < 0} {
+      error "scan chain $chain has no flop of $last_domain to end on"
     }
     if {$swap != $last} {
       set tail [lindex $members $last]
@@ -317,12 +307,12 @@ proc stitch_scan_chains {scan_ins scan_outs clock_order lockup_master} {
       if {$previous ne "" && [dict get $domain_of $previous] ne [dict get $domain_of $flop]} {
         set latch [new_cell $lockup_master scan_lockup_$lockups $flop]
         set tie [new_cell sg13g2_tiehi scan_tie_$lockups $flop]
-        set tie_net [new_net scan_tie_$lockups]
+        set tie_net [new_net scan_tie_net_$lockups]
         [$tie findITerm L_HI] connect $tie_net
         [$latch findITerm RESET_B] connect $tie_net
         [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
         [$latch findITerm D] connect $scan_net
-        set scan_net [new_net scan_lockup_$lockups]
+        set scan_net [new_net scan_lockup_net_$lockups]
         [$latch findITerm Q] connect $scan_net
         incr lockups
       }
@@ -342,7 +332,7 @@ proc stitch_scan_chains {scan_ins scan_outs clock_order lockup_master} {
     set buffer [new_cell sg13g2_buf_1 scan_out_buffer_$chain $previous]
     [$buffer findITerm A] connect $scan_net
     [$buffer findITerm X] connect $out_net
-    puts "scan chain $chain: [llength $members] flops, [lindex $scan_ins $chain] to [lindex $scan_outs $chain]"
+    puts "scan chain $chain: [llength $members] flops, [lindex $scan_ins $chain] to [lindex $scan_outs $chain], ends on [dict get $domain_of $previous]"
   }
   global_connect
   puts "scan: $total flops in $chain_count chains, $lockups lockup latches, [llength $sync_firsts] first synchronizer stages kept off chain ends"

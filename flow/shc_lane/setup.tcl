@@ -2,14 +2,11 @@ set design shc_lane
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # libraries, with both SRAMs because each outline is worked out from both levels
-set lef_files [list \
-  $kit_refs/sg13g2_stdcell/lef/sg13g2_tech.lef \
-  $kit_refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+set lef_files [list $tech_lef $cell_lef \
   $kit_refs/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $kit_refs/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef]
-set lib_files [list \
-  $kit_refs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit_refs/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set sram_masters [list $sram_master]
+set block_views {}
 
 # floorplan
 set sram_halo 10.0
@@ -74,11 +71,32 @@ set pin_layer_vertical Metal2
 
 # placement
 set place_density 0.64
+set placed_setup_margin 0.0
 set placed_slack_targets {core_clk -0.43 lane*_clk -0.81}
+
+# clock tree, with leaves of at most eight sinks for the kit's fanout limit, and
+# skew bound for the tree builder, which otherwise spends skew on timing (0.73 ns of core skew in the lane without it)
+set clock_layers Metal3-Metal5
+set clock_cluster_size 8
+set clock_cluster_diameter 60.0
+set clock_tree_options [expr {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne "" ? $::env(CTS_ARGS) : "-max_skew 0.15"}]
+set clock_setup_margin 0.0
+set hold_margin 0.1
+
+# global route
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_setup_margin 0.0
+set antenna_margin 10
+
+# routed repair
+set eco_hold_margin 0.05
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # scan
 set scan_enable scan_en
 set scan_ins {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_outs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
-set scan_clock_order {lane_clk core_clk}
+set scan_clock_order {core_clk lane_clk}
 set lockup_master sg13g2_dllrq_1

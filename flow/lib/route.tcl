@@ -1,0 +1,72 @@
+# A block's abstract may carry no antenna values, and a net that crosses its
+# edge can then break the rule in the GDS while the router's check passes.
+# Every input of a block gets a diode beside it, and so does every gate that
+# a block output drives.
+proc protect_block_pins {} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set gates [list $iterm]
+      } else {
+        set gates [net_loads $net]
+      }
+      foreach gate $gates {
+        set name antenna_[incr count]
+        set cell [odb::dbInst_create $block $diode $name]
+        lassign [$gate getAvgXY] found x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+      }
+    }
+  }
+  global_connect
+  detailed_placement
+  check_placement
+  puts "antenna diodes at block pins: $count"
+}
+
+# Parasitics from the kit's extraction rules, which sign-off uses too, for
+# every corner loaded. The database must be saved before, since extraction
+# drops the router's patches.
+proc extract_stage_parasitics {name} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef [stage_path $name.spef]
+  read_spef [stage_path $name.spef]
+}
+
+# One round of setup and hold repair on a routed design. The nets whose
+# pins change are routed again from incremental global routes, and nothing
+# is done where every end already meets its margin.
+proc repair_routed_design {drc_report} {
+  set setup [worst_slack_of max]
+  set hold [worst_slack_of min]
+  puts [format "routed slack before repair: setup %.3f ns, hold %.3f ns" $setup $hold]
+  if {$setup >= 0.0 && $hold >= $::eco_hold_margin} {
+    return
+  }
+  global_route -start_incremental
+  repair_timing -setup -hold -hold_margin $::eco_hold_margin
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report
+}
+
+proc worst_slack_of {delay} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
