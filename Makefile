@@ -94,7 +94,7 @@ early-ci: $(PNR_DIR)/shc_lane/3_place_global.def
 	$(MAKE) early EARLY_shc_lane=$(PNR_DIR)/shc_lane/3_place_global.def
 
 # bench and mutants on the RTL, for each level
-BENCH_CHECKS_shc := lock,design,bench,mutants
+BENCH_CHECKS_shc := lock,design,bench,mutants,coverage
 BENCH_CHECKS_shc_lane := lock,design,bench
 bench_files := $(shell find tb tests/cases -type f 2>/dev/null) $(call rtl_files,shc)
 

@@ -14,12 +14,14 @@ source $here/common.sdc
 
 # tester timing
 # inputs change half a period after the rising edge of scan_clk; outputs are strobed 10 ns before the
-# next rising edge
+# next rising edge, both counted from the mean clock arrival at the registers
 set inputs [get_ports {lane*_sample_* lane*_scan_in[*] cmd_data[*] cmd_valid rsp_ready axis_tready scan_in[*]}]
-set_input_delay -clock scan_clk -max 20.0 $inputs
-set_input_delay -clock scan_clk -min 20.0 $inputs
-set_output_delay -clock scan_clk -max 10.0 [all_outputs]
-set_output_delay -clock scan_clk -min 0.0 [all_outputs]
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival scan_clk]
+set_input_delay {*}$tester -max 20.0 $inputs
+set_input_delay {*}$tester -min 20.0 $inputs
+set_output_delay {*}$tester -max 10.0 [all_outputs]
+set_output_delay {*}$tester -min 0.0 [all_outputs]
 
 # resets
 set resets [get_ports {core_rst_n lane*_rst_n}]

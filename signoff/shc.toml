@@ -81,11 +81,6 @@ from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"
 modes = ["func"]
 reason = "asserted asynchronously and synchronised in each domain, each lane interface on the AND of both resets"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
-modes = ["shift"]
-reason = "test mode passes every reset_sync input straight through, and the tester holds the resets inactive during shift"
 
 [[inserted]]
 hold = { scan_en = 0 }

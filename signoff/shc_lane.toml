@@ -97,11 +97,6 @@ from = ["lane_rst_n", "core_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and synchronised in each domain, by a reset_sync or, for the interface hold, a sync_2ff on the AND of both resets"
 
-[[crossing]]
-scheme = "other"
-from = ["lane_rst_n", "core_rst_n"]
-modes = ["shift"]
-reason = "test mode passes every reset_sync input straight through, and the tester holds both resets inactive during shift"
 
 [[inserted]]
 hold = { scan_en = 0 }
