@@ -50,13 +50,17 @@ set_input_delay {*}$outside -min 0.0 [get_ports axis_tready]
 set_output_delay {*}$outside -max 4.3 [get_ports {axis_tdata[*] axis_tuser[*] axis_tlast axis_tvalid}]
 set_output_delay {*}$outside -min 0.0 [get_ports {axis_tdata[*] axis_tuser[*] axis_tlast axis_tvalid}]
 
-# scan outputs in the functional mode: the top's chains end on the core_clk tree, and each lane's on
-# its lane clock's tree, 0.5 ns of whose 4.0 ns output budget the top's wire takes
+# scan outputs in the functional mode: the top's chains and each lane's chain 0 end on the core_clk
+# tree, the lane's other chains on its lane clock's tree, and the top's wire takes 0.5 ns of each
+# lane's 4.0 ns output budget
 set_output_delay {*}$outside -max 4.0 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
 foreach lane $lanes {
-    set_output_delay -clock lane${lane}_clk -max 3.5 [get_ports lane${lane}_scan_out[*]]
-    set_output_delay -clock lane${lane}_clk -min 0.0 [get_ports lane${lane}_scan_out[*]]
+    set_output_delay {*}$outside -max 3.5 [get_ports lane${lane}_scan_out[0]]
+    set_output_delay {*}$outside -min 0.0 [get_ports lane${lane}_scan_out[0]]
+    set lane_chains [get_ports "lane${lane}_scan_out[1] lane${lane}_scan_out[2] lane${lane}_scan_out[3]"]
+    set_output_delay -clock lane${lane}_clk -max 3.5 $lane_chains
+    set_output_delay -clock lane${lane}_clk -min 0.0 $lane_chains
 }
 
 # crossings between core_clk and each lane clock, bounded over the flat path from the launch flop to

@@ -54,9 +54,12 @@ set_input_delay {*}$core -min 0.0 [get_ports {rd_en rd_addr[*]}]
 set_output_delay {*}$core -max 3.0 [get_ports rd_data[*]]
 set_output_delay {*}$core -min 0.0 [get_ports rd_data[*]]
 
-# scan outputs in the functional mode, where every chain ends on the lane_clk tree
-set_output_delay {*}$lane -max 4.0 [get_ports scan_out[*]]
-set_output_delay {*}$lane -min 0.0 [get_ports scan_out[*]]
+# scan outputs in the functional mode: chain 0 holds the core_clk flops and ends on that tree, the
+# other three end on the lane_clk tree
+set_output_delay {*}$core -max 4.0 [get_ports scan_out[0]]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out[0]]
+set_output_delay {*}$lane -max 4.0 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$lane -min 0.0 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
 
 # crossings to and from the top's core_clk
 # inputs from the top's registers count from their pins, so that only the bounds below apply

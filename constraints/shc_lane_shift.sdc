@@ -23,6 +23,10 @@ set_input_delay {*}$tester -max 20.0 $inputs
 set_input_delay {*}$tester -min 20.0 $inputs
 set_output_delay {*}$tester -max 10.0 [all_outputs]
 set_output_delay {*}$tester -min 0.0 [all_outputs]
+# rd_data is not strobed by the tester: it reaches the top's input register, whose scan_clk arrives
+# after the lane's through the top's own tree, and the top's run and the flat check time that hold
+# path whole; 0.2 ns stands for the top's wire to the register
+set_output_delay {*}$tester -min 0.2 [get_ports rd_data[*]]
 
 # resets
 set resets [get_ports {lane_rst_n core_rst_n}]

@@ -69,6 +69,12 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 4.0]
 
+# rd_data faces the top's input register, not the tester; see the shift constraints
+[[timing.port]]
+name = "rd_data*"
+modes = ["shift"]
+output_ns = [0.2, 10.0]
+
 # tester timing in shift mode
 [[timing.port]]
 name = "*"
