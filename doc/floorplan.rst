@@ -411,3 +411,10 @@ the floorplan to the fill, on a constraint that matches nothing or an
 unconstrained endpoint at every stage that reads the constraints but the swap
 of scan flops, whose scan inputs stay open until the chains are stitched, and
 on an illegal macro placement at the floorplan and after global placement.
+
+Pictures
+--------
+
+``layout.png`` shows the routed top with its four lanes and
+``layout_lane.png`` the routed lane, both from layout run P4 (see the run
+table), drawn by the flow's picture stage.
