@@ -232,27 +232,39 @@ Scan chains
 Every flop becomes the kit's scan flop of the same function after the
 floorplan (``sg13g2_dfrbp`` to ``sg13g2_sdfrbp``, ``sg13g2_dfrbpq`` to
 ``sg13g2_sdfrbpq``), with ``SCE`` on ``scan_en``. After global placement each
-level is stitched into four chains of near equal length. Along every chain the
-clocks follow a fixed order, each in serpentine bands across the core, so
-every chain ends on the last clock of that order, whose tree times the scan
-outputs in the functional mode.
+level is stitched into four chains. Each chain takes the flops of the clocks
+that the level's settings give it, in that order, and the flops of one clock
+are shared among its chains in serpentine bands across the core, in near equal
+parts.
 
-===== ============================================ ==============
-Level Clock order along a chain                    Chains end on
-===== ============================================ ==============
-lane  ``core_clk``, ``lane_clk``                   ``lane_clk``
-top   ``lane0_clk`` to ``lane3_clk``, ``core_clk`` ``core_clk``
-===== ============================================ ==============
+===== ================================================== =================
+Level Clocks of each chain                               Flops per chain
+===== ================================================== =================
+lane  chain 0 ``core_clk``, chains 1 to 3 ``lane_clk``   68, 999, 1000, 1000
+top   ``lane0_clk`` to ``lane3_clk``, then ``core_clk``  619 or 620
+===== ================================================== =================
 
-Where a chain passes to the next clock, an ``sg13g2_dllrq_1`` lockup latch,
-open while the launching clock is low and with its reset tied inactive, is put
-between the two flops. The lane's 68 ``core_clk`` flops all fall in the first
-chain, so a lane has one lockup latch. The top has no flop on a lane clock.
-No chain ends on the first stage of a synchronizer, whose output would then
-reach a scan port unsynchronized: the nearest other flop of the last clock
-takes the end. In the functional mode a path that leaves a lockup latch joins
-two unrelated clocks, so the layout flow bounds it by a plain 4.0 ns delay
-and gives it no hold check.
+The lane's few ``core_clk`` flops (the read registers and the hold
+synchronizers) have a chain of their own, so no lane chain changes clock tree
+and the lane has no lockup latch. ``scan_out[0]`` is therefore timed on
+``core_clk`` in the functional mode and the other three on ``lane_clk``. The
+top has no flop on a lane clock, so its chains need no lockup latch either.
+Where a chain of a later netlist does pass to the next clock, an
+``sg13g2_dllrq_1`` lockup latch, open while the launching clock is low and
+with its reset tied inactive, is put between the two flops, and the layout
+flow bounds the functional path that leaves it by a plain 4.0 ns delay with
+no hold check.
+
+The first stage of every synchronizer comes on its chain directly ahead of
+its own second stage, so its output feeds that flop alone, scan path
+included, and no chain ends on it. A share of a clock's flops never splits
+such a pair.
+
+Synthesis joins every constant 0 of a level, the tied SRAM BIST inputs among
+them, to one net that takes the name of a scan output. The stitch renames
+that net before it gives each scan output a net of its own under the port's
+name, because a net that keeps a port's name without the port reads as the
+port's net in the Verilog and DEF views.
 
 Repair may later drive a scan input through buffers, hold delay cells or a
 pair of inverters. The floorplan check follows chains through all three.
@@ -398,10 +410,11 @@ Macro orientation  lane SRAMs R0 with pins south, top SRAMs R90 with pins east,
                    lanes R0
 Lane stack         lanes at the west strip, channels from 10 to 30 um, outline 3:2
 Pin sides          every port on its edge, each lane's ports within its span
-Scan               every scan flop on ``scan_en`` and in exactly one chain, a
-                   lockup latch at each change of clock, every chain ending on
-                   the last clock of its order and on no first synchronizer
-                   stage, no chain inverted, ``test_mode`` connected
+Scan               every scan flop on ``scan_en`` and in exactly one chain, each
+                   chain on its own clocks in their order with a lockup latch
+                   at each change of clock, ending on the last of them and on
+                   no first synchronizer stage, no chain inverted,
+                   ``test_mode`` connected
 Routing layers     signal pins and wires up to Metal5 (lane) or TopMetal1 (top),
                    supply pins on TopMetal1 (lane) or TopMetal2 (top)
 ================== ================================================================

@@ -9,7 +9,7 @@ load_stage 2_scan
 set_routing_layers -signal $signal_layers
 global_placement -density $place_density
 release_regions
-stitch_scan_chains $scan_ins $scan_outs $scan_clock_order $lockup_master
+stitch_scan_chains $scan_ins $scan_outs $scan_chain_clocks $lockup_master
 constrain_scan_lockups
 
 check_constrained_endpoints

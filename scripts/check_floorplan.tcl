@@ -325,8 +325,9 @@ if {$stitched == 0} {
 } else {
   set sync_firsts [first_sync_stages $flops $domain_of]
   set visited {}
-  foreach scan_in $scan_ins scan_out $scan_outs {
+  foreach scan_in $scan_ins scan_out $scan_outs clocks $scan_chain_clocks {
     set net [[$block findBTerm $scan_in] getNet]
+    set position 0
     set length 0
     set last ""
     set latch ""
@@ -358,7 +359,14 @@ if {$stitched == 0} {
         break
       }
       dict set visited $inst 1
-      if {$last ne "" && [dict get $domain_of $last] ne [dict get $domain_of $inst]} {
+      set domain [dict get $domain_of $inst]
+      set index [lsearch -exact $clocks $domain]
+      if {$index < $position} {
+        miss "chain from $scan_in takes [$inst getName] on $domain, out of its clock order $clocks"
+      } else {
+        set position $index
+      }
+      if {$last ne "" && [dict get $domain_of $last] ne $domain} {
         if {$latch eq "" || [clock_root [$latch findITerm GATE_N]] ne [dict get $domain_of $last]} {
           miss "chain from $scan_in passes from [dict get $domain_of $last] to [dict get $domain_of $inst] without a lockup latch"
         }
@@ -372,7 +380,7 @@ if {$stitched == 0} {
       if {$last ne "" && $last in $sync_firsts} {
         miss "chain from $scan_in ends on the first synchronizer stage [$last getName]"
       }
-      if {[dict get $domain_of $last] ne [lindex $scan_clock_order end]} {
+      if {[dict get $domain_of $last] ne [lindex $clocks end]} {
         miss "chain from $scan_in ends on [dict get $domain_of $last]"
       }
       puts "check chain $scan_in: $length flops"

@@ -107,9 +107,9 @@ proc driver_inst {net} {
 # A first synchronizer stage takes its D from ports or from flops of another
 # clock, through at most three gates, and its Q feeds only the D of the
 # second stage. Scan connections are left out, so that stitched chains read
-# the same.
-proc first_sync_stages {flops domain_of} {
-  set stages {}
+# the same. The pairs map each first stage to its second.
+proc sync_stage_pairs {flops domain_of} {
+  set pairs {}
   foreach flop $flops {
     set domain [dict get $domain_of $flop]
     set q_net [[$flop findITerm Q] getNet]
@@ -131,10 +131,14 @@ proc first_sync_stages {flops domain_of} {
       continue
     }
     if {[foreign_source $d_net $domain $domain_of 3]} {
-      lappend stages $flop
+      dict set pairs $flop $second
     }
   }
-  return $stages
+  return $pairs
+}
+
+proc first_sync_stages {flops domain_of} {
+  return [dict keys [sync_stage_pairs $flops $domain_of]]
 }
 
 proc foreign_source {net domain domain_of depth} {
@@ -178,12 +182,26 @@ proc serpentine {flops band} {
 }
 
 # Take an output port off the net that ties it low, remove the tie cells
-# left without loads, and give the port a net of its own.
+# left without loads, and give the port a net of its own under its name.
+# Synthesis joins every constant 0 of the level to one net that takes a scan
+# output's name, and that net keeps its other loads (the SRAM BIST inputs
+# among them), so it is renamed first. Left under the port's name, it would
+# read as the port's net in Verilog and in the sign-off views, where its tie
+# cell and the chain would drive the port together.
 proc free_port {name} {
   set block [ord::get_db_block]
   set port [$block findBTerm $name]
   set net [$port getNet]
   $port disconnect
+  set named [$block findNet $name]
+  if {$named ne "NULL"} {
+    set base [regsub -all {\W} $name _]tie
+    set rename $base
+    for {set count 1} {[$block findNet $rename] ne "NULL"} {incr count} {
+      set rename ${base}_$count
+    }
+    $named rename $rename
+  }
   while {$net ne "NULL" && [$net getBTermCount] == 0 && [llength [net_loads $net]] == 0} {
     set driver [driver_inst $net]
     odb::dbNet_destroy $net
@@ -196,11 +214,7 @@ proc free_port {name} {
       odb::dbInst_destroy $driver
     }
   }
-  if {[$block findNet $name] eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-  } else {
-    set net [odb::dbNet_create $block ${name}_scan]
-  }
+  set net [odb::dbNet_create $block $name]
   $port connect $net
   return $net
 }
@@ -237,74 +251,103 @@ proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# Stitch the scan flops by place into chains of near equal length. Along
-# every chain the clocks follow the given order, each in serpentine bands,
-# so every chain ends on the last clock of the list, and a lockup latch, open
+# Put each first synchronizer stage right ahead of its second stage, so that
+# its output feeds nothing but that flop, scan path included.
+proc keep_sync_pairs {sequence pairs} {
+  set first_of {}
+  dict for {first second} $pairs {
+    dict set first_of $second $first
+  }
+  set ordered {}
+  foreach flop $sequence {
+    if {[dict exists $pairs $flop]} {
+      continue
+    }
+    if {[dict exists $first_of $flop]} {
+      lappend ordered [dict get $first_of $flop]
+    }
+    lappend ordered $flop
+  }
+  if {[llength $ordered] != [llength $sequence]} {
+    error "[expr {[llength $sequence] - [llength $ordered]}] first synchronizer stages have their second stage on another clock"
+  }
+  return $ordered
+}
+
+# Stitch the scan flops by place into chains. Each chain names the clocks it
+# takes, in order, and the flops of a clock are shared in serpentine bands
+# among the chains that name it, in near equal parts. A lockup latch, open
 # while the launching clock is low, is put where a chain passes to the next
-# clock. No chain ends on the first stage of a synchronizer, because its
-# output would then reach a port or the next level unsynchronized.
-proc stitch_scan_chains {scan_ins scan_outs clock_order lockup_master} {
+# clock. A first synchronizer stage is always followed by its own second
+# stage, so no chain ends on one, and its output never reaches a port or the
+# next level unsynchronized.
+proc stitch_scan_chains {scan_ins scan_outs chain_clocks lockup_master} {
   set block [ord::get_db_block]
   set flops [scan_flops]
   set domain_of {}
   foreach flop $flops {
     dict set domain_of $flop [flop_clock $flop]
   }
+  set chain_count [llength $scan_ins]
+  if {[llength $chain_clocks] != $chain_count || [llength $scan_outs] != $chain_count} {
+    error "[llength $scan_ins] scan inputs, [llength $scan_outs] scan outputs and [llength $chain_clocks] chains"
+  }
+  set chains_of {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    foreach clock [lindex $chain_clocks $chain] {
+      dict lappend chains_of $clock $chain
+    }
+  }
   set domains [lsort -unique [dict values $domain_of]]
   foreach domain $domains {
     if {$domain eq ""} {
       error "[llength [dict keys [dict filter $domain_of value {}]]] scan flops have no clock"
     }
-    if {$domain ni $clock_order} {
-      error "scan flops on $domain, which the chain order $clock_order leaves out"
+    if {![dict exists $chains_of $domain]} {
+      error "scan flops on $domain, which no chain takes"
     }
   }
+  set pairs [sync_stage_pairs $flops $domain_of]
 
+  # share each clock's flops among its chains, never between the two stages
+  # of a synchronizer
   set core [$block getCoreArea]
-  set chain_count [llength $scan_ins]
   set band [expr {max(1, [$core dy] / (4 * $chain_count))}]
-  set sequence {}
-  set last_domain ""
-  foreach clock $clock_order {
-    if {$clock in $domains} {
-      lappend sequence {*}[serpentine [dict keys [dict filter $domain_of value $clock]] $band]
-      set last_domain $clock
+  set shares {}
+  foreach domain $domains {
+    set sequence [keep_sync_pairs [serpentine [dict keys [dict filter $domain_of value $domain]] $band] $pairs]
+    set total [llength $sequence]
+    set owners [dict get $chains_of $domain]
+    set start 0
+    for {set part 1} {$part <= [llength $owners]} {incr part} {
+      set end [expr {max($start, $part * $total / [llength $owners])}]
+      if {$end > $start && $end < $total && [dict exists $pairs [lindex $sequence [expr {$end - 1}]]]} {
+        incr end
+      }
+      dict set shares [lindex $owners [expr {$part - 1}]] $domain [lrange $sequence $start [expr {$end - 1}]]
+      set start $end
     }
   }
-  set sync_firsts [first_sync_stages $flops $domain_of]
 
-  set total [llength $sequence]
   set lockups 0
   set open_outputs 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set next [expr {($chain + 1) * $total / $chain_count}]
-    set members [lrange $sequence $first [expr {$next - 1}]]
-    set last [expr {[llength $members] - 1}]
-    if {[dict get $domain_of [lindex $members $last]] ne $last_domain} {
-      error "scan chain $chain would end on [dict get $domain_of [lindex $members $last]], not $last_domain"
+    set members {}
+    foreach clock [lindex $chain_clocks $chain] {
+      if {[dict exists $shares $chain $clock]} {
+        lappend members {*}[dict get $shares $chain $clock]
+      }
     }
-
-    # move the nearest flop of the last clock that is no first
-    # synchronizer stage to the end
-    set swap $last
-    while {$swap >= 0 && ([lindex $members $swap] in $sync_firsts ||
-                          [dict get $domain_of [lindex $members $swap]] ne $last_domain)} {
-      incr swap -1
-    }
-    if {$swap < 0} {
-      error "scan chain $chain has no flop of $last_domain to end on"
-    }
-    if {$swap != $last} {
-      set tail [lindex $members $last]
-      lset members $last [lindex $members $swap]
-      lset members $swap $tail
+    if {[llength $members] == 0} {
+      error "scan chain $chain takes no flop"
     }
 
     set scan_net [port_net [lindex $scan_ins $chain]]
     set previous ""
+    set clocks {}
     foreach flop $members {
-      if {$previous ne "" && [dict get $domain_of $previous] ne [dict get $domain_of $flop]} {
+      set domain [dict get $domain_of $flop]
+      if {$previous ne "" && [dict get $domain_of $previous] ne $domain} {
         set latch [new_cell $lockup_master scan_lockup_$lockups $flop]
         set tie [new_cell sg13g2_tiehi scan_tie_$lockups $flop]
         set tie_net [new_net scan_tie_net_$lockups]
@@ -315,6 +358,9 @@ proc stitch_scan_chains {scan_ins scan_outs clock_order lockup_master} {
         set scan_net [new_net scan_lockup_net_$lockups]
         [$latch findITerm Q] connect $scan_net
         incr lockups
+      }
+      if {$domain ni $clocks} {
+        lappend clocks $domain
       }
       [$flop findITerm SCD] connect $scan_net
       set q [$flop findITerm Q]
@@ -332,8 +378,8 @@ proc stitch_scan_chains {scan_ins scan_outs clock_order lockup_master} {
     set buffer [new_cell sg13g2_buf_1 scan_out_buffer_$chain $previous]
     [$buffer findITerm A] connect $scan_net
     [$buffer findITerm X] connect $out_net
-    puts "scan chain $chain: [llength $members] flops, [lindex $scan_ins $chain] to [lindex $scan_outs $chain], ends on [dict get $domain_of $previous]"
+    puts "scan chain $chain: [llength $members] flops on [join $clocks {, }], [lindex $scan_ins $chain] to $out_name"
   }
   global_connect
-  puts "scan: $total flops in $chain_count chains, $lockups lockup latches, [llength $sync_firsts] first synchronizer stages kept off chain ends"
+  puts "scan: [llength $flops] flops in $chain_count chains, $lockups lockup latches, [dict size $pairs] synchronizers kept in order"
 }

@@ -103,5 +103,5 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set scan_enable scan_en
 set scan_ins {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_outs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
-set scan_clock_order {lane0_clk lane1_clk lane2_clk lane3_clk core_clk}
+set scan_chain_clocks [lrepeat 4 {lane0_clk lane1_clk lane2_clk lane3_clk core_clk}]
 set lockup_master sg13g2_dllrq_1

@@ -98,5 +98,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set scan_enable scan_en
 set scan_ins {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_outs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
-set scan_clock_order {core_clk lane_clk}
+# The core clock's few flops (read registers, hold synchronizers) take a
+# chain of their own, so that no chain changes clock tree and the lane needs
+# no lockup latch.
+set scan_chain_clocks {
+  {core_clk}
+  {lane_clk}
+  {lane_clk}
+  {lane_clk}
+}
 set lockup_master sg13g2_dllrq_1
