@@ -200,6 +200,46 @@ the lanes.
      - not routed
      - 331,424
      -
+   * - R1
+     - ``shc_lane``
+     - whole sign-off run of P4
+     - -0.378
+     - -0.378
+     - -0.258
+     - 0
+     - 0
+     - 370,921
+     - `lane_signoff_1.rst <lane_signoff_1.rst>`_
+   * - P5
+     - ``shc_lane``
+     - final, on S4, chains by clock tree without a lockup latch
+     - +0.895
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 375,681
+     - `lane_signoff_1.rst <lane_signoff_1.rst>`_
+   * - P5
+     - ``shc``
+     - final, on S4 with the lane views of P5
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 314,260
+     -
+   * - R2
+     - ``shc_lane``
+     - whole sign-off run of P5: every check passed but ``record``
+     - +0.895
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 375,681
+     - `lane_signoff_1.rst <lane_signoff_1.rst>`_
 
 Notes on the rows:
 
@@ -219,3 +259,7 @@ Notes on the rows:
   layout or deck checks. The project's flat timing, Gray report, scan flush
   and four-state reset check keep their own reports and are not summarized
   here.
+- R1 and R2 are whole runs of the sign-off command on the lane; their
+  slack, hold, DRC and area are the command's own. P5's slack for the top is
+  from the command's slack check alone. P5 was run after the constraints
+  change that times ``scan_out[0]`` on ``core_clk``.

@@ -39,3 +39,42 @@ Figures of this run: 18,494 synthesized cells, 21,609 placed, setup slack
 DRC violation, IR drop 0.05% (static, over the lane's TopMetal1 pins),
 7.65 mW in the workload, 98.7% of lines and 98.1% of branches covered, 90%
 of mutants caught (85% in control logic).
+
+Second run
+----------
+
+After the fix (layout P5), the second whole run (R2) passed all 28 checks
+that it judged but ``record``, which wants a row in ``runs/signoff.csv``
+from a run with ``--record``:
+
+::
+
+   PASS  structure    6 of 6 items passed
+   PASS  crossings    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  rtl          7 of 7 items passed
+   ERROR record       runs/signoff.csv has no row for shc_lane
+
+Worst setup slack rose from -0.378 ns to +0.895 ns and hold from -0.258 ns
+to +0.033 ns. Of the RTL comparison's 9,918 points, 41 rest on random runs
+rather than a proof, as the command's note says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R1
+     - R2
+   * - failed checks
+     - 7
+     - 1 (record)
+   * - setup slack, ns
+     - -0.378
+     - +0.895
+   * - hold slack, ns
+     - -0.258
+     - +0.033
+   * - lockup latches in the lane
+     - 1
+     - 0
