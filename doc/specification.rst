@@ -520,6 +520,29 @@ buffer writer and the read registers. The top's logic and its three 1P SRAMs
 its synchronizers sits against its lane's east edge, so every Gray bus crosses
 only the boundary. The sizes are derived in *Wurtzite-SHC floorplan*.
 
+The outline that 56% gives from the measured cell areas (layout run P5) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - width
+     - height
+     - area
+     - utilization
+   * - ``shc`` (die, 3:2)
+     - 2,715.93 um
+     - 1,810.62 um
+     - 4,917,517 um2
+     - 55.5%
+   * - ``shc_lane``
+     - 2,260.80 um
+     - 438.48 um
+     - 991,316 um2
+     - 56.1%
+
+It is fixed when the RTL is frozen, which has not been declared yet.
+
 Partitions route Metal1 to Metal5 and carry their grid on Metal5 and
 TopMetal1 (TopMetal1 straps are the lane's supply pins). The top routes to
 TopMetal1 and TopMetal2 carries power across the die. Static IR drop is at
