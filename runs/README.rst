@@ -240,6 +240,16 @@ the lanes.
      - 0
      - 375,681
      - `lane_signoff_1.rst <lane_signoff_1.rst>`_
+   * - R3
+     - ``shc_lane``
+     - whole sign-off run of P5 with ``--record``: SIGNOFF PASS, 28 checks
+     - +0.895
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 375,205
+     - `lane_signoff_1.rst <lane_signoff_1.rst>`_
 
 Notes on the rows:
 

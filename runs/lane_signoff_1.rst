@@ -78,3 +78,8 @@ rather than a proof, as the command's note says.
    * - lockup latches in the lane
      - 1
      - 0
+
+A third run (R3) on the same layout, with ``--record``, wrote its 14 main
+figures to ``runs/signoff.csv`` and ended::
+
+   SIGNOFF PASS shc_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record

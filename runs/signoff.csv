@@ -1,0 +1,15 @@
+name,figure,value
+shc_lane,bench_combined_msym_s,7.68
+shc_lane,cell_area_um2,375205
+shc_lane,core_area_um2,970087
+shc_lane,die_area_um2,991316
+shc_lane,excepted_endpoints,4408
+shc_lane,exceptions,17
+shc_lane,hold_slack_ns,0.032582
+shc_lane,max_delays_ns,6
+shc_lane,period_ns,8.695
+shc_lane,power_mw,8.61959
+shc_lane,setup_slack_ns,0.894801
+shc_lane,synth_cells,18494
+shc_lane,timed_endpoints,16885
+shc_lane,wire_length_um,1.09016e+06
