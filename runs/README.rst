@@ -250,6 +250,16 @@ the lanes.
      - 0
      - 375,205
      - `lane_signoff_1.rst <lane_signoff_1.rst>`_
+   * - R4
+     - ``shc``
+     - whole sign-off run of P5 with ``--record``: SIGNOFF PASS, 30 checks
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `top_signoff_1.rst <top_signoff_1.rst>`_
 
 Notes on the rows:
 
@@ -269,7 +279,7 @@ Notes on the rows:
   layout or deck checks. The project's flat timing, Gray report, scan flush
   and four-state reset check keep their own reports and are not summarized
   here.
-- R1 and R2 are whole runs of the sign-off command on the lane; their
-  slack, hold, DRC and area are the command's own. P5's slack for the top is
-  from the command's slack check alone. P5 was run after the constraints
+- R1 to R3 are whole runs of the sign-off command on the lane and R4 on the
+  top; their slack, hold, DRC and area are the command's own. The P5 row of
+  the top has the slack of the command's slack check alone. P5 was run after the constraints
   change that times ``scan_out[0]`` on ``core_clk``.

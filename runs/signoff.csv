@@ -1,4 +1,18 @@
 name,figure,value
+shc,bench_combined_msym_s,7.68
+shc,cell_area_um2,313294
+shc,core_area_um2,4.87951e+06
+shc,die_area_um2,4.91752e+06
+shc,excepted_endpoints,2164
+shc,exceptions,11
+shc,hold_slack_ns,0.032146
+shc,max_delays_ns,6
+shc,period_ns,8.695
+shc,power_mw,51.5352
+shc,setup_slack_ns,1.02362
+shc,synth_cells,16400
+shc,timed_endpoints,12683
+shc,wire_length_um,1.11124e+06
 shc_lane,bench_combined_msym_s,7.68
 shc_lane,cell_area_um2,375205
 shc_lane,core_area_um2,970087
