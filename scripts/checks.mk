@@ -3,6 +3,7 @@ CHECK_PNR_DIR := build/pnr
 CHECK_SIM := tools/check_sim.sh
 CHECK_LEVELS := shc_lane shc
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 
 kit_verilog := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_MODELS := $(kit_verilog)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -22,7 +23,7 @@ check_layout_view = $(basename $(notdir $(call check_layout_netlist,$(1))))
 .PHONY: checks xcheck scan-flush flat-timing $(addprefix xcheck-,$(CHECK_LEVELS)) \
   $(addprefix scan-flush-,$(CHECK_LEVELS))
 
-checks: xcheck scan-flush flat-timing
+checks: xcheck scan-flush flat-timing antenna-strict
 
 # four-state reset check of the RTL and of each netlist there is
 xcheck: $(addprefix xcheck-,$(CHECK_LEVELS))
@@ -80,3 +81,24 @@ flat-timing:
 	  if [ -f $(CHECKS_DIR)/flat/$$mode.rpt ]; then cat $(CHECKS_DIR)/flat/$$mode.rpt; \
 	  else tail -n 20 $(CHECKS_DIR)/flat/$$mode.log; status=1; fi; \
 	done; exit $$status
+
+# antenna rules with a diode counted only from the metal that joins it; the
+# probe is an inverter whose plate reaches its diode over Metal2 alone, which
+# the kit's deck passes and this one must not
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-strict antenna-strict-probe $(addprefix antenna-strict-,$(CHECK_LEVELS))
+
+antenna-strict: $(addprefix antenna-strict-,$(CHECK_LEVELS))
+
+$(addprefix antenna-strict-,$(CHECK_LEVELS)): antenna-strict-%:
+	@scripts/antenna/antenna_strict.sh $(CHECK_PNR_DIR)/$*/final.gds $* $(CHECKS_DIR)/antenna/$* $(ANTENNA_THREADS)
+
+antenna-strict-probe:
+	@mkdir -p $(CHECKS_DIR)/antenna/probe
+	@$(PYTHON_EXE) scripts/antenna/probe.py $(CHECKS_DIR)/antenna/probe/probe.gds
+	@if scripts/antenna/antenna_strict.sh $(CHECKS_DIR)/antenna/probe/probe.gds antenna_probe \
+	    $(CHECKS_DIR)/antenna/probe/strict 2 > $(CHECKS_DIR)/antenna/probe/run.log 2>&1; then \
+	  cat $(CHECKS_DIR)/antenna/probe/run.log; echo "antenna probe: FAIL, the check passed a bad input"; exit 1; fi
+	@grep -q '^Ant.b_Metal1: ' $(CHECKS_DIR)/antenna/probe/run.log || { \
+	  cat $(CHECKS_DIR)/antenna/probe/run.log; echo "antenna probe: FAIL, no Metal1 marker"; exit 1; }
+	@echo "antenna probe: the check failed as it must ($$(tail -n 1 $(CHECKS_DIR)/antenna/probe/run.log))"
