@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/probes.mk
 
 LEVELS := shc_lane shc
 STAMPS := build/stamps

@@ -128,6 +128,7 @@ proc worst_path {clock delay corner} {
 say "worst slack per clock (ns)"
 say [format "%-10s %-5s %9s %9s" clock corner setup hold]
 set failing {}
+set unchecked {}
 foreach clock $clocks {
   foreach corner $corners {
     set row [format "%-10s %-5s" $clock $corner]
@@ -135,6 +136,7 @@ foreach clock $clocks {
       set path [worst_path $clock $delay $corner]
       if {$path eq ""} {
         append row [format " %9s" "no path"]
+        lappend unchecked [list $clock $corner [expr {$delay eq "max" ? "setup" : "hold"}]]
         continue
       }
       set slack [get_property $path slack]
@@ -150,6 +152,11 @@ foreach item $failing {
   lassign $item clock corner check slack path
   miss [format "%s %s %s %.3f ns at %s, %s to %s" $mode $clock $check $slack $corner \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+# a clock of the mode with no path left is an exception gone wrong
+foreach item $unchecked {
+  lassign $item clock corner check
+  miss [format "%s %s %s has no path at %s" $mode $clock $check $corner]
 }
 end_section
 

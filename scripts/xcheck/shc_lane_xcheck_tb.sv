@@ -47,10 +47,9 @@ module shc_lane_xcheck_tb;
         .test_mode  (1'b0)
     );
 
-    // power up unknown, then both resets for the minimum length
+    // reset from time zero, since an unknown reset would take the RTL's
+    // functional branch and clear registers that have no reset of their own
     initial begin
-        reset_n = 1'bx;
-        #30;
         reset_n = 1'b0;
         #(RESET_LENGTH);
         watching = 1'b1;

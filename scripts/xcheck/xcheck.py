@@ -45,7 +45,7 @@ def main():
         paths = [path for path in paths.split(",") if path]
         missing = [path for path in paths if not os.path.exists(path)]
         if not paths or missing:
-            results.append((name, " ".join(paths), "not run, no such file"))
+            results.append((name, " ".join(paths), "FAIL, no such file"))
             continue
 
         folder = os.path.join(args.out, name)
@@ -72,7 +72,7 @@ def main():
     for name, paths, verdict in results:
         say(f"{name:8} {paths:{width}}  {verdict}")
     failed = [name for name, _, verdict in results if verdict.startswith("FAIL")]
-    run = [name for name, _, verdict in results if not verdict.startswith("not run")]
+    run = [name for name, _, verdict in results if verdict != "FAIL, no such file"]
     if "rtl" not in run:
         say(f"FAIL: four-state reset check of {args.level}, the RTL was not simulated")
         return 1
