@@ -260,6 +260,28 @@ the lanes.
      - 0
      - 313,294
      - `top_signoff_1.rst <top_signoff_1.rst>`_
+   * - R5
+     - ``shc_lane``
+     - ``--release`` run of P5: SIGNOFF PASS, 29 checks, extra deck rules
+       left out as at every release of over 10,000 cells
+     - +0.895
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 375,205
+     - `top_signoff_1.rst <top_signoff_1.rst>`_
+   * - R6
+     - ``shc``
+     - ``--release`` run of P5 with R3 as the lane's run: SIGNOFF PASS, 31
+       checks, extra deck rules left out
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `top_signoff_1.rst <top_signoff_1.rst>`_
 
 Notes on the rows:
 
@@ -279,7 +301,7 @@ Notes on the rows:
   layout or deck checks. The project's flat timing, Gray report, scan flush
   and four-state reset check keep their own reports and are not summarized
   here.
-- R1 to R3 are whole runs of the sign-off command on the lane and R4 on the
-  top; their slack, hold, DRC and area are the command's own. The P5 row of
+- R1 to R3 and R5 are whole runs of the sign-off command on the lane, R4
+  and R6 on the top; their slack, hold, DRC and area are the command's own. The P5 row of
   the top has the slack of the command's slack check alone. P5 was run after the constraints
   change that times ``scan_out[0]`` on ``core_clk``.

@@ -44,3 +44,13 @@ more in control logic: the searcher's ``generator_index[3]``, the lane
 request capture and the despreader's ``pilot_ready`` reset.
 
 With R3 of the lane, both levels have SIGNOFF PASS on layout P5.
+
+Release runs
+------------
+
+On the same layouts, ``signoff run --release`` passed on the lane (R5,
+SIGNOFF PASS, 29 checks, 13 minutes on four cores) and then on the top (R6,
+SIGNOFF PASS, 31 checks, 13 minutes). A release leaves the kit's extra deck
+rules out for a design of over 10,000 cells, as both runs noted; R3 and R4
+ran them. Both release runs compared their figures with the rows that R3
+and R4 had written to ``runs/signoff.csv`` (``record``, 16 of 16 items).
