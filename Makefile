@@ -122,7 +122,7 @@ place: pnr-place
 layout: pnr-final
 
 # continuous integration, step by step in .ci/run
-ci: bench bench-lane synth eq pnr-ci eq-place early-ci
+ci: bench bench-lane synth eq pnr-ci probes-ci eq-place early-ci
 
 # whole sign-off of every level, the lane first, then the project's own checks
 signoff: synth layout
