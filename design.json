@@ -48,7 +48,7 @@
     "files": ["tb/case_params.sv", "tb/lane_source.sv", "tb/stream_monitor.sv", "tb/shc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 12,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=ppm_delay",

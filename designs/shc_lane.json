@@ -45,7 +45,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 12,
+    "seconds": 20,
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",

@@ -56,7 +56,9 @@ First review
      - high
      - Lanes write whole slots only. The buffer of every inactive branch is
        read and discarded.
-     - ``join``
+     - ``join``: three slots of 416 symbols are discarded, more than a
+       buffer holds. A join after more than 256 slots, where the tag wraps,
+       is not simulated (about 17 ms of simulated time).
    * - DR-5
      - With lane clocks 50 ppm apart and 1,000 symbols of delay, the lagging
        branch's first combined symbol moves with synchronizer latency, so a

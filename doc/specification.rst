@@ -267,10 +267,12 @@ Start and join
    every named lane is locked with a valid tag and ``T`` is ahead of each
    current tag by 4 to 127 slots (2 more than the lane demands, to cover the
    configuration crossings), and, while combining, ahead of the combining
-   point. It then enables each named lane with ``T``. With no branch active
-   the combining point becomes ``(T, 0)``. A joining branch discards every
-   head symbol whose tag is behind ``T``. When its head is the first symbol
-   of slot ``T`` it waits; it becomes active when the combining point reaches
+   point. It then enables each named lane with ``T``, in branch order. When
+   a lane refuses its write after earlier lanes took theirs (status 5), the
+   lanes already enabled keep ``T`` and their branches join as below, and
+   the rest stay inactive. With no branch active the combining point becomes
+   ``(T, 0)``. A joining branch discards every head symbol whose tag is
+   behind ``T``. When its head is the first symbol of slot ``T`` it waits; it becomes active when the combining point reaches
    ``(T, 0)``. If the combining point is at ``(T, 0)`` and a joining branch
    has not arrived yet, combining pauses and the active branches hold the
    difference in their buffers. A join is refused (the branch returns to
@@ -361,10 +363,12 @@ Slot staging and output
    out once it is complete, while the next slot fills the other buffer. Each
    stream word carries ``axis_tdata = {I, Q}``, ``axis_tuser`` = the slot's
    tag, and ``axis_tlast`` on the slot's last symbol. When combining stops in
-   mid-slot, the partial slot is streamed with ``axis_tlast`` on its last
-   symbol. When both buffers hold slots that have not been streamed,
-   combining pauses; the lanes' buffers then fill, and a lane that overflows
-   leaves the active set when the combining point reaches its gap.
+   mid-slot, or the combining point moves on to a joining branch's start
+   tag because the last active branch left, the partial slot is streamed
+   with ``axis_tlast`` on its last symbol. When both buffers hold slots that
+   have not been streamed, combining pauses; the lanes' buffers then fill,
+   and a lane that overflows leaves the active set when the combining point
+   reaches its gap.
 
 Order changes at the top
    The top's ``ORDER`` command carries the new order and either the immediate

@@ -26,6 +26,9 @@ SETUP_LINES = 1024
 PADDING = 512
 STEER_MARGIN = 200
 
+# lines from a fanned-out START to the loss of lock that it must meet between its check and its write
+FANOUT_LEAD = 22
+
 
 def lane_search_phases():
     # the lane's default, so the acquire run follows the RTL's setting
@@ -288,6 +291,8 @@ def check_rules(case):
         commands.append((params["restart_mask"], params["restart_tag"], params["restart_after"]))
     if "act_tag" in params:
         commands.append((case.lane_mask, params["act_tag"], params["act_after"]))
+    if "raise_tag" in params:
+        commands.append((case.lane_mask, params["raise_tag"], params["raise_after"]))
     for mask, tag, line in commands:
         for lane in case.lanes:
             if not mask >> lane & 1:
@@ -322,11 +327,16 @@ def event_bit(lane, cause):
 
 # runs
 
-def finish(case, membership, first, last, end_lane, steer_limits=None, min_samples=0):
-    """Samples up to the end of slot last on end_lane, lanes, stream and steering."""
+def finish(case, membership, first, last, end_lane, steer_limits=None, min_samples=0, rerun=None):
+    """Samples up to the end of slot last on end_lane, lanes, stream and steering.
+
+    rerun(case) may replace lane results before the stream is combined.
+    """
     case.samples = max(case.end_line(end_lane, last) + PADDING, min_samples)
     case.generate_samples()
     case.run_lanes()
+    if rerun is not None:
+        rerun(case)
     case.expect(membership, first, last)
     limit = case.end_line(end_lane, last) - STEER_MARGIN
     case.steer_limits = {lane: limit for lane in case.results}
@@ -367,13 +377,16 @@ def run_ppm_delay():
 
 
 def acquire_peaks(phases):
-    """Four peaks in different dwells, each with h - 2 .. h + 2 inside its own dwell."""
+    """Four peaks in different dwells, each with h - 2 .. h + 2 inside its own dwell.
+
+    The offsets within the dwells differ, so that different correlators of the bank carry the peaks.
+    """
     dwells = -(-256 // phases)
     chosen = []
-    for dwell in (0, dwells // 3, (2 * dwells) // 3, dwells - 1):
+    for dwell, offset in zip((0, dwells // 3, (2 * dwells) // 3, dwells - 1), (8, 12, 3, 13)):
         low = dwell * phases + 3
         high = min(dwell * phases + phases - 3, 253)
-        chosen.append(min(high, low + 2 + 7 * len(chosen)))
+        chosen.append(max(low, min(high, dwell * phases + offset)))
     return chosen
 
 
@@ -407,7 +420,7 @@ def run_acquire():
         case.params[f"lane{lane}_win"] = window
         case.params[f"lane{lane}_nnc"] = blocks[lane]
         case.params[f"lane{lane}_peak"] = peak
-        case.params[f"lane{lane}_thresh"] = blocks[lane] * lowest_peak // 2
+        case.params[f"lane{lane}_thresh"] = 3 * blocks[lane] * lowest_peak // 4
         case.notes.append(f"lane {lane} peak {peak} over {blocks[lane]} blocks: energy at least {lowest_peak} "
                           f"a block, {neighbour_ratio:.2f} times its neighbours, others at most {highest_far}")
     return case
@@ -453,19 +466,81 @@ def run_reset_core():
                 order=order, codes=codes)
     start_after, start = simple_start(case)
     lagging = case.lagging_lane()
-    reset_line = case.slot_line(lagging, start + 1) + 1200
-    restart_after = reset_line + 400
+    reset_line = case.slot_line(lagging, start + 1) + 200
+
+    # lane 3 fades from the slot of the reset and loses lock while the START after the reset
+    # has checked it but not yet enabled it, so that lanes 0 to 2 take the START and lane 3 refuses
+    fade = start + 1
+    case.fade = {3: fade}
+    case.starts = {lane: start for lane in case.lanes}
+    # the noise depends on the file length, so the length is fixed before the loss of lock is found
+    case.samples = case.end_line(lagging, start + 6) + PADDING
+    case.generate_samples()
+    samples_i, samples_q = case.sample_data[3]
+    probe = run_lane(samples_i, samples_q, lambda slot: case.slot_line(3, slot), start, case.order_at,
+                     case.lane_config(3))
+    lost_line = probe.lock_lost[2]
+    if lost_line < reset_line + 250:
+        raise RuntimeError(f"reset_core: lane 3 loses lock at line {lost_line}, too near the core reset")
+    restart_after = lost_line - FANOUT_LEAD
     restart = case.start_tag_for(case.lanes, restart_after)
-    last = restart
+    taken = [0, 1, 2]
+
+    # lane 3 locks again, with a lock threshold that noise meets, and joins one slot later;
+    # lanes 0 to 2 then leave by STOP in the middle of the restart slot
+    relock_after = lost_line + 600
+    relock_slot = case.first_slot_after(3, relock_after + 400)
+    join_after = case.slot_line(3, relock_slot) + 200
+    join = restart + 1
+    if join < case.start_tag_for([3], join_after):
+        raise RuntimeError("reset_core: join tag too early")
+    stop_line = case.slot_line(case.lagging_lane(taken), restart) + SLOT_SAMPLES // 2
+    last = join
     membership = [(lane, (start, 0), (start + 1, 0)) for lane in case.lanes]
-    membership += [(lane, (restart, 0), None) for lane in case.lanes]
-    finish(case, membership, start, last, lagging)
+    membership += [(lane, (restart, 0), (restart + 1, 0)) for lane in taken]
+    membership.append((3, (join, 0), None))
+
+    # lane 3's first run ends at its loss of lock, its second one tracks noise
+    weak_config = LaneConfig(CARRIER_WORDS[3], **dict(LANE_CONFIG, lock_threshold=1))
+
+    def rerun_lane3(case):
+        slot_line = lambda slot: case.slot_line(3, slot)
+        samples_i, samples_q = case.sample_data[3]
+        first_run = case.results[3]
+        second_run = run_lane(samples_i, samples_q, slot_line, join, case.order_at, weak_config)
+        if first_run.lock_lost is None or first_run.lock_lost[2] != lost_line:
+            raise RuntimeError(f"reset_core: lane 3 lock loss {first_run.lock_lost}, expected line {lost_line}")
+        if second_run.lock_lost is not None:
+            raise RuntimeError(f"reset_core: lane 3 loses lock again at {second_run.lock_lost}")
+        case.results[3] = join_runs([(first_run, lost_line), (second_run, case.samples)],
+                                    LANE_CONFIG["steer_base"])
+
+    samples = case.samples
+    finish(case, membership, start, last, lagging, min_samples=samples, rerun=rerun_lane3)
+    if case.samples != samples:
+        raise RuntimeError("reset_core: the stream runs past the fixed file length")
+    case.notes.append(f"lane 3 loses lock at line {lost_line}, START sent at line {restart_after}")
+
     case.common_params(0xF, start, start_after)
     case.params["core_reset_line"] = reset_line
     case.params["core_reset_cycles"] = 40
     case.params["restart_mask"] = 0xF
     case.params["restart_tag"] = restart % 256
     case.params["restart_after"] = restart_after
+    case.params["restart_taken"] = sum(1 << lane for lane in taken)
+    case.params["relock_lane"] = 3
+    case.params["relock_after"] = relock_after
+    case.params["relock_loop"] = weak_config.loop_word()
+    case.params["relock_slot"] = case.slot_line(3, relock_slot)
+    case.params["relock_tag"] = relock_slot % 256
+    case.params["join_count"] = 1
+    case.params["join0_mask"] = 0x8
+    case.params["join0_tag"] = join % 256
+    case.params["join0_after"] = join_after
+    case.params["stop_count"] = 1
+    case.params["stop0_mask"] = 0x7
+    case.params["stop0_after"] = stop_line
+    case.params["partial_tag"] = restart % 256
     return case
 
 
@@ -583,12 +658,36 @@ def run_reconfig():
     case.params["act_tag"] = activation % 256
     case.params["act_after"] = act_after
     case.params["act_slot_len"] = case.order_at(activation).slot_len
+
+    # lane orders and pending bits read in the middle of the slot before the activation on
+    # the leading and on the lagging lane, and in the middle of the activation slot on the leading lane
+    probes = [case.slot_line(0, activation - 1), case.slot_line(case.lagging_lane(), activation - 1),
+              case.slot_line(0, activation)]
+    case.params["probe_count"] = len(probes)
+    for index, line in enumerate(probes):
+        case.params[f"probe{index}_after"] = line + SLOT_SAMPLES // 2
+
+    # a rate increase once the top has switched, which the present delay must refuse
+    raise_order = Order(Order.pack({0: 16, 1: 16, 2: 16}), 0)
+    lagging = case.lagging_lane()
+    raise_after = case.slot_line(lagging, activation) + 700
+    new_length = case.order_at(activation).slot_len
+    held_lines = case.slot_line(lagging, activation) - case.slot_line(0, activation)
+    held_words = held_lines * new_length // SLOT_SAMPLES
+    if (-(-held_words // new_length) + 1) * raise_order.slot_len <= 1008:
+        raise RuntimeError("reconfig: the raise would fit the buffer")
+    if 2 * raise_order.slot_len > 1008:
+        raise RuntimeError("reconfig: the raise would not fit even without delay")
+    case.params["raise_order"] = raise_order.word
+    case.params["raise_tag"] = (max(case.slot_at(lane, raise_after + 1500) for lane in case.lanes) + 4) % 256
+    case.params["raise_after"] = raise_after
     return case
 
 
 def run_join():
-    order = Order.pack({0: 16, 1: 16, 2: 64})
-    codes = Order.pack_codes({1: 1, 2: 9})
+    # 416 symbols a slot, so that the three slots that lane 3 is discarded for exceed the buffer
+    order = Order.pack({0: 16, 1: 16, 2: 64, 3: 16})
+    codes = Order.pack_codes({1: 1, 2: 9, 3: 3})
     case = Case("join", first_slot=90, first_line=1100, delays=[0, 50, 120, 200],
                 order=order, codes=codes)
     first_ready = max(case.slot_line(lane, case.first_slot_after(lane, case.setup_lines))

@@ -42,6 +42,7 @@ module shc_tb;
   localparam int Held = 1 << 2;
   localparam int Refused = 1 << 3;
   localparam int Cut = 1 << 4;
+  localparam int Partly = 1 << 5;
   localparam int NoResponse = 1 << 6;
 
   localparam real MinimumReset = 200.0;
@@ -159,6 +160,8 @@ module shc_tb;
   logic [3:0] steer_started;
   logic [3:0] lane_was_reset;
   int max_fill_spread;
+  logic [31:0] search_result_seen [4];
+  logic [31:0] peak_energy_seen [4];
 
   // lane access by number
   function automatic int lane_edges(int lane);
@@ -602,6 +605,8 @@ module shc_tb;
     if (result[7:0] != 8'(lane_key(lane, "peak")))
       fail($sformatf("lane %0d search peak hypothesis %0d, expected %0d", lane, result[7:0], lane_key(lane, "peak")));
     read_ok(4'(lane), LanePeakEnergy, energy);
+    search_result_seen[lane] = result;
+    peak_energy_seen[lane] = energy;
     if (result[9] && energy[27:0] < 28'(lane_key(lane, "thresh")))
       fail($sformatf("lane %0d found a peak of energy %0d, below its threshold %0d", lane, energy[27:0],
                      lane_key(lane, "thresh")));
@@ -611,6 +616,17 @@ module shc_tb;
       fail($sformatf("lane %0d after search: STATUS %08h, expected locked at code phase %03h", lane, status_word, phase));
     $display("lane %0d search over %0d blocks: peak %0d, found %0d, energy %0d, code phase %03h, done by line %0d",
              lane, lane_key(lane, "nnc"), result[7:0], result[9], energy[27:0], status_word[27:16], line_now());
+  endtask
+
+  // a search's results hold while the bank is idle and the lane runs
+  task automatic check_search_kept();
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane]) begin
+        expect_register(4'(lane), LaneSearchResult, 32'h0000_03FF, search_result_seen[lane],
+                        "SEARCH_RESULT after the stream");
+        expect_register(4'(lane), LanePeakEnergy, 32'h0FFF_FFFF, peak_energy_seen[lane],
+                        "PEAK_ENERGY after the stream");
+      end
   endtask
 
   task automatic write_tag_ref(int lane, int line, int tag);
@@ -625,15 +641,41 @@ module shc_tb;
     write_ok(TargetTop, TopOrder, 32'(key("order")) | 32'h0100_0000);
   endtask
 
-  task automatic send_start(logic [3:0] mask, int tag, int allowed = Ok);
+  // taken names the lanes that a partly done START enables
+  task automatic send_start(logic [3:0] mask, int tag, int allowed = Ok, logic [3:0] taken = 4'h0);
     int status;
+    logic [3:0] enabled;
+
     write_register(TargetTop, TopStart, {16'h0, 8'(tag), 4'h0, mask}, allowed, status);
-    if (status == 0)
-      for (int lane = 0; lane < 4; lane++)
-        if (mask[lane] && !steer_started[lane]) begin
-          steer_started[lane] = 1;
-          lane_steer_start(lane);
-        end
+    $display("START %0h tag %0d: status %0d, %0d core cycles from its last word to its response",
+             mask, tag, status, int'(($realtime - last_sent_time) / core_period + 0.5));
+    enabled = status == 0 ? mask : (status == 5 ? taken : 4'h0);
+    for (int lane = 0; lane < 4; lane++)
+      if (enabled[lane] && !steer_started[lane]) begin
+        steer_started[lane] = 1;
+        lane_steer_start(lane);
+      end
+  endtask
+
+  // the lanes before the refusing one keep their START, the refusing lane changes nothing
+  task automatic check_partly_done(logic [3:0] mask, logic [3:0] taken);
+    logic [31:0] data;
+
+    expect_register(TargetTop, TopStatus, 32'h0000_10FF, 32'h1000 | (32'(taken) << 4),
+                    "top STATUS after a partly done START");
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!mask[lane])
+        continue;
+      read_ok(4'(lane), LaneStatus, data);
+      if (taken[lane] && data[2:0] != 3'b111)
+        fail($sformatf("lane %0d STATUS %08h after taking a partly done START, expected locked, started, tag valid",
+                       lane, data));
+      if (!taken[lane] && data[2:0] != 3'b000)
+        fail($sformatf("lane %0d STATUS %08h after refusing a START, expected unlocked, stopped, no tag", lane, data));
+      if (taken[lane])
+        expect_register(4'(lane), LaneEnable, 32'h0000_01FF, 32'h100 | 32'(key("start_tag") & 255),
+                        "ENABLE of a started lane after a second START");
+    end
   endtask
 
   function automatic bit has_lock_line(int lane);
@@ -758,8 +800,8 @@ module shc_tb;
   end
 
   // events after the start, in line order
-  typedef enum int {EventJoin, EventLock, EventStop, EventEnable, EventChange, EventLaneReset, EventCoreReset,
-                    EventRestart, EventReadyRelease} event_kind;
+  typedef enum int {EventJoin, EventLock, EventRelock, EventStop, EventEnable, EventChange, EventProbe,
+                    EventRaise, EventLaneReset, EventCoreReset, EventRestart, EventReadyRelease} event_kind;
 
   typedef struct {
     int line;
@@ -787,12 +829,18 @@ module shc_tb;
     for (int lane = 0; lane < 4; lane++)
       if (lanes[lane] && has_lock_line(lane))
         add_event(lane_key(lane, "lock_line"), EventLock, lane);
+    if (params.has("relock_after"))
+      add_event(key("relock_after"), EventRelock, key("relock_lane"));
     for (int number = 0; number < key("stop_count"); number++)
       add_event(key($sformatf("stop%0d_after", number)), EventStop, number);
     for (int number = 0; number < key("enable_count"); number++)
       add_event(key($sformatf("enable%0d_after", number)), EventEnable, number);
     if (params.has("act_after"))
       add_event(key("act_after"), EventChange, 0);
+    for (int number = 0; number < key("probe_count"); number++)
+      add_event(key($sformatf("probe%0d_after", number)), EventProbe, number);
+    if (params.has("raise_after"))
+      add_event(key("raise_after"), EventRaise, 0);
     for (int reset = 0; reset < key("reset_count"); reset++)
       add_event(key($sformatf("reset%0d_line", reset)), EventLaneReset, reset);
     if (params.has("core_reset_line"))
@@ -828,6 +876,43 @@ module shc_tb;
     if (data[15:0] != previous[15:0])
       fail($sformatf("top ORDER reads %04h before slot %0d, expected the old order %04h",
                      data[15:0], key("act_tag"), previous[15:0]));
+  endtask
+
+  // each lane reads the old order with the change pending before the activation slot, the new one from it
+  task automatic check_lane_orders();
+    logic [31:0] status_word;
+    logic [31:0] order_word;
+    logic [7:0] activation;
+    bit waiting;
+
+    activation = 8'(key("act_tag"));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lanes[lane])
+        continue;
+      read_ok(4'(lane), LaneStatus, status_word);
+      read_ok(4'(lane), LaneOrder, order_word);
+      waiting = 8'(activation - status_word[15:8]) inside {[8'd1 : 8'd127]};
+      if (order_word[15:0] != 16'(waiting ? key("order") : key("act_order")) || status_word[7] != waiting)
+        fail($sformatf("lane %0d in slot %0d: ORDER %04h and pending bit %0d, activation at slot %0d",
+                       lane, status_word[15:8], order_word[15:0], status_word[7], activation));
+    end
+  endtask
+
+  // a rate increase that the buffer cannot hold under the present delay
+  task automatic refused_raise();
+    int status;
+    logic [31:0] order_now;
+
+    order_now = 32'(key("act_order"));
+    expect_register(TargetTop, TopOrder, 32'h0000_FFFF, order_now, "top ORDER before the raise");
+    write_register(TargetTop, TopOrder, 32'(key("raise_order")) | (32'(key("raise_tag") & 255) << 16),
+                   Refused, status);
+    expect_register(TargetTop, TopOrder, 32'h0000_FFFF, order_now, "top ORDER after the refused raise");
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane]) begin
+        expect_register(4'(lane), LaneOrder, 32'h0000_FFFF, order_now, "lane ORDER after the refused raise");
+        expect_register(4'(lane), LaneStatus, 32'h0000_0080, 32'h0, "lane change pending after the refused raise");
+      end
   endtask
 
   task automatic core_reset_event();
@@ -876,6 +961,13 @@ module shc_tb;
     expect_register(TargetTop, TopStatus, 32'(1) << lane, 32'h0, "active bit of the reset lane");
   endtask
 
+  // a lane that lost lock locks again, with its own LOOP, and takes a new tag
+  task automatic relock_lane(int lane);
+    write_ok(4'(lane), LaneLoop, 32'(key("relock_loop")));
+    lock_by_code_phase(lane);
+    write_tag_ref(lane, key("relock_slot"), key("relock_tag"));
+  endtask
+
   // the lane's own ENABLE register, outside a START
   task automatic lane_enable_event(int number);
     int lane;
@@ -918,6 +1010,14 @@ module shc_tb;
           wait_line(item.line);
           order_change();
         end
+        EventProbe: begin
+          wait_line(item.line);
+          check_lane_orders();
+        end
+        EventRaise: begin
+          wait_line(item.line);
+          refused_raise();
+        end
         EventLaneReset:
           lane_reset_event(item.number);
         EventCoreReset: begin
@@ -926,7 +1026,15 @@ module shc_tb;
         end
         EventRestart: begin
           wait_line(item.line);
-          send_start(4'(key("restart_mask")), key("restart_tag"));
+          if (params.has("restart_taken")) begin
+            send_start(4'(key("restart_mask")), key("restart_tag"), Partly, 4'(key("restart_taken")));
+            check_partly_done(4'(key("restart_mask")), 4'(key("restart_taken")));
+          end else
+            send_start(4'(key("restart_mask")), key("restart_tag"));
+        end
+        EventRelock: begin
+          wait_line(item.line);
+          relock_lane(item.number);
         end
         EventReadyRelease: begin
           wait_line(item.line);
@@ -1037,6 +1145,12 @@ module shc_tb;
       read_back(target, LaneCodePhase, 32'h0001_09A5, 32'h0001_0FFF, "CODE_PHASE with lock");
       expect_register(target, LaneStatus, 32'h0FFF_0001, 32'h09A5_0001, "lane STATUS after a CODE_PHASE lock");
       read_back(target, LaneTagRef, 32'h1234_56AB, 32'hFFFF_FFFF, "TAG_REF while locked");
+      write_ok(target, LaneEnable, 32'h0000_0052);
+      write_ok(target, LaneOrder, 32'h0100_0000 | 32'h0000_0001);
+      write_ok(target, LaneCodes, 32'h0033_4455);
+      write_ok(target, LaneTrack, 32'h0066_7788);
+      write_ok(target, LaneLoop, 32'h0000_4099);
+      expect_register(target, LaneTagRef, 32'hFFFF_FFFF, 32'h1234_56AB, "TAG_REF after writes of other registers");
       read_back(target, LaneCodePhase, 32'h0000_0456, 32'h0001_0FFF, "CODE_PHASE without lock");
       expect_register(target, LaneStatus, 32'h0000_0005, 32'h0, "lane STATUS after a CODE_PHASE unlock");
     end
@@ -1278,6 +1392,11 @@ module shc_tb;
     write_register(TargetTop, TopOrder, 32'h0100_0000 | 32'(key("order")), Refused, status);
     read_ok(TargetTop, TopPosition, data);
     write_register(TargetTop, TopStart, {16'h0, 8'(data[15:8] - 8'd1), 4'h0, mask}, Refused, status);
+    read_ok(4'(lowest_lane), LaneStatus, status_word);
+    write_register(TargetTop, TopStart, {16'h0, 8'(status_word[15:8] + 8'd8), 4'h0, 4'h0}, Refused, status);
+    write_register(TargetTop, TopStart, {16'h0, 8'(status_word[15:8] + 8'd8), 4'h0, mask & -mask}, Refused, status);
+    expect_register(4'(lowest_lane), LaneEnable, 32'h0000_01FF, 32'h100 | 32'(key("start_tag") & 255),
+                    "ENABLE after a START refused for an active branch");
     write_register(TargetTop, TopOrder, 32'(key("order")) | (32'(8'(data[15:8] + 8'd1)) << 16), Refused, status);
     expect_register(TargetTop, TopLoop, 32'h0000_0FFF, 32'(key("top_loop")), "top LOOP after a refused write");
     expect_register(TargetTop, TopStatus, 32'h0000_100F, 32'h1000 | 32'(mask), "top STATUS after refusals");
@@ -1500,6 +1619,8 @@ module shc_tb;
     end
     if (run_name == "ppm_delay")
       $display("largest difference of buffer fills: %0d words", max_fill_spread);
+    if (key("search") != 0)
+      check_search_kept();
     final_checks();
     if (run_name == "config") begin
       config_after_stream();
