@@ -282,6 +282,28 @@ the lanes.
      - 0
      - 313,294
      - `top_signoff_1.rst <top_signoff_1.rst>`_
+   * - R7
+     - ``shc_lane``
+     - whole sign-off run of P5 with the bench of the fourth mutant run and
+       ``--record``: SIGNOFF PASS, 28 checks
+     - +0.895
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 375,205
+     - `bench_mutants.rst <bench_mutants.rst>`_
+   * - R8
+     - ``shc``
+     - whole sign-off run of P5 with R7 as the lane's run, same bench, with
+       ``--record``: SIGNOFF PASS, 30 checks
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `top_signoff_1.rst <top_signoff_1.rst>`_
 
 Notes on the rows:
 
@@ -301,7 +323,7 @@ Notes on the rows:
   layout or deck checks. The project's flat timing, Gray report, scan flush
   and four-state reset check keep their own reports and are not summarized
   here.
-- R1 to R3 and R5 are whole runs of the sign-off command on the lane, R4
-  and R6 on the top; their slack, hold, DRC and area are the command's own. The P5 row of
+- R1 to R3, R5 and R7 are whole runs of the sign-off command on the lane,
+  R4, R6 and R8 on the top; their slack, hold, DRC and area are the command's own. The P5 row of
   the top has the slack of the command's slack check alone. P5 was run after the constraints
   change that times ``scan_out[0]`` on ``core_clk``.

@@ -54,3 +54,15 @@ SIGNOFF PASS, 31 checks, 13 minutes). A release leaves the kit's extra deck
 rules out for a design of over 10,000 cells, as both runs noted; R3 and R4
 ran them. Both release runs compared their figures with the rows that R3
 and R4 had written to ``runs/signoff.csv`` (``record``, 16 of 16 items).
+
+After the bench changes
+-----------------------
+
+The bench gained cases after the freeze (``bench_mutants.rst``, fourth
+run), so both levels were run whole again on the same layouts, with
+``--record``: the lane (R7, SIGNOFF PASS, 28 checks, 16 minutes on eight
+cores) and then the top (R8, SIGNOFF PASS, 30 checks, 13 minutes). Every
+figure in ``runs/signoff.csv`` came out as before. The lane's draw caught
+28 of 30 mutants and 19 of 20 in control logic, the top's 27 of 30 and 17
+of 20; coverage was 98.7% of lines and 98.1% of branches in the lane's run
+and 98.5% and 97.1% in the top's.
