@@ -68,3 +68,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_combined_msym_s"
 min = 7.67
+
+# outline at RTL freeze: 2,715.93 x 1,810.62 um, 3:2, from 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4918000

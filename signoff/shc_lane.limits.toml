@@ -34,3 +34,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# lane outline at RTL freeze: 2,260.80 x 438.48 um, from 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 991400
