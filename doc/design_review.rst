@@ -38,8 +38,11 @@ First review
      - high
      - Every ``reset_sync`` passes its input through in test mode; reset pins
        are held inactive during shift.
-     - scan shift simulation of every chain on each level's final netlist
-       (not yet run; chains are stitched in the layout flow)
+     - scan flush of every chain on each level's routed netlist with
+       ``test_mode`` high (``make scan-flush``): the lane's 4 chains, and the
+       top's 20 chains through its four lanes, which hold all 14,746 scan
+       flops; each chain shifts a random pattern with zeros through every
+       reset synchronizer flop and returns it unchanged (layout P5)
    * - DR-3
      - An order change applied when each lane's handshake lands lets lanes
        that are slots apart switch at different symbols, so channels are mixed
@@ -138,3 +141,24 @@ Second review
        delays.
      - ``reset_lane``, ``reset_core``, ``reset_min``; the sign-off crossing
        check of the reset schemes
+   * - SR-4
+     - The specification gives how the tracker forms ``steer`` but not which
+       way a larger word moves the front end's sample clock, nor its scale or
+       latency, so a front end built the other way round turns the tracking
+       loop into positive feedback and the lane loses lock.
+     - high
+     - The specification states the sign, the scale per LSB around
+       ``steer_base`` and the latency that the tracker's formula assumes.
+     - ``steer_loop``: a front-end model sets each lane clock from its
+       ``steer`` and samples the transmitted waveform at those times, from
+       +50, -50 and 0 ppm
+   * - SR-5
+     - A lane clock mux placed with the top's logic east of the stack would
+       carry each forwarded clock across the die and back to the lane's
+       ``lane_clk`` pin on its west edge, against an insertion bound of
+       2.7 ns.
+     - medium
+     - Each lane's clock mux is placed in the 14.40 um strip along the die's
+       west edge, beside that lane's clock pin.
+     - flat timing's lane clock insertion and skew at both corners, from each
+       clock pin through its mux to every lane sink
