@@ -1,5 +1,6 @@
 CHECKS_DIR := build/checks
 CHECK_PNR_DIR := build/pnr
+CHECK_SIGNOFF_DIR := build/signoff
 CHECK_SIM := tools/check_sim.sh
 CHECK_LEVELS := shc_lane shc
 PYTHON ?= python3
@@ -50,15 +51,18 @@ $(addprefix scan-flush-,$(CHECK_LEVELS)): scan-flush-%:
 
 # flat timing of both levels in each mode, on the routed layout where there
 # is one and else on the latest placement, with parasitics estimated from it;
-# FLAT_STAGE_shc_lane and FLAT_STAGE_shc name another stage
+# FLAT_STAGE_shc_lane and FLAT_STAGE_shc name another stage. A routed level
+# takes each corner's parasitics from its last sign-off run, which must have
+# read the same layout.
 FLAT_MODES ?= func shift
 flat_latest_stage = $(if $(wildcard $(CHECK_PNR_DIR)/$(1)/final.spef),final,$(basename $(notdir $(lastword \
   $(wildcard $(addprefix $(CHECK_PNR_DIR)/$(1)/,3_place_global.def 4_place.def 5_clock.def 6_route_global.def))))))
 flat_stage = $(or $(FLAT_STAGE_$(1)),$(call flat_latest_stage,$(1)))
 flat_view = $(if $(filter final,$(call flat_stage,$(1))),$(CHECK_PNR_DIR)/$(1)/final,$(CHECKS_DIR)/flat/$(1)/$(call flat_stage,$(1)))
 flat_env = LANE_STAGE=$(call flat_stage,shc_lane) LANE_NETLIST=$(call flat_view,shc_lane).v \
-  LANE_SPEF=$(call flat_view,shc_lane).spef TOP_STAGE=$(call flat_stage,shc) \
-  TOP_NETLIST=$(call flat_view,shc).v TOP_SPEF=$(call flat_view,shc).spef OUT_DIR=$(CHECKS_DIR)/flat
+  LANE_SPEF=$(call flat_view,shc_lane).spef LANE_SIGNOFF=$(CHECK_SIGNOFF_DIR)/shc_lane \
+  TOP_STAGE=$(call flat_stage,shc) TOP_NETLIST=$(call flat_view,shc).v TOP_SPEF=$(call flat_view,shc).spef \
+  TOP_SIGNOFF=$(CHECK_SIGNOFF_DIR)/shc OUT_DIR=$(CHECKS_DIR)/flat
 
 # $(call flat_estimate,LEVEL) brings the estimate of a placed level up to date
 define flat_estimate
