@@ -7,12 +7,14 @@ include tools/probes.mk
 # Each probe breaks one input of a check in a copy under build/probes and
 # passes only where the check fails on it and names the miss. The first group
 # runs on what CI builds in seconds, equivalence takes minutes a netlist, and
-# flat timing reads both levels' layouts.
+# flat timing reads both levels' layouts and the parasitics of their sign-off
+# runs, which CI does not make.
 PROBES_CI := probe-xcheck-lane probe-xcheck-top probe-scan-cut probe-scan-shift \
   probe-floorplan-sram probe-floorplan-keepout probe-floorplan-chain probe-floorplan-layers \
   probe-utilization probe-antenna probe-model
 PROBES_EQ := probe-eq-synth probe-eq-place
-PROBES_LAYOUT := probe-flat-gray probe-flat-tree probe-flat-setup probe-flat-exception
+PROBES_LAYOUT := probe-flat-gray probe-flat-tree probe-flat-setup probe-flat-exception \
+  probe-flat-corner probe-flat-foreign probe-flat-net probe-flat-stale
 
 .PHONY: probes probes-ci $(PROBES_CI) $(PROBES_EQ) $(PROBES_LAYOUT)
 
@@ -153,22 +155,75 @@ define probe_constraints_tree
 	@rm $(1)/tree/constraints/$(2)
 endef
 
+# A level's sign-off folder in a scratch tree, as links to the run's report
+# and parasitics but for the one file that a probe leaves out or breaks. The
+# flat probes that use it run on routed views, whose parasitics come from
+# the sign-off run.
+define probe_signoff_tree
+	@mkdir -p $(1)/$(2)/parasitics
+	@ln -s $(CURDIR)/$(CHECK_SIGNOFF_DIR)/$(2)/report.json $(1)/$(2)/report.json
+	@for file in $(CURDIR)/$(CHECK_SIGNOFF_DIR)/$(2)/parasitics/*.spef; do ln -s $$file $(1)/$(2)/parasitics/; done
+	@rm $(1)/$(2)/$(3)
+endef
+probe_slow_spef := parasitics/slow_1p08V_125C.spef
+probe_fast_spef := parasitics/fast_1p32V_m40C.spef
+
 # one rd_gray wire of the top and the top's core_clk input wire, each 10^5
-# times more resistive
+# times more resistive at the slow corner
 probe-flat-gray: dir = $(PROBES_DIR)/flat-gray
 probe-flat-gray:
 	@rm -rf $(dir)
-	@$(PYTHON) scripts/probes/spef_scale.py $(call flat_view,shc).spef $(dir)/shc.spef \
+	$(call probe_signoff_tree,$(dir),shc,$(probe_slow_spef))
+	@$(PYTHON) scripts/probes/spef_scale.py $(CHECK_SIGNOFF_DIR)/shc/$(probe_slow_spef) $(dir)/shc/$(probe_slow_spef) \
 	  'u_buf_reader0.rd_gray[3]' 1e5 > /dev/null
 	@$(EXPECT_FAIL) flat-gray '^MISS u_lane0 rd_gray (delay|spread) ' $(dir)/run.log \
-	  $(call probe_flat,$(dir)) TOP_SPEF=$(dir)/shc.spef $(PNR) scripts/flat_timing.tcl
+	  $(call probe_flat,$(dir)) TOP_SIGNOFF=$(dir)/shc $(PNR) scripts/flat_timing.tcl
 
 probe-flat-tree: dir = $(PROBES_DIR)/flat-tree
 probe-flat-tree:
 	@rm -rf $(dir)
-	@$(PYTHON) scripts/probes/spef_scale.py $(call flat_view,shc).spef $(dir)/shc.spef core_clk 1e5 > /dev/null
+	$(call probe_signoff_tree,$(dir),shc,$(probe_slow_spef))
+	@$(PYTHON) scripts/probes/spef_scale.py $(CHECK_SIGNOFF_DIR)/shc/$(probe_slow_spef) $(dir)/shc/$(probe_slow_spef) \
+	  core_clk 1e5 > /dev/null
 	@$(EXPECT_FAIL) flat-tree '^MISS core_clk insertion ' $(dir)/run.log \
-	  $(call probe_flat,$(dir)) TOP_SPEF=$(dir)/shc.spef $(PNR) scripts/flat_timing.tcl
+	  $(call probe_flat,$(dir)) TOP_SIGNOFF=$(dir)/shc $(PNR) scripts/flat_timing.tcl
+
+# the lane's fast-corner parasitics missing from its sign-off run
+probe-flat-corner: dir = $(PROBES_DIR)/flat-corner
+probe-flat-corner:
+	@rm -rf $(dir)
+	$(call probe_signoff_tree,$(dir),shc_lane,$(probe_fast_spef))
+	@$(EXPECT_FAIL) flat-corner '^MISS no parasitics of shc_lane at fast: .*fast_1p32V_m40C\.spef is missing' \
+	  $(dir)/run.log $(call probe_flat,$(dir)) LANE_SIGNOFF=$(dir)/shc_lane $(PNR) scripts/flat_timing.tcl
+
+# the lane's fast-corner parasitics in place of the top's
+probe-flat-foreign: dir = $(PROBES_DIR)/flat-foreign
+probe-flat-foreign:
+	@rm -rf $(dir)
+	$(call probe_signoff_tree,$(dir),shc,$(probe_fast_spef))
+	@ln -s $(CURDIR)/$(CHECK_SIGNOFF_DIR)/shc_lane/$(probe_fast_spef) $(dir)/shc/$(probe_fast_spef)
+	@$(EXPECT_FAIL) flat-foreign '^MISS the parasitics of shc at fast describe shc_lane: ' $(dir)/run.log \
+	  $(call probe_flat,$(dir)) TOP_SIGNOFF=$(dir)/shc $(PNR) scripts/flat_timing.tcl
+
+# the top's fast-corner parasitics without the rd_gray[3] wire toward lane 0
+probe-flat-net: dir = $(PROBES_DIR)/flat-net
+probe-flat-net:
+	@rm -rf $(dir)
+	$(call probe_signoff_tree,$(dir),shc,$(probe_fast_spef))
+	@$(PYTHON) scripts/probes/spef_drop.py $(CHECK_SIGNOFF_DIR)/shc/$(probe_fast_spef) $(dir)/shc/$(probe_fast_spef) \
+	  'u_buf_reader0.rd_gray[3]' > /dev/null
+	@$(EXPECT_FAIL) flat-net '^MISS the parasitics of shc at fast lack 1 of its [0-9]+ wired nets, among them u_buf_reader0\.rd_gray\[3\]$$' \
+	  $(dir)/run.log $(call probe_flat,$(dir)) TOP_SIGNOFF=$(dir)/shc $(PNR) scripts/flat_timing.tcl
+
+# the top's sign-off run recorded with another routed DEF
+probe-flat-stale: dir = $(PROBES_DIR)/flat-stale
+probe-flat-stale:
+	@rm -rf $(dir)
+	$(call probe_signoff_tree,$(dir),shc,report.json)
+	@$(PROBE_EDIT) $(CHECK_SIGNOFF_DIR)/shc/report.json $(dir)/shc/report.json \
+	  '("build/pnr/shc/final\.def": ")[0-9a-f]{64}"' '\g<1>0000000000000000000000000000000000000000000000000000000000000000"' > /dev/null
+	@$(EXPECT_FAIL) flat-stale '^MISS the sign-off run of shc in .* extracted another layout' $(dir)/run.log \
+	  $(call probe_flat,$(dir)) TOP_SIGNOFF=$(dir)/shc $(PNR) scripts/flat_timing.tcl
 
 # the top's constraints with core_clk at 250 MHz
 probe-flat-setup: dir = $(PROBES_DIR)/flat-setup
