@@ -21,7 +21,8 @@ one broken file is a copy.
 ``make probes-ci`` runs the first group of the table, which needs only the
 RTL, the model and the lane as CI places it. Equivalence takes about six
 minutes a netlist on four threads. Flat timing needs the views of both
-levels, routed or placed.
+levels, routed or placed, and a routed level's parasitics from its sign-off
+run.
 
 Results
 -------
@@ -33,7 +34,9 @@ their fix. The scan probes used the routed lane's ``final.v`` (a second run on
 ``place.v``, as in CI, printed the same lines), and the floorplan probes the
 lane's ``3_place_global.def``. Times are the check's own, without making the
 copy. One run of ``make probes`` took 13 minutes, and ``make probes-ci``
-17 seconds.
+17 seconds. The flat timing rows are from a later run, after flat timing
+came to read each corner's parasitics from the sign-off runs (see
+``flat_timing_corners.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -141,23 +144,25 @@ copy. One run of ``make probes`` took 13 minutes, and ``make probes-ci``
    * - ``flat-gray``
      - flat timing, Gray report
      - the top's wire to ``u_lane0`` ``rd_gray[3]`` 10^5 times more resistive
-     - ``MISS u_lane0 rd_gray delay 54.273 ns over 6.0 ns at slow``
+       in the slow-corner file
+     - ``MISS u_lane0 rd_gray delay 210.934 ns over 6.0 ns at slow, bit 3``
      - 1
-     - 14 s
+     - 15 s
      - no
    * - ``flat-tree``
      - flat timing, clock tree
-     - the top's ``core_clk`` input wire 10^5 times more resistive
-     - ``MISS core_clk insertion 452.553 ns over 5.10 ns``
+     - the top's ``core_clk`` input wire 10^5 times more resistive in the
+       slow-corner file
+     - ``MISS core_clk insertion 695.066 ns over 5.10 ns``
      - 1
-     - 10 s
+     - 17 s
      - no
    * - ``flat-setup``
      - flat timing, setup and hold
      - the top's constraints with ``core_clk`` at 4.0 ns
-     - ``MISS func core_clk setup -3.767 ns at slow``
+     - ``MISS func core_clk setup -3.794 ns at slow``
      - 1
-     - 10 s
+     - 14 s
      - no
    * - ``flat-exception``
      - flat timing, setup and hold
@@ -166,7 +171,38 @@ copy. One run of ``make probes`` took 13 minutes, and ``make probes-ci``
      - ``MISS func lane0_clk hold has no path at slow`` (before the fix
        below: ``flat timing func: 0 misses``, exit 0)
      - 1
+     - 16 s
+     - no
+   * - ``flat-corner``
+     - flat timing, parasitics
+     - the lane's fast-corner file missing from its sign-off folder
+     - ``MISS no parasitics of shc_lane at fast: ... fast_1p32V_m40C.spef is
+       missing``
+     - 1
+     - 6 s
+     - no
+   * - ``flat-foreign``
+     - flat timing, parasitics
+     - the lane's fast-corner file in place of the top's
+     - ``MISS the parasitics of shc at fast describe shc_lane``
+     - 1
      - 10 s
+     - no
+   * - ``flat-net``
+     - flat timing, parasitics
+     - the top's fast-corner file without the net ``u_buf_reader0.rd_gray[3]``
+     - ``MISS the parasitics of shc at fast lack 1 of its 19966 wired nets``
+       (before the fix in ``flat_timing_corners.rst``: 0 misses, exit 0)
+     - 1
+     - 11 s
+     - no
+   * - ``flat-stale``
+     - flat timing, parasitics
+     - the top's sign-off record with another checksum of ``final.def``
+     - ``MISS the sign-off run of shc ... extracted another layout than
+       build/pnr/shc/final.def``
+     - 1
+     - 8 s
      - no
 
 Equivalence names the changed gate but ends with no answer (exit 2) rather
@@ -195,8 +231,8 @@ The same checks pass on the good inputs:
      - the same ``synth.v`` and ``place.v`` (same SHA-256)
      - EQUIVALENT (exit 0), from the logs of the runs that made them
    * - flat timing
-     - both routed levels, both modes
-     - 0 misses in each, 22 s
+     - both routed levels, both modes, each corner's parasitics
+     - 0 misses in each, 23 s
    * - stricter antenna
      - the final ``final.gds`` of both levels
      - 0 markers, about 5 and 10 minutes
@@ -264,6 +300,7 @@ Not probed
   supply pin, scan enable, lockup latch and synchronizer rules.
 - The shift mode of flat timing, and flat timing on placed views with
   estimated parasitics (``scripts/flat_estimate.tcl``). The flat probes ran
-  on the routed views.
+  on the routed views. ``flat_timing_corners.rst`` lists the parts of the
+  parasitics and Gray checks that no probe reaches.
 - The stricter antenna check of the top's GDS with a bad input; its probe is
   the small layout above.
