@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/probes.mk
+include flow/handoff.mk
 
 LEVELS := shc_lane shc
 STAMPS := build/stamps
