@@ -69,6 +69,8 @@ $(addprefix handoff-,$(PNR_LEVELS)): handoff-%:
 	  --kit-gds $(handoff_sram_gds) --expect $(handoff_placements_$*) --same-as $(handoff_same_$*) \
 	  > $(HANDOFF_WORK)/$*/check_gds.log 2>&1 || { cat $(HANDOFF_WORK)/$*/check_gds.log; exit 1; }
 	@tail -n 1 $(HANDOFF_WORK)/$*/check_gds.log
+	@$(PYTHON_EXE) flow/handoff/edge_clearance.py $(HANDOFF_DIR)/$*/$*.gds $(HANDOFF_WORK)/$*/edge_clearance.rpt \
+	  > $(HANDOFF_WORK)/$*/edge_clearance.log 2>&1 || { cat $(HANDOFF_WORK)/$*/edge_clearance.log; exit 1; }
 
 # The flat check writes the Gray skew and clock reports of the routed layouts.
 # They are copied as they stand, and one that is missing or older than either
