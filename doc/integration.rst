@@ -1,43 +1,332 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``shc`` in the baseband chip.
-The ports and registers are in *Wurtzite-SHC interface*, the function in
-*Wurtzite-SHC specification*.
+``shc`` is delivered as a hard block for the baseband chip. It contains the
+four lane partitions (``u_lane0`` to ``u_lane3``, each an ``shc_lane``), the
+top's own logic and its three SRAMs, 11 SRAMs in all. The ports and
+registers are given in *Wurtzite-SHC interface* and the function in
+*Wurtzite-SHC specification*. Figures below come from the hand-off run H1 on
+layout P5, whose record is *Hand-off views* in ``runs/``.
 
-Placement and pins
-------------------
+Views
+-----
 
-``shc`` is a hard block with a 3:2 outline. Its west edge faces the four
-front ends: each lane's sample, steering, clock, reset and scan pins lie
-inside that lane's span of the west edge, from lane 0 at the south to lane 3
-at the north. The command, response and stream pins, ``core_clk`` and
-``core_rst_n`` are on the east edge, ``core_clk`` at its middle. Test pins are
-on the south edge. Signals route up to TopMetal1 inside the block; TopMetal2
-carries the block's power straps across the whole die and is where the chip's
-grid joins it.
+``make handoff`` writes every view from the databases that the last whole
+sign-off runs of both levels judged (R7 for the lane, R8 for the top), into
+``build/handoff/shc/`` and ``build/handoff/shc_lane/``. It stops if either
+run did not pass or if a routed layout changed after it. The files, their
+sizes and their checksums are listed in ``build/handoff/MANIFEST.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file (``LEVEL`` is ``shc`` or ``shc_lane``)
+     - content
+   * - ``LEVEL.gds``
+     - the routed layout. ``shc.gds`` is complete on its own: it holds the
+       four lanes, all 11 SRAMs and the kit's standard cells under their own
+       names.
+   * - ``LEVEL.lef``
+     - abstract: outline, signal pins with their layers, supply pins and one
+       obstruction over the whole outline on every layer that the level uses
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model of the functional mode, one corner a file
+   * - ``LEVEL.v``
+     - the routed netlist without physical-only cells (fill), for simulation
+       and timing
+   * - ``LEVEL.pg.v``
+     - the routed netlist with every cell and the ``VDD`` and ``VSS``
+       connections, for LVS
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - the sign-off extraction of the level at each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the functional and the shift mode, self-contained
+   * - ``shc/gray_skew.rpt``
+     - delay and spread of the eight Gray pointer buses, flat, both corners
+   * - ``shc/clocks.rpt``
+     - insertion and skew of every clock from its pin, flat, both corners
+
+The corners are those of the sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+     - extraction
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - capacitance scaled by 1.12
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - capacitance scaled by 0.88
+
+Resistance is the nominal extraction at every corner. Times are in ns and
+capacitances in pF.
+
+Instantiating the block
+-----------------------
+
+The chip places ``shc`` from ``shc.lef`` and merges ``shc.gds``. The GDS
+carries the kit's standard cells and SRAM drawings under their kit names, so
+the chip must take them from the same kit release. ``shc.v`` instantiates
+``shc_lane`` four times and needs ``shc_lane.v`` beside it. The chip can time
+the block in either of two ways:
+
+- as one cell, with ``shc_CORNER.lib``
+- flat, with ``shc.v`` and ``shc_lane.v``, ``shc_CORNER.spef`` for the top
+  and ``shc_lane_CORNER.spef`` read once for each lane instance
+  (``u_lane0`` to ``u_lane3``)
+
+Chip-level LVS takes ``shc.pg.v`` with ``shc_lane.pg.v``.
+
+Pins
+----
+
+Every signal pin is a 0.20 um by 0.72 um shape on the block's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - content
+   * - west
+     - Metal3
+     - 216
+     - each lane's clock, reset, samples, steering word and scan chains,
+       lane 0 at the south to lane 3 at the north, each inside its own lane's
+       span
+   * - east
+     - Metal3
+     - 113
+     - ``core_clk`` (at mid-height), ``core_rst_n``, command, response and
+       symbol streams
+   * - south
+     - Metal2
+     - 11
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``,
+       ``scan_out[3:0]``
+   * - north
+     -
+     - 0
+     -
+
+Halo and routing blockage
+-------------------------
+
+The nearest drawn shape to each edge of ``shc.gds`` (from
+``edge_clearance.rpt`` of run H1) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - west
+     - east
+     - south
+     - north
+   * - NWell
+     - 4.56 um
+     - 4.60 um
+     - 5.52 um
+     - 3.39 um
+   * - Activ, GatPoly, Metal1
+     - 4.80 um
+     - 4.89 um
+     - 3.56 um
+     - 3.56 um
+   * - Metal2
+     - 4.69 um
+     - 4.78 um
+     - pins at the edge
+     - 3.63 um
+   * - Metal3
+     - pins at the edge
+     - pins at the edge
+     - 0.74 um
+     - 3.68 um
+   * - Metal4, Metal5
+     - 0.33 um
+     - 0.42 um
+     - 3.47 um
+     - 3.47 um
+   * - TopMetal1
+     - 7.10 um
+     - 7.47 um
+     - 3.15 um
+     - 3.15 um
+   * - TopMetal2 (supply straps)
+     - 4.80 um
+     - 4.89 um
+     - 15.78 um
+     - 28.34 um
+
+Every layer from Metal1 to TopMetal2 carries the block's wiring, so the LEF
+obstructs the whole outline on all of them, and no chip wire may cross the
+block on any layer. Outside the outline no routing blockage is needed: the
+nearest shapes of the block keep more than each layer's minimum space
+(0.21 um on Metal2 to Metal5, 1.64 um on TopMetal1, 2.0 um on TopMetal2) from
+the edge, apart from the pins, which chip wires join on their own layer. The
+chip must keep a placement halo of 10 um on every side, free of standard
+cells, wells and fill cells. This is the halo that the block keeps around its
+own lanes and SRAMs, and it covers the well and diffusion spacing across the
+edge and leaves room for the wires that leave the 216 west pins.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` (1.2 V nominal) and ``VSS``, and both
+pins are on TopMetal2. Each is a set of horizontal straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - straps of each net
+     - width
+     - x extent
+     - pitch
+   * - 16, across the whole block
+     - 4.0 um
+     - 4.80 um to 2,711.04 um
+     - 113.71 um
+   * - 3, over the lane stack
+     - 2.0 um
+     - 4.80 um to 2,325.30 um
+     - 452 um to 456 um
+
+The chip joins each strap on TopMetal2 at the block's edge (the long straps
+at the east or west end, the three short ones at the west end) by extending
+it out of the outline to its own ring or grid. Because both nets share
+TopMetal2, a ring that meets the strap ends must carry one of the two nets on
+another layer there. The lanes' TopMetal1 straps are joined to these inside
+the block.
+
+The block's static IR drop was analysed with every strap fed over its whole
+length: 0.137% on ``VSS`` and 0.105% on ``VDD`` at the top (sign-off R8,
+lanes as black boxes) and 0.05% inside a lane (sign-off R7), within the
+specification's 1.5% for each level. Feeding the straps only at their ends
+was not analysed, and the drop of the chip's grid up to the block's pins
+comes on top of these figures.
 
 Clocks
 ------
 
 ``core_clk`` comes from the system PLL at 115 MHz. Each ``laneN_clk`` is the
 sample clock that front end N forwards with its samples, 61.44 MHz within
-50 ppm, asynchronous to the core and to the other lanes. The sample inputs are
-timed against the forwarded clock at the block's pin (7.3 ns max, 0.5 ns min)
-and the steering word leaves 6.5 ns before the next edge at the pin, so the
-front end's wiring to the block must keep clock and data matched. The
-core-side ports are timed from the mean arrival of ``core_clk`` at the
-block's registers (3.5 ns for command and response, 4.3 ns for the stream).
-``scan_clk`` runs at 25 MHz in shift mode only.
+50 ppm, asynchronous to the core and to the other lanes. ``scan_clk`` runs at
+25 MHz in shift mode only. The block's own trees start at its clock pins, and
+the chip's tree balances each pin as a sink with the insertion below (late
+arrival of the rising edge at every register and SRAM clock pin, from flat
+timing of both levels on layout P5, run H1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - slow, earliest to latest
+     - fast, earliest to latest
+     - skew, slow / fast
+   * - ``core_clk``
+     - 1.135 to 1.426 ns
+     - 0.489 to 0.601 ns
+     - 0.291 / 0.112 ns
+   * - ``lane0_clk``
+     - 1.563 to 1.681 ns
+     - 0.670 to 0.731 ns
+     - 0.118 / 0.060 ns
+   * - ``lane1_clk``
+     - 1.529 to 1.647 ns
+     - 0.653 to 0.713 ns
+     - 0.118 / 0.060 ns
+   * - ``lane2_clk``
+     - 1.520 to 1.638 ns
+     - 0.649 to 0.709 ns
+     - 0.118 / 0.060 ns
+   * - ``lane3_clk``
+     - 1.514 to 1.632 ns
+     - 0.647 to 0.707 ns
+     - 0.118 / 0.060 ns
+
+These figures rest on the layout flow's own extraction. ``clocks.rpt`` in the
+hand-off gives the same measure from each corner's sign-off extraction and
+takes precedence where they differ. The Liberty views also carry the
+insertion of each clock pin, as clock tree path tables. The specification's bounds are 5.1 ns insertion
+and 0.6 ns skew for ``core_clk`` and 2.7 ns and 0.5 ns for each lane clock.
+
+Timing at the ports
+-------------------
+
+The block was signed off against the budgets below, and the chip's timing
+must hold them. Every port is driven as by ``sg13g2_buf_4`` and loads 20 fF.
+Lane-side budgets count from the forwarded clock at the block's pin, so the
+front end's wiring to the block must keep each lane's clock and data matched.
+Core-side budgets count from the mean arrival of ``core_clk`` at the block's
+registers. The SDC files give that arrival as a reference pin on a register
+inside the block, so they serve to time the block from its netlist and
+parasitics, not the Liberty cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - the chip holds
+   * - ``laneN_sample_i``, ``laneN_sample_q``
+     - ``laneN_clk`` at the pin
+     - input valid from 0.5 ns to at most 7.3 ns after the edge
+   * - ``laneN_steer``
+     - ``laneN_clk`` at the pin
+     - output captured with at most 6.5 ns of external setup and 0 ns of
+       hold
+   * - ``cmd_data``, ``cmd_valid``, ``rsp_ready``
+     - ``core_clk``, mean arrival
+     - inputs arrive at most 3.5 ns after the edge, hold 0 ns
+   * - ``cmd_ready``, ``rsp_data``, ``rsp_valid``
+     - ``core_clk``, mean arrival
+     - at most 3.5 ns of external delay, hold 0 ns
+   * - ``axis_tready``
+     - ``core_clk``, mean arrival
+     - input arrives at most 4.3 ns after the edge, hold 0 ns
+   * - ``axis_tdata``, ``axis_tuser``, ``axis_tlast``, ``axis_tvalid``
+     - ``core_clk``, mean arrival
+     - at most 4.3 ns of external delay, hold 0 ns
+   * - ``core_rst_n``, ``laneN_rst_n``
+     - none
+     - asynchronous, synchronized inside, glitch-free
+   * - ``scan_clk``, ``scan_en``, ``test_mode``, scan chains
+     - ``scan_clk``
+     - see *Scan*
+
+With the Liberty views the chip times these paths itself. Their setup and
+hold tables already hold the block's own 5% on-chip variation, and their
+clock-to-output arcs take the chip's derating like those of any cell. The
+views leave out the block's internal exceptions that name a ``-through`` or
+``-to`` pin (the bounds of the crossings into the lanes), which concern no
+port. Paths between the lane clocks and ``core_clk`` are asynchronous and
+are bounded inside the block only.
 
 Resets
 ------
 
-Each domain has its own active-low asynchronous reset. A reset must be held
-low for at least 200 ns with its clocks running. A lane reset alone takes
-that branch out of the combining set and leaves the others combining; a core
+Each domain has its own active-low asynchronous reset, synchronized inside
+the block in its own domain. A reset must be held low for at least 200 ns
+with every clock that it clears running. The resets can be asserted and
+released in any order, alone or together. A lane reset alone takes that
+branch out of the combining set and leaves the others combining. A core
 reset alone stops combining and empties the four buffers but keeps the lanes
-locked and tracking. Reset pins are held inactive during scan shift.
+locked and tracking. ``cmd_ready``, ``rsp_valid`` and ``axis_tvalid`` are low
+while the core is in reset. The reset pins are held inactive during scan
+shift.
 
 Bring-up sequence
 -----------------
@@ -55,13 +344,47 @@ A typical start, all through the command stream:
 5. Join a further branch later with another ``START`` naming it alone.
 
 Order changes while combining go to the top's ``ORDER`` with an activation
-tag; the top forwards them to every lane. The top's ``EVENTS`` register tells
-why a branch left.
+tag, and the top forwards them to every lane. The top's ``EVENTS`` register
+tells why a branch left.
+
+Steering the front end
+----------------------
+
+The meaning of ``laneN_steer`` and its update timing are given under
+*Tracker* in *Lane function* of *Wurtzite-SHC specification*.
 
 Scan
 ----
 
-In ``test_mode`` a clock mux at each of the five clock roots selects
-``scan_clk``, and every reset synchronizer passes its pin straight through.
-Each lane has four chains (``laneN_scan_in``, ``laneN_scan_out``) and the top
-four more (``scan_in``, ``scan_out``). ``scan_en`` selects shift.
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - use
+   * - ``test_mode``
+     - 1 for every scan mode: the clock mux at each of the five clock roots
+       selects ``scan_clk``, and every reset synchronizer passes its pin
+       straight through. 0 in operation.
+   * - ``scan_en``
+     - 1 to shift, 0 to capture
+   * - ``scan_clk``
+     - 25 MHz shift clock, all chains
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - the top's four chains
+   * - ``laneN_scan_in[3:0]``, ``laneN_scan_out[3:0]``
+     - lane N's four chains
+
+The block has 20 chains. The shift constraints assume that the tester
+changes inputs half a period (20 ns) after the rising edge of ``scan_clk``
+and strobes outputs 10 ns before the next rising edge, both counted from the
+mean clock arrival at the block's registers. In operation ``test_mode`` and
+``scan_en`` must be tied or driven to 0, and the scan inputs held still.
+
+Metal fill and density
+----------------------
+
+The block draws no metal fill, and its layout was checked without the kit's
+density rules. Fill and the density rules (for example 35% to 60% on Metal4
+in every 200 um window) are left to the chip, over the block's outline as
+everywhere else. The delivered extraction holds no fill, so fill that the
+chip adds inside the outline is not in the block's timing.
