@@ -304,6 +304,17 @@ the lanes.
      - 0
      - 313,294
      - `top_signoff_1.rst <top_signoff_1.rst>`_
+   * - H1
+     - both
+     - hand-off views of P5 from R7 and R8, each view checked, without the
+       clock report
+     -
+     -
+     -
+     -
+     -
+     -
+     - `handoff_views.rst <handoff_views.rst>`_
 
 Notes on the rows:
 
@@ -327,3 +338,5 @@ Notes on the rows:
   R4, R6 and R8 on the top; their slack, hold, DRC and area are the command's own. The P5 row of
   the top has the slack of the command's slack check alone. P5 was run after the constraints
   change that times ``scan_out[0]`` on ``core_clk``.
+- H1 built no layout. Its figures are the hand-off checks' own and stand in
+  its record.
