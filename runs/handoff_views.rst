@@ -69,7 +69,7 @@ Liberty and slow extraction alone. Every clock and the worst setup and hold
 slack of every port came out as in the session that read the project's
 constraints (201 and 200 lines for the lane's two modes, 345 and 341 for the
 top's), with no warning that the project's constraints had not given. The
-reference pin that the sign-off helper chose for the core-side budgets is
+reference pin that the sign-off procedure chose for the core-side budgets is
 ``u_phase_loop.read_word[13]`` here and ``u_pilot_history.sum[40]`` in R8.
 Timed by hand in one session, both registers see ``core_clk`` at 1.2683 to
 1.4018 ns at the slow corner (1.4019 ns for the second), so the budgets

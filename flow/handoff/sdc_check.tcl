@@ -11,7 +11,7 @@ if {[llength $block_views] > 0} {
   set block_views [list $::env(LANE_OUT_DIR)/shc_lane]
 }
 
-# the hand-off views alone: netlist, Liberty and parasitics, with no helper of the project's constraints
+# the hand-off views alone, and no procedure that the project's constraints call
 foreach command {at_mean_arrival mean_clock_arrival} {
   if {[info commands $command] ne ""} {
     error "$command is defined before the constraints are read"
