@@ -725,6 +725,7 @@ module shc_tb;
       if (status == 0) begin
         bit overflow_expected;
         overflow_expected = params.has("overflow_lane") && key("overflow_lane") == lane;
+        $display("lane %0d overflow bit at the end: %0d, expected %0d", lane, data[6], overflow_expected);
         if (data[6] != overflow_expected)
           fail($sformatf("lane %0d overflow bit %0d at the end, expected %0d", lane, data[6], overflow_expected));
         if (data[6]) begin
