@@ -3,6 +3,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/probes.mk
 include flow/handoff.mk
+include scripts/ppm_netlist.mk
 
 LEVELS := shc_lane shc
 STAMPS := build/stamps
