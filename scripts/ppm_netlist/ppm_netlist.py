@@ -14,7 +14,10 @@ RESULT_LINE = re.compile(rf"^run {RUN}: (\d+) stream words, (\d+) whole slots ma
 SPREAD_LINE = re.compile(r"^largest difference of buffer fills: (\d+) words", re.M)
 OVERFLOW_LINE = re.compile(r"^lane (\d) overflow bit at the end: (\d), expected (\d)", re.M)
 VERDICT_LINE = re.compile(r"^BENCH (PASS|FAIL)", re.M)
-SHOWN_LINE = re.compile(r"^(MISMATCH|BENCH FAIL)")
+KNOWN_LINE = re.compile(r"^known outputs: (\d+) core cycles, (\d+) with axis_tvalid, (\d+) with rsp_valid, "
+                        r"(\d+) unknown", re.M)
+SHOWN_LINE = re.compile(r"^(MISMATCH|UNKNOWN|BENCH FAIL)")
+WATCHER = os.path.join(os.path.relpath(os.path.dirname(os.path.abspath(__file__))), "known_outputs.sv")
 
 
 def sources(path):
@@ -49,6 +52,7 @@ def figures(text):
     spread = SPREAD_LINE.search(text)
     overflow = {int(lane): (int(seen), int(expected)) for lane, seen, expected in OVERFLOW_LINE.findall(text)}
     verdict = VERDICT_LINE.findall(text)
+    known = KNOWN_LINE.search(text)
     return {
         "words": int(result.group(1)) if result else None,
         "slots": int(result.group(2)) if result else None,
@@ -57,6 +61,8 @@ def figures(text):
         "spread": int(spread.group(1)) if spread else None,
         "overflow": overflow,
         "verdict": verdict[-1] if verdict else None,
+        "stream_cycles": int(known.group(2)) if known else None,
+        "unknown": int(known.group(4)) if known else None,
     }
 
 
@@ -108,7 +114,7 @@ def main():
         os.makedirs(folder, exist_ok=True)
         file_list = os.path.join(folder, "files.f")
         with open(file_list, "w") as handle:
-            for path in args.models.split() + [file for path in paths for file in sources(path)] + bench["files"]:
+            for path in args.models.split() + [file for path in paths for file in sources(path)] + bench["files"] + [WATCHER]:
                 handle.write(path + "\n")
         log = os.path.join(folder, "sim.log")
         if os.path.exists(log):
@@ -126,6 +132,11 @@ def main():
             row["verdict"] = f"FAIL, exit {status}, bench {found['verdict'] or 'gave no verdict'}, see {log}"
         elif not complete:
             row["verdict"] = f"FAIL, the bench's end-of-run lines are incomplete, see {log}"
+        elif found["unknown"] is None:
+            row["verdict"] = f"FAIL, no count of unknown outputs, see {log}"
+        elif found["unknown"] != 0 or found["stream_cycles"] < found["words"]:
+            row["verdict"] = (f"FAIL, {found['unknown']} core cycles with an unknown output, "
+                              f"{found['stream_cycles']} with axis_tvalid, see {log}")
         else:
             row["verdict"] = "pass"
         if row["verdict"] != "pass":
@@ -147,19 +158,21 @@ def main():
 
     say(f"{RUN} run of shc")
     say(f"{'view':8} {'result':6} {'words':>6} {'slots':>5} {'spread':>6} {'overflow':>8} "
-        f"{'simulated':>10} {'wall':>7}  files")
+        f"{'unknown':>7} {'simulated':>10} {'wall':>7}  files")
     for row in results:
         found = row["figures"]
         words = found["words"] if found["words"] is not None else "-"
         slots = found["slots"] if found["slots"] is not None else "-"
         spread = found["spread"] if found["spread"] is not None else "-"
+        unknown = found["unknown"] if found["unknown"] is not None else "-"
         simulated = f"{found['simulated_us']:.1f} us" if found["simulated_us"] is not None else "-"
         wall = f"{row['seconds']:.1f} s" if row["seconds"] is not None else "-"
         result = "pass" if row["verdict"] == "pass" else "FAIL"
         say(f"{row['name']:8} {result:6} {words:>6} {slots:>5} {spread:>6} {overflow_text(found['overflow']):>8} "
-            f"{simulated:>10} {wall:>7}  {row['paths']}")
+            f"{unknown:>7} {simulated:>10} {wall:>7}  {row['paths']}")
     say("words: stream words seen, slots: whole slots matched, spread: largest difference of buffer fills "
-        "in words, overflow: overflow bits of lanes 0 to 3 at the end")
+        "in words, overflow: overflow bits of lanes 0 to 3 at the end, "
+        "unknown: core cycles with an output bit unknown at the falling edge")
     for row in results:
         if row["verdict"] != "pass":
             say(f"{row['name']}: {row['verdict']}")
