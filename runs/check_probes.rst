@@ -36,7 +36,8 @@ lane's ``3_place_global.def``. Times are the check's own, without making the
 copy. One run of ``make probes`` took 13 minutes, and ``make probes-ci``
 17 seconds. The flat timing rows are from a later run, after flat timing
 came to read each corner's parasitics from the sign-off runs (see
-``flat_timing_corners.rst``).
+``flat_timing_corners.rst``). The two ``ppm_delay`` probes were added later and were run alone
+(``make probe-ppm-netlist probe-ppm-netlist-unknown``), not in that run.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +205,25 @@ came to read each corner's parasitics from the sign-off runs (see
      - 1
      - 8 s
      - no
+   * - ``ppm-netlist``
+     - ``ppm_delay`` on the routed netlists
+     - the lane's ``final.v`` with bit 31 of both buffers' write data tied
+       low
+     - ``final: MISMATCH at 484.678 us: stream: word 1 (slot tag 44 index
+       1): got last 0 tag 44 data 0052ffd6, expected last 0 tag 44 data
+       001affd4``
+     - 1
+     - 17 s
+     - no
+   * - ``ppm-netlist-unknown``
+     - ``ppm_delay`` on the routed netlists
+     - the top's ``final.v`` with the input of the ``axis_tdata[3]`` buffer
+       unknown
+     - ``final: UNKNOWN at 484.668 us: axis_tlast 0 axis_tuser 2c
+       axis_tdata 0000000X``
+     - 1
+     - 19 s
+     - no
 
 Equivalence names the changed gate but ends with no answer (exit 2) rather
 than a difference, because the proof is given no reset and so finds no run
@@ -239,6 +259,9 @@ The same checks pass on the good inputs:
    * - reference model tests
      - ``model/``
      - 18 tests OK, 1 s
+   * - ``ppm_delay`` on the routed netlists
+     - RTL, and ``final.v`` of the top with the lane's for all four lanes
+     - PASS, the same figures on both views, 36 s
 
 Weaknesses found and fixed
 --------------------------
