@@ -331,9 +331,9 @@ Notes on the rows:
   on C3 (49.6% as placed, 56.0% with the allowance), with every floorplan and
   scan target met, and on P1 of ``shc`` (55.2%). It has not run on P2 to P4.
 - The ``ppm_delay`` bench run on the RTL and on the routed netlists of P5,
-  joined for the first time, is recorded in
-  `ppm_delay.rst <ppm_delay.rst>`_. It has no row, because it is a
-  simulation of layouts that the table already lists.
+  joined for the first time, has its own record, *ppm_delay on the RTL and
+  on the routed netlists*. It has no row, because it is a simulation of
+  layouts that the table already lists.
 - None of these layouts has been through the sign-off command's timing,
   layout or deck checks. The project's flat timing, Gray report, scan flush
   and four-state reset check keep their own reports and are not summarized
