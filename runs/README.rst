@@ -304,6 +304,27 @@ the lanes.
      - 0
      - 313,294
      - `top_signoff_1.rst <top_signoff_1.rst>`_
+   * - R9
+     - ``shc_lane``
+     - whole sign-off run of ``make signoff`` from a clean checkout of
+       00ba9fe, layout equal to P5: SIGNOFF PASS, 30 checks
+     - +0.895
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 375,205
+     - `clean_checkout.rst <clean_checkout.rst>`_
+   * - R10
+     - ``shc``
+     - the same run's top, with R9 as the lane's run: SIGNOFF PASS, 31 checks
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `clean_checkout.rst <clean_checkout.rst>`_
    * - H1
      - both
      - hand-off views of P5 from R7 and R8, each view checked, without the
@@ -338,8 +359,8 @@ Notes on the rows:
   layout or deck checks. The project's flat timing, Gray report, scan flush
   and four-state reset check keep their own reports and are not summarized
   here.
-- R1 to R3, R5 and R7 are whole runs of the sign-off command on the lane,
-  R4, R6 and R8 on the top; their slack, hold, DRC and area are the command's own. The P5 row of
+- R1 to R3, R5, R7 and R9 are whole runs of the sign-off command on the lane,
+  R4, R6, R8 and R10 on the top; their slack, hold, DRC and area are the command's own. The P5 row of
   the top has the slack of the command's slack check alone. P5 was run after the constraints
   change that times ``scan_out[0]`` on ``core_clk``.
 - H1 built no layout. Its figures are the hand-off checks' own and stand in
