@@ -7,7 +7,7 @@ import numpy as np
 
 from shc_model import (SLOT_SAMPLES, LaneConfig, LaneResult, Order, TopConfig, channel_signs, combine,
                        run_lane, search_energies)
-from transmitter import Branch, Transmitter
+from transmitter import SAMPLE_LIMIT, Branch, Transmitter
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
@@ -28,6 +28,16 @@ STEER_MARGIN = 200
 
 # lines from a fanned-out START to the loss of lock that it must meet between its check and its write
 FANOUT_LEAD = 22
+
+# steered front end: 2^-30 of the frequency a steering LSB, the word taken after 256 lane cycles,
+# followed within 2^18 LSB of steer_base, and an LO at 25 times the sample clock from the same reference
+STEER_SCALE_LOG2 = 30
+STEER_LATENCY = 256
+STEER_RANGE = 1 << 18
+LO_RATIO = 25
+STEER_LOOP = dict(LANE_CONFIG, code_shift=2, freq_shift=4)
+LOOP_SLOTS = 20
+SETTLE_SLOTS = 8
 
 
 def lane_search_phases():
@@ -319,6 +329,84 @@ def check_rules(case):
     for lane in case.lanes:
         if params[f"lane{lane}_slot0"] < case.setup_lines:
             raise RuntimeError(f"{case.name}: lane {lane} slot0 before setup_lines")
+
+
+class SteeredCase(Case):
+    """A run whose lane clocks follow the design's own steering words.
+
+    The bench samples the transmitted chips at the times that its front-end
+    model gives, so the files hold the chips, not the samples, and the stream
+    is checked in tags and lengths only.
+    """
+
+    def setup(self, starts, start_errors, last):
+        self.starts = starts
+        self.start_errors = start_errors
+        self.last_slot = last
+        lagging = self.lagging_lane()
+        self.samples = self.end_line(lagging, last + 2) + PADDING
+        transmitter = Transmitter(self.seed, self.order_at, data_gain=self.data_gain)
+        self.chips = np.concatenate([transmitter.slot_chips(slot)
+                                     for slot in range(self.first_slot, last + 4)])
+        largest = max(np.abs(self.chips.real).max(), np.abs(self.chips.imag).max())
+        if largest > SAMPLE_LIMIT:
+            raise RuntimeError(f"{self.name}: chip value {largest} does not fit the chip file")
+        first = min(starts.values())
+        self.words = []
+        for slot in range(first, last + 1):
+            length = self.order_at(slot).slot_len
+            self.words += [(int(index == length - 1), slot % 256, 0) for index in range(length)]
+        self.stream_slots = last - first + 1
+        self.loose = list(range(first, last + 1))
+
+    def front_end_params(self):
+        params = self.params
+        params["steered"] = 1
+        params["steer_scale_log2"] = STEER_SCALE_LOG2
+        params["steer_latency"] = STEER_LATENCY
+        params["steer_range"] = STEER_RANGE
+        params["lo_ratio"] = LO_RATIO
+        params["noise"] = int(self.noise)
+        params["noise_seed"] = self.seed & 0x7FFFFFFF
+        params["chip_count"] = len(self.chips)
+        params["loop_slots"] = LOOP_SLOTS
+        params["settle_slots"] = SETTLE_SLOTS
+        params["ppm_bound_x10"] = 80
+        params["code_bound_x1000"] = 300
+        params["settled_code_bound_x1000"] = 100
+        for lane in self.lanes:
+            rate = 1.0 + self.ppm[lane] * 1e-7
+            first_line = self.slot_line(lane, self.first_slot)
+            start_line = self.slot_line(lane, self.starts[lane])
+            chip0 = (start_line - first_line) / 2.0 + self.start_errors[lane] - start_line / (2.0 * rate)
+            params[f"lane{lane}_x0"] = round(chip0 * (1 << 20))
+            params[f"lane{lane}_start_line"] = start_line
+            params[f"lane{lane}_carrier"] = CARRIER_WORDS[lane] + RESIDUAL_WORDS[lane]
+            params[f"lane{lane}_phase0"] = round(START_PHASES[lane] / (2 * np.pi) * 65536)
+            params[f"lane{lane}_gain"] = round(GAINS[lane] * 1000)
+
+    def write(self):
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        for name in os.listdir(folder):
+            os.remove(os.path.join(folder, name))
+        params = self.params
+        params["stream_words"] = len(self.words)
+        params["stream_slots"] = self.stream_slots
+        params["loose_count"] = len(self.loose)
+        for index, slot in enumerate(self.loose):
+            params[f"loose{index}"] = slot % 256
+        params["events"] = self.events
+        with open(os.path.join(folder, "chips.hex"), "w") as handle:
+            for value in self.chips:
+                handle.write(f"{((int(value.real) & 0x3FF) << 10) | (int(value.imag) & 0x3FF):05x}\n")
+        with open(os.path.join(folder, "expect_stream.hex"), "w") as handle:
+            for last, tag, data in self.words:
+                handle.write(f"{(last << 40) | (tag << 32) | data:011x}\n")
+        with open(os.path.join(folder, "params.txt"), "w") as handle:
+            for key, value in params.items():
+                handle.write(f"{key} {int(value)}\n")
+        return folder
 
 
 def event_bit(lane, cause):
@@ -759,8 +847,22 @@ def run_fade():
     return case
 
 
+def run_steer_loop():
+    case = SteeredCase("steer_loop", first_slot=60, first_line=1250, delays=[0, 60, 130, 210],
+                       order=PEAK, codes=PEAK_CODES, ppm=[500, -500, 0, 500])
+    case.lane_settings = dict(STEER_LOOP)
+    start_after, start = simple_start(case)
+
+    # code phase errors at the first sample of the start slot, within the search's quarter chip
+    errors = {0: 0.2, 1: -0.2, 2: 0.15, 3: -0.15}
+    case.setup({lane: start for lane in case.lanes}, errors, start + LOOP_SLOTS - 1)
+    case.common_params(0xF, start, start_after)
+    case.front_end_params()
+    return case
+
+
 RUNS = [run_workload, run_ppm_delay, run_acquire, run_config, run_reset_core, run_reset_lane,
-        run_reset_min, run_backpressure, run_reconfig, run_join, run_fade]
+        run_reset_min, run_backpressure, run_reconfig, run_join, run_fade, run_steer_loop]
 
 
 def main():

@@ -223,6 +223,18 @@ module shc_tb;
     endcase
   endfunction
 
+  function automatic void lane_loop_figures(int lane, output real free_ppm, output real first_ppm,
+                                            output real last_ppm, output real worst_settled_ppm,
+                                            output real worst_code, output real worst_settled_code,
+                                            output int slots);
+    case (lane)
+      0: source0.loop_figures(free_ppm, first_ppm, last_ppm, worst_settled_ppm, worst_code, worst_settled_code, slots);
+      1: source1.loop_figures(free_ppm, first_ppm, last_ppm, worst_settled_ppm, worst_code, worst_settled_code, slots);
+      2: source2.loop_figures(free_ppm, first_ppm, last_ppm, worst_settled_ppm, worst_code, worst_settled_code, slots);
+      default: source3.loop_figures(free_ppm, first_ppm, last_ppm, worst_settled_ppm, worst_code, worst_settled_code, slots);
+    endcase
+  endfunction
+
   function automatic real lane_period(int lane);
     case (lane)
       0: return source0.period;
@@ -740,6 +752,8 @@ module shc_tb;
     for (int lane = 0; lane < 4; lane++) begin
       if (!lanes[lane])
         continue;
+      if (key("steered") != 0)
+        continue;
       lane_steer_result(lane, seen, expected, mismatches, has_file);
       if (!has_file) begin
         if (steer_started[lane])
@@ -753,6 +767,51 @@ module shc_tb;
                        lane, seen < expected ? seen : expected, lane_key(lane, "steer_min")));
       $display("lane %0d steering: %0d words seen, %0d in file, %0d required", lane, seen, expected,
                lane_key(lane, "steer_min"));
+    end
+  endtask
+
+  // steered front ends: residual clock error and code phase error by slot, lock and overflow
+  task automatic steer_loop_checks();
+    real free_ppm;
+    real first_ppm;
+    real last_ppm;
+    real worst_settled_ppm;
+    real worst_code;
+    real worst_settled_code;
+    int slots;
+    logic [31:0] status_word;
+    real ppm_bound;
+    real code_bound;
+    real settled_code_bound;
+
+    ppm_bound = real'(key("ppm_bound_x10")) / 10.0;
+    code_bound = real'(key("code_bound_x1000")) / 1000.0;
+    settled_code_bound = real'(key("settled_code_bound_x1000")) / 1000.0;
+    if (key("loop_slots") <= key("settle_slots"))
+      fail($sformatf("loop_slots %0d leaves no slot after settle_slots %0d", key("loop_slots"), key("settle_slots")));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lanes[lane])
+        continue;
+      lane_loop_figures(lane, free_ppm, first_ppm, last_ppm, worst_settled_ppm, worst_code, worst_settled_code,
+                        slots);
+      read_ok(4'(lane), LaneStatus, status_word);
+      $display("STEER lane %0d: free-running %0.1f ppm, first slot %0.2f ppm, last slot %0.2f ppm, worst from slot %0d %0.2f ppm, worst code phase error %0.3f chip (%0.3f from slot %0d), locked %0d, overflow %0d, %0d slots",
+               lane, free_ppm, first_ppm, last_ppm, key("settle_slots"), worst_settled_ppm, worst_code,
+               worst_settled_code, key("settle_slots"), status_word[0], status_word[6], slots);
+      if (slots < key("loop_slots"))
+        fail($sformatf("lane %0d: %0d slots of the steered clock measured, %0d expected", lane, slots,
+                       key("loop_slots")));
+      if (worst_settled_ppm > ppm_bound)
+        fail($sformatf("lane %0d: residual clock error %0.2f ppm from slot %0d, bound %0.1f ppm", lane,
+                       worst_settled_ppm, key("settle_slots"), ppm_bound));
+      if (worst_code > code_bound)
+        fail($sformatf("lane %0d: code phase error %0.3f chip, bound %0.3f chip", lane, worst_code, code_bound));
+      if (worst_settled_code > settled_code_bound)
+        fail($sformatf("lane %0d: code phase error %0.3f chip from slot %0d, bound %0.3f chip", lane,
+                       worst_settled_code, key("settle_slots"), settled_code_bound));
+      if (status_word[1:0] != 2'b11)
+        fail($sformatf("lane %0d STATUS %08h at the end of the steered slots, expected locked and started", lane,
+                       status_word));
     end
   endtask
 
@@ -1573,7 +1632,7 @@ module shc_tb;
       lowest_lane++;
     for (int lane = 0; lane < 4; lane++)
       if (lanes[lane] && !lane_has_samples(lane))
-        fail($sformatf("lane%0d.hex missing", lane));
+        fail(key("steered") != 0 ? "chips.hex missing or chip_count 0" : $sformatf("lane%0d.hex missing", lane));
     if (!stream.has_expected && run_name != "config")
       fail("expect_stream.hex missing");
     if (stream.has_expected && stream.expected_count != key("stream_words"))
@@ -1620,6 +1679,8 @@ module shc_tb;
     end
     if (run_name == "ppm_delay")
       $display("largest difference of buffer fills: %0d words", max_fill_spread);
+    if (key("steered") != 0)
+      steer_loop_checks();
     if (key("search") != 0)
       check_search_kept();
     final_checks();
