@@ -7,6 +7,7 @@ import gen_tables
 from gen_cases import check_codes
 from shc_model import (CODE_I, CODE_Q, COSINE, SINE, SLOT_SAMPLES, BranchState, LaneConfig, Order,
                        TopConfig, channel_signs, combine, run_lane)
+from steer_loop import closed_loop, loop_coefficients
 from transmitter import Branch, Transmitter
 
 PEAK = Order.pack({0: 16, 1: 16, 2: 16, 3: 16})
@@ -207,6 +208,27 @@ class Top(unittest.TestCase):
         one = data_snr([0])
         four = data_snr([0, 1, 2, 3])
         self.assertGreater(four - one, 4.5)
+
+
+class SteerLoop(unittest.TestCase):
+    def test_settings_of_the_run_are_stable(self):
+        for magnitude in (256.0, 141.0):
+            alpha_n, beta, damping, stable = loop_coefficients(2, 4, magnitude=magnitude)
+            self.assertTrue(stable)
+            self.assertGreater(damping, 0.5)
+
+    def test_code_term_alone_never_settles(self):
+        self.assertFalse(loop_coefficients(2, 31)[3])
+
+    def test_fast_lane_pulled_in(self):
+        residuals, errors, lost = closed_loop(50.0, 1.0, 0.2, slots=12)
+        self.assertIsNone(lost)
+        self.assertLess(np.abs(residuals[8:]).max(), 8.0)
+        self.assertLess(np.abs(errors[8 * 128:]).max(), 0.1)
+
+    def test_reversed_sign_runs_away(self):
+        residuals, errors, lost = closed_loop(50.0, 1.0, 0.2, slots=8, sign=-1)
+        self.assertGreater(residuals[-1], 200.0)
 
 
 if __name__ == "__main__":
