@@ -4,6 +4,7 @@ include scripts/checks.mk
 include scripts/probes.mk
 include flow/handoff.mk
 include scripts/ppm_netlist.mk
+include scripts/bench_steer.mk
 
 LEVELS := shc_lane shc
 STAMPS := build/stamps
