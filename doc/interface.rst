@@ -38,7 +38,8 @@ those of core-side ports from the mean clock arrival.
      - out
      - west
      - ``laneN_clk``
-     - steering word to front end N; 6.5 ns
+     - steering word to front end N, unsigned, 2^-30 of the frequency an
+       LSB, a larger word a faster clock (*Steering convention*); 6.5 ns
    * - ``laneN_scan_in[3:0]``, ``laneN_scan_out[3:0]``
      - in, out
      - west
@@ -122,7 +123,7 @@ Ports of ``shc_lane``
      - out
      - west
      - ``lane_clk``
-     - steering word
+     - steering word, as ``laneN_steer``
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - west
@@ -380,12 +381,14 @@ interface is held the command is answered with status 2.
    * - 0x0C
      - ``TRACK``
      - R/W
-     - [23:0] ``steer_base``; refused while started
+     - [23:0] ``steer_base``, the word at which the front end runs free;
+       refused while started
    * - 0x0D
      - ``LOOP``
      - R/W
      - [4:0] ``code_shift``, [9:5] ``freq_shift``, [15:12] ``sym_shift``
-       (default 4), [28:16] ``lock_threshold``; refused while started
+       (default 4), [28:16] ``lock_threshold``; refused while started. The
+       steering loop settles at 2 and 4 (*Steering convention*)
    * - 0x0E
      - ``SAMPLE_COUNT``
      - R
@@ -393,7 +396,7 @@ interface is held the command is answered with status 2.
    * - 0x0F
      - ``STEER``
      - R
-     - [23:0] present steering word
+     - [23:0] present steering word, as on the pins
 
 Unlisted addresses and writes to read-only lane registers are answered by
 the top with status 1, without a transfer. Register defaults are 0 unless

@@ -154,6 +154,70 @@ Tracker
    last late sample. The last pilot of a stopping slot still shows its value
    before ``steer`` returns to ``steer_base``.
 
+Steering convention
+   The front end derives its sample clock and its downconversion LO from one
+   reference, and ``steer`` pulls that reference. The word is unsigned, and a
+   larger word raises both frequencies:
+
+   ``f(steer) = f(steer_base) * (1 + (steer - steer_base) * 2^-30)``
+
+   One LSB is therefore 0.93 ppb, or 57 mHz of the 61.44 MHz sample clock.
+   ``steer_base`` is the word at which the front end runs free, within
+   +/-50 ppm of 61.44 MHz. The front end must follow every word within
+   ``steer_base +/- 2^18`` (+/-244 ppm) at 0.75 to 2 times this slope, and
+   hold the nearest end of that range beyond it, and ``steer_base`` must lie
+   at least ``2^18`` from either end of the word's range. A new word must set the
+   sample clock within 256 lane cycles of its change at the pin, with no
+   short or missing cycle. The word is 0 in a lane reset and ``steer_base``
+   before the lane tracks, so the front end must keep its free-running
+   frequency until the terminal lets it follow the word, at the latest when
+   the lane starts.
+
+   With this sign both terms of the formula are negative feedback. A prompt
+   sample taken after the chip's centre makes the early sum the larger, so
+   ``d_code > 0`` raises the clock and moves the later samples earlier. A
+   carrier that still turns forward after the derotator gives
+   ``d_freq > 0``, and the raised LO slows it. The frequency term needs the
+   LO on the steered reference: with a separate LO it integrates a carrier
+   offset that steering cannot remove, and the loop has no stable setting.
+   ``CARRIER_FREQ`` must hold only the part of the carrier offset that the
+   reference does not cause, which is 0 where the carrier and the chip rate
+   are coherent. A remainder leaves a small constant code phase error and
+   makes both accumulators ramp in opposite directions. Their wraps leave
+   ``steer`` unchanged while ``code_shift`` and ``freq_shift`` are at most 8,
+   because each term then steps by a multiple of ``2^24``.
+
+   Per pilot symbol ``k``, with ``e`` the lateness of the prompt sample in
+   chips and ``x`` the sample clock's offset from twice the received chip
+   rate (a fraction), the loop is
+
+   ``e[k+1] = e[k] - N*x[k]``, ``x[k+1] = (1 - b)*x[k] + a*e[k]``
+
+   where ``N`` is the pilot's spreading factor,
+   ``a = 2^-(30 + code_shift) * 2N*mag(p)`` (the slope of ``d_code`` is
+   ``2N*mag(p)`` per chip) and ``b = 2^-(30 + freq_shift) * 4*pi*N*R*|p|^2``
+   with ``R`` the LO frequency over the sample clock's. The characteristic
+   equation ``z^2 - (2 - b)*z + (1 - b + a*N) = 0`` is stable for
+   ``0 < a*N < b < 2``, with a natural frequency of ``sqrt(a*N)`` radians a
+   pilot and a damping of ``b / (2*sqrt(a*N))``. The frequency term is the
+   loop's proportional path, because the carrier's phase rate and the code's
+   timing rate come from one reference. The code term alone (``b = 0``)
+   never settles. Both sums grow with ``N`` as the update rate falls, so the
+   loop's bandwidth in time does not depend on the pilot's spreading factor.
+   A delay of ``D`` pilots between a pilot and its word's effect keeps the
+   frequency term stable while ``b*(2D + 1) < pi``.
+
+   The settings follow from the weakest pilot. At ``R = 25`` (an LO at
+   1,536 MHz) and a pilot at SF 16, ``code_shift = 2`` and
+   ``freq_shift = 4`` give ``b = 0.019`` and a damping of 1.5 at
+   ``|p| = 256`` (an average ``mag(p)`` of 325), and ``b = 0.0058`` and a
+   damping of 0.63 at ``|p| = 141``. A lane that starts 50 ppm off then lags the signal by at
+   most ``N*x/b``, 0.14 chip at the weaker level, before the frequency term
+   has pulled the clock in. The delay of 256 lane cycles is 8 pilots, against
+   82 that ``b = 0.019`` allows. The values of the other bench runs
+   (``code_shift = 8``, ``freq_shift = 12``) give a damping of 0.05 and let
+   a lane 50 ppm off slip by chips.
+
 Searcher
    A search tests 256 hypotheses ``h = 0 .. 255``, which are the code phases
    ``W + h`` (modulo 4096) from the window start ``W``, in half-chip steps

@@ -375,6 +375,8 @@ class SteeredCase(Case):
         params["code_bound_x1000"] = 300
         params["settled_code_bound_x1000"] = 100
         for lane in self.lanes:
+            if params[f"lane{lane}_tag0"] != self.first_slot % 256:
+                raise RuntimeError(f"{self.name}: lane {lane} takes its first tag after the chip file's first slot")
             rate = 1.0 + self.ppm[lane] * 1e-7
             first_line = self.slot_line(lane, self.first_slot)
             start_line = self.slot_line(lane, self.starts[lane])

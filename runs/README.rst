@@ -359,6 +359,9 @@ Notes on the rows:
   layout or deck checks. The project's flat timing, Gray report, scan flush
   and four-state reset check keep their own reports and are not summarized
   here.
+- The closed steering loop (bench run ``steer_loop``) and its probe with the
+  sign reversed are bench runs and have no row; see
+  `steer_loop.rst <steer_loop.rst>`_.
 - R1 to R3, R5, R7 and R9 are whole runs of the sign-off command on the lane,
   R4, R6, R8 and R10 on the top; their slack, hold, DRC and area are the command's own. The P5 row of
   the top has the slack of the command's slack check alone. P5 was run after the constraints
