@@ -58,7 +58,8 @@
       "+test=backpressure",
       "+test=reconfig",
       "+test=join",
-      "+test=fade"
+      "+test=fade",
+      "+test=steer_loop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,7 +17,7 @@ What was run
 
 - ``signoff run signoff/shc.toml --only lock,design,bench --out
   build/signoff/shc.bench -j 3`` on the commit that adds this record: the
-  bench check passes with its twelve runs, ``steer_loop`` among them (1.8 s of
+  bench check passes with its twelve runs, ``steer_loop`` among them (1.7 s of
   wall clock in Verilator, 1,780 us simulated).
 - ``make bench-steer``, the same run in the four-state simulator: the same
   ``STEER`` lines to the last digit and ``BENCH PASS``.
