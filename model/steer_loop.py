@@ -1,11 +1,7 @@
 #!/usr/bin/env python3
-"""Closed steering loop of one lane: tracker, front end and transmitted signal.
-
-The tracker follows the specification's formula pilot by pilot, but not the
-RTL cycle by cycle: its new word reaches the front end a fixed number of
-lane cycles after the pilot's last late sample. The figures are statistics
-of the loop, to choose LOOP settings and bounds, and are not compared word
-for word with the bench.
+"""The tracker follows the specification's formula pilot by pilot, not the RTL
+cycle by cycle, so its figures are statistics of the loop and are not
+compared word for word with the bench.
 """
 import argparse
 import math
