@@ -19,6 +19,11 @@ What was run
   build/signoff/shc.bench -j 3`` on the commit that adds this record: the
   bench check passes with its twelve runs, ``steer_loop`` among them (1.7 s of
   wall clock in Verilator, 1,780 us simulated).
+- ``signoff run signoff/shc.toml --only lock,design,bench,mutants,coverage
+  -j 3`` with the twelve runs: mutants 27 of 30 and 17 of 20 caught, with
+  the six survivors that the README lists, and coverage 98.5% of lines and
+  97.1% of branches, as before the run was added. The lane's bench check
+  (``signoff/shc_lane.toml``) passes with the twelve runs as well.
 - ``make bench-steer``, the same run in the four-state simulator: the same
   ``STEER`` lines to the last digit and ``BENCH PASS``.
 - ``make probe-steer-sign``, the run with ``+steer_sign=-1``: ``BENCH FAIL``,
