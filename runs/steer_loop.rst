@@ -255,7 +255,7 @@ about 2 chips. At three quarters of the slope (2^-30.415) the model's lane 3 sta
 within 5.7 ppm from slot 8, which sets the lower end of the slope that the
 specification allows. A latency of 4,096 cycles (128 pilots) breaks the
 frequency term's bound ``b*(2D + 1) < pi``, and 1,024 still settles. With an
-LO that does not share the reference (``lo_ratio = 0`` in the model) the
+LO that is not on the steered reference (``lo_ratio = 0`` in the model) the
 residual of every lane still swings by up to 94 ppm after 24 slots.
 
 Not checked
