@@ -817,6 +817,9 @@ def run_join():
     case.params["join0_mask"] = 0xC
     case.params["join0_tag"] = join % 256
     case.params["join0_after"] = join_after
+
+    # past the files, lanes 0 to 2 join one slot apart and each loses lock in its first slot
+    case.params["late_joins"] = 3
     return case
 
 

@@ -316,6 +316,8 @@ module shc_tb;
 
     #1;
     limit = (real'(params.get("samples", 65536)) + 4096.0) * 16.5 + 300000.0;
+    if (params.get("late_joins", 0) > 0)
+      limit = limit + real'(params.get("late_joins", 0) + 8) * 4096.0 * 16.5;
     #(limit);
     fail($sformatf("watchdog: run still busy at %0.1f us, %0d stream words seen, %0d slots of %0d matched",
                    $realtime / 1000.0, stream.words_seen, stream.slot_pointer, stream.slot_count));
@@ -1401,6 +1403,42 @@ module shc_tb;
     end
   endtask
 
+  // past the files, lanes started one slot apart each lose lock in their first slot, so that every
+  // join finds no active branch and the combining point moves on to the next start tag
+  task automatic late_joins();
+    logic [7:0] first_tag;
+    logic [7:0] last_tag;
+    int count;
+    int line;
+    int slot_start;
+    int polls;
+
+    count = key("late_joins");
+    first_tag = 8'(stream.previous_tag + 8'd1);
+    last_tag = 8'(first_tag + 8'(count - 1));
+    for (int lane = 0; lane < count; lane++) begin
+      lane_steer_stop(lane);
+      lock_by_code_phase(lane);
+      line = lane_edges(lane);
+      slot_start = line - ((line - lane_key(lane, "phase")) & (SlotSamples - 1));
+      write_ok(4'(lane), LaneTagRef, {count_of_line(lane, slot_start),
+                                      8'(first_tag - (line - slot_start < 3000 ? 8'd4 : 8'd5))});
+    end
+    for (int lane = 0; lane < count; lane++)
+      write_ok(TargetTop, TopStart, {16'h0, 8'(first_tag + 8'(lane)), 4'h0, 4'(1 << lane)});
+    $display("late joins of lanes 0 to %0d at tags %0d to %0d from line %0d", count - 1, first_tag, last_tag,
+             line_now());
+
+    polls = 0;
+    while (!(stream.previous_tag == last_tag && !stream.in_slot) && polls < (count + 7) * SlotSamples / 8) begin
+      wait_core_cycles(16);
+      polls++;
+    end
+    if (stream.previous_tag != last_tag || stream.in_slot)
+      fail($sformatf("late joins: slot tag %0d is the last streamed by line %0d, expected %0d closed with tlast",
+                     stream.previous_tag, line_now(), last_tag));
+  endtask
+
   task automatic config_own_tests();
     random_response_ready = 1;
     check_held_lanes();
@@ -1691,6 +1729,10 @@ module shc_tb;
       wait_for_silence();
     if (run_name == "acquire")
       search_silence();
+    if (key("late_joins") > 0) begin
+      late_joins();
+      wait_for_silence();
+    end
     finish_run();
   end
 endmodule
