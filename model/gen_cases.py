@@ -866,8 +866,35 @@ def run_steer_loop():
     return case
 
 
+def run_join_long():
+    # channel 0 alone at SF 256, so that eight pilots a slot keep the steering words of 262 slots
+    # within the bench's table
+    case = Case("join_long", first_slot=20, first_line=1100, delays=[0, 60],
+                order=Order.pack({0: 256}), codes=0, lanes=0x3)
+    start_after, start = simple_start(case)
+
+    # lane 1 is stopped before its start tag and discarded for 260 slots while lane 0 combines,
+    # so that its tag wraps; a buffer that kept its first slots would offer slot start + 4 as join
+    join = start + 260
+    join_after = case.slot_line(case.lagging_lane(), join - 5) + 200
+    last = join + 1
+    membership = [(0, (start, 0), None), (1, (join, 0), None)]
+    finish(case, membership, start, last, case.lagging_lane())
+    case.common_params(0x3, start, start_after)
+    case.params["stop_count"] = 1
+    case.params["stop0_mask"] = 0x2
+    case.params["stop0_after"] = start_after + 100
+    case.params["join_count"] = 1
+    case.params["join0_mask"] = 0x2
+    case.params["join0_tag"] = join % 256
+    case.params["join0_after"] = join_after
+    case.notes.append(f"lane 1 discarded from slot {start} and joining at slot {join} (tag {join % 256})")
+    return case
+
+
 RUNS = [run_workload, run_ppm_delay, run_acquire, run_config, run_reset_core, run_reset_lane,
-        run_reset_min, run_backpressure, run_reconfig, run_join, run_fade, run_steer_loop]
+        run_reset_min, run_backpressure, run_reconfig, run_join, run_fade, run_steer_loop,
+        run_join_long]
 
 
 def main():
