@@ -10,7 +10,11 @@ module lane_source (
   input  logic [23:0] steer
 );
 
-  localparam int MaxSamples = 1 << 18;
+  // the long runs outside the sign-off bench define a larger table, which would slow every other run
+`ifndef LANE_FILE_LINES
+`define LANE_FILE_LINES 262144
+`endif
+  localparam int MaxSamples = `LANE_FILE_LINES;
   localparam int MaxSteer = 4096;
   localparam real NominalPeriod = 16.275;
   localparam int MaxChips = 1 << 17;

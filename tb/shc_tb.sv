@@ -1671,6 +1671,8 @@ module shc_tb;
     for (int lane = 0; lane < 4; lane++)
       if (lanes[lane] && !lane_has_samples(lane))
         fail(key("steered") != 0 ? "chips.hex missing or chip_count 0" : $sformatf("lane%0d.hex missing", lane));
+    if (key("samples") > source0.MaxSamples)
+      fail($sformatf("lane files of %0d lines exceed the bench's table of %0d", key("samples"), source0.MaxSamples));
     if (!stream.has_expected && run_name != "config")
       fail("expect_stream.hex missing");
     if (stream.has_expected && stream.expected_count != key("stream_words"))
