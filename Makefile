@@ -5,6 +5,7 @@ include scripts/probes.mk
 include flow/handoff.mk
 include scripts/ppm_netlist.mk
 include scripts/bench_steer.mk
+include scripts/bench_long.mk
 
 LEVELS := shc_lane shc
 STAMPS := build/stamps

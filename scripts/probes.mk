@@ -23,7 +23,7 @@ probe_all = @status=0; for probe in $(1); do \
   $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$probe || status=1; done; exit $$status
 
 probes:
-	$(call probe_all,$(PROBES_CI) $(PROBES_EQ) $(PROBES_LAYOUT))
+	$(call probe_all,$(PROBES_CI) $(PROBES_EQ) $(PROBES_LAYOUT) $(PROBES_LONG))
 
 probes-ci:
 	$(call probe_all,$(PROBES_CI))
