@@ -60,8 +60,9 @@ First review
      - Lanes write whole slots only. The buffer of every inactive branch is
        read and discarded.
      - ``join``: three slots of 416 symbols are discarded, more than a
-       buffer holds. A join after more than 256 slots, where the tag wraps,
-       is not simulated (about 17 ms of simulated time).
+       buffer holds. ``join_long``, outside the sign-off bench: a join 260
+       slots after the branch's first discarded slot, after its tag has
+       wrapped (17.9 ms of simulated time).
    * - DR-5
      - With lane clocks 50 ppm apart and 1,000 symbols of delay, the lagging
        branch's first combined symbol moves with synchronizer latency, so a
