@@ -217,6 +217,161 @@ Runs of the bench group reached 11.9 s and 12.4 s on a loaded machine before
 these changes, against the 12 s then given in ``design.json``; the budget is
 now 20 s, and the eleven runs take 7.9 s in the run above.
 
+Fifth run
+---------
+
+Each survivor of the fourth run was taken through the RTL to find an input
+sequence at the ports that tells it apart. One was found, for mutant 5. The
+bench may not reach inside the design (the design check counts such places
+as failures), and the mutant runs simulate a flattened copy of the design in
+which the RTL's hierarchical names do not exist, so a white-box assertion
+could not catch a mutant there. None was written, and the bench still
+observes only the ports.
+
+As read from the RTL, mutant 5 lets the aligner start a combining point with
+no branch active. In the cycle in which the last active branch leaves in the
+middle of a slot, ``start`` then keeps ``slot_open`` set, and a second,
+empty close follows. An empty close returns a slot credit that no slot took,
+so after two such leaves the two-bit credit count wraps to 0 and the next
+slot never starts. The last branch of every run leaves in this way past the
+files, and the late joins add the second leave and the slot that must
+follow it. ``join`` now goes on past its files with late joins: lanes 0 to 2
+are locked again and started at consecutive tags on zero samples, and each
+loses lock in its first slot, so the combining point moves on with no branch
+active. Every one of the three slots must stream and end with ``tlast``. In
+the mutant check's run of mutant 5 (``mutants/runs/5.log``) the stream stops
+after the first of them:
+
+.. code-block:: text
+
+   late joins of lanes 0 to 2 at tags 100 to 102 from line 39636
+   MISMATCH at 1357.768 us: late joins: slot tag 100 is the last streamed by line 83402, expected 102 closed with tlast
+
+The bench groups of both levels were run on commit ``b4e7860`` with the
+commands below, on four jobs each, one after the other:
+
+.. code-block:: sh
+
+   signoff run signoff/shc.toml --only lock,design,bench,mutants,coverage --out build/signoff/shc.bench -j 4
+   signoff run signoff/shc_lane.toml --only lock,design,bench,mutants --out build/signoff/shc_lane.bench -j 4
+
+Both passed every group. The survivors carry the same numbers and places as
+in the fourth run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fourth run
+     - fifth run
+     - bar
+   * - bench, eleven runs
+     - pass, 7.68, 7.9 s of simulation
+     - pass, 7.68, 7.2 s of simulation
+     - 7.67
+   * - mutants over all modules, ``shc``
+     - 27 of 30
+     - 28 of 30 (93.3%)
+     - 85%
+   * - mutants in control logic, ``shc``
+     - 17 of 20
+     - 17 of 20 (85%)
+     - 70%
+   * - mutants over all modules, ``shc_lane``
+     - 28 of 30
+     - 28 of 30 (93.3%)
+     - 85%
+   * - mutants in control logic, ``shc_lane``
+     - 19 of 20
+     - 19 of 20 (95%)
+     - 70%
+   * - line coverage
+     - 1,658 of 1,684 (98.5%)
+     - 1,662 of 1,684 (98.7%)
+     - 90%
+   * - branch coverage
+     - 807 of 831 (97.1%)
+     - 808 of 831 (97.2%)
+     - 90%
+
+The mutant check took 430 s at the top and 207 s in the lane. Mutants 94
+and 99 of the top and 95 of the lane were proved equivalent, as before.
+
+No simulation at the top's ports can tell the other eight survivors from the
+design. The reasons come from reading the RTL and are not proofs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - mutant
+     - draw
+     - reason
+   * - 17
+     - top, all
+     - The pilot-history SRAM reads during a write and so shows the written
+       word on ``A_DOUT`` afterwards. ``old_value`` takes the old word at
+       the write edge itself, and the word that it takes one cycle later is
+       never used, because pilots enter the memory at least two cycles apart
+       (asserted in ``pilot_history``).
+   * - 23
+     - top, all
+     - With the searcher bank clocked while idle, the code generator counts
+       and the correlator registers swap. Every bank register is either 0
+       after a search (the sums shift out zeros and the energy ring is
+       cleared behind the last block) or loaded again before its next use
+       (the generator at the window's load, the code taps during the fill),
+       so only the power differs.
+   * - 101
+     - top, control
+     - ``generator_index`` is read only through bit 0 and the compare with
+       0xFFF. It is reset to 0 and loaded only with a window index whose low
+       byte is 0, and from an even value the seen count differs from the
+       true one only in bit 3 and only at even counts, so neither reading
+       ever differs.
+   * - 102
+     - top, control
+     - The top loads ``cfg_addr`` one core cycle before it toggles
+       ``cfg_req`` and holds it until the acknowledge, so the address that
+       the mutant takes at the lane edge before the toggle is seen is the
+       same. A command answered with status 2 changes ``cfg_addr`` without a
+       toggle, but the next toggle takes the address again before it is
+       used.
+   * - 103
+     - top, control
+     - ``pilot_ready`` is written at every lane edge from ``capture[0]``,
+       which is 0 from the first edge in reset because ``symbol_last`` is
+       reset. Its only reader, the tracker, is held in the same reset, and
+       the prompt registers that it may load in that cycle are loaded again
+       by the first pilot before they are used.
+   * - 14
+     - lane, all
+     - With the write clock of ``u_buffer0`` inverted, each word is written
+       half a lane cycle early, with the address, data and enable that the
+       last rising edge registered. The top reads a word only after its
+       write pointer has crossed, at least two core cycles later, so every
+       read sees the same word. A lane reset in the second half of a cycle
+       adds one write, which no read reaches because both pointers are
+       cleared. This is a fault for the macro's timing checks, not for
+       simulation.
+   * - 21
+     - lane, all
+     - The negative saturation of ``level_i`` needs a block sum of 512
+       terms below -1,048,576. An enumeration of the derotator's output over
+       every pair of 10-bit inputs and all 1,024 phases of the sine table
+       (with the model's table, run once in Python for this record) gives
+       terms from -2,048 to +2,048 for every code value, so the sum never
+       goes below -1,048,576 and the arm is never taken.
+   * - 110
+     - lane, control
+     - With ``read_en[1]`` stuck at 1, the upper SRAM is read in every core
+       cycle at the address held on ``rd_addr``. ``rd_data`` then changes
+       between reads only when the lane writes that word again, at the
+       earliest 1,024 words after the top's last read of it, and the top
+       registers ``rd_data`` only three cycles after each of its own reads.
+       The change would show at the lane's own ``rd_data`` pins, but the
+       lane's bench is the top's, whose ports do not include them.
+
 Coverage
 --------
 
