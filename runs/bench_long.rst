@@ -41,7 +41,7 @@ of about 6 from other work:
    * - simulated time at the verdict
      - 17.898 ms
    * - wall clock, build and run
-     - 22.9 s (23.6 s on the same code before the commit)
+     - 22.9 s
    * - time-out
      - 300 s
 
@@ -63,7 +63,7 @@ are part of ``make probes`` and not of CI.
    * - probe
      - result
    * - ``probe-bench-long-discard``
-     - the aligner's ``skip`` no longer reads the buffers of inactive
+     - The aligner's ``skip`` no longer reads the buffers of inactive
        branches. Lane 1 fills up with its first 128 slots and, at the join,
        offers slot 28, which has the tag of the join slot 284, so the joined
        slot holds stale words (``word 2080 (slot tag 28 index 0): got last
@@ -71,5 +71,5 @@ are part of ``make probes`` and not of CI.
        Lane 1's overflow bit and ``EVENTS`` differ as well: 22 failures,
        ``BENCH FAIL`` at 17.89 ms, 23 s
    * - ``probe-bench-long-timeout``
-     - a time-out of 5 s ends the run: ``join_long: FAIL, time-out after
+     - A time-out of 5 s ends the run: ``join_long: FAIL, time-out after
        5 s``
