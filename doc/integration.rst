@@ -350,8 +350,73 @@ tells why a branch left.
 Steering the front end
 ----------------------
 
-The meaning of ``laneN_steer`` and its update timing are given under
-*Tracker* in *Lane function* of *Wurtzite-SHC specification*.
+Each lane steers its own front end through ``laneN_steer[23:0]``. The word
+leaves a lane register on ``laneN_clk`` with an output budget of 6.5 ns, so
+the front end samples it on the same forwarded clock. It changes at most once
+per pilot symbol, which is at least 32 lane cycles apart, and every bit
+changes on one edge.
+
+The front end must derive its sample clock and its downconversion LO from
+one reference, and the word pulls that reference. The word is unsigned and a
+larger word raises both frequencies by ``2^-30`` of the frequency an LSB
+(0.93 ppb, 57 mHz at 61.44 MHz):
+
+``f(steer) = f(steer_base) * (1 + (steer - steer_base) * 2^-30)``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - property
+     - requirement
+   * - sign
+     - a larger word gives a faster sample clock and a higher LO
+   * - slope
+     - ``2^-30`` an LSB, held to 0.75 to 2 times that value
+   * - range
+     - linear within ``steer_base +/- 2^18`` (+/-244 ppm), the nearest end
+       held beyond it; ``steer_base`` at least ``2^18`` from either end of
+       the word
+   * - latency
+     - a new word sets the sample clock within 256 lane cycles of its change
+       at the pin, with no short or missing cycle
+   * - free-running frequency
+     - at ``steer_base``, within +/-50 ppm of 61.44 MHz
+   * - LO
+     - on the same reference as the sample clock
+
+``TRACK`` holds ``steer_base``, the word at which the front end runs free.
+The word is 0 while the lane is in reset and ``steer_base`` until the lane
+tracks, so the front end must keep its free-running frequency until the
+terminal lets it follow the word, at the latest when the lane starts.
+
+The tracker's frequency term steers the reference by the carrier's residual
+rotation, so it only closes a loop when the LO runs from the steered reference.
+With a separate LO it integrates an offset that steering cannot remove, and
+no LOOP setting settles. ``CARRIER_FREQ`` must hold only the part of the
+carrier offset that the reference does not cause: 0 where the carrier and
+the chip rate are coherent, or the transponder's translation offset on a
+link that adds one. A remainder leaves a small constant code phase error and
+ramps the tracker's two accumulators, whose wraps leave the word unchanged
+while ``code_shift`` and ``freq_shift`` are at most 8.
+
+With an LO at 25 times the sample clock (1,536 MHz) and the pilot at SF 16,
+``code_shift = 2`` and ``freq_shift = 4`` settle the loop for pilot levels
+``|p|`` from 141 to 256, which the front end's gain control must hold. At
+other LO frequencies the frequency term's gain scales with the ratio ``R``
+and ``freq_shift`` must follow it, one step for each factor of two. The
+specification derives the loop under *Steering convention*.
+
+The bench run ``steer_loop`` checks the convention with the design's own
+words: lanes that run free at +50, -50, 0 and +50 ppm are within 4.4 ppm of
+the transmitted rate from the eighth slot after their start, with a code
+phase error of at most 0.225 chip, and within 0.027 chip from the eighth
+slot. The same run with the sign reversed fails. The bench's front end has
+no phase noise and an exact slope; slope, latency and a separate LO were
+tried in the reference model only (*Closed steering loop*, run record).
+With four channels at SF 16 the lock detector does not see a code slip of
+several chips, so a wrong sign or a broken front end shows in the residual
+and the data, not in the lock bit.
 
 Scan
 ----
