@@ -212,9 +212,10 @@ another layer there. The lanes' TopMetal1 straps are joined to these inside
 the block.
 
 The block's static IR drop was analysed with every strap fed over its whole
-length: 0.137% on ``VSS`` and 0.105% on ``VDD`` at the top (sign-off R8,
-lanes as black boxes) and 0.05% inside a lane (sign-off R7), within the
-specification's 1.5% for each level. Feeding the straps only at their ends
+length: 0.137% on ``VSS`` and 0.105% on ``VDD`` at the top (sign-off R10,
+lanes as black boxes) and 0.069% on ``VSS`` and 0.053% on ``VDD`` inside a
+lane (sign-off R9), within the 1.5% that each level is given of the
+specification's 3% a rail. Feeding the straps only at their ends
 was not analysed, and the drop of the chip's grid up to the block's pins
 comes on top of these figures.
 
@@ -227,7 +228,8 @@ sample clock that front end N forwards with its samples, 61.44 MHz within
 25 MHz in shift mode only. The block's own trees start at its clock pins, and
 the chip's tree balances each pin as a sink with the insertion below (late
 arrival of the rising edge at every register and SRAM clock pin, from flat
-timing of both levels on layout P5, run H1):
+timing of both levels on layout P5 with each corner's sign-off extraction,
+``clocks.rpt`` of the hand-off):
 
 .. list-table::
    :header-rows: 1
@@ -237,31 +239,29 @@ timing of both levels on layout P5, run H1):
      - fast, earliest to latest
      - skew, slow / fast
    * - ``core_clk``
-     - 1.135 to 1.426 ns
-     - 0.489 to 0.601 ns
-     - 0.291 / 0.112 ns
+     - 1.194 to 1.460 ns
+     - 0.506 to 0.602 ns
+     - 0.266 / 0.095 ns
    * - ``lane0_clk``
-     - 1.563 to 1.681 ns
-     - 0.670 to 0.731 ns
-     - 0.118 / 0.060 ns
+     - 1.647 to 1.810 ns
+     - 0.698 to 0.769 ns
+     - 0.163 / 0.072 ns
    * - ``lane1_clk``
-     - 1.529 to 1.647 ns
-     - 0.653 to 0.713 ns
-     - 0.118 / 0.060 ns
+     - 1.612 to 1.776 ns
+     - 0.682 to 0.753 ns
+     - 0.163 / 0.072 ns
    * - ``lane2_clk``
-     - 1.520 to 1.638 ns
-     - 0.649 to 0.709 ns
-     - 0.118 / 0.060 ns
+     - 1.601 to 1.765 ns
+     - 0.678 to 0.750 ns
+     - 0.163 / 0.072 ns
    * - ``lane3_clk``
-     - 1.514 to 1.632 ns
-     - 0.647 to 0.707 ns
-     - 0.118 / 0.060 ns
+     - 1.594 to 1.758 ns
+     - 0.676 to 0.747 ns
+     - 0.163 / 0.072 ns
 
-These figures rest on the layout flow's own extraction. ``clocks.rpt`` in the
-hand-off gives the same measure from each corner's sign-off extraction and
-takes precedence where they differ. The Liberty views also carry the
-insertion of each clock pin, as clock tree path tables. The specification's bounds are 5.1 ns insertion
-and 0.6 ns skew for ``core_clk`` and 2.7 ns and 0.5 ns for each lane clock.
+The Liberty views also carry the insertion of each clock pin, as clock tree
+path tables. The specification's bounds are 5.1 ns insertion and 0.6 ns skew
+for ``core_clk`` and 2.7 ns and 0.5 ns for each lane clock.
 
 Timing at the ports
 -------------------
