@@ -25,7 +25,7 @@ kit_libs := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_sl
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 signoff_config = signoff/$(1).toml signoff/$(1).limits.toml signoff/pending \
-  $(if $(filter shc,$(1)),design.json signoff/shc_lane_placed.toml signoff/shc_lane_none.toml,designs/$(1).json)
+  $(if $(filter shc,$(1)),design.json signoff/shc_lane_placed.toml signoff/shc_lane_none.toml signoff/shc_lane_handoff.toml,designs/$(1).json)
 constraints = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/common.sdc
 
 # content stamps
@@ -128,10 +128,13 @@ layout: pnr-final
 # continuous integration, step by step in .ci/run
 ci: bench bench-lane synth eq pnr-ci probes-ci eq-place early-ci
 
-# whole sign-off of every level, the lane first, then the project's own checks
+# whole sign-off of every level, the lane first, then the project's own checks;
+# the top is judged against the lane's timing views written from the lane's
+# sign-off extraction at each corner, not from the layout flow's one SPEF
 signoff: synth layout
 	$(SIGNOFF) run signoff/shc_lane.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/shc.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) handoff-shc_lane
+	$(SIGNOFF) run signoff/shc.toml -D lane_views=handoff -j $(SIGNOFF_JOBS)
 	$(MAKE) checks
 
 FORCE:

@@ -325,6 +325,17 @@ the lanes.
      - 0
      - 313,294
      - `clean_checkout.rst <clean_checkout.rst>`_
+   * - R11
+     - ``shc``
+     - whole sign-off run of P5 with R7 as the lane's run and the lane's
+       hand-off views (``-D lane_views=handoff``): SIGNOFF PASS, 31 checks
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `handoff_views.rst <handoff_views.rst>`_
    * - H1
      - both
      - hand-off views of P5 from R7 and R8, each view checked, without the
@@ -363,7 +374,7 @@ Notes on the rows:
   sign reversed are bench runs and have no row; see
   `steer_loop.rst <steer_loop.rst>`_.
 - R1 to R3, R5, R7 and R9 are whole runs of the sign-off command on the lane,
-  R4, R6, R8 and R10 on the top; their slack, hold, DRC and area are the command's own. The P5 row of
+  R4, R6, R8, R10 and R11 on the top; their slack, hold, DRC and area are the command's own. The P5 row of
   the top has the slack of the command's slack check alone. P5 was run after the constraints
   change that times ``scan_out[0]`` on ``core_clk``.
 - H1 built no layout. Its figures are the hand-off checks' own and stand in

@@ -185,20 +185,30 @@ at 10.2435 ns, while ``axis_tdata`` moved alike in both (6.4330 and
 derating, and its clock-to-output arcs take the derating of the session.
 The integration notes say so.
 
+The top against the hand-off lane views
+---------------------------------------
+
+The hand-off views of the lane are written from the lane's sign-off
+extraction at each corner, and the top's views read them. R8 read the
+layout flow's lane views instead, which rest on the flow's one nominal
+extraction. At the slow corner the two differ by 0.07 ns in the setup of
+``sample_i[9]`` (5.662 and 5.592 ns at the first table point) and by
+0.165 ns in the clock to output of ``rd_data[0]`` (2.257 and 2.422 ns).
+
+The top was therefore judged again on P5 with the hand-off lane views
+(``signoff/shc_lane_handoff.toml``, ``-D lane_views=handoff``), in a whole
+run with R7 as the lane's run (R11): SIGNOFF PASS, 31 checks, with setup
+slack +1.024 ns and hold slack +0.032 ns, the same worst paths as R8, and
+``record`` within 2% of ``runs/signoff.csv`` on all 16 figures. The worst
+paths of the top do not pass through a lane arc. ``make signoff`` now writes
+the lane's hand-off views after the lane's run and judges the top against
+them, so that the top's sign-off, its views and flat timing all rest on the
+sign-off extraction. The top's layout still reads the flow's lane views, so
+P5 is unchanged.
+
 Open and unchecked
 ------------------
 
-- ``clocks.rpt`` does not exist yet, so the full ``make handoff`` fails and
-  the manifest above lacks it. The clock latencies in the integration notes
-  come from ``func.rpt`` of the same flat run, on the layout flow's own
-  extraction.
-- The hand-off views of the lane are written from the sign-off extraction,
-  and the top's views read them. R8 read the layout flow's lane views, which
-  rest on the flow's own extraction. At the slow corner the two differ by
-  0.07 ns in the setup of ``sample_i[9]`` (5.662 and 5.592 ns at the first
-  table point) and by 0.165 ns in the clock to output of ``rd_data[0]``
-  (2.257 and 2.422 ns). The top has not been timed again against the
-  hand-off lane views.
 - The model leaves out exceptions with ``-through`` or ``-to`` (the bounds of
   the crossings into the lanes), as the router's model writer warns. No port
   path depends on them.

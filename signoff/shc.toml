@@ -1,7 +1,8 @@
 include = ["signoff/shc.limits.toml", "signoff/shc_lane_$lane_views.toml"]
 design = "design.json"
 
-# the lane's views from its layout ("placed"), or its RTL's ports alone for an early run before it has any ("none")
+# the lane's views from its layout ("placed"), from its sign-off extraction ("handoff", as make signoff
+# judges the top), or its RTL's ports alone for an early run before it has any ("none")
 [vars]
 lane_views = "placed"
 
