@@ -43,6 +43,7 @@ module lane_source (
   bit steer_recording;
   int steer_seen;
   int steer_mismatches;
+  int steer_unknown;
   logic [23:0] steer_last;
 
   // steered front end: the sample clock and the LO follow the steering word
@@ -95,6 +96,7 @@ module lane_source (
     steer_recording = 0;
     steer_seen = 0;
     steer_mismatches = 0;
+    steer_unknown = 0;
     steer_last = '0;
     if (!$value$plusargs("test=%s", run_name))
       run_name = "workload";
@@ -210,6 +212,12 @@ module lane_source (
           period = steered_period();
           rise_time = next_edge + period;
         end else begin
+          if (following && $isunknown(steer)) begin
+            if (steer_unknown == 0)
+              $display("MISMATCH at %0.3f us: lane %0d steering word %06h has unknown bits", $realtime / 1000.0,
+                       lane, steer);
+            steer_unknown++;
+          end
           steer_line[falls % MaxLatency] = following ? steer : steer_base;
           falls++;
         end
@@ -391,8 +399,8 @@ module lane_source (
 
   // changes past the last line of the file are counted but not compared
   always @(negedge clk) begin
-    if (steer_recording && (steer_seen == 0 || steer != steer_last)) begin
-      if (has_steer && steer_seen < steer_expected_count && steer != steer_expected[steer_seen][23:0]) begin
+    if (steer_recording && (steer_seen == 0 || steer !== steer_last)) begin
+      if (has_steer && steer_seen < steer_expected_count && steer !== steer_expected[steer_seen][23:0]) begin
         if (steer_mismatches == 0)
           $display("MISMATCH at %0.3f us: lane %0d steering word %0d at line %0d: got %06h, expected %06h",
                    $realtime / 1000.0, lane, steer_seen, edges, steer, steer_expected[steer_seen][23:0]);

@@ -214,6 +214,15 @@ module shc_tb;
     endcase
   endfunction
 
+  function automatic int lane_steer_unknown(int lane);
+    case (lane)
+      0: return source0.steer_unknown;
+      1: return source1.steer_unknown;
+      2: return source2.steer_unknown;
+      default: return source3.steer_unknown;
+    endcase
+  endfunction
+
   function automatic bit lane_has_samples(int lane);
     case (lane)
       0: return source0.has_samples;
@@ -336,20 +345,22 @@ module shc_tb;
   always @(negedge core_clk) begin
     #1;
     if (reset_acted && !core_rst_n) begin
-      if (cmd_ready)
-        fail("cmd_ready high in core reset");
-      if (rsp_valid)
-        fail("rsp_valid high in core reset");
+      if (cmd_ready !== 1'b0)
+        fail($sformatf("cmd_ready %b in core reset", cmd_ready));
+      if (rsp_valid !== 1'b0)
+        fail($sformatf("rsp_valid %b in core reset", rsp_valid));
       response_stalled = 0;
     end else if (reset_acted) begin
-      if (response_stalled && (!rsp_valid || rsp_data != response_held))
+      if ($isunknown({cmd_ready, rsp_valid}) || (rsp_valid === 1'b1 && $isunknown(rsp_data)))
+        fail($sformatf("unknown bits in cmd_ready %b, rsp_valid %b or rsp_data %08h", cmd_ready, rsp_valid, rsp_data));
+      if (response_stalled && (rsp_valid !== 1'b1 || rsp_data !== response_held))
         fail("response word changed or withdrawn before it moved");
-      response_stalled = rsp_valid && !rsp_ready;
+      response_stalled = rsp_valid === 1'b1 && !rsp_ready;
       response_held = rsp_data;
-      if (rsp_valid && !command_busy)
+      if (rsp_valid === 1'b1 && !command_busy)
         fail($sformatf("response %08h with no command outstanding", rsp_data));
-      if (response_pending && cmd_ready)
-        fail("cmd_ready high while a response is pending");
+      if (response_pending && cmd_ready !== 1'b0)
+        fail($sformatf("cmd_ready %b while a response is pending", cmd_ready));
     end
   end
 
@@ -386,12 +397,12 @@ module shc_tb;
       #1;
       if (core_rst_n)
         reset_seen = 0;
-      if (cmd_valid && cmd_ready && core_rst_n) begin
+      if (cmd_valid && cmd_ready === 1'b1 && core_rst_n) begin
         sent++;
         if (sent == send_count)
           -> command_sent;
       end
-      if (rsp_valid && rsp_ready && core_rst_n) begin
+      if (rsp_valid === 1'b1 && rsp_ready && core_rst_n) begin
         received[taken] = rsp_data;
         taken++;
       end
@@ -437,12 +448,18 @@ module shc_tb;
       return;
     end
     status = int'(received[0][7:0]);
-    if (received[0][31:8] != header[31:8])
+    if (received[0][31:8] !== header[31:8])
       fail($sformatf("response header %08h does not echo command %08h", received[0], header));
+    // an unknown status would read as 0 in an int
+    if ($isunknown(received[0][7:0])) begin
+      fail($sformatf("command %08h (data %08h): status %b has unknown bits", header, data, received[0][7:0]));
+      status = 6;
+      return;
+    end
     if (status > 5 || !allowed[status])
       fail($sformatf("command %08h (data %08h): status %0d (%s), expected %s",
                      header, data, status, status <= 5 ? status_name(status) : "?", allowed_names(allowed)));
-    if (is_read && status != 0 && read_data != 0)
+    if (is_read && status != 0 && read_data !== 0)
       fail($sformatf("command %08h: status %0d with read data %08h, expected 0", header, status, read_data));
   endtask
 
@@ -472,7 +489,7 @@ module shc_tb;
     logic [31:0] data;
     int status;
     read_register(target, address, data, Ok, status);
-    if (status == 0 && (data & mask) != (value & mask))
+    if (status == 0 && (data & mask) !== (value & mask))
       fail($sformatf("%s: target %0d register %02h reads %08h, expected %08h under mask %08h",
                      what, target, address, data, value & mask, mask));
   endtask
@@ -563,7 +580,7 @@ module shc_tb;
     while (!lane_rst_n[lane])
       @(negedge core_clk);
     read_register(4'(lane), LaneId, data, Ok | Held, status);
-    if (status == 0 && data != 32'h4C41_4E01)
+    if (status == 0 && data !== 32'h4C41_4E01)
       fail($sformatf("lane %0d LANE_ID reads %08h in the first access after its reset", lane, data));
     repeat (200) begin
       if (status == 0)
@@ -605,28 +622,28 @@ module shc_tb;
 
     polls = 0;
     result = '0;
-    while (!result[8] && polls < 4000) begin
+    while (result[8] !== 1'b1 && polls < 4000) begin
       wait_core_cycles(100);
       read_ok(4'(lane), LaneSearchResult, result);
       polls++;
     end
-    if (!result[8]) begin
-      fail($sformatf("lane %0d search not done", lane));
+    if (result[8] !== 1'b1) begin
+      fail($sformatf("lane %0d search not done (result %08h)", lane, result));
       return;
     end
-    if (!result[9])
+    if (result[9] !== 1'b1)
       fail($sformatf("lane %0d search done but not found (result %08h)", lane, result));
-    if (result[7:0] != 8'(lane_key(lane, "peak")))
+    if (result[7:0] !== 8'(lane_key(lane, "peak")))
       fail($sformatf("lane %0d search peak hypothesis %0d, expected %0d", lane, result[7:0], lane_key(lane, "peak")));
     read_ok(4'(lane), LanePeakEnergy, energy);
     search_result_seen[lane] = result;
     peak_energy_seen[lane] = energy;
-    if (result[9] && energy[27:0] < 28'(lane_key(lane, "thresh")))
+    if (result[9] === 1'b1 && ($isunknown(energy[27:0]) || energy[27:0] < 28'(lane_key(lane, "thresh"))))
       fail($sformatf("lane %0d found a peak of energy %0d, below its threshold %0d", lane, energy[27:0],
                      lane_key(lane, "thresh")));
     read_ok(4'(lane), LaneStatus, status_word);
     phase = phase_of_line(lane, lane_key(lane, "phase"));
-    if (!status_word[0] || status_word[27:16] != phase)
+    if (status_word[0] !== 1'b1 || status_word[27:16] !== phase)
       fail($sformatf("lane %0d after search: STATUS %08h, expected locked at code phase %03h", lane, status_word, phase));
     $display("lane %0d search over %0d blocks: peak %0d, found %0d, energy %0d, code phase %03h, done by line %0d",
              lane, lane_key(lane, "nnc"), result[7:0], result[9], energy[27:0], status_word[27:16], line_now());
@@ -681,10 +698,10 @@ module shc_tb;
       if (!mask[lane])
         continue;
       read_ok(4'(lane), LaneStatus, data);
-      if (taken[lane] && data[2:0] != 3'b111)
+      if (taken[lane] && data[2:0] !== 3'b111)
         fail($sformatf("lane %0d STATUS %08h after taking a partly done START, expected locked, started, tag valid",
                        lane, data));
-      if (!taken[lane] && data[2:0] != 3'b000)
+      if (!taken[lane] && data[2:0] !== 3'b000)
         fail($sformatf("lane %0d STATUS %08h after refusing a START, expected unlocked, stopped, no tag", lane, data));
       if (taken[lane])
         expect_register(4'(lane), LaneEnable, 32'h0000_01FF, 32'h100 | 32'(key("start_tag") & 255),
@@ -740,9 +757,9 @@ module shc_tb;
         bit overflow_expected;
         overflow_expected = params.has("overflow_lane") && key("overflow_lane") == lane;
         $display("lane %0d overflow bit at the end: %0d, expected %0d", lane, data[6], overflow_expected);
-        if (data[6] != overflow_expected)
+        if (data[6] !== overflow_expected)
           fail($sformatf("lane %0d overflow bit %0d at the end, expected %0d", lane, data[6], overflow_expected));
-        if (data[6]) begin
+        if (data[6] === 1'b1) begin
           write_ok(4'(lane), LaneStatus, 32'h0000_0040);
           expect_register(4'(lane), LaneStatus, 32'h0000_0040, 32'h0, "overflow bit after a clearing write");
         end
@@ -811,9 +828,12 @@ module shc_tb;
       if (worst_settled_code > settled_code_bound)
         fail($sformatf("lane %0d: code phase error %0.3f chip from slot %0d, bound %0.3f chip", lane,
                        worst_settled_code, key("settle_slots"), settled_code_bound));
-      if (status_word[1:0] != 2'b11)
+      if (status_word[1:0] !== 2'b11)
         fail($sformatf("lane %0d STATUS %08h at the end of the steered slots, expected locked and started", lane,
                        status_word));
+      if (lane_steer_unknown(lane) != 0)
+        fail($sformatf("lane %0d: the front end took %0d steering words with unknown bits", lane,
+                       lane_steer_unknown(lane)));
     end
   endtask
 
@@ -919,6 +939,8 @@ module shc_tb;
     int status;
 
     read_ok(TargetTop, TopOrder, previous);
+    if ($isunknown(previous[15:0]))
+      fail($sformatf("top ORDER reads %04h before the change", previous[15:0]));
     if (params.has("late_tag")) begin
       write_register(TargetTop, TopOrder, 32'(key("act_order")) | (32'(key("late_tag") & 255) << 16),
                      Refused, status);
@@ -935,7 +957,7 @@ module shc_tb;
       if (lanes[lane] && !lane_was_reset[lane])
         expect_register(4'(lane), LaneStatus, 32'h0000_0080, 32'h80, "lane change pending after ORDER");
     read_ok(TargetTop, TopOrder, data);
-    if (data[15:0] != previous[15:0])
+    if (data[15:0] !== previous[15:0])
       fail($sformatf("top ORDER reads %04h before slot %0d, expected the old order %04h",
                      data[15:0], key("act_tag"), previous[15:0]));
   endtask
@@ -954,7 +976,8 @@ module shc_tb;
       read_ok(4'(lane), LaneStatus, status_word);
       read_ok(4'(lane), LaneOrder, order_word);
       waiting = 8'(activation - status_word[15:8]) inside {[8'd1 : 8'd127]};
-      if (order_word[15:0] != 16'(waiting ? key("order") : key("act_order")) || status_word[7] != waiting)
+      if ($isunknown(status_word[15:8]) || order_word[15:0] !== 16'(waiting ? key("order") : key("act_order"))
+          || status_word[7] !== waiting)
         fail($sformatf("lane %0d in slot %0d: ORDER %04h and pending bit %0d, activation at slot %0d",
                        lane, status_word[15:8], order_word[15:0], status_word[7], activation));
     end
@@ -990,7 +1013,7 @@ module shc_tb;
     // presented during the reset, so that it is there in the first cycle after it
     #(core_period);
     read_register(TargetTop, TopId, data, Ok, status);
-    if (status == 0 && data != 32'h5348_4301)
+    if (status == 0 && data !== 32'h5348_4301)
       fail($sformatf("ID reads %08h in the first access after the core reset", data));
     wait_pulse_done();
     if (cycles < 23)
@@ -1121,6 +1144,8 @@ module shc_tb;
         for (int lane = 0; lane < 4; lane++)
           if (key("start_mask") >> lane & 1) begin
             read_ok(TargetTop, TopFill0 + 8'(lane), fill[lane]);
+            if ($isunknown(fill[lane][10:0]))
+              fail($sformatf("FILL%0d reads %03h", lane, fill[lane][10:0]));
             if (int'(fill[lane][10:0]) < lowest)
               lowest = int'(fill[lane][10:0]);
             if (int'(fill[lane][10:0]) > highest)
@@ -1172,7 +1197,7 @@ module shc_tb;
     first = int'(count_of_line(lane, lane_edges(lane)));
     read_ok(4'(lane), LaneSampleCount, data);
     last = int'(count_of_line(lane, lane_edges(lane)));
-    if (int'(data[23:0]) < first - 4 || int'(data[23:0]) > last + 4)
+    if ($isunknown(data[23:0]) || int'(data[23:0]) < first - 4 || int'(data[23:0]) > last + 4)
       fail($sformatf("lane %0d SAMPLE_COUNT %0d, expected %0d to %0d", lane, data[23:0], first, last));
   endtask
 
@@ -1310,19 +1335,19 @@ module shc_tb;
     wait_line(key("samples"));
     polls = 0;
     data = 32'h1000;
-    while (data[12] && polls < 200) begin
+    while (data[12] !== 1'b0 && polls < 200) begin
       wait_core_cycles(230);
       read_ok(TargetTop, TopStatus, data);
       polls++;
     end
-    if (data[12]) begin
+    if (data[12] !== 1'b0) begin
       fail($sformatf("still combining %0d lines past the files (STATUS %08h)", line_now() - key("samples"), data));
       return;
     end
     quiet = 0;
     while (quiet < 300 && polls < 100000) begin
       @(negedge core_clk);
-      quiet = (axis_tvalid || stream.in_slot) ? 0 : quiet + 1;
+      quiet = (axis_tvalid !== 1'b0 || stream.in_slot) ? 0 : quiet + 1;
       polls++;
     end
     if (stream.in_slot)
@@ -1332,13 +1357,13 @@ module shc_tb;
         continue;
       polls = 0;
       data = 32'h1;
-      while (data[0] && polls < 200) begin
+      while (data[0] !== 1'b0 && polls < 200) begin
         read_ok(4'(lane), LaneStatus, data);
-        if (data[0])
+        if (data[0] !== 1'b0)
           wait_core_cycles(230);
         polls++;
       end
-      if (data[2:0] != 3'b000)
+      if (data[2:0] !== 3'b000)
         fail($sformatf("lane %0d STATUS %08h %0d lines past its file, expected unlocked, stopped, no tag",
                        lane, data, lane_edges(lane) - key("samples")));
     end
@@ -1391,13 +1416,13 @@ module shc_tb;
     for (int lane = 0; lane < 4; lane++) begin
       polls = 0;
       result = '0;
-      while (!result[8] && polls < 4000) begin
+      while (result[8] !== 1'b1 && polls < 4000) begin
         wait_core_cycles(200);
         read_ok(4'(lane), LaneSearchResult, result);
         polls++;
       end
       read_ok(4'(lane), LanePeakEnergy, energy);
-      if (result[9:0] != 10'h100 || energy[27:0] != 0)
+      if (result[9:0] !== 10'h100 || energy[27:0] !== 0)
         fail($sformatf("lane %0d search over zero samples: SEARCH_RESULT %08h, PEAK_ENERGY %0d, expected done, not found, hypothesis 0, energy 0",
                        lane, result, energy[27:0]));
     end
@@ -1430,11 +1455,11 @@ module shc_tb;
              line_now());
 
     polls = 0;
-    while (!(stream.previous_tag == last_tag && !stream.in_slot) && polls < (count + 7) * SlotSamples / 8) begin
+    while (!(stream.previous_tag === last_tag && !stream.in_slot) && polls < (count + 7) * SlotSamples / 8) begin
       wait_core_cycles(16);
       polls++;
     end
-    if (stream.previous_tag != last_tag || stream.in_slot)
+    if (stream.previous_tag !== last_tag || stream.in_slot)
       fail($sformatf("late joins: slot tag %0d is the last streamed by line %0d, expected %0d closed with tlast",
                      stream.previous_tag, line_now(), last_tag));
   endtask
@@ -1472,7 +1497,7 @@ module shc_tb;
       if (!mask[lane])
         continue;
       read_ok(4'(lane), LaneStatus, status_word);
-      if (status_word[2:0] != 3'b111)
+      if (status_word[2:0] !== 3'b111 || $isunknown(status_word[15:8]))
         fail($sformatf("lane %0d STATUS %08h while running, expected locked, started, tag valid", lane, status_word));
       write_register(4'(lane), LaneCarrierFreq, 32'h0000_1234, Refused, status);
       write_register(4'(lane), LaneTrack, 32'h0012_3456, Refused, status);
@@ -1489,8 +1514,12 @@ module shc_tb;
     write_register(TargetTop, TopLoop, 32'h0000_0111, Refused, status);
     write_register(TargetTop, TopOrder, 32'h0100_0000 | 32'(key("order")), Refused, status);
     read_ok(TargetTop, TopPosition, data);
+    if ($isunknown(data))
+      fail($sformatf("top POSITION reads %08h while combining", data));
     write_register(TargetTop, TopStart, {16'h0, 8'(data[15:8] - 8'd1), 4'h0, mask}, Refused, status);
     read_ok(4'(lowest_lane), LaneStatus, status_word);
+    if ($isunknown(status_word[15:8]))
+      fail($sformatf("lane %0d STATUS %08h while running, expected a known tag", lowest_lane, status_word));
     write_register(TargetTop, TopStart, {16'h0, 8'(status_word[15:8] + 8'd8), 4'h0, 4'h0}, Refused, status);
     write_register(TargetTop, TopStart, {16'h0, 8'(status_word[15:8] + 8'd8), 4'h0, mask & -mask}, Refused, status);
     expect_register(4'(lowest_lane), LaneEnable, 32'h0000_01FF, 32'h100 | 32'(key("start_tag") & 255),
@@ -1509,7 +1538,7 @@ module shc_tb;
     start_pulse(1, 4'h0, 0.0, length);
     #(core_period);
     read_register(TargetTop, TopId, data, Ok, status);
-    if (status == 0 && data != 32'h5348_4301)
+    if (status == 0 && data !== 32'h5348_4301)
       fail($sformatf("ID reads %08h in the first access after the core reset", data));
     wait_pulse_done();
   endtask
@@ -1607,16 +1636,16 @@ module shc_tb;
     // first access, no phantom write, handshake in step
     if (kind != 0) begin
       read_register(TargetTop, TopId, data, Ok, status);
-      if (data != 32'h5348_4301 && status == 0)
+      if (data !== 32'h5348_4301 && status == 0)
         fail($sformatf("ID reads %08h in the first access after the core reset", data));
     end
     first_access_after_lane_reset(lane);
     read_ok(4'(lane), LaneSearchThreshold, data);
     if (kind == 1) begin
-      if (data != previous && data != cut_value)
+      if (data !== previous && data !== cut_value)
         fail($sformatf("cycle %0d, core reset: SEARCH_THRESHOLD %08h, expected %08h or %08h",
                        cycle, data, previous, cut_value));
-    end else if (data != 0)
+    end else if (data !== 0)
       fail($sformatf("cycle %0d, %s: SEARCH_THRESHOLD %08h after the lane reset, expected 0",
                      cycle, kind == 0 ? "lane reset" : "both resets", data));
     write_ok(4'(lane), LaneSearchThreshold, 32'h0ABC_0000 | 32'(cycle));

@@ -173,7 +173,7 @@ module stream_monitor (
 
   function automatic int find_slot(logic [7:0] tag);
     for (int s = slot_pointer; s < slot_count; s++)
-      if (slot_tag[s] == tag)
+      if (slot_tag[s] === tag)
         return s;
     return -1;
   endfunction
@@ -207,11 +207,11 @@ module stream_monitor (
 
     restarted = resync_pending;
     resync_pending = 0;
-    if (restarted && tag != resync_tag) begin
+    if (restarted && tag !== resync_tag) begin
       report($sformatf("first slot after the restart has tag %0d, expected %0d", tag, resync_tag));
       mismatches++;
     end
-    if (have_previous_tag && tag != 8'(previous_tag + 8'd1) && !restarted) begin
+    if (have_previous_tag && tag !== 8'(previous_tag + 8'd1) && !restarted) begin
       report($sformatf("slot tag %0d follows tag %0d", tag, previous_tag));
       property_errors++;
     end
@@ -251,7 +251,7 @@ module stream_monitor (
     end
     if (!in_slot)
       open_slot(word[39:32]);
-    else if (word[39:32] != current_tag) begin
+    else if (word[39:32] !== current_tag) begin
       report($sformatf("tag changed from %0d to %0d inside a slot", current_tag, word[39:32]));
       property_errors++;
       close_slot(0);
@@ -265,7 +265,7 @@ module stream_monitor (
         want = expected[slot_start[matched_slot] + word_in_slot];
         if (partial_tag[current_tag] && word[40])
           want[40] = 1'b1;
-        if (word[40:32] != want[40:32] || (word[31:0] != want[31:0] && !loose_tag[current_tag])) begin
+        if (word[40:32] !== want[40:32] || (word[31:0] !== want[31:0] && !loose_tag[current_tag])) begin
           report($sformatf("word %0d (slot tag %0d index %0d): got last %0d tag %0d data %08h, expected last %0d tag %0d data %08h",
                            slot_start[matched_slot] + word_in_slot, current_tag, word_in_slot,
                            word[40], word[39:32], word[31:0], want[40], want[39:32], want[31:0]));
@@ -288,14 +288,14 @@ module stream_monitor (
   // past the file only the tags and slot ends are followed
   function automatic void follow_word(logic [40:0] word);
     if (!in_slot) begin
-      if (word[39:32] != 8'(previous_tag + 8'd1)) begin
+      if (word[39:32] !== 8'(previous_tag + 8'd1)) begin
         report($sformatf("slot tag %0d follows tag %0d", word[39:32], previous_tag));
         property_errors++;
       end
       previous_tag = word[39:32];
       current_tag = word[39:32];
       in_slot = 1;
-    end else if (word[39:32] != current_tag) begin
+    end else if (word[39:32] !== current_tag) begin
       report($sformatf("tag changed from %0d to %0d inside a slot", current_tag, word[39:32]));
       property_errors++;
       current_tag = word[39:32];
@@ -314,20 +314,24 @@ module stream_monitor (
       tready = (next_random() % 100) < ready_percent;
     #1;
     if (reset_acted && !rst_n) begin
-      if (tvalid) begin
-        report("axis_tvalid high in core reset");
+      if (tvalid !== 1'b0) begin
+        report($sformatf("axis_tvalid %b in core reset", tvalid));
         property_errors++;
       end
       stalled = 0;
     end else if (reset_acted) begin
-      if (stalled && (!tvalid || {tlast, tuser, tdata} != stalled_word)) begin
+      if ($isunknown(tvalid) || (tvalid === 1'b1 && $isunknown({tlast, tuser}))) begin
+        report($sformatf("unknown bits in axis_tvalid %b, axis_tlast %b or axis_tuser %h", tvalid, tlast, tuser));
+        property_errors++;
+      end
+      if (stalled && (tvalid !== 1'b1 || {tlast, tuser, tdata} !== stalled_word)) begin
         report("word changed or withdrawn before it moved");
         property_errors++;
       end
       stalled = 0;
-      if (tvalid && tready)
+      if (tvalid === 1'b1 && tready)
         take_word({tlast, tuser, tdata});
-      else if (tvalid) begin
+      else if (tvalid === 1'b1) begin
         stalled = 1;
         stalled_word = {tlast, tuser, tdata};
       end

@@ -1,5 +1,5 @@
-// The bench compares with == and !=, which let an unknown bit through in a
-// four-state run, so the outputs of the design are watched here as well.
+// Every cycle with an unknown output bit is counted, also where the bench
+// compares nothing, such as the data of loose slots and words past the file.
 module known_outputs (
     input logic        core_clk,
     input logic        cmd_ready,
