@@ -1513,10 +1513,14 @@ module shc_tb;
     end
     write_register(TargetTop, TopLoop, 32'h0000_0111, Refused, status);
     write_register(TargetTop, TopOrder, 32'h0100_0000 | 32'(key("order")), Refused, status);
+
+    // the combining point is in the slot after the one that streams
     read_ok(TargetTop, TopPosition, data);
-    if ($isunknown(data))
-      fail($sformatf("top POSITION reads %08h while combining", data));
-    write_register(TargetTop, TopStart, {16'h0, 8'(data[15:8] - 8'd1), 4'h0, mask}, Refused, status);
+    if ($isunknown(data) || (data & 32'hFF00_FE00) !== 0 || int'(data[8:0]) >= key("slot_len")
+        || data[23:16] !== 8'(stream.previous_tag + 8'd1))
+      fail($sformatf("top POSITION %08h while slot tag %0d streams, expected tag %0d and an index below %0d",
+                     data, stream.previous_tag, 8'(stream.previous_tag + 8'd1), key("slot_len")));
+    write_register(TargetTop, TopStart, {16'h0, 8'(data[23:16] - 8'd1), 4'h0, mask}, Refused, status);
     read_ok(4'(lowest_lane), LaneStatus, status_word);
     if ($isunknown(status_word[15:8]))
       fail($sformatf("lane %0d STATUS %08h while running, expected a known tag", lowest_lane, status_word));
@@ -1524,7 +1528,7 @@ module shc_tb;
     write_register(TargetTop, TopStart, {16'h0, 8'(status_word[15:8] + 8'd8), 4'h0, mask & -mask}, Refused, status);
     expect_register(4'(lowest_lane), LaneEnable, 32'h0000_01FF, 32'h100 | 32'(key("start_tag") & 255),
                     "ENABLE after a START refused for an active branch");
-    write_register(TargetTop, TopOrder, 32'(key("order")) | (32'(8'(data[15:8] + 8'd1)) << 16), Refused, status);
+    write_register(TargetTop, TopOrder, 32'(key("order")) | (32'(8'(data[23:16] + 8'd1)) << 16), Refused, status);
     expect_register(TargetTop, TopLoop, 32'h0000_0FFF, 32'(key("top_loop")), "top LOOP after a refused write");
     expect_register(TargetTop, TopStatus, 32'h0000_100F, 32'h1000 | 32'(mask), "top STATUS after refusals");
     write_ok(TargetTop, TopEvents, 32'hFFFF_FFFF);
