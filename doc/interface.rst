@@ -175,6 +175,15 @@ Ports of ``shc_lane``
      -
      - scan shift enable, test mode
 
+The buffer read port serves a read in every core cycle in which ``rd_en`` is
+high, except while the lane interface is held. The SRAM that ``rd_addr[9]``
+selects captures ``rd_addr[8:0]`` at the next edge, and the word is on
+``rd_data`` after the edge that follows, two cycles after the request.
+``rd_data`` then holds that word while ``rd_en`` stays low and ``rd_addr``
+keeps its value, also when the lane writes the same address again. The top
+holds ``rd_addr`` between reads and registers ``rd_data`` only in the cycle
+after the word appears, so it does not depend on the hold.
+
 Command packets
 ---------------
 

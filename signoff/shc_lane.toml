@@ -6,6 +6,12 @@ synth = "build/synth/shc_lane/synth.v"
 def = "build/pnr/shc_lane/final.def"
 gds = "build/pnr/shc_lane/final.gds"
 
+# the buffer read port at the lane's own pins, which the top's bench cannot see
+[[extra_bench]]
+top = "shc_lane_tb"
+files = ["tb/lane/shc_lane_tb.sv"]
+plusargs = ["+test=read_port"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/shc_lane_func.sdc"]
