@@ -372,6 +372,167 @@ design. The reasons come from reading the RTL and are not proofs:
        The change would show at the lane's own ``rd_data`` pins, but the
        lane's bench is the top's, whose ports do not include them.
 
+Sixth run
+---------
+
+The benches changed in three ways, with no change to the RTL or the draw.
+
+Unknown values. The bench compared stream words, register reads and
+steering words with ``==`` and ``!=``, so in a four-state run an unknown bit
+made the comparison unknown and no mismatch was reported. Every comparison
+of an output against an expected value now uses ``!==`` or ``===``, and every
+check of an output's level or handshake requires exactly 0 or 1. Out of
+reset the bench also fails on an unknown ``cmd_ready``, ``rsp_valid`` or
+``axis_tvalid``, on unknown ``rsp_data`` while ``rsp_valid`` is high and on
+unknown ``axis_tlast`` or ``axis_tuser`` while ``axis_tvalid`` is high. A
+response status with an unknown bit fails its command, because the bench
+converted the status to an integer, in which the unknown bit read as 0. The
+steered front end fails a lane whose steering word has an unknown bit.
+
+Both benches ran ``ppm_delay`` in the four-state simulator (see ``tools/``),
+zero delay, with the kit's cell and SRAM models, the lane's routed netlist,
+and a copy of the top's routed netlist in which one output buffer has an
+unknown input. For ``axis_tdata[3]`` this is the edit of
+``make probe-ppm-netlist-unknown``, and the same edit was made for
+``rsp_data[2]``. The bench files were run alone, without the output watch of
+that target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unknown output
+     - bench of the fifth run
+     - this bench
+   * - ``axis_tdata[3]``
+     - BENCH PASS, 0 failures
+     - BENCH FAIL, 1,536 failures (every word compared)
+   * - ``rsp_data[2]``
+     - BENCH PASS, 0 failures
+     - BENCH FAIL from the first response, at 0.453 us
+
+.. code-block:: text
+
+   MISMATCH at 484.669 us: stream: word 0 (slot tag 44 index 0): got last 0 tag 44 data 0000000X, expected last 0 tag 44 data 00000000
+   run ppm_delay: 1665 stream words, 3 whole slots matched, 1536 failures, 0 notes, 639.5 us
+   MISMATCH at 0.470 us: command 28000100 (data 00000000): status 00000x00 has unknown bits
+
+All twelve runs pass in Verilator (the sign-off bench below) and in the
+four-state simulator from unknown values on the RTL, with the kit's models.
+``make probe-ppm-netlist-unknown`` still fails as it must. The netlist
+runs of the sign-off command were not repeated with this bench.
+
+Combining tag. ``config`` refuses a ``START`` one slot behind the combining
+point and a tagged ``ORDER`` one slot ahead of it, and took that tag from
+bits [15:8] of the top's ``POSITION``. The interface and ``cmd_parser`` both
+put the tag at [23:16], and bits [15:9] are 0, so the bench was at fault: its
+``START`` carried tag 255 or 0 and its ``ORDER`` tag 1 or 2, whatever the
+combining point. The bench now reads [23:16] and checks ``POSITION`` itself:
+the tag must be one past the slot that streams, the index below the slot
+length and the other bits 0. ``config`` passes. Scratch copies of
+``cmd_parser``, not committed, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command parser
+     - ``config``
+   * - unchanged
+     - pass
+   * - ``POSITION`` with the tag in [15:8]
+     - fail, ``top POSITION 0000050e while slot tag 4 streams, expected tag
+       5 and an index below 128``
+   * - ``START`` without its comparison with the combining point
+     - pass
+   * - ``START`` without any of the top's three checks (lane tags, active
+       branches, combining point)
+     - the ``START`` behind the combining point is still refused, by the
+       lanes' own ``ENABLE`` window; the run fails later, at the ``START``
+       of an active branch
+
+A wrong tag in ``POSITION`` is now caught, but a wrong comparison with the
+combining point is not. A ``START`` behind the combining point is also behind
+the current tag of every lane that it names, so the lane tag check refuses
+it first. The rule can be seen only for a branch that is neither active nor
+joining and whose lane's tag trails the combining point by five slots or
+more. No run has such a branch, so the rule stays unchecked. The ``ORDER``
+one slot ahead of the combining point is refused by the lane tag check in
+the same way.
+
+Lane bench. The lane's draw gained ``shc_lane_tb`` as an extra bench in
+``signoff/shc_lane.toml`` (see the testbench document, *Lane bench*). It
+checks ``rd_data`` in every core cycle, and holds ``rd_addr`` on word 512
+while the lane writes that address again. In the mutant check's run of
+mutant 110 (``mutants/runs/110.log``, with ``rd_addr`` in hex):
+
+.. code-block:: text
+
+   MISMATCH at 334.133 us: rd_data 00000045 at rd_addr 200, 15332 cycles after the read, expected 00000043
+
+The bench does not catch 14 or 21, for the reasons of the fifth run. It reads
+a word only after its write pointer has crossed, so a write half a lane cycle
+early is not seen, and zero samples never reach the saturation of
+``level_i``.
+
+Both bench groups were run on commit ``7b78ca3`` with the commands of the
+fifth run and coverage added to the lane's, on four jobs each, one after the
+other. Both passed every group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fifth run
+     - sixth run
+     - bar
+   * - bench, twelve runs
+     - pass, 7.68, 7.2 s of simulation
+     - pass, 7.68, 8.6 s of simulation
+     - 7.67
+   * - mutants over all modules, ``shc``
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+     - 85%
+   * - mutants in control logic, ``shc``
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+     - 70%
+   * - mutants over all modules, ``shc_lane``
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+     - 85%
+   * - mutants in control logic, ``shc_lane``
+     - 19 of 20 (95%)
+     - 20 of 20 (100%)
+     - 70%
+   * - line coverage, ``shc``
+     - 1,662 of 1,684 (98.7%)
+     - 1,662 of 1,684 (98.7%)
+     - 90%
+   * - branch coverage, ``shc``
+     - 808 of 831 (97.2%)
+     - 808 of 831 (97.2%)
+     - 90%
+   * - line coverage, ``shc_lane``
+     - not run
+     - 896 of 904 (99.1%)
+     - 90%
+   * - branch coverage, ``shc_lane``
+     - not run
+     - 517 of 526 (98.3%)
+     - 90%
+
+The mutant check took 406 s at the top and 198 s in the lane. Mutants 94 and
+99 of the top and 95 of the lane were proved equivalent, as before. An extra
+bench does not count at a release, where the lane's control draw stays at the
+19 of 20 of its own bench.
+
+Seven survivors remain, with the reasons of the fifth run: at the top 17 (the
+old pilot-history word is taken at the write edge), 23 (the searcher's bank
+clocked while idle changes only power), 101 (``generator_index`` is never
+read in a way that bit 3 changes), 102 (the lane request's address is the
+same on either capture) and 103 (``pilot_ready`` is rewritten in every reset
+cycle and its reader is held), and in the lane 14 and 21 as above.
+
 Coverage
 --------
 
