@@ -459,7 +459,7 @@ one slot ahead of the combining point is refused by the lane tag check in
 the same way.
 
 Lane bench. The lane's draw gained ``shc_lane_tb`` as an extra bench in
-``signoff/shc_lane.toml`` (see the testbench document, *Lane bench*). It
+``signoff/shc_lane.toml`` (see *Top-level testbench*, *Lane bench*). It
 checks ``rd_data`` in every core cycle, and holds ``rd_addr`` on word 512
 while the lane writes that address again. In the mutant check's run of
 mutant 110 (``mutants/runs/110.log``, with ``rd_addr`` in hex):
