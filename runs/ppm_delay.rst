@@ -190,3 +190,18 @@ Not run
   unknown values was run.
 - The other bench runs on the joined routed netlists, and the synthesized
   netlists of both levels joined.
+
+After the bench's unknown-value checks
+--------------------------------------
+
+The bench now fails on an unknown bit in any output that it compares
+(*Bench, mutants and coverage on the RTL*, sixth run), so the output watch
+of this target is a second line of defence rather than the only one.
+``make ppm-netlist`` was run again on the bench of commit c36e352, on the
+same P5 netlists, and gave the same figures on both views:
+
+.. code-block:: text
+
+   view     result  words slots spread overflow unknown  simulated    wall
+   rtl      pass     1665     3   1003     0000       0   639.5 us   1.5 s
+   final    pass     1665     3   1003     0000       0   639.5 us  22.2 s
