@@ -326,7 +326,7 @@ module shc_tb;
     #1;
     limit = (real'(params.get("samples", 65536)) + 4096.0) * 16.5 + 300000.0;
     if (params.get("late_joins", 0) > 0)
-      limit = limit + real'(params.get("late_joins", 0) + 8) * 4096.0 * 16.5;
+      limit = limit + real'(params.get("late_joins", 0) + 12) * 4096.0 * 16.5;
     #(limit);
     fail($sformatf("watchdog: run still busy at %0.1f us, %0d stream words seen, %0d slots of %0d matched",
                    $realtime / 1000.0, stream.words_seen, stream.slot_pointer, stream.slot_count));
@@ -1428,34 +1428,77 @@ module shc_tb;
     end
   endtask
 
+  // TAG_REF that gives the lane tag - lead, or tag - lead - 1 until its next slot, for at least 1,096 lines
+  task automatic tag_behind(int lane, logic [7:0] tag, int lead);
+    int line;
+    int slot_start;
+
+    line = lane_edges(lane);
+    slot_start = line - ((line - lane_key(lane, "phase")) & (SlotSamples - 1));
+    write_ok(4'(lane), LaneTagRef, {count_of_line(lane, slot_start),
+                                    8'(tag - 8'(line - slot_start < 3000 ? lead : lead + 1))});
+  endtask
+
   // past the files, lanes started one slot apart each lose lock in their first slot, so that every
   // join finds no active branch and the combining point moves on to the next start tag
   task automatic late_joins();
     logic [7:0] first_tag;
     logic [7:0] last_tag;
+    logic [31:0] data;
+    logic [31:0] order;
     int count;
-    int line;
-    int slot_start;
+    int behind;
+    int nearest;
+    int status;
     int polls;
 
     count = key("late_joins");
+    behind = count;
+    if (behind > 3) begin
+      fail($sformatf("late_joins %0d leaves no lane to trail the combining point", count));
+      return;
+    end
     first_tag = 8'(stream.previous_tag + 8'd1);
-    last_tag = 8'(first_tag + 8'(count - 1));
+    last_tag = 8'(first_tag + 8'(count));
+
+    // the lane after the late joins trails the combining point by six or seven slots
+    lane_steer_stop(behind);
+    lock_by_code_phase(behind);
+    tag_behind(behind, first_tag, 6);
     for (int lane = 0; lane < count; lane++) begin
       lane_steer_stop(lane);
       lock_by_code_phase(lane);
-      line = lane_edges(lane);
-      slot_start = line - ((line - lane_key(lane, "phase")) & (SlotSamples - 1));
-      write_ok(4'(lane), LaneTagRef, {count_of_line(lane, slot_start),
-                                      8'(first_tag - (line - slot_start < 3000 ? 8'd4 : 8'd5))});
+      tag_behind(lane, first_tag, 4);
     end
-    for (int lane = 0; lane < count; lane++)
-      write_ok(TargetTop, TopStart, {16'h0, 8'(first_tag + 8'(lane)), 4'h0, 4'(1 << lane)});
-    $display("late joins of lanes 0 to %0d at tags %0d to %0d from line %0d", count - 1, first_tag, last_tag,
+    write_ok(TargetTop, TopStart, {16'h0, first_tag, 4'h0, 4'h1});
+    $display("late joins of lanes 0 to %0d at tags %0d to %0d from line %0d", behind, first_tag, last_tag,
              line_now());
 
+    // a START and a tagged ORDER that every lane tag allows are refused for the combining point alone
+    read_ok(TargetTop, TopPosition, data);
+    if (data !== {8'h0, first_tag, 16'h0})
+      fail($sformatf("top POSITION %08h after the first late join, expected tag %0d index 0", data, first_tag));
+    read_ok(TargetTop, TopOrder, order);
+    write_register(TargetTop, TopStart, {16'h0, 8'(first_tag - 8'd1), 4'h0, 4'(1 << behind)}, Refused, status);
+    write_register(TargetTop, TopOrder, {8'h0, first_tag, order[15:0]}, Refused, status);
+    for (int lane = 0; lane <= behind; lane++) begin
+      nearest = lane == behind ? 5 : 4;
+      read_ok(4'(lane), LaneStatus, data);
+      if (data[2] !== 1'b1 || $isunknown(data[15:8]) || !(int'(8'(first_tag - data[15:8])) inside {[nearest:127]}))
+        fail($sformatf("lane %0d STATUS %08h after the refusals at tag %0d, expected a valid tag %0d to 127 behind it",
+                       lane, data, first_tag, nearest));
+    end
+    $display("START %0h tag %0d and ORDER tag %0d sent at the combining point's tag %0d, lane %0d at tag %0d",
+             4'(1 << behind), 8'(first_tag - 8'd1), first_tag, first_tag, behind, data[15:8]);
+    expect_register(TargetTop, TopOrder, 32'h0000_FFFF, order, "top ORDER after the refused ORDER at the combining tag");
+    expect_register(TargetTop, TopStatus, 32'h0000_10FF, 32'h1010, "top STATUS after the refusals at the combining tag");
+
+    for (int lane = 1; lane < count; lane++)
+      write_ok(TargetTop, TopStart, {16'h0, 8'(first_tag + 8'(lane)), 4'h0, 4'(1 << lane)});
+    write_ok(TargetTop, TopStart, {16'h0, last_tag, 4'h0, 4'(1 << behind)});
+
     polls = 0;
-    while (!(stream.previous_tag === last_tag && !stream.in_slot) && polls < (count + 7) * SlotSamples / 8) begin
+    while (!(stream.previous_tag === last_tag && !stream.in_slot) && polls < (count + 11) * SlotSamples / 8) begin
       wait_core_cycles(16);
       polls++;
     end
