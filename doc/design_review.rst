@@ -130,7 +130,7 @@ Second review
      - The top refuses a start or activation tag unless it is 4 to 127 slots
        ahead of the current tag of every lane concerned; each lane refuses one
        less than 2 ahead, which covers the configuration crossings.
-     - ``reconfig``, ``config``
+     - ``reconfig``, ``config``, ``join``
    * - SR-3
      - The AND of the resets clears the top's reader asynchronously while the
        aligner, on the core reset only, keeps sampling it; a core reset does
