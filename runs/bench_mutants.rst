@@ -533,6 +533,113 @@ read in a way that bit 3 changes), 102 (the lane request's address is the
 same on either capture) and 103 (``pilot_ready`` is rewritten in every reset
 cycle and its reader is held), and in the lane 14 and 21 as above.
 
+Seventh run
+-----------
+
+The sixth run left the top's comparison of a ``START`` tag with the
+combining point unchecked. ``join`` now checks it in its late joins, with no
+change to the RTL, the draw or the case files. Before the late joins start,
+lane 3 is locked with a tag six or seven slots behind the first of their
+tags. Once lane 0 has joined and the combining point stands at that tag
+with index 0, which ``POSITION`` must show, the bench sends a ``START`` of
+lane 3 one slot behind the combining point and a tagged ``ORDER`` at its
+tag. Both are at least 4 slots ahead of every lane's tag, which lane
+``STATUS`` reads confirm afterwards, so only the comparison with the
+combining point can refuse them, and both must answer status 3. Lane 3 then
+joins as a fourth late join, at the tag after lane 2's, and its slot must
+stream with ``tlast``.
+
+The ``ORDER`` is checked here because its comparison with the combining
+point can be reached only while no branch is active. An active branch's
+lane is never behind the combining point, so it refuses such an
+``ORDER`` first, but the late joins leave only joining branches.
+
+.. code-block:: text
+
+   late joins of lanes 0 to 3 at tags 100 to 103 from line 39618
+   START 8 tag 99 and ORDER tag 100 sent at the combining point's tag 100, lane 3 at tag 94
+
+Scratch copies of ``cmd_parser``, not committed, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - command parser
+     - ``join``
+   * - unchanged
+     - pass
+   * - ``START`` without its comparison with the combining point
+     - fail, ``MISMATCH at 645.569 us: command 18044600 (data 00006308):
+       status 0 (done), expected 3``, then ``late joins: slot tag 102 is
+       the last streamed by line 101052, expected 103 closed with tlast``
+       because lane 3's join at tag 99 is refused
+   * - tagged ``ORDER`` without its comparison with the combining point
+     - fail, ``MISMATCH at 646.447 us: command 18064700 (data 0064080f):
+       status 0 (done), expected 3``
+
+``join`` passes in Verilator from the random starts of seeds 1 to 3, from
+all ones and from all zeros, and in the four-state simulator from unknown
+values with the kit's cell and SRAM models (``tools/check_sim.sh``, as
+``make bench-steer`` runs it). The other eleven runs do not reach the
+changed code and were not repeated from these starts.
+
+Both bench groups were run on commit ``69d8087`` with the commands of the
+sixth run, on four jobs each, one after the other. The lane's group runs the
+top's bench as well. Both passed every group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - sixth run
+     - seventh run
+     - bar
+   * - bench, twelve runs
+     - pass, 7.68, 8.6 s of simulation
+     - pass, 7.68, 9.0 s of simulation
+     - 7.67
+   * - mutants over all modules, ``shc``
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+     - 85%
+   * - mutants in control logic, ``shc``
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+     - 70%
+   * - line coverage, ``shc``
+     - 1,662 of 1,684 (98.7%)
+     - 1,662 of 1,684 (98.7%)
+     - 90%
+   * - branch coverage, ``shc``
+     - 808 of 831 (97.2%)
+     - 808 of 831 (97.2%)
+     - 90%
+   * - mutants over all modules, ``shc_lane``
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+     - 85%
+   * - mutants in control logic, ``shc_lane``
+     - 20 of 20 (100%)
+     - 20 of 20 (100%)
+     - 70%
+   * - line coverage, ``shc_lane``
+     - 896 of 904 (99.1%)
+     - 896 of 904 (99.1%)
+     - 90%
+   * - branch coverage, ``shc_lane``
+     - 517 of 526 (98.3%)
+     - 517 of 526 (98.3%)
+     - 90%
+
+No figure moves. The comparison is one term of a condition whose
+branches other runs already take, and no mutant of either draw lies in it.
+The mutant check took 387 s at the top and 193 s in the lane. Mutants 94
+and 99 of the top and 95 of the lane were proved equivalent, and the seven
+survivors of the sixth run remain, for the reasons given there: 17, 23, 101,
+102 and 103 at the top, 14 and 21 in the lane. ``join`` took 1,236 us of
+simulated time and 1.1 s.
+
 Coverage
 --------
 
