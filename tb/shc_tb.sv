@@ -1428,15 +1428,15 @@ module shc_tb;
     end
   endtask
 
-  // TAG_REF that gives the lane tag - lead, or tag - lead - 1 until its next slot, for at least 1,096 lines
-  task automatic tag_behind(int lane, logic [7:0] tag, int lead);
+  // TAG_REF that gives the lane tag - gap, or tag - gap - 1 until its next slot, for at least 1,096 lines
+  task automatic tag_behind(int lane, logic [7:0] tag, int gap);
     int line;
     int slot_start;
 
     line = lane_edges(lane);
     slot_start = line - ((line - lane_key(lane, "phase")) & (SlotSamples - 1));
     write_ok(4'(lane), LaneTagRef, {count_of_line(lane, slot_start),
-                                    8'(tag - 8'(line - slot_start < 3000 ? lead : lead + 1))});
+                                    8'(tag - 8'(line - slot_start < 3000 ? gap : gap + 1))});
   endtask
 
   // past the files, lanes started one slot apart each lose lock in their first slot, so that every
