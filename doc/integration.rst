@@ -5,14 +5,14 @@ Integration notes
 four lane partitions (``u_lane0`` to ``u_lane3``, each an ``shc_lane``), the
 top's own logic and its three SRAMs, 11 SRAMs in all. The ports and
 registers are given in *Wurtzite-SHC interface* and the function in
-*Wurtzite-SHC specification*. Figures below come from the hand-off run H1 on
+*Wurtzite-SHC specification*. Figures below come from the hand-off run H2 of release 1.0 on
 layout P5, whose record is *Hand-off views* in ``runs/``.
 
 Views
 -----
 
 ``make handoff`` writes every view from the databases that the last whole
-sign-off runs of both levels judged (R7 for the lane, R8 for the top), into
+sign-off runs of both levels judged (R14 for the lane and R15 for the top in release 1.0), into
 ``build/handoff/shc/`` and ``build/handoff/shc_lane/``. It stops if either
 run did not pass or if a routed layout changed after it. The files, their
 sizes and their checksums are listed in ``build/handoff/MANIFEST.txt``.
@@ -125,7 +125,7 @@ Halo and routing blockage
 -------------------------
 
 The nearest drawn shape to each edge of ``shc.gds`` (from
-``edge_clearance.rpt`` of run H1) is:
+``edge_clearance.rpt`` of run H2) is:
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +212,9 @@ another layer there. The lanes' TopMetal1 straps are joined to these inside
 the block.
 
 The block's static IR drop was analysed with every strap fed over its whole
-length: 0.137% on ``VSS`` and 0.105% on ``VDD`` at the top (sign-off R10,
+length: 0.137% on ``VSS`` and 0.105% on ``VDD`` at the top (sign-off R15,
 lanes as black boxes) and 0.069% on ``VSS`` and 0.053% on ``VDD`` inside a
-lane (sign-off R9), within the 1.5% that each level is given of the
+lane (sign-off R14), within the 1.5% that each level is given of the
 specification's 3% a rail. Feeding the straps only at their ends
 was not analysed, and the drop of the chip's grid up to the block's pins
 comes on top of these figures.

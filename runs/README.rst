@@ -336,10 +336,87 @@ the lanes.
      - 0
      - 313,294
      - `handoff_views.rst <handoff_views.rst>`_
+   * - R12
+     - ``shc_lane``
+     - whole sign-off run of ``make signoff`` from a clean checkout of
+       a77ebe8, layout equal to P5: SIGNOFF PASS, 30 checks
+     - +0.895
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 375,205
+     - `clean_checkout.rst <clean_checkout.rst>`_
+   * - R13
+     - ``shc``
+     - the same run's top, with R12 and the lane's hand-off views:
+       SIGNOFF PASS, 31 checks
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `clean_checkout.rst <clean_checkout.rst>`_
+   * - R14
+     - ``shc_lane``
+     - release 1.0: whole sign-off run of ``make signoff`` from a clean
+       checkout of b2cd4da, layout equal to P5: SIGNOFF PASS, 30 checks
+     - +0.895
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 375,205
+     - `clean_checkout.rst <clean_checkout.rst>`_
+   * - R15
+     - ``shc``
+     - release 1.0: the same run's top, with R14 and the lane's hand-off
+       views: SIGNOFF PASS, 31 checks
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `clean_checkout.rst <clean_checkout.rst>`_
+   * - R16
+     - ``shc_lane``
+     - release 1.0: ``--release`` run of the same layout: SIGNOFF PASS, 30
+       checks
+     - +0.895
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 375,205
+     - `clean_checkout.rst <clean_checkout.rst>`_
+   * - R17
+     - ``shc``
+     - release 1.0: ``--release`` run of the same layout with R14:
+       SIGNOFF PASS, 31 checks
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `clean_checkout.rst <clean_checkout.rst>`_
    * - H1
      - both
      - hand-off views of P5 from R7 and R8, each view checked, without the
        clock report
+     -
+     -
+     -
+     -
+     -
+     -
+     - `handoff_views.rst <handoff_views.rst>`_
+   * - H2
+     - both
+     - release 1.0: hand-off views from R14 and R15, every view checked,
+       with the Gray and clock reports
      -
      -
      -
@@ -373,9 +450,9 @@ Notes on the rows:
 - The closed steering loop (bench run ``steer_loop``) and its probe with the
   sign reversed are bench runs and have no row; see
   `steer_loop.rst <steer_loop.rst>`_.
-- R1 to R3, R5, R7 and R9 are whole runs of the sign-off command on the lane,
-  R4, R6, R8, R10 and R11 on the top; their slack, hold, DRC and area are the command's own. The P5 row of
+- R1 to R3, R5, R7, R9, R12, R14 and R16 are runs of the sign-off command on
+  the lane, R4, R6, R8, R10, R11, R13, R15 and R17 on the top; their slack, hold, DRC and area are the command's own. The P5 row of
   the top has the slack of the command's slack check alone. P5 was run after the constraints
   change that times ``scan_out[0]`` on ``core_clk``.
-- H1 built no layout. Its figures are the hand-off checks' own and stand in
+- H1 and H2 built no layout. Their figures are the hand-off checks' own and stand in
   its record.

@@ -17,7 +17,7 @@ combines alone. The stream of all 262 slots is compared with the model.
 Run
 ---
 
-``make bench-long`` on commit ``22d048b``, in the team's simulator in four
+``make bench-long`` on commit ``72b744a`` (run on that change before it was joined to the day's other changes on the main line), in the team's simulator in four
 states from unknown values, on four threads of a machine with a load average
 of about 6 from other work:
 

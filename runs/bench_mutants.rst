@@ -247,7 +247,7 @@ after the first of them:
    late joins of lanes 0 to 2 at tags 100 to 102 from line 39636
    MISMATCH at 1357.768 us: late joins: slot tag 100 is the last streamed by line 83402, expected 102 closed with tlast
 
-The bench groups of both levels were run on commit ``b4e7860`` with the
+The bench groups of both levels were run on commit ``bc4018a`` (run on that change before it was joined to the day's other changes on the main line) with the
 commands below, on four jobs each, one after the other:
 
 .. code-block:: sh
@@ -473,7 +473,7 @@ a word only after its write pointer has crossed, so a write half a lane cycle
 early is not seen, and zero samples never reach the saturation of
 ``level_i``.
 
-Both bench groups were run on commit ``7b78ca3`` with the commands of the
+Both bench groups were run on commit ``ea289a6`` (run on that change before it was joined to the day's other changes on the main line) with the commands of the
 fifth run and coverage added to the lane's, on four jobs each, one after the
 other. Both passed every group.
 
@@ -584,7 +584,7 @@ values with the kit's cell and SRAM models (``tools/check_sim.sh``, as
 ``make bench-steer`` runs it). The other eleven runs do not reach the
 changed code and were not repeated from these starts.
 
-Both bench groups were run on commit ``69d8087`` with the commands of the
+Both bench groups were run on commit ``7d43a20`` (run on that change before it was joined to the day's other changes on the main line) with the commands of the
 sixth run, on four jobs each, one after the other. The lane's group runs the
 top's bench as well. Both passed every group.
 

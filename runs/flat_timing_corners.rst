@@ -66,7 +66,7 @@ Run
 Both runs are ``make flat-timing`` on the routed layouts P5 of both levels.
 The parasitics after the change come from the sign-off runs R7 (lane) and R8
 (top), whose recorded DEF checksums match the layouts. "Before" is commit 00ba9fe, which read ``final.spef`` at
-both corners. "After" is commit 7278c41. Both modes passed with 0 misses in
+both corners. "After" is commit c10e5c8 (run on that change before it was joined to the day's other changes on the main line). Both modes passed with 0 misses in
 each run, and the run took about 23 s against 21 s before.
 
 Worst slack per clock (ns):

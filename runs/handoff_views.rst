@@ -2,7 +2,7 @@ Hand-off views
 ==============
 
 Run H1, on layout P5 and the whole sign-off runs R7 (``shc_lane``) and R8
-(``shc``), at commit c135cb5.
+(``shc``), at commit 891fb5b (run on that change before it was joined to the day's other changes on the main line).
 
 What was run
 ------------
@@ -219,3 +219,23 @@ Open and unchecked
   own timer.
 - Feeding the TopMetal2 straps only at their ends, the way the integration
   notes describe, was not analysed for IR drop.
+
+Run H2, release 1.0
+-------------------
+
+``make handoff`` ran in the clean checkout of release 1.0 (commit b2cd4da),
+right after ``make signoff`` there, from the databases that R14 and R15
+judged, with the flat check's ``gray_skew.rpt`` and ``clocks.rpt`` from each
+corner's sign-off extraction. It built and checked every view of both levels
+in 40 s and wrote a manifest of 26 files, 225,206,597 bytes, with the same
+sizes as H1 and the two reports added. The top's Liberty matched flat timing
+within 12 ps on every compared arc, as in H1:
+
+.. code-block:: text
+
+   shc_slow.lib against flat timing of both levels, slow corner, slack in ns
+   check                       flat     model difference
+   lane0_sample_i_setup     10.2308   10.2415    0.0107
+   lane0_sample_i_hold       4.2654    4.2535   -0.0119
+   axis_tdata_setup          6.3324    6.3253   -0.0071
+   axis_tdata_hold           1.7204    1.7260    0.0056

@@ -33,7 +33,7 @@ Run
    * - command
      - ``make ppm-netlist``
    * - commit
-     - ``dcefe4e`` on branch ``ppm``
+     - ``ac867d1`` (run on that change before it was joined to the day's other changes on the main line)
    * - layouts
      - P5 as it stands in the build folder. The top's ``final.v`` has
        SHA-256 ``3a10b29e...``, the lane's ``e4ebc14b...``. They were written
