@@ -327,3 +327,13 @@ Not probed
   parasitics and Gray checks that no probe reaches.
 - The stricter antenna check of the top's GDS with a bad input; its probe is
   the small layout above.
+
+Release 1.0
+-----------
+
+``make probes`` ran in the clean checkout of release 1.0 (commit b2cd4da),
+after ``make signoff`` and ``make handoff`` there. All 31 probes failed as
+they must, and the target passed in 909 s. That run covers the probes added
+since the first one: the four parasitics probes of flat timing, the five of
+the hand-off, the two of ``ppm-netlist``, ``steer-sign`` and the two of
+``bench-long``.
