@@ -138,3 +138,5 @@ signoff: synth layout
 	$(MAKE) checks
 
 FORCE:
+
+include eco/eco.mk

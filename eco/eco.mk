@@ -1,0 +1,49 @@
+# Release 1.1: the lock detector's functional ECO of release 1.0.
+#
+# rtl/, tb/, model/ and tests/cases/ stay at release 1.0. The ECO's changes
+# to them are the patches in eco/patches, applied in name order to a copy of
+# them under $(ECO_SRC); the ECO's sign-off configurations read the copy
+# through the design descriptions that eco/design_json.py writes.
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+ECO_BASE := $(shell find rtl tb model tests/cases designs -type f 2>/dev/null | sort) design.json
+ECO_LEVELS := shc_lane shc
+ECO_BENCH_CHECKS_shc := lock,design,bench,mutants,coverage
+ECO_BENCH_CHECKS_shc_lane := lock,design,bench
+
+.PHONY: eco-src eco-bench eco-bench-lane
+
+$(eval $(call stamp_rule,eco-src,$(ECO_PATCHES) $(ECO_BASE) eco/eco.mk,))
+$(ECO_SRC)/.applied: $(call stamp,eco-src)
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model tests designs design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch -r - < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
+$(ECO_DIR)/shc_eco.json: $(ECO_SRC)/.applied eco/design_json.py
+	$(PYTHON) eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+$(ECO_DIR)/shc_lane_eco.json: $(ECO_SRC)/.applied eco/design_json.py
+	$(PYTHON) eco/design_json.py $(ECO_SRC)/designs/shc_lane.json $(ECO_SRC) $@
+
+eco-src: $(ECO_DIR)/shc_eco.json $(ECO_DIR)/shc_lane_eco.json
+
+# bench, mutants and coverage on the patched RTL, for each level
+define eco_bench_rules
+$(eval $(call stamp_rule,eco-bench-$(1),$(call stamp,eco-src) $(ECO_DIR)/$(1)_eco.json signoff/$(1)_eco.toml signoff/$(1).limits.toml signoff/pending $(if $(filter shc,$(1)),signoff/shc_lane_eco_views.toml),$(SIGNOFF_VERSION) $(ECO_BENCH_CHECKS_$(1))))
+$(STAMPS)/eco-bench-$(1).pass: $(call stamp,eco-bench-$(1))
+	@rm -f $$@
+	$(SIGNOFF) run signoff/$(1)_eco.toml --only $(ECO_BENCH_CHECKS_$(1)) --out build/signoff/$(1)_eco.bench -j $(SIGNOFF_JOBS)
+	@touch $$@
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_bench_rules,$(level))))
+
+eco-bench: $(STAMPS)/eco-bench-shc.pass
+
+eco-bench-lane: $(STAMPS)/eco-bench-shc_lane.pass
