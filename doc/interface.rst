@@ -396,8 +396,11 @@ interface is held the command is answered with status 2.
      - ``LOOP``
      - R/W
      - [4:0] ``code_shift``, [9:5] ``freq_shift``, [15:12] ``sym_shift``
-       (default 4), [28:16] ``lock_threshold``; refused while started. The
-       steering loop settles at 2 and 4 (*Steering convention*)
+       (default 4), [28:16] ``lock_threshold``, [29] ``lock_mode`` (release
+       1.1: 0, the reset value, adds the coherence test to the threshold
+       test, 1 leaves the threshold test alone; release 1.0 ignored the bit
+       and read it as 0); refused while started. The steering loop settles at
+       2 and 4 (*Steering convention*)
    * - 0x0E
      - ``SAMPLE_COUNT``
      - R

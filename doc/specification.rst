@@ -145,14 +145,67 @@ Tracker
      ``d_freq = prev_I*pQ - prev_Q*pI``, ``freq_acc = wrap_32(freq_acc + d_freq)``;
      then ``prev = p``
    - ``steer = wrap_24(steer_base + (code_acc >>> code_shift) + (freq_acc >>> freq_shift))``
-   - lock detection: if ``mag(p) < lock_threshold`` the miss count rises by
-     one, else it clears. At 16 misses in a row the lane loses lock.
+   - lock detection, threshold test: if ``mag(p) < lock_threshold`` the
+     miss count rises by one, else it clears. At 16 misses in a row the lane
+     loses lock.
+   - lock detection, coherence test (release 1.1; *Lock detector* below):
+     for every pilot symbol after the first since the start, the pair
+     ``(prev, p)`` adds ``mag(prev + p)`` to ``A`` and ``mag(prev) + mag(p)``
+     to ``B`` (both taken before ``prev = p``). At the 16th pair of a window,
+     the window is weak if ``8*A < 7*B``; ``A``, ``B`` and the pair count
+     then clear. Unless ``lock_mode`` is 1, the lane loses lock at the end of
+     a weak window that follows a weak window.
 
-   ``code_acc``, ``freq_acc`` and the miss count are cleared when the lane
-   starts. While the lane is not tracking, ``steer`` equals ``steer_base``.
+   ``code_acc``, ``freq_acc``, the miss count, the pair count, ``A``, ``B``
+   and the record of the last window are cleared when the lane starts. While the lane is not tracking, ``steer`` equals ``steer_base``.
    The steering word changes once per pilot symbol, 17 lane cycles after its
    last late sample. The last pilot of a stopping slot still shows its value
    before ``steer`` returns to ``steer_base``.
+
+Lock detector
+   Release 1.0 had the threshold test alone. Its statistic ``mag(p)`` scales
+   with the branch's level and, off the code, with the energy of the other
+   channels: with four channels at SF 16 a lane 11 chips off the code still
+   reads a pilot magnitude above the threshold of 100, and stays locked.
+   Release 1.1 adds the coherence test, whose statistic is a ratio and so
+   independent of level and load.
+
+   On the code, ``p`` is the pilot (a constant symbol) times the branch's
+   gain and carrier phase, plus noise: two successive pilots point the same
+   way, turned by the residual carrier over one pilot symbol, ``theta``, so
+   ``mag(prev + p) / (mag(prev) + mag(p))`` is close to ``cos(theta/2)``,
+   lowered a little by noise. Off the code by a chip or more, ``p`` is a sum
+   of chips of the other channels, of the pilot at other code phases and of
+   noise, whose phase is new at every symbol: for two independent complex
+   values of equal spread the ratio's mean is ``1/sqrt(2)`` (0.71). The test
+   compares the sums over a window of 16 pairs with 7/8, so that a window's
+   ratio on the code stays above it and off the code below it; two weak
+   windows in a row are needed, so that a lane on the code with a weak
+   branch does not lose lock on one unlucky window. The previous pilot is
+   the reference that the frequency loop already keeps, so the test adds
+   adders and two 19-bit sums, and no multiplier.
+
+   The test holds with a residual carrier of up to about 40 degrees a pilot
+   symbol (``cos(theta/2)`` above 0.94), the same order as the frequency
+   loop's own pull-in range: at SF 256 that is 13 kHz of carrier error, at
+   SF 16 over 200 kHz. A lane that is within 0.25 chip of the code keeps
+   lock. Half a chip off, the prompt falls between two chips and some
+   windows are weak; the code loop pulls such a lane back in.
+
+   The expected number of pilot symbols until a lane off the code loses
+   lock, from the reference model over channel loads, spreading factors,
+   branch gains and code offsets, is in the table of *Lock detector
+   figures* below (the ECO's ``model/lock_table.py`` writes it). The bound that the bench
+   asserts: a lane that is a chip or more off the code loses lock within 128
+   pilot symbols (eight windows) of the first pilot that is off the code,
+   and a lane within 0.25 chip of it does not lose lock. The threshold test
+   is unchanged, so a faded branch loses lock at the latest at its 16th weak
+   pilot as before, and sooner where the coherence test ends its second weak
+   window first.
+
+   ``lock_mode`` (``LOOP[29]``, reset value 0) set to 1 leaves the threshold
+   test alone, as in release 1.0, for a configuration that locks on noise on
+   purpose. Release 1.0 ignored the bit and read it as 0.
 
 Steering convention
    The front end derives its sample clock and its downconversion LO from one
