@@ -140,3 +140,4 @@ signoff: synth layout
 FORCE:
 
 include eco/eco.mk
+include eco/checks.mk

@@ -1,6 +1,11 @@
 CHECKS_DIR := build/checks
 CHECK_PNR_DIR := build/pnr
 CHECK_SIGNOFF_DIR := build/signoff
+CHECK_SYNTH_DIR := build/synth
+# the RTL's file lists and the design description that the checks read
+CHECK_RTL_shc_lane := rtl/shc_lane.f
+CHECK_RTL_shc := rtl/shc.f
+CHECK_DESIGN := design.json
 CHECK_SIM := tools/check_sim.sh
 CHECK_LEVELS := shc_lane shc
 PYTHON ?= python3
@@ -29,9 +34,9 @@ checks: xcheck scan-flush flat-timing antenna-strict
 # four-state reset check of the RTL and of each netlist there is
 xcheck: $(addprefix xcheck-,$(CHECK_LEVELS))
 
-xcheck_views_shc_lane = rtl=rtl/shc_lane.f synth=build/synth/shc_lane/synth.v \
+xcheck_views_shc_lane = rtl=$(CHECK_RTL_shc_lane) synth=$(CHECK_SYNTH_DIR)/shc_lane/synth.v \
   $(call check_layout_view,shc_lane)=$(call check_layout_netlist,shc_lane)
-xcheck_views_shc = rtl=rtl/shc.f synth=build/synth/shc/synth.v,build/synth/shc_lane/synth.v \
+xcheck_views_shc = rtl=$(CHECK_RTL_shc) synth=$(CHECK_SYNTH_DIR)/shc/synth.v,$(CHECK_SYNTH_DIR)/shc_lane/synth.v \
   $(call check_layout_view,shc)=$(call check_layout_netlist,shc),$(call check_layout_netlist,shc_lane)
 
 $(addprefix xcheck-,$(CHECK_LEVELS)): xcheck-%:

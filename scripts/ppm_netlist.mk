@@ -1,8 +1,8 @@
 PPM_DIR := $(CHECKS_DIR)/ppm_netlist
 PPM_THREADS ?= 2
 PPM_TIMEOUT ?= 900
-PPM_RUN := env SIM="$(SIM)" SIM_THREADS=$(PPM_THREADS) $(PYTHON) scripts/ppm_netlist/ppm_netlist.py \
-  --simulator $(CHECK_SIM) --models "$(CHECK_MODELS)" --timeout $(PPM_TIMEOUT)
+PPM_RUN = env SIM="$(SIM)" SIM_THREADS=$(PPM_THREADS) $(PYTHON) scripts/ppm_netlist/ppm_netlist.py \
+  --design $(CHECK_DESIGN) --simulator $(CHECK_SIM) --models "$(CHECK_MODELS)" --timeout $(PPM_TIMEOUT)
 
 # The netlist view is the routed top with the routed lane in all four
 # instances. Like the other checks it reads the layouts that stand and never
@@ -14,7 +14,7 @@ PPM_NETLISTS := $(CHECK_PNR_DIR)/shc/final.v,$(CHECK_PNR_DIR)/shc_lane/final.v
 checks: ppm-netlist
 
 ppm-netlist:
-	@$(PPM_RUN) --out $(PPM_DIR) rtl=rtl/shc.f final=$(PPM_NETLISTS)
+	@$(PPM_RUN) --out $(PPM_DIR) rtl=$(CHECK_RTL_shc) final=$(PPM_NETLISTS)
 
 # the lane's netlist with bit 31 of both buffers' write data held low, and
 # the top's with axis_tdata[3] unknown, which only the output watch can see
