@@ -13,7 +13,7 @@ ECO_LEVELS := shc_lane shc
 ECO_BENCH_CHECKS_shc := lock,design,bench,mutants,coverage
 ECO_BENCH_CHECKS_shc_lane := lock,design,bench
 
-.PHONY: eco-src eco-bench eco-bench-lane
+.PHONY: eco-src eco-bench eco-bench-lane eco-bench-ci
 
 $(eval $(call stamp_rule,eco-src,$(ECO_PATCHES) $(ECO_BASE) eco/eco.mk,))
 $(ECO_SRC)/.applied: $(call stamp,eco-src)
@@ -47,3 +47,8 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_bench_rules,$(level))))
 eco-bench: $(STAMPS)/eco-bench-shc.pass
 
 eco-bench-lane: $(STAMPS)/eco-bench-shc_lane.pass
+
+# lock, design and bench of both levels on the patched copy, as CI runs them
+eco-bench-ci: eco-src
+	$(SIGNOFF) run signoff/shc_lane_eco.toml --only lock,design,bench --out build/signoff/shc_lane_eco.ci -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/shc_eco.toml --only lock,design,bench --out build/signoff/shc_eco.ci -j $(SIGNOFF_JOBS)
