@@ -310,8 +310,9 @@ Start and tags
    An ``ENABLE`` write with start tag ``T`` is accepted only when the lane is
    locked, its tag is valid and ``T`` is ahead of the current tag by 2 to 127
    slots. The lane then starts at the first sample of slot ``T``: the
-   derotator's accumulator is cleared as above, the tracker's loops and
-   miss count are cleared, and symbol writing begins. An ``ENABLE`` write to a
+   derotator's accumulator is cleared as above, the tracker's loops, miss
+   count and (release 1.1) coherence test's pair count, sums and record of
+   the last window are cleared, and symbol writing begins. An ``ENABLE`` write to a
    lane that is already started only checks the tag and changes nothing. A
    disable stops writing and tracking at the end of the current slot. The lane
    counts as *started* from an accepted ``ENABLE`` (including the wait for
@@ -333,11 +334,15 @@ Whole slots and overflow
    the tag changed.
 
 Loss of lock
-   Loss of lock (16 weak pilots in a row, a ``CODE_PHASE`` write with the
-   lock bit clear, or a new search) clears ``locked``, invalidates the tag
-   and stops the lane at once: the symbols that end on the chip of the last
-   weak pilot are still written, the rest of the slot is not, and tracking
-   stops.
+   Loss of lock (16 weak pilots in a row; from release 1.1, the end of a
+   weak window of the coherence test that follows a weak window, unless
+   ``lock_mode`` is 1; a ``CODE_PHASE`` write with the lock bit clear; or a
+   new search) clears ``locked``, invalidates the tag and stops the lane at
+   once: the symbols that end on the chip of the last weak pilot are still
+   written, the rest of the slot is not, and tracking stops. For the
+   coherence test the last weak pilot is the one whose pair ends the second
+   weak window. Where both tests end on the same pilot, that pilot is the
+   last.
 
 Order changes
    The enabled channels and their spreading factors (the lane's ``ORDER``
