@@ -154,7 +154,7 @@ Tracker
      to ``B`` (both taken before ``prev = p``). At the 16th pair of a window,
      the window is weak if ``8*A < 7*B``; ``A``, ``B`` and the pair count
      then clear. Unless ``lock_mode`` is 1, the lane loses lock at the end of
-     a weak window that follows a weak window.
+     the third weak window in a row.
 
    ``code_acc``, ``freq_acc``, the miss count, the pair count, ``A``, ``B``
    and the record of the last window are cleared when the lane starts. While the lane is not tracking, ``steer`` equals ``steer_base``.
@@ -179,28 +179,48 @@ Lock detector
    noise, whose phase is new at every symbol: for two independent complex
    values of equal spread the ratio's mean is ``1/sqrt(2)`` (0.71). The test
    compares the sums over a window of 16 pairs with 7/8, so that a window's
-   ratio on the code stays above it and off the code below it; two weak
+   ratio on the code stays above it and off the code below it; three weak
    windows in a row are needed, so that a lane on the code with a weak
-   branch does not lose lock on one unlucky window. The previous pilot is
+   branch does not lose lock on unlucky windows: with two, a branch at a
+   pilot SNR of 4 dB lost lock on the code about once in 200 windows in the
+   model, with three none in 1,400. The previous pilot is
    the reference that the frequency loop already keeps, so the test adds
    adders and two 19-bit sums, and no multiplier.
 
-   The test holds with a residual carrier of up to about 40 degrees a pilot
-   symbol (``cos(theta/2)`` above 0.94), the same order as the frequency
-   loop's own pull-in range: at SF 256 that is 13 kHz of carrier error, at
-   SF 16 over 200 kHz. A lane that is within 0.25 chip of the code keeps
-   lock. Half a chip off, the prompt falls between two chips and some
-   windows are weak; the code loop pulls such a lane back in.
+   ``mag`` is the sum of the absolute values, not the length, so a turn
+   between two pilots costs most where they lie either side of an axis: the
+   pair's ratio is then ``1/(1 + tan(theta/2))``, which stays above 7/8 up
+   to a turn of 16 degrees a pilot symbol; a steady residual carrier moves
+   the pairs round the circle, so a window's ratio is the mean over its
+   pairs' phases and holds to larger turns (the table of *Lock detector
+   figures* gives them). 16 degrees a pilot symbol is 5.3 kHz of carrier
+   error at SF 256, 21 kHz at SF 64 and 85 kHz at SF 16, against the
+   frequency loop's own pull-in range of 90 degrees a pilot symbol. A lane
+   that is within 0.25 chip of the code keeps lock. Half a chip off, the
+   prompt falls between two chips and some windows are weak; the code loop
+   pulls such a lane back in.
+
+   Limits. The scrambling code restarts every slot, so with the pilot alone
+   and little noise the off-code prompts repeat from slot to slot, and their
+   pairs are coherent by chance at a few code offsets: in the model, with
+   no noise, 6 of 256 offsets at SF 256 and 3 of 256 at SF 64 never give
+   three weak windows, while with the bench's noise or with more channels
+   every offset loses lock. At those offsets the off-code magnitude is
+   about 0.07 of the on-code one, so the threshold test is the guard there,
+   while ``lock_threshold`` is set above it. On the code, the test needs a
+   pilot SNR of about 4 dB or more: at 3 dB the model's branch lost lock
+   about once in 100 windows. Release 1.0 kept such a branch as long as
+   ``mag(p)`` met the threshold.
 
    The expected number of pilot symbols until a lane off the code loses
    lock, from the reference model over channel loads, spreading factors,
    branch gains and code offsets, is in the table of *Lock detector
    figures* below (the ECO's ``model/lock_table.py`` writes it). The bound that the bench
-   asserts: a lane that is a chip or more off the code loses lock within 128
-   pilot symbols (eight windows) of the first pilot that is off the code,
+   asserts: a lane that is a chip or more off the code loses lock within 192
+   pilot symbols (twelve windows) of the first pilot that is off the code,
    and a lane within 0.25 chip of it does not lose lock. The threshold test
    is unchanged, so a faded branch loses lock at the latest at its 16th weak
-   pilot as before, and sooner where the coherence test ends its second weak
+   pilot as before, and sooner where the coherence test ends its third weak
    window first.
 
    ``lock_mode`` (``LOOP[29]``, reset value 0) set to 1 leaves the threshold
@@ -334,13 +354,13 @@ Whole slots and overflow
    the tag changed.
 
 Loss of lock
-   Loss of lock (16 weak pilots in a row; from release 1.1, the end of a
-   weak window of the coherence test that follows a weak window, unless
+   Loss of lock (16 weak pilots in a row; from release 1.1, the end of the
+   third weak window in a row of the coherence test, unless
    ``lock_mode`` is 1; a ``CODE_PHASE`` write with the lock bit clear; or a
    new search) clears ``locked``, invalidates the tag and stops the lane at
    once: the symbols that end on the chip of the last weak pilot are still
    written, the rest of the slot is not, and tracking stops. For the
-   coherence test the last weak pilot is the one whose pair ends the second
+   coherence test the last weak pilot is the one whose pair ends the third
    weak window. Where both tests end on the same pilot, that pilot is the
    last.
 

@@ -30,7 +30,7 @@ Plan
    model; ``30_cases`` the cases that the patched model generates
    (``python3 model/gen_cases.py`` in the copy); ``40_tb`` the bench. Of
    release 1.0's runs, ``fade`` and ``reset_core`` change: in ``fade`` the
-   faded lane now loses lock at the end of its second weak window, before
+   faded lane now loses lock at the end of its third weak window, before
    its 16th weak pilot; ``reset_core`` sets ``lock_mode`` for the lane that
    locks on noise on purpose.
 4. The ECO on the routed lane, as a scripted stage on a copy of the lane's

@@ -64,7 +64,7 @@ index b10309c..4fde9e2 100644
          .lock_lost        (lock_lost),
          .overflow         (overflow),
 diff --git a/rtl/lane/tracker.sv b/rtl/lane/tracker.sv
-index 57927b0..5f49abb 100644
+index 57927b0..bee4cd3 100644
 --- a/rtl/lane/tracker.sv
 +++ b/rtl/lane/tracker.sv
 @@ -17,11 +17,14 @@ module tracker (
@@ -97,17 +97,18 @@ index 57927b0..5f49abb 100644
 +    logic [3:0]         pair_count;
 +    logic [18:0]        pair_acc;
 +    logic [18:0]        single_acc;
-+    logic               weak_window;
++    logic [1:0]         weak_windows;
 +    logic               window_end;
  
      assign odd = offset[0];
      assign sample_sum = 14'(rotated_i) + 14'(rotated_q);
-@@ -116,6 +132,20 @@ module tracker (
+@@ -116,6 +132,21 @@ module tracker (
                              + (prompt_q[12] ? -14'(prompt_q) : 14'(prompt_q));
      assign weak_pilot = prompt_magnitude < 14'(lock_threshold);
  
 +    // coherence test: a window is weak when 8 * sum(mag(previous + p)) is
-+    // below 7 * sum(mag(previous) + mag(p)) over its 16 pairs
++    // below 7 * sum(mag(previous) + mag(p)) over its 16 pairs, and the lane
++    // loses lock at the end of the third weak window in a row
 +    assign previous_magnitude = (previous_i[12] ? -14'(previous_i) : 14'(previous_i))
 +                              + (previous_q[12] ? -14'(previous_q) : 14'(previous_q));
 +    assign pair_i = 14'(previous_i) + 14'(prompt_i);
@@ -123,42 +124,43 @@ index 57927b0..5f49abb 100644
      // previous_i * prompt_q - previous_q * prompt_i, one multiplier bit per
      // step from the lowest; the prompt words rotate back in 13 steps
      assign crossing = pilot_step != 5'd0 && pilot_step <= StepCrossLast;
-@@ -154,6 +184,10 @@ module tracker (
+@@ -154,6 +185,10 @@ module tracker (
              misses        <= '0;
              lose          <= 1'b0;
              lock_lost     <= 1'b0;
 +            pair_count    <= '0;
 +            pair_acc      <= '0;
 +            single_acc    <= '0;
-+            weak_window   <= 1'b0;
++            weak_windows  <= '0;
              steer_partial <= '0;
              steer         <= '0;
          end else begin
-@@ -167,7 +201,15 @@ module tracker (
+@@ -167,7 +202,16 @@ module tracker (
              if (pilot_step == StepCode) begin
                  code_acc <= code_acc + 32'(early_magnitude) - 32'(magnitude(late_sum_i, late_sum_q));
                  misses   <= weak_pilot ? misses + 5'd1 : 5'd0;
 -                lose     <= weak_pilot && misses == 5'(MissLimit - 1);
 +                lose     <= weak_pilot && misses == 5'(MissLimit - 1)
-+                         || !lock_mode && window_end && incoherent && weak_window;
++                         || !lock_mode && window_end && incoherent && weak_windows == 2'd2;
 +                if (have_previous) begin
 +                    pair_count <= pair_count + 4'd1;
 +                    pair_acc   <= window_end ? 19'd0 : pair_total;
 +                    single_acc <= window_end ? 19'd0 : single_total;
 +                end
++                // weak windows in a row before this one, counted up to two
 +                if (window_end)
-+                    weak_window <= incoherent;
++                    weak_windows <= !incoherent ? 2'd0 : weak_windows == 2'd2 ? 2'd2 : weak_windows + 2'd1;
              end
              if (pilot_step == StepFreq) begin
                  if (have_previous)
-@@ -188,6 +230,10 @@ module tracker (
+@@ -188,6 +232,10 @@ module tracker (
                      freq_acc      <= '0;
                      misses        <= '0;
                      have_previous <= 1'b0;
 +                    pair_count    <= '0;
 +                    pair_acc      <= '0;
 +                    single_acc    <= '0;
-+                    weak_window   <= 1'b0;
++                    weak_windows  <= '0;
                  end
              end
              if (pilot_step == StepSteer && lose)

@@ -16,7 +16,7 @@ index cde60ec..b4db147 100644
      def rerun_lane3(case):
          slot_line = lambda slot: case.slot_line(3, slot)
 diff --git a/model/shc_model.py b/model/shc_model.py
-index bed8e9c..baa4c34 100644
+index bed8e9c..95c7f69 100644
 --- a/model/shc_model.py
 +++ b/model/shc_model.py
 @@ -5,6 +5,14 @@ import numpy as np
@@ -30,7 +30,7 @@ index bed8e9c..baa4c34 100644
 +COHERENCE_WINDOW = 16
 +COHERENCE_NUM = 7
 +COHERENCE_DEN = 8
-+COHERENCE_WEAK = 2
++COHERENCE_WEAK = 3
  HISTORY_LENGTH = 128
  
  
