@@ -181,45 +181,52 @@ Lock detector
    compares the sums over a window of 16 pairs with 7/8, so that a window's
    ratio on the code stays above it and off the code below it; three weak
    windows in a row are needed, so that a lane on the code with a weak
-   branch does not lose lock on unlucky windows: with two, a branch at a
-   pilot SNR of 4 dB lost lock on the code about once in 200 windows in the
-   model, with three none in 1,400. The previous pilot is
-   the reference that the frequency loop already keeps, so the test adds
-   adders and two 19-bit sums, and no multiplier.
+   branch does not lose lock on unlucky windows (with two, the model's
+   weakest branch at SF 16, 0.25 chip off the code, lost lock in 1 of 16
+   seeds with three channels and with four). The previous pilot is the reference that the frequency loop
+   already keeps, so the test adds adders and two 19-bit sums, and no
+   multiplier.
 
    ``mag`` is the sum of the absolute values, not the length, so a turn
    between two pilots costs most where they lie either side of an axis: the
-   pair's ratio is then ``1/(1 + tan(theta/2))``, which stays above 7/8 up
-   to a turn of 16 degrees a pilot symbol; a steady residual carrier moves
-   the pairs round the circle, so a window's ratio is the mean over its
-   pairs' phases and holds to larger turns (the table of *Lock detector
-   figures* gives them). 16 degrees a pilot symbol is 5.3 kHz of carrier
-   error at SF 256, 21 kHz at SF 64 and 85 kHz at SF 16, against the
-   frequency loop's own pull-in range of 90 degrees a pilot symbol. A lane
-   that is within 0.25 chip of the code keeps lock. Half a chip off, the
-   prompt falls between two chips and some windows are weak; the code loop
-   pulls such a lane back in.
+   pair's ratio is then ``1/(1 + tan(theta/2))``, which stays above 7/8 only
+   up to a turn of 16 degrees a pilot symbol. A steady residual carrier
+   moves the pairs round the circle, so a window's ratio is the mean over
+   its pairs' phases, close to ``cos(theta/2)``, and holds to larger turns:
+   in the model (*Lock detector figures*, section *Residual carrier*), at the
+   bench's weakest branch with four channels and 0.25 chip off the code, no
+   lane lost lock up to 40 degrees a pilot symbol at SF 16 and up to 45 at
+   SF 64 and 256. 40 degrees a pilot symbol is 13 kHz of carrier error at
+   SF 256, 53 kHz at SF 64 and 213 kHz at SF 16, against the frequency
+   loop's own pull-in range of 90 degrees a pilot symbol. A lane that is
+   within 0.25 chip of the code keeps lock. Half a chip off, the prompt
+   falls between two chips and some windows are weak; the code loop pulls
+   such a lane back in.
 
    Limits. The scrambling code restarts every slot, so with the pilot alone
    and little noise the off-code prompts repeat from slot to slot, and their
-   pairs are coherent by chance at a few code offsets: in the model, with
-   no noise, 6 of 256 offsets at SF 256 and 3 of 256 at SF 64 never give
-   three weak windows, while with the bench's noise or with more channels
-   every offset loses lock. At those offsets the off-code magnitude is
-   about 0.07 of the on-code one, so the threshold test is the guard there,
-   while ``lock_threshold`` is set above it. On the code, the test needs a
-   pilot SNR of about 4 dB or more: at 3 dB the model's branch lost lock
-   about once in 100 windows. Release 1.0 kept such a branch as long as
-   ``mag(p)`` met the threshold.
+   pairs can be coherent by chance: in the model (*Lock detector figures*,
+   section *Every offset*), with the
+   pilot alone at SF 256 and no noise, 3 of 256 code offsets never gave
+   three weak windows in a row, while with the bench's noise, with four
+   channels or at SF 16 and 64 every offset lost lock. At those offsets the
+   off-code magnitude is a small part of the on-code one, so the threshold
+   test is the guard there, while ``lock_threshold`` is set above it; with
+   both tests at the bench's threshold every offset lost lock. On the code,
+   the test needs some SNR: at SF 16, the bench's weakest branch kept lock
+   up to a noise of 64 (2.5 dB below the bench's 48 on the sample) and lost
+   it in some seeds from 72 (section *Noise margin*), where release 1.0 kept such a
+   branch as long as ``mag(p)`` met the threshold.
 
    The expected number of pilot symbols until a lane off the code loses
    lock, from the reference model over channel loads, spreading factors,
-   branch gains and code offsets, is in the table of *Lock detector
-   figures* below (the ECO's ``model/lock_table.py`` writes it). The bound that the bench
-   asserts: a lane that is a chip or more off the code loses lock within 192
-   pilot symbols (twelve windows) of the first pilot that is off the code,
-   and a lane within 0.25 chip of it does not lose lock. The threshold test
-   is unchanged, so a faded branch loses lock at the latest at its 16th weak
+   branch gains and code offsets, is in the document *Lock detector
+   figures*, which the ECO's model writes (``make eco-lock-table``). The
+   bound that the bench asserts: a lane that is a chip or more off the code loses lock within 192
+   pilot symbols (twelve windows) of the first pilot whose samples all lie
+   off the code, that pilot counted as the first, and a lane within 0.25
+   chip of it does not lose lock. In the model the latest loss came at the
+   98th pilot. The threshold test is unchanged, so a faded branch loses lock at the latest at its 16th weak
    pilot as before, and sooner where the coherence test ends its third weak
    window first.
 

@@ -52,3 +52,11 @@ eco-bench-lane: $(STAMPS)/eco-bench-shc_lane.pass
 eco-bench-ci: eco-src
 	$(SIGNOFF) run signoff/shc_lane_eco.toml --only lock,design,bench --out build/signoff/shc_lane_eco.ci -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/shc_eco.toml --only lock,design,bench --out build/signoff/shc_eco.ci -j $(SIGNOFF_JOBS)
+
+# the lock detector's figures from the patched model (a generated file, committed as doc/lock_table.rst)
+.PHONY: eco-lock-table
+eco-lock-table: $(ECO_SRC)/.applied
+	cd $(ECO_SRC)/model && $(PYTHON) lock_table.py --processes 4 > lock_table.rst.new
+	{ echo '.. the model is the ECO'"'"'s, patched in by eco/patches: make eco-lock-table writes this file'; \
+	  cat $(ECO_SRC)/model/lock_table.rst.new; } > doc/lock_table.rst
+	@rm -f $(ECO_SRC)/model/lock_table.rst.new
