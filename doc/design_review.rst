@@ -163,3 +163,129 @@ Second review
        west edge, beside that lane's clock pin.
      - flat timing's lane clock insertion and skew at both corners, from each
        clock pin through its mux to every lane sink
+
+Review of the ECO plan (release 1.1)
+------------------------------------
+
+The plan of the lock detector's functional ECO (``eco/README.rst``) was
+reviewed once, before the bench runs and the layout ECO were written, by a
+reviewer who had no part in it and who read only the requirements, the
+specification and the plan. Its findings, with what was changed and what
+covers each; the figures of the model are in *Lock detector figures*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - resolution
+     - covered by
+   * - ER-1
+     - *Loss of lock* and the start did not name the coherence test, the
+       last weak pilot of a window was undefined, and the figures that the
+       bound rests on were missing.
+     - major
+     - The specification names the test in both places and defines the
+       last weak pilot as the one whose pair ends the third weak window; the
+       figures are generated from the model.
+     - ``lock_loss`` (``slip_sf16``, ``slip_sf256``, ``side_peak``): the
+       stream and the symbols up to the loss equal the model's
+   * - ER-2
+     - The code restarts every slot, so with the pilot alone, high SNR and
+       SF 64 to 256 a few off-code offsets give coherent pairs by chance,
+       and the test never sees three weak windows; the table covered 0 to 11
+       chips only.
+     - major
+     - Measured over every offset of the search window (*Every offset*):
+       with the pilot alone at SF 256 and no noise, 3 of 256 offsets held
+       with the coherence test alone, none with both tests at the bench's
+       threshold, none with the bench's noise or four channels. Stated as a
+       limit in the specification; the design was not changed for it.
+     - the model's table only; no bench run, listed as open
+   * - ER-3
+     - The residual carrier at a start can exceed 40 degrees a pilot
+       symbol at SF 64 and above, and ``mag`` is an L1 measure, so the ratio
+       depends on the carrier phase.
+     - major
+     - The specification gives the pair's worst case, 16 degrees, and the
+       model's window figures (no loss up to 40 degrees at SF 16 and 45 at
+       SF 64 and 256); a larger start residual is outside the frequency
+       loop's pull-in at those factors too.
+     - the model's table (*Residual carrier*); ``steer_loop`` starts lanes
+       at +50, -50 and 0 ppm at SF 16 and keeps them locked
+   * - ER-4
+     - Independence of level holds only at high SNR; a weak branch that
+       release 1.0 kept may drop out.
+     - major
+     - The rule became three weak windows in a row (from two), and the
+       specification states the noise margin (no loss up to 2.5 dB below the
+       bench's noise at SF 16, losses from 3.5 dB).
+     - the model's table (*Noise margin*, *Near the code*); every bench run
+       of release 1.0 keeps lock where it did
+   * - ER-5
+     - The new reset value changes every configuration; nothing showed
+       which cases change, that ``lock_mode`` 1 gives release 1.0's
+       behaviour, or that the bit passes the top.
+     - major
+     - The patched model regenerates every case: only ``fade`` (lane 3
+       loses lock 16 symbols earlier) and ``reset_core`` (its noise-locked
+       lane writes ``lock_mode`` 1; stream unchanged) differ from release
+       1.0's files. ``lock_mode`` is read back and refused while started
+       through the top's command path.
+     - ``config`` (LOOP[29] read back and refusal), ``reset_core``
+       (``lock_mode`` 1 keeps a lane locked on noise); a full regression
+       of release 1.0's cases with ``lock_mode`` 1 was not run
+   * - ER-6
+     - Expected outcomes at the edges were not derived: ``8*A = 7*B``,
+       weak-strong-weak, full-scale sums, fades at window edges, and the
+       mutants of the new comparison.
+     - major
+     - The 19-bit sums hold 16 pairs of full-scale values (``A``, ``B``
+       at most 2^18); the mutant check draws from the new logic and its
+       survivors get tests.
+     - the mutant check of the ECO configuration (figures in the run
+       record)
+   * - ER-7
+     - Order changes in mid-window are untested.
+     - minor
+     - Windows count pairs across an order change, as the specification
+       says; not tested separately.
+     - ``reconfig`` changes the order while the lanes track, on the code;
+       off the code, open
+   * - ER-8
+     - Restarts and late joins are barely covered.
+     - minor
+     - The coherence test's state clears at every start.
+     - ``join``, ``reconfig``, ``reset_lane`` on the patched RTL; a disable
+       and re-enable after a weak window is open
+   * - ER-9
+     - The plan had no scan or clock-tree step for the new flops.
+     - major
+     - The 45 new flops hang on leaves of the built ``lane_clk`` tree and
+       are spliced into the lane's scan chains.
+     - the scan flush of every chain and flat timing's clock report on the
+       ECO'd lane; sign-off's ``frozen`` clock tree item lists them
+   * - ER-10
+     - The ECO needs sites near the tracker; IR drop, antennas, DRC and the
+       flops behind ``locked`` and ``steer`` may change.
+     - major
+     - Only the changed cones are brought in; the rest stays placed.
+     - the ECO configuration's whole sign-off (equiv, rtl, antenna, ir,
+       drc, lvs, crossings) and ``frozen``
+   * - ER-11
+     - The top's sign-off could read stale lane views.
+     - major
+     - The top's ECO configuration names the new lane's GDS, LEF, Liberty
+       and sign-off report; its own checks read the ECO mirror.
+     - the top's ECO sign-off (levels, lvs, slack) and ``make
+       eco-checks``
+   * - ER-12
+     - The sign-off rests on a rebuild of release 1.0 and on the ECO
+       configurations reading the patched copy.
+     - major
+     - ``make signoff`` rebuilds release 1.0 from the committed files,
+       which reproduced release 1.0's layouts byte for byte in earlier clean
+       checkouts; the ECO configurations read ``build/eco/src``.
+     - the clean-checkout run of release 1.1 (run record)
