@@ -60,3 +60,19 @@ eco-lock-table: $(ECO_SRC)/.applied
 	{ echo '.. the model is the ECO'"'"'s, patched in by eco/patches: make eco-lock-table writes this file'; \
 	  cat $(ECO_SRC)/model/lock_table.rst.new; } > doc/lock_table.rst
 	@rm -f $(ECO_SRC)/model/lock_table.rst.new
+
+# The ECO's runs of a lane off the code on release 1.0's RTL: the patched
+# copy with rtl/ as release 1.0 has it, whose bench must fail each run. The
+# record of what they print is runs/eco_lock_detector.rst.
+ECO_ON_10 := $(ECO_DIR)/on_1.0
+ECO_NEW_RUNS := slip_sf16 slip_sf256 side_peak
+.PHONY: eco-on-1.0
+eco-on-1.0: $(ECO_SRC)/.applied
+	@rm -rf $(ECO_ON_10) build/signoff/shc_eco.on_1.0
+	@mkdir -p $(ECO_ON_10)
+	@cp -r $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/design.json $(ECO_ON_10)/
+	@cp -r rtl $(ECO_ON_10)/rtl
+	@$(PYTHON) eco/design_json.py $(ECO_ON_10)/design.json $(ECO_ON_10) $(ECO_DIR)/shc_on_1.0.json $(ECO_NEW_RUNS)
+	-$(SIGNOFF) run signoff/shc_eco.toml -D eco_design=shc_on_1.0 --only bench --out build/signoff/shc_eco.on_1.0 \
+	  -j $(SIGNOFF_JOBS) > $(ECO_DIR)/on_1.0.log 2>&1
+	@$(PYTHON) eco/on_1.0.py build/signoff/shc_eco.on_1.0 $(ECO_NEW_RUNS)

@@ -3,7 +3,11 @@
 # locked limits, its GDS merged with the new lane and its timing read through
 # the new lane's hand-off views
 include = ["signoff/shc.limits.toml", "signoff/shc_lane_eco_views.toml"]
-design = "build/eco/shc_eco.json"
+design = "build/eco/$eco_design.json"
+
+# the patched copy ("shc_eco"), or the ECO's new runs on release 1.0's RTL ("shc_on_1.0", make eco-on-1.0)
+[vars]
+eco_design = "shc_eco"
 
 [files]
 # the top's own netlist and database are release 1.0's; only its GDS holds the new lane
