@@ -76,3 +76,159 @@ eco-on-1.0: $(ECO_SRC)/.applied
 	-$(SIGNOFF) run signoff/shc_eco.toml -D eco_design=shc_on_1.0 --only bench --out build/signoff/shc_eco.on_1.0 \
 	  -j $(SIGNOFF_JOBS) > $(ECO_DIR)/on_1.0.log 2>&1
 	@$(PYTHON) eco/on_1.0.py build/signoff/shc_eco.on_1.0 $(ECO_NEW_RUNS)
+ECO_LANE_SYNTH := $(ECO_DIR)/synth/shc_lane
+ECO_START_DIR := $(ECO_DIR)/start
+ECO_PNR_DIR := $(ECO_DIR)/pnr/shc_lane
+OPENROAD_GUI := openroad -no_splash -gui
+
+# synthesis of the patched lane, with the script and settings of release 1.0;
+# the file list of the copy is made relative to the project's root
+
+.PHONY: eco-synth eco-eq eco-layout eco-views eco-handoff eco-top-gds eco-picture eco-signoff-lane \
+  eco-signoff-top eco-scan-flush eco-antenna-strict
+
+$(eval $(call stamp_rule,eco-synth-shc_lane,$(call stamp,eco-src) $(SYNTH_SCRIPT) constraints/shc_lane_func.sdc constraints/common.sdc $(kit_libs),$(SYNTH_VERSION)))
+$(ECO_LANE_SYNTH)/synth.v: $(call stamp,eco-synth-shc_lane) $(ECO_SRC)/.applied
+	@mkdir -p $(@D)
+	@sed -e 's@^\([^+#/[:space:]]\)@$(ECO_SRC)/\1@' $(ECO_SRC)/rtl/shc_lane.f > $(@D)/files.f
+	$(SYNTH) $(SYNTH_SCRIPT) shc_lane $(@D)/files.f $(@D) > $(@D)/synth.log 2>&1 || \
+	  { tail -n 40 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/counts.txt
+
+eco-synth: $(ECO_LANE_SYNTH)/synth.v
+
+# the patched RTL against its synthesized netlist and against the lane after the ECO
+$(eval $(call stamp_rule,eco-eq-synth,$(ECO_LANE_SYNTH)/synth.v $(EQUIV_INPUTS) $(kit_libs),$(EQUIV_VERSION)))
+$(STAMPS)/eco-eq-synth.pass: $(call stamp,eco-eq-synth)
+	@mkdir -p build/eq
+	@rm -f $@
+	$(EQUIV) shc_lane $(ECO_LANE_SYNTH)/files.f $(ECO_LANE_SYNTH)/synth.v $(ECO_LANE_SYNTH)/stages build/eq/eco-synth \
+	  > build/eq/eco-synth.log 2>&1 || { tail -n 20 build/eq/eco-synth.log; exit 1; }
+	@tail -n 1 build/eq/eco-synth.log
+	@touch $@
+
+$(eval $(call stamp_rule,eco-eq-layout,$(ECO_PNR_DIR)/final.v $(ECO_LANE_SYNTH)/synth.v $(EQUIV_INPUTS) $(kit_libs),$(EQUIV_VERSION) $(EQUIV_SCAN_PORTS_shc_lane)))
+$(STAMPS)/eco-eq-layout.pass: $(call stamp,eco-eq-layout)
+	@mkdir -p build/eq
+	@rm -f $@
+	$(EQUIV) shc_lane $(ECO_LANE_SYNTH)/files.f $(ECO_PNR_DIR)/final.v $(ECO_LANE_SYNTH)/stages build/eq/eco-layout \
+	  $(EQUIV_SCAN_PORTS_shc_lane) > build/eq/eco-layout.log 2>&1 || { tail -n 20 build/eq/eco-layout.log; exit 1; }
+	@tail -n 1 build/eq/eco-layout.log
+	@touch $@
+
+eco-eq: $(STAMPS)/eco-eq-synth.pass $(STAMPS)/eco-eq-layout.pass
+
+# The ECO on a copy of the released lane: the new netlist's cones, the new
+# flops on the built clock tree and in the scan chains, the new cells placed
+# around the locked released ones and only the changed nets routed, then
+# routed repair, fill and the files of release 1.0's last stage.
+ECO_LIB := flow/eco/lib.tcl flow/eco/shc_lane.tcl flow/shc_lane/setup.tcl $(PNR_LIB) \
+  constraints/shc_lane_func.sdc constraints/common.sdc
+
+eco_env = LEVEL=shc_lane PNR_DIR=$(ECO_PNR_DIR) THREADS=$(PNR_THREADS) SDC=constraints/shc_lane_func.sdc \
+  NETLIST=$(ECO_LANE_SYNTH)/synth.v START_ODB=$(ECO_START_DIR)/shc_lane.odb ECO_HOOKS=$(PNR_ECO_HOOKS)
+
+# $(call eco_stage,SCRIPT,LOG[,SETTINGS])
+define eco_stage
+	@mkdir -p $(ECO_PNR_DIR)/reports
+	@echo "eco layout: $(2)"
+	@start=$$(date +%s); \
+	$(eco_env) $(3) $(PNR) $(1) > $(ECO_PNR_DIR)/$(2).log 2>&1 || \
+	  { tail -n 40 $(ECO_PNR_DIR)/$(2).log; exit 1; }; \
+	echo "shc_lane $(2) $$(( $$(date +%s) - start )) s" >> $(ECO_PNR_DIR)/runtimes.txt
+endef
+
+# $(call eco_stage_rule,TARGET,NAME,SCRIPT,INPUTS)
+define eco_stage_rule
+$(eval $(call pnr_stamp_rule,eco-shc_lane-$(2),$(4) $(3) $(ECO_LIB)))
+$(1): $(call pnr_stamp,eco-shc_lane-$(2))
+	$$(call eco_stage,$(3),$(2))
+endef
+
+# The start is a copy of the released lane as it stands. No layout stage is
+# a prerequisite, so that the ECO never starts one: make layout builds the
+# released lane.
+$(eval $(call stamp_rule,eco-start,,,$(PNR_DIR)/shc_lane/final.odb $(PNR_DIR)/shc_lane/final.def))
+$(ECO_START_DIR)/shc_lane.odb $(ECO_START_DIR)/shc_lane.def &: $(call stamp,eco-start)
+	@mkdir -p $(ECO_START_DIR)
+	cp $(PNR_DIR)/shc_lane/final.odb $(ECO_START_DIR)/shc_lane.odb
+	cp $(PNR_DIR)/shc_lane/final.def $(ECO_START_DIR)/shc_lane.def
+
+$(eval $(call eco_stage_rule,$(ECO_PNR_DIR)/scan_chains.txt,chains,flow/eco/chains.tcl,$(ECO_START_DIR)/shc_lane.odb))
+$(eval $(call eco_stage_rule,$(ECO_PNR_DIR)/target.v,target,flow/eco/target.tcl,$(ECO_LANE_SYNTH)/synth.v $(ECO_PNR_DIR)/scan_chains.txt))
+$(eval $(call eco_stage_rule,$(ECO_PNR_DIR)/eco_netlist.odb,netlist,flow/eco/netlist.tcl,$(ECO_START_DIR)/shc_lane.odb $(ECO_PNR_DIR)/target.v $(PNR_ECO_HOOKS)))
+$(eval $(call eco_stage_rule,$(ECO_PNR_DIR)/eco_route.odb,route,flow/eco/route.tcl,$(ECO_PNR_DIR)/eco_netlist.odb))
+$(eval $(call eco_stage_rule,$(ECO_PNR_DIR)/8_eco.odb,repair,flow/eco/repair.tcl,$(ECO_PNR_DIR)/eco_route.odb))
+$(eval $(call eco_stage_rule,$(ECO_PNR_DIR)/9_fill.odb,fill,flow/fill.tcl,$(ECO_PNR_DIR)/8_eco.odb))
+$(eval $(call eco_stage_rule,$(ECO_PNR_DIR)/final.odb,final,flow/final.tcl,$(ECO_PNR_DIR)/9_fill.odb))
+$(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v: $(ECO_PNR_DIR)/final.odb ;
+
+$(eval $(call pnr_stamp_rule,eco-shc_lane-gds,$(ECO_PNR_DIR)/final.def flow/gds.py))
+$(ECO_PNR_DIR)/final.gds: $(call pnr_stamp,eco-shc_lane-gds)
+	@echo "eco layout: gds"
+	@LEVEL=shc_lane PNR_DIR=$(ECO_PNR_DIR) $(KLAYOUT) -zz -r flow/gds.py > $(ECO_PNR_DIR)/gds.log 2>&1 || \
+	  { tail -n 20 $(ECO_PNR_DIR)/gds.log; exit 1; }
+
+# cells added, removed, resized and moved, nets rerouted, and the new flops'
+# clock leaves and chains, against the released DEF
+$(ECO_PNR_DIR)/reports/eco_changes.rpt: $(ECO_START_DIR)/shc_lane.def $(ECO_PNR_DIR)/final.def flow/eco/report.py
+	$(PYTHON) flow/eco/report.py $(ECO_START_DIR)/shc_lane.def $(ECO_PNR_DIR)/final.def \
+	  $(ECO_PNR_DIR)/eco_changes.txt $@
+
+eco-layout: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/final.gds \
+  $(ECO_PNR_DIR)/reports/eco_changes.rpt
+
+# the changed region, new cells highlighted
+$(ECO_PNR_DIR)/eco.png: $(ECO_PNR_DIR)/final.def flow/eco/image.tcl
+	LEVEL=shc_lane PNR_DIR=$(ECO_PNR_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD_GUI) flow/eco/image.tcl \
+	  > $(ECO_PNR_DIR)/image.log 2>&1 || { tail -n 20 $(ECO_PNR_DIR)/image.log; exit 1; }
+
+eco-picture: $(ECO_PNR_DIR)/eco.png
+
+# the lane's own views of the layout flow, one corner a session, which the
+# top's GDS merge reads
+eco_views := $(addprefix $(ECO_PNR_DIR)/,shc_lane.lef shc_lane_slow.lib shc_lane_typ.lib shc_lane_fast.lib)
+$(eval $(call pnr_stamp_rule,eco-shc_lane-abstract,$(ECO_PNR_DIR)/final.odb flow/abstract.tcl $(ECO_LIB)))
+$(eco_views) &: $(call pnr_stamp,eco-shc_lane-abstract)
+	$(call eco_stage,flow/abstract.tcl,abstract_slow,CORNER=slow)
+	$(call eco_stage,flow/abstract.tcl,abstract_typ,CORNER=typ)
+	$(call eco_stage,flow/abstract.tcl,abstract_fast,CORNER=fast)
+
+eco-views: $(eco_views)
+
+# The hand-off set of the lane after the ECO, written as release 1.0's is,
+# from the extraction of its whole sign-off run at each corner. Run
+# make eco-signoff-lane first.
+eco-handoff:
+	$(MAKE) handoff-shc_lane HANDOFF_DIR=$(ECO_DIR)/handoff PNR_DIR=$(ECO_DIR)/pnr HANDOFF_RUN_SUFFIX=_eco
+
+# The top keeps release 1.0's database: its DEF is copied as it stands and
+# streamed again with the new lane's GDS.
+ECO_TOP_DIR := $(ECO_DIR)/pnr/shc
+$(eval $(call stamp_rule,eco-top-start,,,$(PNR_DIR)/shc/final.def))
+$(ECO_TOP_DIR)/final.def $(ECO_START_DIR)/shc.def &: $(call stamp,eco-top-start)
+	@mkdir -p $(ECO_TOP_DIR) $(ECO_START_DIR)
+	cp $(PNR_DIR)/shc/final.def $(ECO_TOP_DIR)/final.def
+	cp $(PNR_DIR)/shc/final.def $(ECO_START_DIR)/shc.def
+
+$(eval $(call pnr_stamp_rule,eco-shc-gds,$(ECO_TOP_DIR)/final.def $(ECO_PNR_DIR)/final.gds $(ECO_PNR_DIR)/shc_lane.lef flow/gds.py))
+$(ECO_TOP_DIR)/final.gds: $(call pnr_stamp,eco-shc-gds)
+	@echo "eco layout: gds of shc with the new lane"
+	@LEVEL=shc PNR_DIR=$(ECO_TOP_DIR) LANE_GDS=$(ECO_PNR_DIR)/final.gds $(KLAYOUT) -zz -r flow/gds.py \
+	  > $(ECO_TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_TOP_DIR)/gds.log; exit 1; }
+
+eco-top-gds: $(ECO_TOP_DIR)/final.gds $(ECO_START_DIR)/shc.def
+
+# whole sign-off runs of both levels after the ECO, the lane first
+eco-signoff-lane: eco-synth eco-layout
+	$(SIGNOFF) run signoff/shc_lane_eco.toml -j $(SIGNOFF_JOBS)
+
+eco-signoff-top: eco-top-gds
+	$(SIGNOFF) run signoff/shc_eco.toml -j $(SIGNOFF_JOBS)
+
+# the project's own checks on the lane after the ECO
+eco-scan-flush: $(ECO_PNR_DIR)/final.v
+	$(MAKE) scan-flush-shc_lane CHECK_PNR_DIR=$(ECO_DIR)/pnr CHECKS_DIR=$(ECO_DIR)/checks
+
+eco-antenna-strict: $(ECO_PNR_DIR)/final.gds
+	$(MAKE) antenna-strict-shc_lane CHECK_PNR_DIR=$(ECO_DIR)/pnr CHECKS_DIR=$(ECO_DIR)/checks

@@ -2,6 +2,9 @@ HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS ?= 2
 HANDOFF_SIGNOFF := build/signoff
+# a level's sign-off run is HANDOFF_SIGNOFF/LEVEL followed by this, as the
+# name of its configuration gives it
+HANDOFF_RUN_SUFFIX ?=
 HANDOFF_FLAT := build/checks/flat
 HANDOFF_REPORTS := gray_skew.rpt clocks.rpt
 HANDOFF_CORNERS := slow typ fast
@@ -44,11 +47,12 @@ handoff-shc: handoff-shc_lane
 $(addprefix handoff-,$(PNR_LEVELS)): handoff-%:
 	@rm -rf $(HANDOFF_DIR)/$* $(HANDOFF_WORK)/$* $(HANDOFF_DIR)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_DIR)/$* $(HANDOFF_WORK)/$*
-	@$(PYTHON) flow/handoff/signed_off.py $(HANDOFF_SIGNOFF)/$*/report.json $(PNR_DIR)/$*/final.def $(PNR_DIR)/$*/final.gds
+	@$(PYTHON) flow/handoff/signed_off.py $(HANDOFF_SIGNOFF)/$*$(HANDOFF_RUN_SUFFIX)/report.json \
+	  $(PNR_DIR)/$*/final.def $(PNR_DIR)/$*/final.gds
 	@cp $(PNR_DIR)/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
 	@for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in slow) name=slow_1p08V_125C;; typ) name=typ_1p20V_25C;; fast) name=fast_1p32V_m40C;; esac; \
-	  cp $(HANDOFF_SIGNOFF)/$*/parasitics/$$name.spef $(HANDOFF_DIR)/$*/$*_$$corner.spef || exit 1; \
+	  cp $(HANDOFF_SIGNOFF)/$*$(HANDOFF_RUN_SUFFIX)/parasitics/$$name.spef $(HANDOFF_DIR)/$*/$*_$$corner.spef || exit 1; \
 	done
 	$(call handoff_session,$*,liberty,liberty_slow,CORNER=slow SPEF=$(HANDOFF_DIR)/$*/$*_slow.spef)
 	$(call handoff_session,$*,liberty,liberty_typ,CORNER=typ SPEF=$(HANDOFF_DIR)/$*/$*_typ.spef)
