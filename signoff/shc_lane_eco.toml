@@ -9,6 +9,83 @@ synth = "build/eco/synth/shc_lane/synth.v"
 def = "build/eco/pnr/shc_lane/final.def"
 gds = "build/eco/pnr/shc_lane/final.gds"
 
+# the released lane, copied by make before the ECO
+[frozen]
+start = "build/eco/start/shc_lane.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = [
+  "u_lane_cfg.lock_mode$_DFFE_PP0P_",
+  "u_tracker.pair_acc[0]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[1]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[2]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[3]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[4]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[5]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[6]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[7]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[8]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[9]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[10]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[11]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[12]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[13]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[14]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[15]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[16]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[17]$_DFFE_PP0P_",
+  "u_tracker.pair_acc[18]$_DFFE_PP0P_",
+  "u_tracker.pair_count[0]$_DFFE_PP0P_",
+  "u_tracker.pair_count[1]$_DFFE_PP0P_",
+  "u_tracker.pair_count[2]$_DFFE_PP0P_",
+  "u_tracker.pair_count[3]$_DFFE_PP0P_",
+  "u_tracker.single_acc[0]$_DFFE_PP0P_",
+  "u_tracker.single_acc[1]$_DFFE_PP0P_",
+  "u_tracker.single_acc[2]$_DFFE_PP0P_",
+  "u_tracker.single_acc[3]$_DFFE_PP0P_",
+  "u_tracker.single_acc[4]$_DFFE_PP0P_",
+  "u_tracker.single_acc[5]$_DFFE_PP0P_",
+  "u_tracker.single_acc[6]$_DFFE_PP0P_",
+  "u_tracker.single_acc[7]$_DFFE_PP0P_",
+  "u_tracker.single_acc[8]$_DFFE_PP0P_",
+  "u_tracker.single_acc[9]$_DFFE_PP0P_",
+  "u_tracker.single_acc[10]$_DFFE_PP0P_",
+  "u_tracker.single_acc[11]$_DFFE_PP0P_",
+  "u_tracker.single_acc[12]$_DFFE_PP0P_",
+  "u_tracker.single_acc[13]$_DFFE_PP0P_",
+  "u_tracker.single_acc[14]$_DFFE_PP0P_",
+  "u_tracker.single_acc[15]$_DFFE_PP0P_",
+  "u_tracker.single_acc[16]$_DFFE_PP0P_",
+  "u_tracker.single_acc[17]$_DFFE_PP0P_",
+  "u_tracker.single_acc[18]$_DFFE_PP0P_",
+  "u_tracker.weak_window$_DFFE_PP0P_",
+]
+reason = "the coherence test's registers in the tracker and lock_mode in lane_cfg are new flops, each hung on a leaf of the released lane clock tree"
+
+# The patched netlist has 788 cells more than release 1.0's, 44 of them
+# flops, and repair adds its buffers to that.
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+# the cones that the new netlist replaces
+[[goal]]
+figure = "cells_removed"
+max = 50
+
+# every released cell stays locked in its place
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 50
+
+# the nets of new and changed cells, about two a cell
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
+
 # the buffer read port at the lane's own pins, which the top's bench cannot see
 [[extra_bench]]
 top = "shc_lane_tb"
