@@ -85,7 +85,7 @@ OPENROAD_GUI := openroad -no_splash -gui
 # the file list of the copy is made relative to the project's root
 
 .PHONY: eco-synth eco-eq eco-layout eco-views eco-handoff eco-top-gds eco-picture eco-signoff-lane \
-  eco-signoff-top eco-scan-flush eco-antenna-strict
+  eco-signoff-top eco-scan-flush eco-antenna-strict eco-xcheck
 
 $(eval $(call stamp_rule,eco-synth-shc_lane,$(call stamp,eco-src) $(SYNTH_SCRIPT) constraints/shc_lane_func.sdc constraints/common.sdc $(kit_libs),$(SYNTH_VERSION)))
 $(ECO_LANE_SYNTH)/synth.v: $(call stamp,eco-synth-shc_lane) $(ECO_SRC)/.applied
@@ -232,3 +232,7 @@ eco-scan-flush: $(ECO_PNR_DIR)/final.v
 
 eco-antenna-strict: $(ECO_PNR_DIR)/final.gds
 	$(MAKE) antenna-strict-shc_lane CHECK_PNR_DIR=$(ECO_DIR)/pnr CHECKS_DIR=$(ECO_DIR)/checks
+
+eco-xcheck: $(ECO_PNR_DIR)/final.v
+	$(MAKE) xcheck-shc_lane CHECKS_DIR=$(ECO_DIR)/checks \
+	  xcheck_views_shc_lane="rtl=$(ECO_LANE_SYNTH)/files.f synth=$(ECO_LANE_SYNTH)/synth.v final=$(ECO_PNR_DIR)/final.v"
