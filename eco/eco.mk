@@ -205,11 +205,12 @@ eco-handoff:
 # The top keeps release 1.0's database: its DEF is copied as it stands and
 # streamed again with the new lane's GDS.
 ECO_TOP_DIR := $(ECO_DIR)/pnr/shc
-$(eval $(call stamp_rule,eco-top-start,,,$(PNR_DIR)/shc/final.def))
-$(ECO_TOP_DIR)/final.def $(ECO_START_DIR)/shc.def &: $(call stamp,eco-top-start)
+$(eval $(call stamp_rule,eco-top-start,,,$(PNR_DIR)/shc/final.def $(PNR_DIR)/shc/final.v))
+$(ECO_TOP_DIR)/final.def $(ECO_START_DIR)/shc.def $(ECO_START_DIR)/shc.v &: $(call stamp,eco-top-start)
 	@mkdir -p $(ECO_TOP_DIR) $(ECO_START_DIR)
 	cp $(PNR_DIR)/shc/final.def $(ECO_TOP_DIR)/final.def
 	cp $(PNR_DIR)/shc/final.def $(ECO_START_DIR)/shc.def
+	cp $(PNR_DIR)/shc/final.v $(ECO_START_DIR)/shc.v
 
 $(eval $(call pnr_stamp_rule,eco-shc-gds,$(ECO_TOP_DIR)/final.def $(ECO_PNR_DIR)/final.gds $(ECO_PNR_DIR)/shc_lane.lef flow/gds.py))
 $(ECO_TOP_DIR)/final.gds: $(call pnr_stamp,eco-shc-gds)
@@ -217,7 +218,7 @@ $(ECO_TOP_DIR)/final.gds: $(call pnr_stamp,eco-shc-gds)
 	@LEVEL=shc PNR_DIR=$(ECO_TOP_DIR) LANE_GDS=$(ECO_PNR_DIR)/final.gds $(KLAYOUT) -zz -r flow/gds.py \
 	  > $(ECO_TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_TOP_DIR)/gds.log; exit 1; }
 
-eco-top-gds: $(ECO_TOP_DIR)/final.gds $(ECO_START_DIR)/shc.def
+eco-top-gds: $(ECO_TOP_DIR)/final.gds $(ECO_START_DIR)/shc.def $(ECO_START_DIR)/shc.v
 
 # whole sign-off runs of both levels after the ECO, the lane first
 eco-signoff-lane: eco-synth eco-layout

@@ -9,8 +9,25 @@ design = "build/eco/$eco_design.json"
 [vars]
 eco_design = "shc_eco"
 
+# The top's netlist and database are release 1.0's own files; only its GDS
+# holds the new lane. The start is a copy of release 1.0's final netlist.
+# Placement is not listed: its start would be release 1.0's final DEF, which
+# is the final layout itself, and the command refuses that as a start.
+[frozen]
+start = "build/eco/start/shc.v"
+keep = ["ports", "netlist"]
+reason = "the top is not touched by the ECO: its netlist and ports stay as release 1.0 has them"
+
+# the ECO adds and removes no cell of the top's own
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [files]
-# the top's own netlist and database are release 1.0's; only its GDS holds the new lane
 synth = "build/synth/shc/synth.v"
 def = "build/pnr/shc/final.def"
 gds = "build/eco/pnr/shc/final.gds"
