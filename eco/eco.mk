@@ -15,7 +15,7 @@ ECO_BENCH_CHECKS_shc_lane := lock,design,bench
 
 .PHONY: eco-src eco-bench eco-bench-lane eco-bench-ci
 
-$(eval $(call stamp_rule,eco-src,$(ECO_PATCHES) $(ECO_BASE) eco/eco.mk,))
+$(eval $(call stamp_rule,eco-src,$(ECO_PATCHES) $(ECO_BASE),))
 $(ECO_SRC)/.applied: $(call stamp,eco-src)
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
@@ -70,7 +70,7 @@ ECO_NEW_RUNS := slip_sf16 slip_sf256 side_peak
 eco-on-1.0: $(ECO_SRC)/.applied
 	@rm -rf $(ECO_ON_10) build/signoff/shc_eco.on_1.0
 	@mkdir -p $(ECO_ON_10)
-	@cp -r $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/design.json $(ECO_ON_10)/
+	@cp -r $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/design.json $(ECO_ON_10)/
 	@cp -r rtl $(ECO_ON_10)/rtl
 	@$(PYTHON) eco/design_json.py $(ECO_ON_10)/design.json $(ECO_ON_10) $(ECO_DIR)/shc_on_1.0.json $(ECO_NEW_RUNS)
 	-$(SIGNOFF) run signoff/shc_eco.toml -D eco_design=shc_on_1.0 --only bench --out build/signoff/shc_eco.on_1.0 \

@@ -19,9 +19,9 @@ def main():
     if not os.path.exists(report):
         print(f"on 1.0: no report {report}")
         return 1
-    checks = {check["name"]: check for check in json.load(open(report))["checks"]}
+    checks = json.load(open(report))["checks"]
     bench = checks.get("bench")
-    if bench is None or bench.get("status") != "FAIL":
+    if bench is None or str(bench.get("status")).lower() != "fail":
         print(f"on 1.0: the bench check {'did not run' if bench is None else 'gave ' + str(bench.get('status'))}")
         return 1
     status = 0
