@@ -52,3 +52,35 @@ The patches are ``git diff`` output of a scratch tree that holds release
 1.0's ``rtl``, ``tb``, ``model``, ``tests``, ``designs`` and ``design.json``
 as its first commit, edited and, for the cases, regenerated there. In the
 patched copy the bench reads its cases from ``build/eco/src/tests/cases``.
+
+Running the ECO
+---------------
+
+The ECO starts from the released lane and top as they stand in
+``build/pnr``, which ``make layout`` builds, and writes everything under
+``build/eco``. The steps of the lane's layout ECO are in ``flow/eco``, and
+the record of its first run is *Functional ECO of the lane, release 1.1*
+in ``runs/``.
+
+=======================  =====================================================
+Target                   Result
+=======================  =====================================================
+``eco-synth``            the patched lane, synthesized with release 1.0's
+                         script, in ``build/eco/synth/shc_lane``
+``eco-layout``           the lane after the ECO in ``build/eco/pnr/shc_lane``,
+                         with ``reports/eco_changes.rpt``
+``eco-eq``               the patched RTL proved equal to both ECO netlists
+``eco-picture``          ``eco.png``, the changed region
+``eco-signoff-lane``     whole sign-off run of ``signoff/shc_lane_eco.toml``
+``eco-handoff``          the lane's hand-off set in ``build/eco/handoff``,
+                         from that run's extraction at each corner
+``eco-top-gds``          the released top's DEF streamed with the new lane
+``eco-signoff-top``      whole sign-off run of ``signoff/shc_eco.toml``
+``eco-top-same``         that run judged release 1.0's top netlist and DEF
+``eco-scan-flush``,      the project's own checks on the lane after the ECO
+``eco-xcheck``,
+``eco-antenna-strict``
+=======================  =====================================================
+
+The lane's sign-off comes before its hand-off, and the hand-off before the
+top's sign-off, which reads the new lane's views.

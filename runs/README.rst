@@ -424,6 +424,47 @@ the lanes.
      -
      -
      - `handoff_views.rst <handoff_views.rst>`_
+   * - E1
+     - ``shc_lane``
+     - release 1.1: functional ECO of the released lane, final files
+     - +0.928
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 386,017
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - R18
+     - ``shc_lane``
+     - release 1.1: whole sign-off run of E1, SIGNOFF FAIL on ``record``
+       alone
+     - +0.895
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 386,017
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - R19
+     - ``shc_lane``
+     - release 1.1: R18 again with ``--record``: SIGNOFF PASS, 30 checks
+     - +0.895
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 386,017
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - H3
+     - ``shc_lane``
+     - release 1.1: hand-off views of E1 from R19, each view checked
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco_lane.rst <eco_lane.rst>`_
 
 Notes on the rows:
 
@@ -456,3 +497,6 @@ Notes on the rows:
   change that times ``scan_out[0]`` on ``core_clk``.
 - H1 and H2 built no layout. Their figures are the hand-off checks' own and stand in
   its record.
+- E1's slack is the ECO flow's own final report, and its overflow is the
+  incremental global route's count of gcell edges over capacity. R18 and R19
+  are runs of the sign-off command on E1, with ``signoff/shc_lane_eco.toml``.

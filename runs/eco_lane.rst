@@ -1,0 +1,189 @@
+Functional ECO of the lane, release 1.1
+=======================================
+
+Run E1 is the lock detector's ECO (*Release 1.1: functional ECO of the lock
+detector*, plan items 4 and 5) on a copy of the released lane. It was made
+by ``make eco-layout`` on the patched netlist of ``make eco-synth`` and judged
+by two whole runs of ``signoff run signoff/shc_lane_eco.toml -j 4``: R18, and
+R19 with ``--record``.
+
+How the ECO was made
+--------------------
+
+The patched lane synthesizes with release 1.0's script to 19,282 cells, 788
+more than release 1.0, and every released register keeps its name. The 44
+new registers are ``pair_count[3:0]``, ``pair_acc[18:0]``,
+``single_acc[18:0]`` and ``weak_window`` in the tracker and ``lock_mode`` in
+``lane_cfg``.
+
+The router's netlist step (``tools/README.rst``) gives each register and
+port of the routed lane the signal of a target netlist, keeps the cells that
+still serve and brings the rest. On the synthesized netlist alone it turned
+all 3,067 scan flops back into plain flops, because that netlist has no scan.
+The target is therefore the synthesized netlist with the released chains
+stitched into it, read from the released database in shift order. With that
+target the step brought 886 cells (683 gates, 44 flops and buffers), removed
+28 and changed the nets of 55 pins of released cells. The sweep that follows
+found no gate without a load.
+
+The netlist step leaves new cells near their nets, not on legal sites, and
+far apart. Legalized from there, with the released cells locked, the
+coherence test's path from ``previous_i[12]`` to ``lose`` missed setup by
+10.45 ns on placement estimates and by 12.18 ns after routing. The new cells
+are now placed by global placement at the flow's density of 0.64, with
+every released cell locked, and then legalized. The same path then met setup
+by 0.30 ns before routing, with no repair.
+
+Each new flop becomes the scan flop of the same function and joins the
+nearest leaf of the built ``lane_clk`` tree with fewer than eight sinks, and
+the nearest scan enable net with fewer than eight loads. No clock buffer was
+added. The 44 flops went onto 31 leaves, at most three on one, and lie at
+most 68.4 um from the centre of their leaf.
+
+Only nets whose pins changed or whose cells moved lost their wires before
+the incremental global route, and the detailed router took those alone. One
+round of routed repair mended 13 fanout violations on the reset and
+``previous_i``, ``previous_q`` nets with 23 buffers and added 4 hold buffers.
+No antenna violation was found. Fill and the final files are release 1.0's
+own stages.
+
+Scan
+----
+
+The new flops are stitched, not left out of scan. Left out, the coherence
+test's 44 registers and about 700 gates would be neither set nor observed by
+the tester, and the floorplan's rule that every flop is a scan flop would be
+broken. The cost is one changed scan connection of a released flop in each
+of three chains. They are shared among the three ``lane_clk`` chains so that
+these stay near equal, and each share is placed behind the nearest chain flop
+whose output drives the next scan input directly:
+
+======  ====================================  ===============================  =====  ==========
+chain   behind                                ahead of                         new    flops now
+======  ====================================  ===============================  =====  ==========
+1       ``u_sample_capture.sample_count[11]``  ``u_tracker.steer[3]``           16     1,015
+2       ``u_tracker.steer_partial[6]``         ``u_derotator.phase_acc[10]``    15     1,015
+3       ``u_searcher.block_limit[1]``          ``u_searcher.peak_energy[21]``   13     1,013
+======  ====================================  ===============================  =====  ==========
+
+Chain 0 (``core_clk``, 68 flops) is unchanged. The scan ports are as they
+were. The tester's chain lengths change, and the scan flush
+(``make eco-scan-flush``) shifts every chain at its new length::
+
+   chain 1: scan_in[1] to scan_out[1], 1015 flops, 0 lockup latches
+   scan flops: 3111, on chains: 3111, off every chain: 0
+   scan flush: all 4 chains passed
+
+Results
+-------
+
+``build/eco/pnr/shc_lane/reports/eco_changes.rpt`` lists every change. The
+sign-off command's frozen check gives the same cell counts:
+
+================  ========
+figure            E1
+================  ========
+cells added       913
+cells removed     28
+cells resized     4
+cells moved       0
+nets rerouted     1,639
+================  ========
+
+The command counts 1,639 rerouted nets, the report 727 nets of release 1.0
+with new wires and 901 new nets. Of the resized cells two are reset
+buffers, made larger for fanout, and two became larger delay cells for hold.
+
+Figures of the whole runs, release 1.0 (R16) against R19:
+
+======================================  ===========  ===========
+figure                                  R16          R19
+======================================  ===========  ===========
+synthesized cells                       18,494       19,282
+registers                               3,067        3,111
+placed cells                            21,665       22,550
+cell area (um2)                         375,205      386,017
+utilization (%)                         69.7         70.9
+wire length (um)                        1,090,156    1,134,896
+setup, func, slow (ns)                  +0.895       +0.895
+setup, func, typ (ns)                   +1.330       +1.330
+setup, func, fast (ns)                  +1.574       +1.574
+hold, func, slow (ns)                   +0.195       +0.242
+hold, func, typ (ns)                    +0.097       +0.148
+hold, func, fast (ns)                   +0.033       +0.082
+setup, shift, slow (ns)                 +1.186       +1.157
+hold, shift, fast (ns)                  +0.033       +0.093
+port skew, ``lane_clk``, slow (ns)      0.064        0.078
+clock skew (ns)                         0.732        0.768
+power (mW)                              8.62         8.80
+IR drop (%)                             0.069        0.069
+router violations, DRC                  0, 0         0, 0
+======================================  ===========  ===========
+
+The worst setup path is release 1.0's and unchanged. Hold rose at every
+corner. The routed repair, which aims at a hold margin of 0.05 ns, added four
+hold buffers and made two cells delay cells, and the worst hold end moved
+from ``write_data[12]`` into the SRAM's ``A_DIN[12]`` (0.033 ns) to
+``rd_addr[7]`` into its ``B_ADDR[7]`` (0.082 ns).
+
+R18 passed 30 checks and failed ``record`` alone, since
+``runs/signoff.csv`` had no row for ``shc_lane_eco``::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for shc_lane_eco: run once with --record, and commit it
+
+R19, on the same files, wrote that row and ended ``SIGNOFF PASS
+shc_lane_eco: 30 passed; not applicable: rebuilt, levels, faults, record``
+(1,095 s). Its frozen check passed all six items, with the 44 new flops
+listed as the only changes to the clock tree, and its goals passed.
+
+Beside the command, eqcheck proved the patched RTL equal to the ECO's
+synthesized netlist and to its final netlist (``make eco-eq``, scan enable
+held at 0, scan outputs left out). The four-state reset check
+(``make eco-xcheck``) passed on the patched RTL and both netlists, the
+stricter antenna deck found 0 markers in the lane's GDS in 274 s, and the
+floorplan and scan check passed on the final database (57.7% utilization
+with the repair allowance, 4 chains over 3,111 flops).
+
+Run times
+---------
+
+=================================  ======
+step                               s
+=================================  ======
+synthesis (``eco-synth``)          3
+chains and target netlist          1
+new netlist, place, clock, scan    3
+detailed route                     5
+routed repair                      3
+fill and final files               2
+GDS, views and picture             40
+sign-off R19                       1,095
+=================================  ======
+
+Layout steps ran on four threads. ``make eco-layout`` from the patched
+source took 35 s the first time and gave the same final DEF, GDS and
+netlist, byte for byte, when it ran again.
+
+Picture
+-------
+
+``eco_lane_changes.png`` is written by ``make eco-picture``
+(``flow/eco/image.tcl``) from the final DEF of E1. It shows the tracker's
+region, 622 to 944 um by 4 to 177 um, with the new cells highlighted.
+
+.. image:: eco_lane_changes.png
+
+Weak points
+-----------
+
+- The coherence test's path into ``lose`` is long for one lane clock cycle.
+  Synthesis met it by 0.13 ns on its own estimate, and it depends on the new
+  cells being placed together, which global placement did here.
+- 22 new cells could not be placed near their nets, the farthest 126 um
+  away, because the tracker's rows are full around them.
+- The router reported an overflow of 123 after the incremental route of
+  1,084 nets, which detailed routing cleared.
+- ``make eco-handoff`` calls release 1.0's hand-off with the ECO's folders,
+  and make then warns that the ECO's rules replace the layout flow's rules
+  for the same files. The warnings change nothing.
