@@ -81,11 +81,11 @@ ECO_START_DIR := $(ECO_DIR)/start
 ECO_PNR_DIR := $(ECO_DIR)/pnr/shc_lane
 OPENROAD_GUI := openroad -no_splash -gui
 
+.PHONY: eco-synth eco-eq eco-layout eco-views eco-handoff eco-top-gds eco-picture eco-signoff-lane \
+  eco-signoff-top eco-scan-flush eco-antenna-strict eco-xcheck eco-top-same eco-flat-timing
+
 # synthesis of the patched lane, with the script and settings of release 1.0;
 # the file list of the copy is made relative to the project's root
-
-.PHONY: eco-synth eco-eq eco-layout eco-views eco-handoff eco-top-gds eco-picture eco-signoff-lane \
-  eco-signoff-top eco-scan-flush eco-antenna-strict eco-xcheck
 
 $(eval $(call stamp_rule,eco-synth-shc_lane,$(call stamp,eco-src) $(SYNTH_SCRIPT) constraints/shc_lane_func.sdc constraints/common.sdc $(kit_libs),$(SYNTH_VERSION)))
 $(ECO_LANE_SYNTH)/synth.v: $(call stamp,eco-synth-shc_lane) $(ECO_SRC)/.applied
@@ -237,3 +237,18 @@ eco-antenna-strict: $(ECO_PNR_DIR)/final.gds
 eco-xcheck: $(ECO_PNR_DIR)/final.v
 	$(MAKE) xcheck-shc_lane CHECKS_DIR=$(ECO_DIR)/checks \
 	  xcheck_views_shc_lane="rtl=$(ECO_LANE_SYNTH)/files.f synth=$(ECO_LANE_SYNTH)/synth.v final=$(ECO_PNR_DIR)/final.v"
+
+# the top's netlist and DEF that the ECO's run judged are those of release 1.0's run
+eco-top-same:
+	@$(PYTHON) scripts/eco_top_same.py build/signoff/shc/report.json build/signoff/shc_eco/report.json \
+	  $(PNR_DIR)/shc/final.def build/synth/shc/synth.v
+
+# flat timing of the released top with the lane after the ECO, each level on
+# its own sign-off run's parasitics at each corner
+eco_flat_env = LANE_STAGE=final LANE_NETLIST=$(ECO_PNR_DIR)/final.v LANE_SPEF=$(ECO_PNR_DIR)/final.spef \
+  LANE_SIGNOFF=build/signoff/shc_lane_eco TOP_STAGE=final TOP_NETLIST=$(PNR_DIR)/shc/final.v \
+  TOP_SPEF=$(PNR_DIR)/shc/final.spef TOP_SIGNOFF=build/signoff/shc_eco OUT_DIR=$(ECO_DIR)/checks/flat
+
+eco-flat-timing:
+	$(MAKE) flat-timing CHECKS_DIR=$(ECO_DIR)/checks FLAT_STAGE_shc_lane=final FLAT_STAGE_shc=final \
+	  flat_env="$(eco_flat_env)"

@@ -465,6 +465,28 @@ the lanes.
      -
      -
      - `eco_lane.rst <eco_lane.rst>`_
+   * - R20
+     - ``shc``
+     - release 1.1: whole sign-off run of the released top with E1's
+       views and GDS: SIGNOFF FAIL on ``frozen`` and ``goals``
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - R21
+     - ``shc``
+     - release 1.1: R20 again without ``[frozen]``, with ``--record``:
+       SIGNOFF PASS, 30 checks
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `eco_lane.rst <eco_lane.rst>`_
 
 Notes on the rows:
 
@@ -499,4 +521,5 @@ Notes on the rows:
   its record.
 - E1's slack is the ECO flow's own final report, and its overflow is the
   incremental global route's count of gcell edges over capacity. R18 and R19
-  are runs of the sign-off command on E1, with ``signoff/shc_lane_eco.toml``.
+  are runs of the sign-off command on E1, with ``signoff/shc_lane_eco.toml``,
+  and R20 and R21 on the released top with ``signoff/shc_eco.toml``.

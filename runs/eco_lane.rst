@@ -58,13 +58,13 @@ of three chains. They are shared among the three ``lane_clk`` chains so that
 these stay near equal, and each share is placed behind the nearest chain flop
 whose output drives the next scan input directly:
 
-======  ====================================  ===============================  =====  ==========
-chain   behind                                ahead of                         new    flops now
-======  ====================================  ===============================  =====  ==========
+======  =====================================  ===============================  =====  ==========
+chain   behind                                 ahead of                         new    flops now
+======  =====================================  ===============================  =====  ==========
 1       ``u_sample_capture.sample_count[11]``  ``u_tracker.steer[3]``           16     1,015
 2       ``u_tracker.steer_partial[6]``         ``u_derotator.phase_acc[10]``    15     1,015
 3       ``u_searcher.block_limit[1]``          ``u_searcher.peak_energy[21]``   13     1,013
-======  ====================================  ===============================  =====  ==========
+======  =====================================  ===============================  =====  ==========
 
 Chain 0 (``core_clk``, 68 flops) is unchanged. The scan ports are as they
 were. The tester's chain lengths change, and the scan flush
@@ -145,6 +145,55 @@ stricter antenna deck found 0 markers in the lane's GDS in 274 s, and the
 floorplan and scan check passed on the final database (57.7% utilization
 with the repair allowance, 4 chains over 3,111 flops).
 
+The top
+-------
+
+The top keeps release 1.0's netlist, DEF and placement. Its GDS is the
+released DEF streamed again with the new lane (``make eco-top-gds``), and its
+timing reads the new lane's hand-off views, written from R19's extraction at
+each corner (``make eco-handoff``, run H3, every view checked).
+
+The first whole run of ``signoff/shc_eco.toml`` (R20) had a ``[frozen]``
+table whose start was a copy of the released top DEF. It passed 29 checks,
+``levels`` among them, and failed two::
+
+   ERROR frozen       0 of 1 items passed, 58 s
+           error run: frozen.start is the final layout itself
+   ERROR goals        2 of 4 items passed, 0 s
+           error cells_added: this run measured no figure cells_added; ...
+
+The frozen check refuses a start with the same content as the final
+layout, also under another path, and the goals on its figures then have
+nothing to judge. Because the top's database is release 1.0's own file, the
+table was taken out of the configuration. ``make eco-top-same`` stands in
+for it: it holds the ECO's run to the netlist and DEF that release 1.0's
+run R17 judged, by their hashes in both records. R21, the run without the
+table, ended ``SIGNOFF PASS shc_eco: 30 passed; not applicable: frozen,
+rebuilt, faults, record`` (1,263 s), and ``make eco-top-same`` passed. Its
+``levels`` check found the lane's run R19 passing on the same GDS. The DRC
+deck checks the lane there as a black box, since R19 checked its inside.
+
+R21 gave the same slack as R17, +1.024 ns setup and +0.032 ns hold, as the
+top's own paths are unchanged, and 52.26 mW against 51.54 mW of power.
+
+Flat timing of the top with its four new lanes (``make eco-flat-timing``),
+on each level's sign-off parasitics at the slow and fast corners, found no
+miss in either mode. Every Gray bus passes, the worst at 0.689 ns with a
+spread of 0.148 ns at the slow corner. Against release 1.0's flat run:
+
+==========================  ===========  ==========
+flat worst slack (ns)       release 1.0  ECO
+==========================  ===========  ==========
+``core_clk`` setup, slow    +0.901       +0.901
+``core_clk`` hold, fast     +0.032       +0.032
+``laneN_clk`` setup, slow   +1.498       +1.063
+``laneN_clk`` hold, fast    +0.033       +0.093
+``scan_clk`` hold, fast     +0.024       +0.023
+==========================  ===========  ==========
+
+The lane clocks lost 0.435 ns of setup slack to the coherence test's path
+into ``lose``, which is now their worst path.
+
 Run times
 ---------
 
@@ -157,8 +206,11 @@ new netlist, place, clock, scan    3
 detailed route                     5
 routed repair                      3
 fill and final files               2
-GDS, views and picture             40
+lane views, picture and top GDS    61
 sign-off R19                       1,095
+hand-off H3                        18
+sign-off R21 of the top            1,263
+flat timing, both modes            36
 =================================  ======
 
 Layout steps ran on four threads. ``make eco-layout`` from the patched
