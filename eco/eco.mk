@@ -221,10 +221,10 @@ $(ECO_TOP_DIR)/final.gds: $(call pnr_stamp,eco-shc-gds)
 eco-top-gds: $(ECO_TOP_DIR)/final.gds $(ECO_START_DIR)/shc.def $(ECO_START_DIR)/shc.v
 
 # whole sign-off runs of both levels after the ECO, the lane first
-eco-signoff-lane: eco-synth eco-layout
+eco-signoff-lane: eco-src eco-synth eco-layout
 	$(SIGNOFF) run signoff/shc_lane_eco.toml -j $(SIGNOFF_JOBS)
 
-eco-signoff-top: eco-top-gds
+eco-signoff-top: eco-src eco-top-gds
 	$(SIGNOFF) run signoff/shc_eco.toml -j $(SIGNOFF_JOBS)
 
 # the project's own checks on the lane after the ECO

@@ -32,10 +32,8 @@ synth = "build/synth/shc/synth.v"
 def = "build/pnr/shc/final.def"
 gds = "build/eco/pnr/shc/final.gds"
 
-# No [frozen] table: the top's netlist and DEF are release 1.0's files
-# themselves, and the frozen check refuses a start that equals the final
-# layout. make eco-top-same holds this run to the netlist and DEF that
-# release 1.0's own run judged.
+# make eco-top-same holds this run to the netlist and DEF that release
+# 1.0's own run judged, placement included.
 
 [[mode]]
 name = "func"

@@ -1,7 +1,18 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index cde60ec..500998a 100644
+index cde60ec..8a592ec 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
+@@ -5,8 +5,8 @@ import zlib
+ 
+ import numpy as np
+ 
+-from shc_model import (SLOT_SAMPLES, LaneConfig, LaneResult, Order, TopConfig, channel_signs, combine,
+-                       run_lane, search_energies)
++from shc_model import (COHERENCE_DEN, COHERENCE_NUM, SLOT_CHIPS, SLOT_SAMPLES, LaneConfig, LaneResult,
++                       Order, TopConfig, channel_signs, combine, run_lane, search_energies)
+ from transmitter import SAMPLE_LIMIT, Branch, Transmitter
+ 
+ HERE = os.path.dirname(os.path.abspath(__file__))
 @@ -29,6 +29,13 @@ STEER_MARGIN = 200
  # lines from a fanned-out START to the loss of lock that it must meet between its check and its write
  FANOUT_LEAD = 22
@@ -16,7 +27,19 @@ index cde60ec..500998a 100644
  # steered front end: 2^-30 of the frequency a steering LSB, the word taken after 256 lane cycles,
  # followed within 2^18 LSB of steer_base, and an LO at 25 times the sample clock from the same reference
  STEER_SCALE_LOG2 = 30
-@@ -85,6 +92,7 @@ class Case:
+@@ -39,6 +46,11 @@ STEER_LOOP = dict(LANE_CONFIG, code_shift=2, freq_shift=4)
+ LOOP_SLOTS = 20
+ SETTLE_SLOTS = 8
+ 
++# window_edge: the first window after the start lies at most this far above 7/8 (8 * A - 7 * B), so that
++# a sum B larger by 2 makes it weak, with a lock threshold below every pilot's magnitude
++EDGE_MARGIN_MAX = 6
++EDGE_THRESHOLD = 16
++
+ 
+ def lane_search_phases():
+     # the lane's default, so the acquire run follows the RTL's setting
+@@ -85,6 +97,7 @@ class Case:
          self.offsets = {lane: first_line + delays[lane] - SLOT_SAMPLES * first_slot
                          for lane in self.lanes}
          self.fade = {}
@@ -24,7 +47,7 @@ index cde60ec..500998a 100644
          self.params = {}
          self.loose = []
          self.events = 0
-@@ -135,16 +143,16 @@ class Case:
+@@ -135,16 +148,16 @@ class Case:
  
      # signal
  
@@ -50,7 +73,7 @@ index cde60ec..500998a 100644
  
      def generate_samples(self):
          transmitter = Transmitter(self.seed, self.order_at, data_gain=self.data_gain)
-@@ -152,6 +160,14 @@ class Case:
+@@ -152,6 +165,14 @@ class Case:
          self.sample_data = {lane: branches[lane].samples(transmitter, self.samples)
                              for lane in self.lanes}
  
@@ -65,7 +88,7 @@ index cde60ec..500998a 100644
      def run_lanes(self):
          """Each lane from its start, after any earlier runs that a disable ended."""
          self.results = {}
-@@ -417,16 +433,24 @@ def event_bit(lane, cause):
+@@ -417,16 +438,24 @@ def event_bit(lane, cause):
  
  # runs
  
@@ -91,7 +114,7 @@ index cde60ec..500998a 100644
      case.expect(membership, first, last)
      limit = case.end_line(end_lane, last) - STEER_MARGIN
      case.steer_limits = {lane: limit for lane in case.results}
-@@ -590,8 +614,10 @@ def run_reset_core():
+@@ -590,8 +619,10 @@ def run_reset_core():
      membership += [(lane, (restart, 0), (restart + 1, 0)) for lane in taken]
      membership.append((3, (join, 0), None))
  
@@ -104,7 +127,95 @@ index cde60ec..500998a 100644
  
      def rerun_lane3(case):
          slot_line = lambda slot: case.slot_line(3, slot)
-@@ -892,9 +918,170 @@ def run_join_long():
+@@ -866,6 +897,87 @@ def run_steer_loop():
+     return case
+ 
+ 
++class EdgeCase(Case):
++    """Noise-free pilot alone, with the pilot symbols of each lane's start slot scaled and turned."""
++
++    def __init__(self, *args, **kwargs):
++        super().__init__(*args, **kwargs)
++        self.factors = {}
++
++    def branch(self, lane, delay=0):
++        branch = super().branch(lane, delay)
++        if lane in self.factors:
++            branch.factors = {self.starts[lane]: self.factors[lane]}
++        return branch
++
++
++def edge_factors(angle, scale):
++    """Pilots 0 to 16 alternate between 0 and angle, pilot 0 scaled (the first window), 17 to 48 between
++    0 and pi (two weak windows), and the rest are not turned (strong windows)."""
++    turns = np.zeros(SLOT_CHIPS // 16)
++    turns[1:17:2] = angle
++    turns[17:49:2] = np.pi
++    factors = np.exp(1j * turns)
++    factors[0] *= scale
++    return factors
++
++
++def edge_margin(case, lane, angle, scale=1.0):
++    """8 * A - 7 * B of the lane's first window after its start."""
++    case.factors[lane] = edge_factors(angle, scale)
++    transmitter = Transmitter(case.seed, case.order_at, data_gain=case.data_gain)
++    start = case.starts[lane]
++    lines = case.slot_line(lane, start + 1) + 2
++    samples_i, samples_q = case.branch(lane).samples(transmitter, lines)
++    result = run_lane(samples_i, samples_q, lambda slot: case.slot_line(lane, slot), start, case.order_at,
++                      case.lane_config(lane), lines)
++    pair_sum, single_sum, _ = result.windows[0]
++    return COHERENCE_DEN * pair_sum - COHERENCE_NUM * single_sum
++
++
++def edge_setting(case, lane):
++    """A turn that brings the first window near 7/8, then a scale of pilot 0 that leaves it at most
++    EDGE_MARGIN_MAX above."""
++    low, high = np.radians(15.0), np.radians(85.0)
++    if not edge_margin(case, lane, low) > 0 > edge_margin(case, lane, high):
++        raise RuntimeError(f"window_edge: lane {lane} has no tie between the bracketing turns")
++    for _ in range(40):
++        middle = (low + high) / 2.0
++        if edge_margin(case, lane, middle) > 0:
++            low = middle
++        else:
++            high = middle
++    for step in range(400):
++        scale = 1.0 - 0.001 * step
++        margin = edge_margin(case, lane, low, scale)
++        if 0 <= margin <= EDGE_MARGIN_MAX:
++            return low, scale, margin
++    raise RuntimeError(f"window_edge: lane {lane} first window never within {EDGE_MARGIN_MAX} of 7/8")
++
++
++def run_window_edge():
++    case = EdgeCase("window_edge", first_slot=60, first_line=1100, delays=[0, 40, 96, 150],
++                    order=Order.pack({0: 16}), codes=0, noise=0.0)
++    case.lane_settings["lock_threshold"] = EDGE_THRESHOLD
++    start_after, start = simple_start(case)
++    for lane in case.lanes:
++        angle, scale, margin = edge_setting(case, lane)
++        case.factors[lane] = edge_factors(angle, scale)
++        case.notes.append(f"lane {lane}: turn {np.degrees(angle):.4f} degrees, pilot 0 scaled by {scale:.3f}, "
++                          f"8*A - 7*B = {margin} in the first window")
++
++    last = start + 2
++    membership = [(lane, (start, 0), None) for lane in case.lanes]
++    finish(case, membership, start, last, case.lagging_lane())
++    for lane in case.lanes:
++        result = case.results[lane]
++        weak = [window[2] for window in result.windows[:4]]
++        if result.lock_lost is not None or weak != [False, True, True, False]:
++            raise RuntimeError(f"window_edge: lane {lane} windows {result.windows[:4]}, lock lost {result.lock_lost}")
++    case.common_params(0xF, start, start_after)
++    return case
++
++
+ def run_join_long():
+     # channel 0 alone at SF 256, so that eight pilots a slot keep the steering words of 262 slots
+     # within the bench's table
+@@ -892,9 +1004,170 @@ def run_join_long():
      return case
  
  
@@ -272,7 +383,7 @@ index cde60ec..500998a 100644
  RUNS = [run_workload, run_ppm_delay, run_acquire, run_config, run_reset_core, run_reset_lane,
          run_reset_min, run_backpressure, run_reconfig, run_join, run_fade, run_steer_loop,
 -        run_join_long]
-+        run_slip_sf16, run_slip_sf256, run_side_peak, run_join_long]
++        run_slip_sf16, run_slip_sf256, run_side_peak, run_window_edge, run_join_long]
  
  
  def main():
@@ -877,3 +988,41 @@ index bed8e9c..b6b024d 100644
                  lost_at_chip = last_chip
                  result.lock_lost = (slot, last_chip, line)
                  break
+diff --git a/model/transmitter.py b/model/transmitter.py
+index 08e087c..64b38b8 100644
+--- a/model/transmitter.py
++++ b/model/transmitter.py
+@@ -55,11 +55,13 @@ class Branch:
+     Slot t begins at line offset + 4096 * t. The carrier rotates by
+     frequency cycles a sample and has phase radians at phase_line.
+     timing is the sampling offset in chips (0 puts the even samples on the
+-    chip centres and the odd ones halfway between two chips).
++    chip centres and the odd ones halfway between two chips). factors maps a
++    slot to one complex factor for each of its symbols, by which that
++    symbol's chips are scaled and turned.
+     """
+ 
+     def __init__(self, offset, gain, frequency, phase, phase_line, noise, seed,
+-                 timing=0.0, fade_slot=None):
++                 timing=0.0, fade_slot=None, factors=None):
+         self.offset = offset
+         self.gain = gain
+         self.frequency = frequency
+@@ -69,6 +71,7 @@ class Branch:
+         self.seed = seed
+         self.timing = timing
+         self.fade_slot = fade_slot
++        self.factors = factors or {}
+ 
+     def slot_line(self, slot):
+         return self.offset + SLOT_SAMPLES * slot
+@@ -85,6 +88,9 @@ class Branch:
+             chips = transmitter.slot_chips(slot)
+             if self.fade_slot is not None and slot >= self.fade_slot:
+                 chips = np.zeros_like(chips)
++            if slot in self.factors:
++                factors = self.factors[slot]
++                chips = chips * np.repeat(factors, SLOT_CHIPS // len(factors))
+             pieces.append(chips)
+         chips = np.concatenate(pieces)
+         local = chip_index - first_slot * SLOT_CHIPS

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index d0f7b87..e167336 100644
+index d0f7b87..951cc9e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -117,6 +117,48 @@ end of its 20 slots, that overflowed, or whose front end took a steering
@@ -34,8 +34,8 @@ index d0f7b87..e167336 100644
 +Runs of several cases
 +---------------------
 +
-+``+test=lock_loss`` runs the cases ``fade``, ``slip_sf16``, ``slip_sf256``
-+and ``side_peak`` in this order in one simulation, and each of them can still
++``+test=lock_loss`` runs the cases ``fade``, ``slip_sf16``, ``slip_sf256``,
++``side_peak`` and ``window_edge`` in this order in one simulation, and each of them can still
 +run alone with its own ``+test``. Before each case after the first, the bench
 +asserts every reset pin, stops the lane clocks and waits for a falling core
 +clock edge. It then loads the case's parameters and files into the lane
@@ -89,12 +89,12 @@ index d0f7b87..e167336 100644
         tag with no branch active, and combining stops after the fourth. Each
         of the four slots must stream and end with ``tlast``
 +   * - ``lock_loss``
-+     - the cases ``fade``, ``slip_sf16``, ``slip_sf256`` and ``side_peak``
-+       below, one after the other (*Runs of several cases*)
++     - the cases ``fade``, ``slip_sf16``, ``slip_sf256``, ``side_peak`` and
++       ``window_edge`` below, one after the other (*Runs of several cases*)
     * - ``fade``
       - loss of lock of the lagging branch under 1,000 symbols of delay, then
         a reset of the next lagging branch, with the ``EVENTS`` causes, the
-@@ -254,9 +305,29 @@ Runs
+@@ -254,9 +305,34 @@ Runs
         (*Steered front end*), 20 slots combined, residual clock error and
         code phase error within their bounds, every lane locked, no overflow
         bit, ``EVENTS`` 0
@@ -118,6 +118,11 @@ index d0f7b87..e167336 100644
 +       is loose, and the later slots hold lanes 1 to 3 as the model gives
 +       them. Lane 0's steering words depend on the peak found and are not
 +       compared
++   * - ``window_edge``
++     - every lane's first coherence window after its start lies a few LSB
++       above 7/8 and the next two are weak, so every lane must keep lock,
++       with the stream and the steering words equal to the model's; a sum
++       ``B`` larger by 2 in that window gives three weak windows in a row
  
  Every run but ``steer_loop`` compares the steering words of each started
 -lane. Every run also reads
@@ -125,6 +130,110 @@ index d0f7b87..e167336 100644
  ``EVENTS`` after its last event and stream word (and clears it with a write
  where it is not 0), and reads and prints every lane's overflow bit. It then
  goes on past the end of the lane files, where the samples are 0, until
+@@ -316,10 +392,10 @@ unknown values.
+ Run times
+ ---------
+ 
+-The runs were built and run by the sign-off command's bench check in the
+-seventh run of *Bench, mutants and coverage on the RTL* (``signoff run
+-signoff/shc.toml --only lock,design,bench,mutants,coverage``, four jobs), on
+-the RTL of this revision. The simulated time is the time at the verdict.
++The runs were built and run by the sign-off command's bench check
++(``signoff run signoff/shc.toml --only lock,design,bench``, four jobs) on
++the RTL of this revision. The simulated time is the time at the verdict, and
++for ``lock_loss`` the sum over its cases.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -331,58 +407,58 @@ the RTL of this revision. The simulated time is the time at the verdict.
+      - result
+    * - ``workload``
+      - 710 us
+-     - 0.6 s
++     - 1.1 s
+      - pass, 7.680 Msym/s
+    * - ``ppm_delay``
+-     - 639 us
+-     - 0.6 s
+-     - pass, largest fill difference 1,003 words
++     - 640 us
++     - 0.9 s
++     - pass
+    * - ``acquire``
+      - 893 us
+-     - 0.9 s
++     - 1.1 s
+      - pass
+    * - ``config``
+      - 435 us
+-     - 0.4 s
++     - 0.5 s
+      - pass
+    * - ``reset_core``
+      - 777 us
+-     - 0.7 s
++     - 1.0 s
+      - pass
+    * - ``reset_lane``
+      - 639 us
+-     - 0.6 s
++     - 0.8 s
+      - pass
+    * - ``reset_min``
+      - 567 us
+-     - 0.5 s
++     - 0.8 s
+      - pass
+    * - ``backpressure``
+      - 775 us
+-     - 0.7 s
++     - 1.0 s
+      - pass
+    * - ``reconfig``
+      - 666 us
+-     - 0.6 s
++     - 0.8 s
+      - pass
+    * - ``join``
+      - 1,236 us
+-     - 1.1 s
++     - 1.6 s
+      - pass, with the late joins
+-   * - ``fade``
+-     - 645 us
+-     - 0.6 s
+-     - pass
++   * - ``lock_loss``
++     - 4,700 us
++     - 4.8 s
++     - pass in all five cases: ``fade`` 645 us, ``slip_sf16`` 576 us, ``slip_sf256`` 2,241 us, ``side_peak`` 729 us and ``window_edge`` 509 us
+    * - ``steer_loop``
+      - 1,780 us
+-     - 1.8 s
++     - 2.5 s
+      - pass, figures in ``runs/steer_loop.rst``
+ 
+-All twelve runs take 9.0 s of simulation together in the top's check,
++All twelve runs take 16.8 s of simulation together in the top's check,
+ inside the bench's budget of 20 s in ``design.json`` and the 40 s that the
+-bench may use. The late joins add 592 us of simulated time to ``join``,
+-about 0.5 s, of which 201 us are the wait for lane 3, the lane that trails
+-the combining point.
++bench may use. The late joins add 592 us of simulated time to ``join``, of
++which 201 us are the wait for lane 3, the lane that trails the combining
++point.
+ 
+ Start states
+ ------------
+@@ -399,3 +475,8 @@ random starts of seeds 1 to 3, from all ones and from all zeros, and
+ four-state simulator from unknown values, with the kit's cell and SRAM
+ models. ``join`` was run again from these starts once its late joins were
+ added, and again once lane 3 trailed the combining point in them.
++``lock_loss``, ``config``, ``reset_min`` and ``reset_core`` were run again
++from the random starts of seeds 1 to 3, from all ones and from all zeros
++once ``lock_loss`` took its five cases and the ``lock_mode`` checks were
++added, and passed. They have not been run in the four-state simulator since
++then.
 diff --git a/tb/case_params.sv b/tb/case_params.sv
 index ff671c6..8e9b441 100644
 --- a/tb/case_params.sv
@@ -257,7 +366,7 @@ index 6e15c7a..0704d83 100644
      return phase < window || period - phase < window;
    endfunction
 diff --git a/tb/shc_tb.sv b/tb/shc_tb.sv
-index f3064e2..f2e85d6 100644
+index f3064e2..7af33c0 100644
 --- a/tb/shc_tb.sv
 +++ b/tb/shc_tb.sv
 @@ -45,6 +45,11 @@ module shc_tb;
@@ -752,12 +861,12 @@ index f3064e2..f2e85d6 100644
        $display("reset checks done at line %0d of %0d", line_now(), key("own_lines"));
    endtask
  
-+  // lock_loss runs the cases of a lane that loses lock one after the other, each as it runs alone
++  // lock_loss runs the lock detector's cases one after the other, each as it runs alone
    initial begin : main
 +    if (!$value$plusargs("test=%s", bench_run))
 +      bench_run = "workload";
 +    if (bench_run == "lock_loss")
-+      case_names = '{"fade", "slip_sf16", "slip_sf256", "side_peak"};
++      case_names = '{"fade", "slip_sf16", "slip_sf256", "side_peak", "window_edge"};
 +    else
 +      case_names = '{bench_run};
 +    foreach (case_names[k]) begin
