@@ -137,7 +137,7 @@ shc_lane_eco: 30 passed; not applicable: rebuilt, levels, faults, record``
 (1,095 s). Its frozen check passed all six items, with the 44 new flops
 listed as the only changes to the clock tree, and its goals passed.
 
-Beside the command, eqcheck proved the patched RTL equal to the ECO's
+Beside the command, the equivalence checker proved the patched RTL equal to the ECO's
 synthesized netlist and to its final netlist (``make eco-eq``, scan enable
 held at 0, scan outputs left out). The four-state reset check
 (``make eco-xcheck``) passed on the patched RTL and both netlists, the
