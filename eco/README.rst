@@ -80,6 +80,17 @@ Target                   Result
 ``eco-scan-flush``,      the project's own checks on the lane after the ECO
 ``eco-xcheck``,
 ``eco-antenna-strict``
+``eco-checks``           every own check of ``make checks`` on the ECO'd
+                         lane with release 1.0's top, through the mirror
+                         ``build/eco/pnr`` (``eco/checks.mk``)
+``eco-signoff``          the lane's run, its hand-off, the top's run and
+                         ``eco-checks``, in that order (what ``make signoff``
+                         runs after rebuilding release 1.0)
+``eco-bench-ci``         lock, design and bench of both ECO configurations
+                         (in CI)
+``eco-on-1.0``           the runs of a lane off the code on release 1.0's
+                         RTL, which must fail
+``eco-lock-table``       ``doc/lock_table.rst`` from the patched model
 =======================  =====================================================
 
 The lane's sign-off comes before its hand-off, and the hand-off before the
