@@ -45,13 +45,13 @@ shc_lane_eco,bench_combined_msym_s,7.68
 shc_lane_eco,cell_area_um2,386017
 shc_lane_eco,core_area_um2,970087
 shc_lane_eco,die_area_um2,991316
-shc_lane_eco,excepted_endpoints,4496
+shc_lane_eco,excepted_endpoints,4498
 shc_lane_eco,exceptions,17
 shc_lane_eco,hold_slack_ns,0.081883
 shc_lane_eco,max_delays_ns,6
 shc_lane_eco,period_ns,8.695
 shc_lane_eco,power_mw,8.80031
-shc_lane_eco,setup_slack_ns,0.894802
+shc_lane_eco,setup_slack_ns,0.449324
 shc_lane_eco,synth_cells,19282
-shc_lane_eco,timed_endpoints,17149
+shc_lane_eco,timed_endpoints,17155
 shc_lane_eco,wire_length_um,1.1349e+06
