@@ -245,8 +245,10 @@ covers each; the figures of the model are in *Lock detector figures*.
      - The 19-bit sums hold 16 pairs of full-scale values (``A``, ``B``
        at most 2^18); the mutant check draws from the new logic and its
        survivors get tests.
-     - the mutant check of the ECO configuration (figures in the run
-       record)
+     - ``window_edge`` in ``lock_loss`` (a first window a few LSB above
+       7/8, which a sum one bit too large turns weak); the mutant check of
+       the ECO configurations (top 28 of 30 and 17 of 20, lane 28 of 30 and
+       19 of 20); the other edges are open
    * - ER-7
      - Order changes in mid-window are untested.
      - minor

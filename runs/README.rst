@@ -488,6 +488,87 @@ the lanes.
      - 313,294
      - `eco_lane.rst <eco_lane.rst>`_
 
+   * - C2
+     - both
+     - release 1.1: clean checkout of 3ebd34c, ``make signoff``: release 1.0 rebuilt, the ECO (E2) and the lane's whole run, SIGNOFF FAIL on ``record`` alone (row of E1)
+     - +0.449
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 386,161
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - E2
+     - ``shc_lane``
+     - release 1.1: functional ECO of the released lane on the final patches, in C2
+     - +0.449
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 386,161
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - C3
+     - both
+     - release 1.1: ``make eco-signoff`` in C2's checkout after the lane's record row was renewed (f5a0383): R22, H4, R24 and the own checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - R22
+     - ``shc_lane``
+     - release 1.1: whole sign-off run of E2: SIGNOFF PASS, 31 checks
+     - +0.449
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 386,161
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - R23
+     - ``shc_lane``
+     - release 1.1: ``--release`` run of E2: SIGNOFF PASS, 31 checks
+     - +0.449
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 386,161
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - H4
+     - ``shc_lane``
+     - release 1.1: hand-off views of E2 from R22
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - R24
+     - ``shc``
+     - release 1.1: whole sign-off run of the released top with E2's GDS and views: SIGNOFF PASS, 32 checks
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - R25
+     - ``shc``
+     - release 1.1: ``--release`` run of the same: SIGNOFF PASS, 32 checks
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `eco_lane.rst <eco_lane.rst>`_
+
 Notes on the rows:
 
 - The P1 rows time the design with ideal clocks, before the clock tree and

@@ -1,6 +1,12 @@
 Functional ECO of the lane, release 1.1
 =======================================
 
+The runs E1 and R18 to R21 below were made on an earlier form of the patch,
+whose coherence test lost lock at the second weak window and which had 44
+new flops (``weak_window``, one bit). The patch of release 1.1 counts three
+weak windows (``weak_windows[1:0]``, 45 new flops); its layout ECO (E2) and
+sign-off runs (C2, C3, R22 to R25) are in *Release 1.1 runs* at the end.
+
 Run E1 is the lock detector's ECO (*Release 1.1: functional ECO of the lock
 detector*, plan items 4 and 5) on a copy of the released lane. It was made
 by ``make eco-layout`` on the patched netlist of ``make eco-synth`` and judged
@@ -239,3 +245,73 @@ Weak points
 - ``make eco-handoff`` calls release 1.0's hand-off with the ECO's folders,
   and make then warns that the ECO's rules replace the layout flow's rules
   for the same files. The warnings change nothing.
+
+Release 1.1 runs
+----------------
+
+E2 is ``make eco-layout`` on the final patches, in the clean checkout C2 of
+3ebd34c (``make signoff``: release 1.0 rebuilt from the committed files,
+then the ECO). Its report, ``reports/eco_changes.rpt``, and the sign-off
+command's frozen check agree:
+
+================  ========
+figure            E2
+================  ========
+cells added       923
+cells removed     26
+cells resized     5
+cells moved       1
+nets rerouted     1,617
+new flops         45
+================  ========
+
+The moved cell is ``rebuffer3709``, which the routed repair resized from
+``sg13g2_buf_1`` to ``sg13g2_buf_2`` and the legalizer then moved by one row
+(7.56 um); the lane's goal on moved cells allows 5 such cells. The 45 new
+flops hang on leaves of the built ``lane_clk`` tree and are stitched into
+the three ``lane_clk`` chains as in E1 (``weak_windows[0]`` and
+``weak_windows[1]`` on chain 1), and the command's frozen check lists them
+as the only changes to the clock tree.
+
+C2's whole run of the lane passed 30 checks and failed ``record`` alone::
+
+   FAIL  record       14 of 16 items passed, 0 s
+           fail excepted_endpoints: 4498, recorded as 4496 (within 0.02)
+           fail setup_slack_ns: 0.44932, recorded as 0.8948 (within 0.174)
+
+The row held E1's figures. With three weak windows the coherence test's
+path into ``lose`` is the lane's worst setup path, +0.449 ns at the slow
+corner (E1 had +0.895 ns, release 1.0's own worst path). ``signoff run
+signoff/shc_lane_eco.toml --only slack,constrained,exceptions --record`` on
+that build renewed the row (commit f5a0383), and ``make eco-signoff`` in the
+same checkout (C3) then ran the lane's whole run (R22), its hand-off, the
+top's whole run (R24) and the own checks. The release runs R23 (lane) and
+R25 (top) used the same databases.
+
+Lane, R22 (whole) and R23 (release), both SIGNOFF PASS with 31 checks:
+
+======================================  ===========  ===========
+figure                                  release 1.0  R22
+======================================  ===========  ===========
+synthesized cells                       18,494       19,301
+placed cells                            21,665       22,562
+cell area (um2)                         375,205      386,161
+setup, worst (ns)                       +0.895       +0.449
+hold, worst (ns)                        +0.033       +0.082
+power (mW)                              8.62         8.81
+IR drop (%)                             0.069        0.069
+mutants, all / control                  28 / 20      28 / 19
+coverage, lines / branches (%)          99.1 / 98.3  99.1 / 98.3
+======================================  ===========  ===========
+
+R23, the release run, gave the same slack, power and goals, mutants 28 of
+30 and 19 of 20 (release 1.0's release run also had 19 of 20, since a
+release does not count the lane's own bench), in 1,101 s.
+
+Top, R24 (whole) and R25 (release), both SIGNOFF PASS with 32 checks: the
+top's own slack is release 1.0's (+1.024 ns setup, +0.032 ns hold), static
+IR drop 0.137%, power 52.28 mW (release 1.0: 51.53 mW, with the lanes at
+8.81 mW against 8.62 mW), mutants 28 of 30 and 17 of 20, coverage 98.7% of
+lines and 97.3% of branches. The frozen check, against a copy of release
+1.0's netlist, found no cell added, removed or resized. Its ``levels`` check
+accepted R22. R25 took 1,119 s beside R24.
