@@ -315,3 +315,35 @@ IR drop 0.137%, power 52.28 mW (release 1.0: 51.53 mW, with the lanes at
 lines and 97.3% of branches. The frozen check, against a copy of release
 1.0's netlist, found no cell added, removed or resized. Its ``levels`` check
 accepted R22. R25 took 1,119 s beside R24.
+
+Own checks, C3 (``make eco-checks``: ``make checks`` on the mirror
+``build/eco/pnr``, the new lane with release 1.0's top, each corner's
+sign-off parasitics of R22 and R24):
+
+- four-state reset check: PASS on the RTL, synthesized and final netlists
+  of both levels (the patched RTL);
+- scan flush: all 4 chains of the lane (3,112 scan flops, every one on a
+  chain) and all 20 of the top (14,926) passed;
+- flat timing, func and shift: 0 misses; worst setup of each lane clock
+  +0.449 ns at the slow corner (the new path), ``core_clk`` +0.901 ns; hold
+  +0.032 ns (``core_clk``, fast) and +0.023 ns (``scan_clk``, fast), as in
+  release 1.0;
+- Gray buses: all eight pass at both corners, worst delay 0.689 ns and
+  spread 0.148 ns, as in release 1.0;
+- stricter antenna deck: 0 markers on the lane and on the top;
+- ppm_delay on the patched RTL and on the routed top with four new lanes:
+  both pass with 1,665 stream words, 3 slots, largest fill difference
+  1,003 words and no overflow, as in release 1.0.
+
+``make eco-signoff`` (C3) ended with exit 0 after 3,521 s. ``make
+eco-top-same`` then found that R24 judged the top's DEF and netlist with
+the content that release 1.0's own run had judged.
+
+Hand-off views of the lane (H4, ``make eco-handoff``) against release 1.0's
+(H2), by sha256: ``shc_lane.lef`` and ``shc_lane_shift.sdc`` are unchanged
+(pins, obstructions and shift constraints stay); ``shc_lane.gds``, both
+netlists and the three SPEF files changed with the new cells and nets; the
+three Liberty files changed in their timing arcs by a few ps; and
+``shc_lane_func.sdc`` changed only in the register whose clock pin it names
+as the reference of the port budgets. The top's own views were not built
+again with ``make handoff`` for release 1.1 (open).
