@@ -65,7 +65,7 @@ eco-lock-table: $(ECO_SRC)/.applied
 # copy with rtl/ as release 1.0 has it, whose bench must fail each run. The
 # record of what they print is runs/eco_lock_detector.rst.
 ECO_ON_10 := $(ECO_DIR)/on_1.0
-ECO_NEW_RUNS := slip_sf16 slip_sf256 side_peak
+ECO_NEW_RUNS := slip_sf16 slip_sf256 slip_clean slip_order side_peak
 .PHONY: eco-on-1.0
 eco-on-1.0: $(ECO_SRC)/.applied
 	@rm -rf $(ECO_ON_10) build/signoff/shc_eco.on_1.0

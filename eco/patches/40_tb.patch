@@ -1,15 +1,15 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index d0f7b87..951cc9e 100644
+index d0f7b87..bea4932 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -117,6 +117,48 @@ end of its 20 slots, that overflowed, or whose front end took a steering
+@@ -117,6 +117,50 @@ end of its 20 slots, that overflowed, or whose front end took a steering
  word with an unknown bit. The stream is compared in tags and
  lengths only, and no steering file exists.
  
 +Lanes off the code
 +------------------
 +
-+In ``slip_sf16``, ``slip_sf256`` and ``side_peak`` one lane tracks off the
++In ``slip_sf16``, ``slip_sf256``, ``slip_clean``, ``slip_order`` and ``side_peak`` one lane tracks off the
 +code and must lose lock within 192 pilots of its first pilot off the code.
 +The bench reads that lane's ``STATUS`` from one pilot before the end of that
 +pilot, with 16 core cycles between reads, until the lane reads unlocked. It
@@ -17,7 +17,9 @@ index d0f7b87..951cc9e 100644
 +at or after the bound line still shows the lane locked, or when the lane is
 +unlocked before its first pilot off the code has ended. The bound line is
 +the end of the 192nd pilot from the first one off the code, counting that
-+one, plus 32 lines for the decision to reach ``STATUS``. After the loss the
++one, plus 32 lines for the decision to reach ``STATUS``; where the case
++gives ``loss0_bound_line`` (``slip_order``, whose pilots change length at
++the order change), that line plus 32. After the loss the
 +lane must read unlocked, stopped and without a valid tag, the top's
 +``STATUS`` must show its branch neither active nor joining within 50 reads,
 +and every lane of ``keep_mask`` must read locked, started and with a valid
@@ -35,7 +37,7 @@ index d0f7b87..951cc9e 100644
 +---------------------
 +
 +``+test=lock_loss`` runs the cases ``fade``, ``slip_sf16``, ``slip_sf256``,
-+``side_peak`` and ``window_edge`` in this order in one simulation, and each of them can still
++``slip_clean``, ``slip_order``, ``side_peak`` and ``window_edge`` in this order in one simulation, and each of them can still
 +run alone with its own ``+test``. Before each case after the first, the bench
 +asserts every reset pin, stops the lane clocks and waits for a falling core
 +clock edge. It then loads the case's parameters and files into the lane
@@ -51,7 +53,7 @@ index d0f7b87..951cc9e 100644
  Runs
  ----
  
-@@ -151,7 +193,8 @@ Runs
+@@ -151,7 +195,8 @@ Runs
       - Before ``own_lines``, status 2 for a read and a write to each lane
         held in reset and its held bit in ``STATUS``, the stated register
         defaults, read-back of every R/W register of both levels with
@@ -61,7 +63,7 @@ index d0f7b87..951cc9e 100644
         ``TRACK`` while a lane does not track, ``SAMPLE_COUNT`` against the
         lines, and status 3 for refused values and for ``TAG_REF``,
         ``ENABLE``, ``START`` and ``ORDER`` in states that refuse them.
-@@ -185,7 +228,10 @@ Runs
+@@ -185,7 +230,10 @@ Runs
         lanes 0 to 2 in the middle of the restart slot leaves it joining
         alone, so the combining point moves on to its start tag. The restart
         slot may end early with ``tlast`` and must match the model up to
@@ -73,7 +75,7 @@ index d0f7b87..951cc9e 100644
     * - ``reset_lane``
       - each lane reset alone during combining at write pointers of about
         660, 900, 1,790 and 560, its held bit in the top's ``STATUS``, a
-@@ -198,7 +244,9 @@ Runs
+@@ -198,7 +246,9 @@ Runs
       - Before ``own_lines``, a 200 ns power-up reset with a command waiting
         through it, then each reset alone and all resets together for 200 ns
         from a scrambled register state, with the other level's registers
@@ -84,17 +86,18 @@ index d0f7b87..951cc9e 100644
         every core cycle of a lane write, from its last word to one cycle
         past its response. A lane reset must end the write with status 0, 2
         or 4, and afterwards the lane register holds no phantom write and a
-@@ -244,6 +292,9 @@ Runs
+@@ -244,6 +294,10 @@ Runs
         first slot, so that the combining point moves on to the next start
         tag with no branch active, and combining stops after the fourth. Each
         of the four slots must stream and end with ``tlast``
 +   * - ``lock_loss``
-+     - the cases ``fade``, ``slip_sf16``, ``slip_sf256``, ``side_peak`` and
-+       ``window_edge`` below, one after the other (*Runs of several cases*)
++     - the cases ``fade``, ``slip_sf16``, ``slip_sf256``, ``slip_clean``,
++       ``slip_order``, ``side_peak`` and ``window_edge`` below, one after the
++       other (*Runs of several cases*)
     * - ``fade``
       - loss of lock of the lagging branch under 1,000 symbols of delay, then
         a reset of the next lagging branch, with the ``EVENTS`` causes, the
-@@ -254,9 +305,34 @@ Runs
+@@ -254,9 +308,45 @@ Runs
         (*Steered front end*), 20 slots combined, residual clock error and
         code phase error within their bounds, every lane locked, no overflow
         bit, ``EVENTS`` 0
@@ -110,6 +113,17 @@ index d0f7b87..951cc9e 100644
 +       16, which a single channel's pilots pass off the code, so that only
 +       the coherence test can end it; the bound spans 24 slots, and the
 +       files run past it
++   * - ``slip_clean``
++     - the slip of ``slip_sf256`` with channel 0 alone at SF 64 and no
++       noise, the highest SNR that the coherence test sees; the lock
++       threshold of 16 is passed by the pilot off the code up to the bound
++   * - ``slip_order``
++     - the slip of ``slip_sf16`` late in the slot before an order change
++       written while the lanes combine activates (channel 0 from SF 16 to
++       SF 64), with a lock threshold of 40 that the pilot off the code passes
++       under both orders; lane 0 must lose lock within 192 pilots counted in
++       each slot's order and leave as in ``slip_sf16``, and the stream under
++       the new order must equal the model's
 +   * - ``side_peak``
 +     - a search of lane 0 alone over a window at least 512 chips from its
 +       code phase, with a threshold that a side peak passes, then a start of
@@ -130,7 +144,7 @@ index d0f7b87..951cc9e 100644
  ``EVENTS`` after its last event and stream word (and clears it with a write
  where it is not 0), and reads and prints every lane's overflow bit. It then
  goes on past the end of the lane files, where the samples are 0, until
-@@ -316,10 +392,10 @@ unknown values.
+@@ -316,10 +406,12 @@ unknown values.
  Run times
  ---------
  
@@ -139,93 +153,97 @@ index d0f7b87..951cc9e 100644
 -signoff/shc.toml --only lock,design,bench,mutants,coverage``, four jobs), on
 -the RTL of this revision. The simulated time is the time at the verdict.
 +The runs were built and run by the sign-off command's bench check
-+(``signoff run signoff/shc.toml --only lock,design,bench``, four jobs) on
-+the RTL of this revision. The simulated time is the time at the verdict, and
-+for ``lock_loss`` the sum over its cases.
++(``signoff run signoff/shc_lane_eco.toml --only lock,design,bench``, four
++jobs, beside a layout sign-off run of four jobs) on the RTL of this
++revision. On this machine release 1.0's runs took about twice the wall
++clock that release 1.0's own table gave. The simulated time is the time at
++the verdict, and for ``lock_loss`` the sum over its cases.
  
  .. list-table::
     :header-rows: 1
-@@ -331,58 +407,58 @@ the RTL of this revision. The simulated time is the time at the verdict.
+@@ -331,58 +423,59 @@ the RTL of this revision. The simulated time is the time at the verdict.
       - result
     * - ``workload``
       - 710 us
 -     - 0.6 s
-+     - 1.1 s
++     - 2.0 s
       - pass, 7.680 Msym/s
     * - ``ppm_delay``
 -     - 639 us
 -     - 0.6 s
 -     - pass, largest fill difference 1,003 words
 +     - 640 us
-+     - 0.9 s
++     - 1.5 s
 +     - pass
     * - ``acquire``
       - 893 us
 -     - 0.9 s
-+     - 1.1 s
++     - 2.0 s
       - pass
     * - ``config``
       - 435 us
 -     - 0.4 s
-+     - 0.5 s
++     - 1.1 s
       - pass
     * - ``reset_core``
       - 777 us
 -     - 0.7 s
-+     - 1.0 s
++     - 1.8 s
       - pass
     * - ``reset_lane``
       - 639 us
 -     - 0.6 s
-+     - 0.8 s
++     - 1.5 s
       - pass
     * - ``reset_min``
       - 567 us
 -     - 0.5 s
-+     - 0.8 s
++     - 1.5 s
       - pass
     * - ``backpressure``
       - 775 us
 -     - 0.7 s
-+     - 1.0 s
++     - 1.8 s
       - pass
     * - ``reconfig``
       - 666 us
 -     - 0.6 s
-+     - 0.8 s
++     - 2.1 s
       - pass
     * - ``join``
       - 1,236 us
 -     - 1.1 s
-+     - 1.6 s
++     - 3.9 s
       - pass, with the late joins
 -   * - ``fade``
 -     - 645 us
 -     - 0.6 s
 -     - pass
 +   * - ``lock_loss``
-+     - 4,700 us
-+     - 4.8 s
-+     - pass in all five cases: ``fade`` 645 us, ``slip_sf16`` 576 us, ``slip_sf256`` 2,241 us, ``side_peak`` 729 us and ``window_edge`` 509 us
++     - 6,505 us
++     - 15.4 s
++     - pass in all seven cases: ``fade`` 645 us, ``slip_sf16`` 576 us, ``slip_sf256`` 2,241 us, ``slip_clean`` 936 us, ``slip_order`` 869 us, ``side_peak`` 729 us and ``window_edge`` 509 us
     * - ``steer_loop``
       - 1,780 us
 -     - 1.8 s
-+     - 2.5 s
++     - 4.7 s
       - pass, figures in ``runs/steer_loop.rst``
  
 -All twelve runs take 9.0 s of simulation together in the top's check,
-+All twelve runs take 16.8 s of simulation together in the top's check,
- inside the bench's budget of 20 s in ``design.json`` and the 40 s that the
+-inside the bench's budget of 20 s in ``design.json`` and the 40 s that the
 -bench may use. The late joins add 592 us of simulated time to ``join``,
 -about 0.5 s, of which 201 us are the wait for lane 3, the lane that trails
 -the combining point.
-+bench may use. The late joins add 592 us of simulated time to ``join``, of
++All twelve runs take 39.2 s of simulation together in that check, under
++the 40 s that the bench may use with 0.8 s to spare, a thin margin;
++``lock_loss``, the longest run, takes 15.4 s. ``design.json`` gives the
++bench 20 s (``seconds``). The late joins add 592 us of simulated time to ``join``, of
 +which 201 us are the wait for lane 3, the lane that trails the combining
 +point.
  
  Start states
  ------------
-@@ -399,3 +475,8 @@ random starts of seeds 1 to 3, from all ones and from all zeros, and
+@@ -399,3 +492,8 @@ random starts of seeds 1 to 3, from all ones and from all zeros, and
  four-state simulator from unknown values, with the kit's cell and SRAM
  models. ``join`` was run again from these starts once its late joins were
  added, and again once lane 3 trailed the combining point in them.
@@ -366,7 +384,7 @@ index 6e15c7a..0704d83 100644
      return phase < window || period - phase < window;
    endfunction
 diff --git a/tb/shc_tb.sv b/tb/shc_tb.sv
-index f3064e2..7af33c0 100644
+index f3064e2..972b73e 100644
 --- a/tb/shc_tb.sv
 +++ b/tb/shc_tb.sv
 @@ -45,6 +45,11 @@ module shc_tb;
@@ -661,7 +679,7 @@ index f3064e2..7af33c0 100644
      lock_by_code_phase(lane);
      write_tag_ref(lane, key("relock_slot"), key("relock_tag"));
    endtask
-@@ -1068,6 +1166,105 @@ module shc_tb;
+@@ -1068,6 +1166,111 @@ module shc_tb;
      end
    endtask
  
@@ -695,7 +713,11 @@ index f3064e2..7af33c0 100644
 +      first = key($sformatf("loss%0d_line", number));
 +    else
 +      first = start_pilot_end(lane);
-+    deadline = first + (key("loss_bound_pilots") - 1) * pilot_lines + key("loss_margin_lines");
++    // under an order change the generator counts the bound's pilots in each order's length
++    if (params.has($sformatf("loss%0d_bound_line", number)))
++      deadline = key($sformatf("loss%0d_bound_line", number)) + key("loss_margin_lines");
++    else
++      deadline = first + (key("loss_bound_pilots") - 1) * pilot_lines + key("loss_margin_lines");
 +
 +    // poll from one pilot before the first pilot off the code
 +    wait_lane_line(lane, first - pilot_lines);
@@ -718,8 +740,10 @@ index f3064e2..7af33c0 100644
 +      fail($sformatf("lane %0d still locked at line %0d, past line %0d, the bound of %0d pilots from its first pilot off the code, which ended at line %0d",
 +                     lane, locked_until, deadline, key("loss_bound_pilots"), first));
 +    else begin
-+      $display("lane %0d lost lock between lines %0d and %0d, at most %0d pilots after its first pilot off the code ended at line %0d (%s, bound line %0d)",
-+               lane, locked_until, lost, (lost - first) / pilot_lines, first,
++      $display("lane %0d lost lock between lines %0d and %0d, at most %0d %s after its first pilot off the code ended at line %0d (%s, bound line %0d)",
++               lane, locked_until, lost,
++               params.has($sformatf("loss%0d_bound_line", number)) ? lost - first : (lost - first) / pilot_lines,
++               params.has($sformatf("loss%0d_bound_line", number)) ? "lines" : "pilots", first,
 +               params.has($sformatf("loss%0d_model", number))
 +                 ? $sformatf("model line %0d", key($sformatf("loss%0d_model", number))) : "no model line",
 +               deadline);
@@ -767,7 +791,7 @@ index f3064e2..7af33c0 100644
    task automatic run_schedule();
      build_schedule();
      foreach (schedule[k]) begin
-@@ -1125,6 +1322,14 @@ module shc_tb;
+@@ -1125,6 +1328,14 @@ module shc_tb;
            wait_line(item.line);
            stream.release_hold();
          end
@@ -782,7 +806,7 @@ index f3064e2..7af33c0 100644
          default: ;
        endcase
      end
-@@ -1179,7 +1384,7 @@ module shc_tb;
+@@ -1179,7 +1390,7 @@ module shc_tb;
        expect_register(4'(lane), LaneOrder, 32'h0000_FFFF, 32'h0001, "ORDER default");
        expect_register(4'(lane), LaneCodes, 32'h00FF_FFFF, 32'h0, "CODES default");
        expect_register(4'(lane), LaneTrack, 32'h00FF_FFFF, 32'h0, "TRACK default");
@@ -791,7 +815,7 @@ index f3064e2..7af33c0 100644
      end
    endtask
  
-@@ -1221,7 +1426,7 @@ module shc_tb;
+@@ -1221,7 +1432,7 @@ module shc_tb;
          read_back(target, LaneTrack, patterns[p] & 32'h00FF_FFFF, 32'h00FF_FFFF, "TRACK");
          expect_register(target, LaneSteer, 32'h00FF_FFFF, patterns[p] & 32'h00FF_FFFF, "STEER of a lane not tracking");
          check_steer_pin(lane, 24'(patterns[p]), "while not tracking");
@@ -800,15 +824,20 @@ index f3064e2..7af33c0 100644
        end
        check_sample_count(lane);
        read_back(target, LaneSearch, 32'h0000_7ABC, 32'h0001_FFFF, "SEARCH without start");
-@@ -1545,6 +1750,7 @@ module shc_tb;
+@@ -1544,7 +1755,12 @@ module shc_tb;
+         fail($sformatf("lane %0d STATUS %08h while running, expected locked, started, tag valid", lane, status_word));
        write_register(4'(lane), LaneCarrierFreq, 32'h0000_1234, Refused, status);
        write_register(4'(lane), LaneTrack, 32'h0012_3456, Refused, status);
++      // each refused LOOP write is read back on its own: the second write
++      // differs from the held value in lock_mode alone, so a field that the
++      // first write changed would be restored by it
        write_register(4'(lane), LaneLoop, 32'h0000_1234, Refused, status);
++      expect_register(4'(lane), LaneLoop, LoopMask, 32'(key("lane_loop")), "LOOP after a refused write of 0x1234");
 +      write_register(4'(lane), LaneLoop, 32'(key("lane_loop")) ^ LockMode, Refused, status);
        write_register(4'(lane), LaneCodePhase, 32'h0001_0123, Refused, status);
        write_register(4'(lane), LaneSearch, 32'h0001_0000, Refused, status);
        write_register(4'(lane), LaneEnable, 32'h0000_0100 | 32'(status_word[15:8]), Refused, status);
-@@ -1552,7 +1758,7 @@ module shc_tb;
+@@ -1552,7 +1768,7 @@ module shc_tb;
        expect_register(4'(lane), LaneCarrierFreq, 32'h00FF_FFFF, 32'(lane_key(lane, "freq")) & 32'h00FF_FFFF,
                        "CARRIER_FREQ after a refused write");
        expect_register(4'(lane), LaneTrack, 32'h00FF_FFFF, 32'(key("track")), "TRACK after a refused write");
@@ -817,7 +846,7 @@ index f3064e2..7af33c0 100644
      end
      write_register(TargetTop, TopLoop, 32'h0000_0111, Refused, status);
      write_register(TargetTop, TopOrder, 32'h0100_0000 | 32'(key("order")), Refused, status);
-@@ -1600,6 +1806,7 @@ module shc_tb;
+@@ -1600,6 +1816,7 @@ module shc_tb;
        write_ok(4'(lane), LaneSearchThreshold, next_random() & 32'h0FFF_FFFF);
        write_ok(4'(lane), LaneCodePhase, 32'h0001_0000 | (next_random() & 32'h0FFF));
        write_ok(4'(lane), LaneTagRef, next_random() & 32'h00FF_FFFF);
@@ -825,7 +854,7 @@ index f3064e2..7af33c0 100644
      end
    endtask
  
-@@ -1621,6 +1828,7 @@ module shc_tb;
+@@ -1621,6 +1838,7 @@ module shc_tb;
      for (int lane = 0; lane < 4; lane++) begin
        first_access_after_lane_reset(lane);
        expect_register(4'(lane), LaneTrack, 32'h00FF_FFFF, track[lane], "lane TRACK kept through a core reset");
@@ -833,7 +862,7 @@ index f3064e2..7af33c0 100644
        expect_register(4'(lane), LaneStatus, 32'h0000_0001, 32'h1, "lane lock kept through a core reset");
      end
  
-@@ -1633,11 +1841,14 @@ module shc_tb;
+@@ -1633,11 +1851,14 @@ module shc_tb;
        lane_reset_request[lane] = 1'b0;
        first_access_after_lane_reset(lane);
        expect_register(4'(lane), LaneTrack, 32'h00FF_FFFF, 32'h0, "TRACK after a minimum lane reset");
@@ -849,7 +878,7 @@ index f3064e2..7af33c0 100644
      end
  
      // all together
-@@ -1649,6 +1860,7 @@ module shc_tb;
+@@ -1649,6 +1870,7 @@ module shc_tb;
      for (int lane = 0; lane < 4; lane++) begin
        first_access_after_lane_reset(lane);
        expect_register(4'(lane), LaneTrack, 32'h00FF_FFFF, 32'h0, "TRACK after minimum resets together");
@@ -857,7 +886,7 @@ index f3064e2..7af33c0 100644
        check_steer_pin(lane, 24'h0, "after minimum resets together");
      end
      expect_register(TargetTop, TopLoop, 32'h0000_0FFF, 32'h873, "top LOOP after minimum resets together");
-@@ -1731,14 +1943,30 @@ module shc_tb;
+@@ -1731,14 +1953,30 @@ module shc_tb;
        $display("reset checks done at line %0d of %0d", line_now(), key("own_lines"));
    endtask
  
@@ -866,7 +895,7 @@ index f3064e2..7af33c0 100644
 +    if (!$value$plusargs("test=%s", bench_run))
 +      bench_run = "workload";
 +    if (bench_run == "lock_loss")
-+      case_names = '{"fade", "slip_sf16", "slip_sf256", "side_peak", "window_edge"};
++      case_names = '{"fade", "slip_sf16", "slip_sf256", "slip_clean", "slip_order", "side_peak", "window_edge"};
 +    else
 +      case_names = '{bench_run};
 +    foreach (case_names[k]) begin
@@ -890,7 +919,7 @@ index f3064e2..7af33c0 100644
      end
      lanes = 4'(key("lanes"));
      lowest_lane = 0;
-@@ -1811,6 +2039,5 @@ module shc_tb;
+@@ -1811,6 +2049,5 @@ module shc_tb;
        late_joins();
        wait_for_silence();
      end
