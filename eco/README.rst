@@ -83,14 +83,26 @@ Target                   Result
 ``eco-checks``           every own check of ``make checks`` on the ECO'd
                          lane with release 1.0's top, through the mirror
                          ``build/eco/pnr`` (``eco/checks.mk``)
-``eco-signoff``          the lane's run, its hand-off, the top's run and
-                         ``eco-checks``, in that order (what ``make signoff``
-                         runs after rebuilding release 1.0)
+``eco-signoff``          the lane's run, its hand-off, the top's run,
+                         ``eco-checks``, ``eco-lock-mode-1`` and
+                         ``eco-handoff-all``, in that order (what ``make
+                         signoff`` runs after rebuilding release 1.0)
 ``eco-bench-ci``         lock, design and bench of both ECO configurations
                          (in CI)
 ``eco-on-1.0``           the runs of a lane off the code on release 1.0's
                          RTL, which must fail
 ``eco-lock-table``       ``doc/lock_table.rst`` from the patched model
+``eco-lock-mode-1``      release 1.0's bench and cases on the patched RTL
+                         with ``lock_mode`` held at 1 in every lane
+                         (``lock_mode_1.py``, ``lock_mode_force.sv``); its
+                         probe ``probe-eco-lock-mode-1`` runs ``fade``
+                         without the force, which must fail
+``eco-handoff-all``      every hand-off view of both levels from the ECO'd
+                         databases in ``build/eco/handoff``, with its
+                         manifest
+``eco-handoff-compare``  that manifest against release 1.0's
+                         (``build/handoff/MANIFEST.txt``, from ``make
+                         handoff`` after ``make signoff-1.0``)
 =======================  =====================================================
 
 The lane's sign-off comes before its hand-off, and the hand-off before the

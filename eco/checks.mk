@@ -26,9 +26,52 @@ eco-checks: eco-mirror
 	$(MAKE) checks $(ECO_CHECK_VARS)
 
 # the ECO's whole sign-off: the lane, its hand-off views from that run, the
-# top with them, then the own checks on the mirror
+# top with them, the own checks on the mirror, release 1.0's bench with
+# lock_mode 1, and every hand-off view from the ECO'd databases
 eco-signoff:
 	$(MAKE) eco-signoff-lane
 	$(MAKE) eco-handoff
 	$(MAKE) eco-signoff-top
 	$(MAKE) eco-checks
+	$(MAKE) eco-lock-mode-1
+	$(MAKE) eco-handoff-all
+
+# Every hand-off view from the ECO'd databases: the new lane's, and the
+# released top's with the new lane's views and GDS, each level's record
+# being its ECO sign-off run (the top's run judged release 1.0's own DEF).
+# The flat reports come from eco-checks. The manifest is then compared
+# with release 1.0's, which make handoff writes after make signoff-1.0.
+ECO_HANDOFF_VARS := HANDOFF_DIR=$(ECO_DIR)/handoff PNR_DIR=$(ECO_DIR)/pnr HANDOFF_SIGNOFF=$(ECO_DIR)/signoff \
+  HANDOFF_FLAT=$(ECO_DIR)/checks/flat handoff_record_shc="$(PNR_DIR)/shc/final.def $(ECO_DIR)/pnr/shc/final.gds"
+
+.PHONY: eco-handoff-all eco-handoff-compare
+
+eco-handoff-all: eco-mirror
+	$(MAKE) handoff $(ECO_HANDOFF_VARS)
+
+eco-handoff-compare:
+	@$(PYTHON) eco/compare_manifests.py $(HANDOFF_DIR)/MANIFEST.txt $(ECO_DIR)/handoff/MANIFEST.txt
+
+# Release 1.0's bench and cases on the patched RTL with lock_mode held at 1
+# in every lane (eco/lock_mode_force.sv): every run of release 1.0's
+# sign-off benches must pass as on release 1.0. Its probe runs fade without
+# the force, whose loss of lock then comes 16 symbols before release 1.0's
+# case expects it.
+ECO_MODE1_DIR := $(ECO_DIR)/lock_mode_1
+ECO_MODE1_JOBS ?= 4
+ECO_MODE1_THREADS ?= 2
+eco_mode1 = env SIM="$(SIM)" SIM_THREADS=$(ECO_MODE1_THREADS) $(PYTHON) eco/lock_mode_1.py
+
+.PHONY: eco-lock-mode-1 probe-eco-lock-mode-1
+
+eco-lock-mode-1: $(ECO_DIR)/shc.f
+	@rm -rf $(ECO_MODE1_DIR)
+	$(eco_mode1) $(ECO_MODE1_DIR) $(CHECK_SIM) "$(CHECK_MODELS)" $(ECO_DIR)/shc.f --jobs $(ECO_MODE1_JOBS)
+
+probe-eco-lock-mode-1: dir = $(PROBES_DIR)/eco-lock-mode-1
+probe-eco-lock-mode-1: $(ECO_DIR)/shc.f
+	@rm -rf $(dir)
+	@$(EXPECT_FAIL) eco-lock-mode-1 '^without the force: fade: BENCH FAIL' $(dir)/run.log \
+	  $(eco_mode1) $(dir)/check $(CHECK_SIM) "$(CHECK_MODELS)" $(ECO_DIR)/shc.f --no-force fade
+
+PROBES_CI += probe-eco-lock-mode-1

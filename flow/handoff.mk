@@ -22,6 +22,10 @@ handoff_same_shc_lane := RM_IHPSG13_2P_512x32_c2_bm_bist=$(word 1,$(handoff_sram
 handoff_same_shc := shc_lane=$(PNR_DIR)/shc_lane/final.gds $(handoff_same_shc_lane) \
   RM_IHPSG13_1P_512x32_c2_bm_bist=$(word 2,$(handoff_sram_gds))
 
+# the files that a level's whole sign-off run must have judged as they stand
+handoff_record_shc_lane ?= $(PNR_DIR)/shc_lane/final.def $(PNR_DIR)/shc_lane/final.gds
+handoff_record_shc ?= $(PNR_DIR)/shc/final.def $(PNR_DIR)/shc/final.gds
+
 handoff_env = LEVEL=$(1) PNR_DIR=$(PNR_DIR)/$(1) THREADS=$(HANDOFF_THREADS) SDC=constraints/$(1)_func.sdc \
   OUT_DIR=$(HANDOFF_DIR)/$(1) LANE_OUT_DIR=$(HANDOFF_DIR)/shc_lane WORK_DIR=$(HANDOFF_WORK)/$(1)
 
@@ -48,7 +52,7 @@ $(addprefix handoff-,$(PNR_LEVELS)): handoff-%:
 	@rm -rf $(HANDOFF_DIR)/$* $(HANDOFF_WORK)/$* $(HANDOFF_DIR)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_DIR)/$* $(HANDOFF_WORK)/$*
 	@$(PYTHON) flow/handoff/signed_off.py $(HANDOFF_SIGNOFF)/$*$(HANDOFF_RUN_SUFFIX)/report.json \
-	  $(PNR_DIR)/$*/final.def $(PNR_DIR)/$*/final.gds
+	  $(handoff_record_$*)
 	@cp $(PNR_DIR)/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
 	@for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in slow) name=slow_1p08V_125C;; typ) name=typ_1p20V_25C;; fast) name=fast_1p32V_m40C;; esac; \
