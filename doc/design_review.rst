@@ -203,7 +203,10 @@ covers each; the figures of the model are in *Lock detector figures*.
        with the coherence test alone, none with both tests at the bench's
        threshold, none with the bench's noise or four channels. Stated as a
        limit in the specification; the design was not changed for it.
-     - the model's table only; no bench run, listed as open
+     - the model's table; ``slip_clean`` in ``lock_loss`` (the pilot
+       alone at SF 64 with no noise, 6 chips off the code: loss 57 pilots
+       after the first pilot off the code); the offsets that hold with the
+       coherence test alone are not in the bench, listed as open
    * - ER-3
      - The residual carrier at a start can exceed 40 degrees a pilot
        symbol at SF 64 and above, and ``mag`` is an L1 measure, so the ratio
@@ -235,8 +238,10 @@ covers each; the figures of the model are in *Lock detector figures*.
        1.0's files. ``lock_mode`` is read back and refused while started
        through the top's command path.
      - ``config`` (LOOP[29] read back and refusal), ``reset_core``
-       (``lock_mode`` 1 keeps a lane locked on noise); a full regression
-       of release 1.0's cases with ``lock_mode`` 1 was not run
+       (``lock_mode`` 1 keeps a lane locked on noise); ``make
+       eco-lock-mode-1``: release 1.0's bench and cases on the patched RTL
+       with ``lock_mode`` held at 1 in every lane, all twelve runs of
+       release 1.0's sign-off benches
    * - ER-6
      - Expected outcomes at the edges were not derived: ``8*A = 7*B``,
        weak-strong-weak, full-scale sums, fades at window edges, and the
@@ -253,9 +258,11 @@ covers each; the figures of the model are in *Lock detector figures*.
      - Order changes in mid-window are untested.
      - minor
      - Windows count pairs across an order change, as the specification
-       says; not tested separately.
+       says; a bench run off the code was added for it.
      - ``reconfig`` changes the order while the lanes track, on the code;
-       off the code, open
+       ``slip_order`` in ``lock_loss`` activates an order change (channel 0
+       from SF 16 to SF 64) while lane 0 is off the code, which loses lock
+       two slots later, within 192 pilots counted in each slot's order
    * - ER-8
      - Restarts and late joins are barely covered.
      - minor
