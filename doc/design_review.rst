@@ -253,7 +253,8 @@ covers each; the figures of the model are in *Lock detector figures*.
      - ``window_edge`` in ``lock_loss`` (a first window a few LSB above
        7/8, which a sum one bit too large turns weak); the mutant check of
        the ECO configurations (top 28 of 30 and 17 of 20, lane 28 of 30 and
-       19 of 20); the other edges are open
+       20 of 20 in R30, after ``config``'s read-back caught the lane's
+       survivor in ``code_shift``); the other edges are open
    * - ER-7
      - Order changes in mid-window are untested.
      - minor

@@ -568,6 +568,146 @@ the lanes.
      - 0
      - 313,294
      - `eco_lane.rst <eco_lane.rst>`_
+   * - C4
+     - both
+     - release 1.1 on a new machine: clean checkout of 0845852, ``make signoff`` (2 h 13 min, exit 0): release 1.0 rebuilt, the ECO (E3), R26, the lane's hand-off, R27 and the own checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - E3
+     - ``shc_lane``
+     - release 1.1: the ECO in C4, and again in C5 and W1: 923 cells added, 26 removed, 5 resized, 1 moved, 1,617 nets rerouted, as E2; the three final DEF and GDS files byte-identical
+     - +0.449
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 386,161
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - R26
+     - ``shc_lane``
+     - whole sign-off run in C4: SIGNOFF PASS, 31 checks; control mutants 19 of 20 (mutant 91 survives)
+     - +0.449
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 386,161
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - R27
+     - ``shc``
+     - whole sign-off run in C4: SIGNOFF PASS, 32 checks
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - W1
+     - both
+     - release 1.0 on the new machine, in the working checkout at 0845852 with the later changes up to 3960f5f being made; of the files that these targets read only ``flow/handoff.mk`` (a variable for the files of the record, whose default is the old pair) and ``signoff/pending`` (a row for ``shc_eco`` alone) changed while they ran: ``make signoff-1.0`` (R28, R29, own checks; exit 0) and ``make handoff`` (H5)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - R28
+     - ``shc_lane``
+     - release 1.0: whole sign-off run in W1: SIGNOFF PASS, 30 checks
+     - +0.895
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 375,205
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - R29
+     - ``shc``
+     - release 1.0: whole sign-off run in W1: SIGNOFF PASS, 31 checks
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - H5
+     - both
+     - release 1.0: ``make handoff`` in W1, 26 files, the manifest that H6 is compared with
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - C5
+     - both
+     - release 1.1, second bench form: clean checkout of 3960f5f, ``make signoff`` (2 h 17 min, exit 0): release 1.0 rebuilt, the ECO (E3), R30, the lane's hand-off, R31, the own checks, ``eco-lock-mode-1`` and ``eco-handoff-all`` (H6)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - R30
+     - ``shc_lane``
+     - release 1.1: whole sign-off run in C5: SIGNOFF PASS, 31 checks; mutants 28 of 30 and 20 of 20
+     - +0.449
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 386,161
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - R31
+     - ``shc``
+     - release 1.1: whole sign-off run in C5: SIGNOFF PASS, 32 checks, with the pending row's note
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - R32
+     - ``shc_lane``
+     - release 1.1: ``--release`` run on C5's databases: SIGNOFF PASS, 31 checks
+     - +0.449
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 386,161
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - R33
+     - ``shc``
+     - release 1.1: ``--release`` run on C5's databases: SIGNOFF PASS, 32 checks
+     - +1.024
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 313,294
+     - `eco_lane.rst <eco_lane.rst>`_
+   * - H6
+     - both
+     - release 1.1: ``make eco-handoff-all`` in C5, every view of both levels from the ECO'd databases, 26 files; against H5: 7 unchanged, 19 changed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco_lane.rst <eco_lane.rst>`_
 
 Notes on the rows:
 
@@ -594,6 +734,8 @@ Notes on the rows:
 - The closed steering loop (bench run ``steer_loop``) and its probe with the
   sign reversed are bench runs and have no row; see
   `steer_loop.rst <steer_loop.rst>`_.
+- R26 to R33 are runs of the sign-off command 1.6d on a new machine of the
+  same kind, on which single-threaded simulation took about twice as long.
 - R1 to R3, R5, R7, R9, R12, R14 and R16 are runs of the sign-off command on
   the lane, R4, R6, R8, R10, R11, R13, R15 and R17 on the top; their slack, hold, DRC and area are the command's own. The P5 row of
   the top has the slack of the command's slack check alone. P5 was run after the constraints

@@ -346,4 +346,159 @@ netlists and the three SPEF files changed with the new cells and nets; the
 three Liberty files changed in their timing arcs by a few ps; and
 ``shc_lane_func.sdc`` changed only in the register whose clock pin it names
 as the reference of the port budgets. The top's own views were not built
-again with ``make handoff`` for release 1.1 (open).
+again with ``make handoff`` then; H6 below builds every view.
+
+Release 1.1 with the second form of the bench (C4, W1, C5)
+----------------------------------------------------------
+
+The ECO's bench changed once more after R22 to R25 (*Second form of the
+ECO's bench* in the lock detector's record): a read-back after each refused
+``LOOP`` write, and the cases ``slip_clean`` and ``slip_order``. The RTL,
+the layout ECO and the configurations did not change, but for the pending
+row below. These runs were made on a new machine of the same kind with
+sign-off command 1.6d, three pipelines side by side at four jobs each.
+
+- C4, a clean checkout of 0845852 (the first bench form), ``make signoff``:
+  2 h 13 min, exit 0. The lane's whole run R26 and the top's R27 gave
+  SIGNOFF PASS (31 and 32 checks) with R22's and R24's figures; mutant 91
+  survived again (control 19 of 20).
+- W1, release 1.0 on the same machine (``make signoff-1.0``, then ``make
+  handoff``): R28 (lane, 30 checks) and R29 (top, 31 checks) SIGNOFF PASS
+  with release 1.0's slack (+0.895 / +0.033 ns and +1.024 / +0.032 ns),
+  the own checks passed, and H5 wrote 26 views.
+- C5, a clean checkout of 3960f5f, ``make signoff``: 2 h 17 min, exit 0.
+
+Release 1.0's lane and top and the ECO's lane and top came out byte-identical
+in C4, W1 and C5 (final DEF and GDS of each, by sha256), and the ECO's report
+gave E2's figures: 923 cells added, 26 removed, 5 resized, 1 moved and
+1,617 nets rerouted (E3).
+
+C5's runs, all SIGNOFF PASS:
+
+======================================  ===========  ===========  ===========
+figure                                  R30 (lane)   R31 (top)    R22 / R24
+======================================  ===========  ===========  ===========
+checks passed                           31           32           31 / 32
+setup, worst (ns)                       +0.449       +1.024       the same
+hold, worst (ns)                        +0.082       +0.032       the same
+power (mW)                              8.81         52.28        the same
+IR drop (%)                             0.069        0.137        the same
+mutants, all / control                  28 / 20      28 / 17      28 / 19, 28 / 17
+coverage, lines / branches (%)          99.1 / 98.3  98.7 / 97.3  the same
+bench, all runs (s)                     37.8         50.3         -
+======================================  ===========  ===========  ===========
+
+Mutant 91 is caught now; the lane's two survivors of the ``all`` draw are
+release 1.0's (the 2-port SRAM's write clock inverted, ``level_i``'s
+negative saturation), and the top's are release 1.0's five. The top's bench
+took 50 s in R31 with the machine loaded, and the command noted that over
+40 s makes gate simulation and mutants slow; the release run R33 took
+38.8 s. The lane's gate simulation of ``lock_loss`` on the final netlist
+took about 210 s a start in C4 with the first bench form.
+
+The top's frozen check kept ports and netlist, and noted that nothing fails
+under the pending row ``shc_eco:frozen:placement``. That row says why: the
+command refuses a start equal to the final layout ("frozen.start is the
+final layout itself", 1.6d), which was tried again on 2026-12-23 with a
+copy of release 1.0's final DEF as the start and ``placement`` kept, and
+refused the same way. ``scripts/eco_top_same.py`` with W1's R29 and C5's
+R31 stands in::
+
+   top after the ECO: build/pnr/shc/final.def, build/synth/shc/synth.v as release 1.0's run judged them
+
+Release runs on C5's databases, beside each other: R32 (lane) SIGNOFF PASS,
+31 checks, mutants 28 of 30 and 20 of 20, in about 40 minutes; R33 (top)
+SIGNOFF PASS, 32 checks, in about 42 minutes. A release run no longer
+loses the lane's control mutant, since the new read-back is in the top's
+bench.
+
+Own checks in C5 (``make eco-checks``):
+
+- four-state reset check: PASS on the patched RTL, the synthesized and the
+  final netlists of both levels;
+- scan flush: all 4 chains of the lane (3,112 flops, every one on a chain)
+  and all 20 of the top (14,926) passed;
+- flat timing, func and shift: 0 misses; setup +0.449 ns on every lane
+  clock and +0.901 ns on ``core_clk`` at the slow corner; hold +0.032 ns
+  (``core_clk``, fast) and +0.023 ns (``scan_clk``, fast);
+- clock insertion and skew, flat: ``core_clk`` 1.460 / 0.266 ns as in
+  release 1.0; the lane clocks at most 1.854 / 0.206 ns (release 1.0:
+  1.810 / 0.163 ns), whose latest sink is now a new flop,
+  ``u_tracker.pair_acc[18]``; limits 2.7 / 0.5 ns;
+- Gray buses: all eight pass at both corners, worst delay 0.689 ns and
+  spread 0.148 ns;
+- stricter antenna deck: 0 markers on the lane and on the top;
+- ``ppm_delay`` on the patched RTL and the routed netlists: both pass,
+  1,665 words, 3 slots, spread 1,003 words, no overflow.
+
+``make eco-lock-mode-1`` in C5: all twelve runs of release 1.0's bench
+passed on the patched RTL with ``lock_mode`` held at 1.
+
+Hand-off of every view (H6)
+---------------------------
+
+``make eco-handoff-all`` in C5 built all 26 views of both levels from the
+ECO'd databases: the lane's from R30's extraction, the top's from release
+1.0's database with the new lane's views and R31's extraction, each
+level's record checked, the LEF and SDC checks passed, and the top's
+Liberty within 12 ps of flat timing at both corners. ``python3
+eco/compare_manifests.py`` against W1's H5 (``make eco-handoff-compare``
+where both stand in one checkout):
+
+=================================  =========  ============================================
+view                               H6         why
+=================================  =========  ============================================
+``shc_lane.lef``                   unchanged  pins, obstructions and outline kept
+``shc_lane_shift.sdc``             unchanged  the shift constraints name no new pin
+``shc_lane_func.sdc``              changed    same size; only the register whose clock
+                                              pin is the reference of the port budgets
+                                              differs
+``shc_lane.v``, ``shc_lane.pg.v``  changed    the 923 new and 26 removed cells
+``shc_lane.gds``                   changed    the same
+``shc_lane_{slow,typ,fast}.spef``  changed    the new and rerouted nets
+``shc_lane_{slow,typ,fast}.lib``   changed    arcs moved by a few ps with the new cells
+``shc.lef``, ``shc.v``,            unchanged  the top's own database is release 1.0's
+``shc.pg.v``, ``shc_func.sdc``,
+``shc_shift.sdc``
+``shc.gds``                        changed    holds the new lane four times
+``shc_{slow,typ,fast}.lib``        changed    the arcs through the new lane's views
+``shc_{slow,typ,fast}.spef``       changed    the ``*DATE`` line alone (the same
+                                              size; the top's wires are release 1.0's)
+``clocks.rpt``, ``gray_skew.rpt``  changed    flat timing with the new lane: paths
+                                              and the lane clocks' latest sink
+=================================  =========  ============================================
+
+Totals: 7 unchanged, 19 changed, none in one set alone. Two runs of the
+same target (C4 with the target copied in, and C5) gave the same files but
+for the ``*DATE`` lines of the SPEF files and the paths and dates in the
+two flat reports.
+
+Report excerpts (C5 and the release runs)
+-----------------------------------------
+
+Lines of the sign-off command's output in C5, R30 (lane) then R31 (top), in
+the order printed (long lines cut at 160 characters)::
+
+   PASS  frozen       6 of 6 items passed, 186 s
+           note: clock_tree: frozen.except allows 45 changes
+   PASS  mutants      2 of 2 items passed, 2905 s
+           note: survivor 14 (all): ../../var/cache/clean5-build/eco/src/rtl/common/sram_2p_512x32.sv:14: u_buf_writer.u_rd_gray_sync.clk inverted at pin A_CLK of 
+           note: survivor 21 (all): ../../var/cache/clean5-build/eco/src/rtl/lane/searcher.sv:71: u_searcher.block_level_i[12] stuck at 0 as the condition of 'valu
+           note: control: 100.0% by the design's own bench alone, which is what binds at a release
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS shc_lane_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  frozen       2 of 2 items passed, 29 s
+           note: nothing fails under the pending row shc_eco:frozen:placement in signoff 1.6d: remove the row if its fault is mended
+   PASS  mutants      2 of 2 items passed, 2427 s
+           note: survivor 17 (all): ../../var/cache/clean5-build/eco/src/rtl/common/sram_1p_512x32.sv:14: '~we' stuck at 1, in the logic of u_pilot_history.u_memor
+           note: survivor 23 (all): ../../var/cache/clean5-build/eco/src/rtl/common/clock_gate.sv:8: u_lane0.u_searcher.u_bank_gate.enable stuck at 1 at pin GATE o
+           note: survivor 101 (control): ../../var/cache/clean5-build/eco/src/rtl/lane/searcher.sv:246: u_lane1.u_searcher.generator_index[3] inverted (Yosys's $al
+           note: survivor 103 (control): ../../var/cache/clean5-build/eco/src/rtl/lane/lane_cfg.sv:145: u_lane3.u_lane_cfg.req_taken inverted in 'req_sync != req_t
+           note: survivor 104 (control): ../../var/cache/clean5-build/eco/src/rtl/lane/despreader.sv:122: u_lane2.u_despreader.pilot_ready is never reset
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS shc_eco: 32 passed; not applicable: rebuilt, faults
+
+The release runs R32 and R33::
+
+   SIGNOFF PASS shc_lane_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS shc_eco: 32 passed; not applicable: rebuilt, faults

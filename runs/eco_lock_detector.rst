@@ -96,3 +96,75 @@ or more off the code lost lock, the latest at the 98th pilot; no run within
 code offsets held with the coherence test alone and none with both tests.
 The model's own tests (``model/test_model.py`` in the patched copy, 22
 tests) pass.
+
+Second form of the ECO's bench (commit 1b25600)
+-----------------------------------------------
+
+The first release runs left three items of the review open and one
+surviving mutant in the lane's draw. The ECO's bench and cases changed
+(``40_tb``, ``30_cases`` and ``20_model``: the generator); the RTL and the
+layout did not.
+
+- Mutant 91 of the lane's draw, ``u_lane_cfg.accepted`` stuck at 1 as the
+  condition of the register writes in the logic of ``code_shift``, survived
+  the lane's whole run (C4 gave the same survivor on this machine). The
+  earlier reading of the cause, that the top refuses the write, was wrong:
+  the top forwards a lane write and the lane refuses it. ``config`` writes
+  ``LOOP`` twice while the lane runs, and the second write, added for
+  ``lock_mode``, differs from the held value in ``LOOP[29]`` alone, so it
+  put back every field that the mutant let the first write change before
+  the one read-back. ``config`` now reads ``LOOP`` back after each refused
+  write. Run by hand in the four-state simulator with a weaker form of the
+  mutant (``code_shift`` written on any write of ``LOOP``, refused or not),
+  ``config`` passed with the old bench and failed with the new one
+  (``LOOP after a refused write of 0x1234: target 0 register 0d reads
+  00642194, expected 00642188``), and passed with the new bench on the
+  patched RTL.
+- ``slip_clean`` (ER-2): the slip of ``slip_sf256`` on lane 1 with the pilot
+  alone at SF 64 and no noise, the highest SNR that the coherence test
+  sees. The model loses lock 57 pilots after the first pilot off the code,
+  with the threshold test alone locked past the bound.
+- ``slip_order`` (ER-7): ``ORDER`` is written once the lanes run, and its
+  activation slot follows the slot in which lane 0's front end slips,
+  3,600 lines into it; the coherence windows run across the change of
+  channel 0 from SF 16 to SF 64. The model loses lock two slots after the
+  activation, 80 pilots after the first pilot off the code. The bound of
+  192 pilots is counted in each slot's order (``loss0_bound_line``, 44,257),
+  and the lock threshold is 40, which the branch off the code passes under
+  both orders up to the bound.
+
+``lock_loss`` now runs seven cases. ``make eco-on-1.0`` on commit 3960f5f
+(the patches of 1b25600) failed all five runs of a lane off the code on
+release 1.0's RTL; the lines that show the bound missed in the two new
+runs::
+
+   on 1.0: slip_clean: BENCH FAIL, 24 MISMATCH lines
+       MISMATCH at 769.351 us: lane 1 still locked at line 47237, past line 47233, the bound of 192 pilots from its first pilot off the code, which ended at line 22753
+   on 1.0: slip_order: BENCH FAIL, 24 MISMATCH lines
+       MISMATCH at 721.502 us: lane 0 still locked at line 44297, past line 44289, the bound of 192 pilots from its first pilot off the code, which ended at line 21249
+   on 1.0: all 5 runs fail on release 1.0's RTL, as they must
+
+The three earlier runs failed with the same lines as above.
+
+Release 1.0's bench with ``lock_mode`` 1 (ER-5)
+-----------------------------------------------
+
+``make eco-lock-mode-1`` runs release 1.0's bench and cases, as committed
+in ``tb/`` and ``tests/cases/``, on the patched RTL in the four-state
+simulator, with ``eco/lock_mode_force.sv`` holding ``lock_mode`` at 1 in
+every lane from time 0 (release 1.0's bench masks ``LOOP[29]`` out of its
+read-backs). All twelve runs of release 1.0's sign-off benches passed, in
+35 s with four runs at a time, first in the working checkout with the
+files that fc779bc then committed, and again in C5. Its probe runs ``fade`` without the force,
+and the run fails as it must, since the coherence test ends the faded
+lane's lock before release 1.0's case expects::
+
+   probe eco-lock-mode-1: the check failed as it must (without the force: fade: BENCH FAIL (exit 1): MISMATCH at 510.095 us: lane 3 steering word 156 at line 31318: got 400000, expected 3fffe0; exit 1, 4 s)
+
+The regression runs in CI and in ``make signoff``; the figures of C5 are in
+*Functional ECO of the lane, release 1.1*.
+
+Still open from the review: a disable and re-enable after a weak window
+(ER-8), windows at the edge after the first one (ER-6), and the 3 of 256
+offsets at which the pilot alone at SF 256 with no noise never gives three
+weak windows (ER-2), where the threshold test alone ends lock.
