@@ -99,10 +99,10 @@ Target                   Result
                          without the force, which must fail
 ``eco-handoff-all``      every hand-off view of both levels from the ECO'd
                          databases in ``build/eco/handoff``, with its
-                         manifest
+                         manifest (``make handoff`` runs it)
 ``eco-handoff-compare``  that manifest against release 1.0's
                          (``build/handoff/MANIFEST.txt``, from ``make
-                         handoff`` after ``make signoff-1.0``)
+                         handoff-1.0`` after ``make signoff-1.0``)
 =======================  =====================================================
 
 The lane's sign-off comes before its hand-off, and the hand-off before the

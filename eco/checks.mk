@@ -40,14 +40,17 @@ eco-signoff:
 # released top's with the new lane's views and GDS, each level's record
 # being its ECO sign-off run (the top's run judged release 1.0's own DEF).
 # The flat reports come from eco-checks. The manifest is then compared
-# with release 1.0's, which make handoff writes after make signoff-1.0.
+# with release 1.0's, which make handoff-1.0 writes after make signoff-1.0.
+# make handoff is this set: release 1.1's views.
 ECO_HANDOFF_VARS := HANDOFF_DIR=$(ECO_DIR)/handoff PNR_DIR=$(ECO_DIR)/pnr HANDOFF_SIGNOFF=$(ECO_DIR)/signoff \
   HANDOFF_FLAT=$(ECO_DIR)/checks/flat handoff_record_shc="$(PNR_DIR)/shc/final.def $(ECO_DIR)/pnr/shc/final.gds"
 
-.PHONY: eco-handoff-all eco-handoff-compare
+.PHONY: eco-handoff-all eco-handoff-compare handoff
 
 eco-handoff-all: eco-mirror
-	$(MAKE) handoff $(ECO_HANDOFF_VARS)
+	$(MAKE) handoff-set $(ECO_HANDOFF_VARS)
+
+handoff: eco-handoff-all
 
 eco-handoff-compare:
 	@$(PYTHON) eco/compare_manifests.py $(HANDOFF_DIR)/MANIFEST.txt $(ECO_DIR)/handoff/MANIFEST.txt
