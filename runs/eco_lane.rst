@@ -471,7 +471,10 @@ view                               H6         why
 Totals: 7 unchanged, 19 changed, none in one set alone. Two runs of the
 same target (C4 with the target copied in, and C5) gave the same files but
 for the ``*DATE`` lines of the SPEF files and the paths and dates in the
-two flat reports.
+two flat reports. Commit 8ff2ddb then made ``make handoff`` this target
+(release 1.0's set is ``make handoff-1.0``); in C5's checkout pulled to
+8ff2ddb, ``make handoff`` rebuilt the 26 files in 97 s with a manifest
+equal to H6's, checksums included.
 
 Report excerpts (C5 and the release runs)
 -----------------------------------------
