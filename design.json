@@ -60,7 +60,7 @@
       "+test=backpressure",
       "+test=reconfig",
       "+test=join",
-      "+test=fade",
+      "+test=lock_loss",
       "+test=steer_loop"
     ]
   },

@@ -5,8 +5,8 @@ import zlib
 
 import numpy as np
 
-from shc_model import (SLOT_SAMPLES, LaneConfig, LaneResult, Order, TopConfig, channel_signs, combine,
-                       run_lane, search_energies)
+from shc_model import (COHERENCE_DEN, COHERENCE_NUM, SLOT_CHIPS, SLOT_SAMPLES, LaneConfig, LaneResult,
+                       Order, TopConfig, channel_signs, combine, run_lane, search_energies)
 from transmitter import SAMPLE_LIMIT, Branch, Transmitter
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -29,6 +29,14 @@ STEER_MARGIN = 200
 # lines from a fanned-out START to the loss of lock that it must meet between its check and its write
 FANOUT_LEAD = 22
 
+# lanes off the code: the bound in pilots from the first pilot off the code to the loss of lock, the
+# lines that the bench allows past that pilot, a front end's slip and a side-peak window's distance
+LOSS_BOUND_PILOTS = 192
+LOSS_MARGIN_LINES = 32
+SLIP_LINES = 12
+SIDE_WINDOW_OFFSET = 1024
+SLIP_ORDER_THRESHOLD = 40
+
 # steered front end: 2^-30 of the frequency a steering LSB, the word taken after 256 lane cycles,
 # followed within 2^18 LSB of steer_base, and an LO at 25 times the sample clock from the same reference
 STEER_SCALE_LOG2 = 30
@@ -38,6 +46,11 @@ LO_RATIO = 25
 STEER_LOOP = dict(LANE_CONFIG, code_shift=2, freq_shift=4)
 LOOP_SLOTS = 20
 SETTLE_SLOTS = 8
+
+# window_edge: the first window after the start lies at most this far above 7/8 (8 * A - 7 * B), so that
+# a sum B larger by 2 makes it weak, with a lock threshold below every pilot's magnitude
+EDGE_MARGIN_MAX = 6
+EDGE_THRESHOLD = 16
 
 
 def lane_search_phases():
@@ -85,6 +98,7 @@ class Case:
         self.offsets = {lane: first_line + delays[lane] - SLOT_SAMPLES * first_slot
                         for lane in self.lanes}
         self.fade = {}
+        self.slips = {}
         self.params = {}
         self.loose = []
         self.events = 0
@@ -135,22 +149,30 @@ class Case:
 
     # signal
 
+    def branch(self, lane, delay=0):
+        start = self.starts.get(lane, self.first_slot)
+        return Branch(
+            offset=self.offsets[lane] + delay, gain=GAINS[lane], frequency=carrier_frequency(lane),
+            phase=START_PHASES[lane], phase_line=self.slot_line(lane, start) - 2,
+            noise=self.noise, seed=[self.seed, lane], timing=self.timing,
+            fade_slot=self.fade.get(lane))
+
     def branches(self):
-        result = {}
-        for lane in self.lanes:
-            start = self.starts.get(lane, self.first_slot)
-            result[lane] = Branch(
-                offset=self.offsets[lane], gain=GAINS[lane], frequency=carrier_frequency(lane),
-                phase=START_PHASES[lane], phase_line=self.slot_line(lane, start) - 2,
-                noise=self.noise, seed=[self.seed, lane], timing=self.timing,
-                fade_slot=self.fade.get(lane))
-        return result
+        return {lane: self.branch(lane) for lane in self.lanes}
 
     def generate_samples(self):
         transmitter = Transmitter(self.seed, self.order_at, data_gain=self.data_gain)
         branches = self.branches()
         self.sample_data = {lane: branches[lane].samples(transmitter, self.samples)
                             for lane in self.lanes}
+
+        # a slipped front end: from the slip line on, the branch arrives that many lines later,
+        # with the same carrier and noise
+        for lane, (line, delay) in self.slips.items():
+            early_i, early_q = self.sample_data[lane]
+            late_i, late_q = self.branch(lane, delay).samples(transmitter, self.samples)
+            self.sample_data[lane] = (np.concatenate([early_i[:line], late_i[line:]]),
+                                      np.concatenate([early_q[:line], late_q[line:]]))
 
     def run_lanes(self):
         """Each lane from its start, after any earlier runs that a disable ended."""
@@ -417,16 +439,24 @@ def event_bit(lane, cause):
 
 # runs
 
-def finish(case, membership, first, last, end_lane, steer_limits=None, min_samples=0, rerun=None):
+def finish(case, membership, first, last, end_lane, steer_limits=None, min_samples=0, rerun=None,
+           lost_lane=None):
     """Samples up to the end of slot last on end_lane, lanes, stream and steering.
 
     rerun(case) may replace lane results before the stream is combined.
+    lost_lane leaves the combination in the slot in which it loses lock, which is loose.
     """
     case.samples = max(case.end_line(end_lane, last) + PADDING, min_samples)
     case.generate_samples()
     case.run_lanes()
     if rerun is not None:
         rerun(case)
+    if lost_lane is not None:
+        lost = case.results[lost_lane].lock_lost
+        if lost is None:
+            raise RuntimeError(f"{case.name}: lane {lost_lane} keeps lock")
+        membership.append((lost_lane, (case.starts[lost_lane], 0), (lost[0], 0)))
+        case.loose.append(lost[0])
     case.expect(membership, first, last)
     limit = case.end_line(end_lane, last) - STEER_MARGIN
     case.steer_limits = {lane: limit for lane in case.results}
@@ -590,8 +620,10 @@ def run_reset_core():
     membership += [(lane, (restart, 0), (restart + 1, 0)) for lane in taken]
     membership.append((3, (join, 0), None))
 
-    # lane 3's first run ends at its loss of lock, its second one tracks noise
-    weak_config = LaneConfig(CARRIER_WORDS[3], **dict(LANE_CONFIG, lock_threshold=1))
+    # lane 3's first run ends at its loss of lock, its second one tracks noise;
+    # lock_mode 1 leaves only the threshold test, which noise meets at 1, since
+    # the coherence test would end the second run as well
+    weak_config = LaneConfig(CARRIER_WORDS[3], **dict(LANE_CONFIG, lock_threshold=1, lock_mode=1))
 
     def rerun_lane3(case):
         slot_line = lambda slot: case.slot_line(3, slot)
@@ -866,6 +898,87 @@ def run_steer_loop():
     return case
 
 
+class EdgeCase(Case):
+    """Noise-free pilot alone, with the pilot symbols of each lane's start slot scaled and turned."""
+
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.factors = {}
+
+    def branch(self, lane, delay=0):
+        branch = super().branch(lane, delay)
+        if lane in self.factors:
+            branch.factors = {self.starts[lane]: self.factors[lane]}
+        return branch
+
+
+def edge_factors(angle, scale):
+    """Pilots 0 to 16 alternate between 0 and angle, pilot 0 scaled (the first window), 17 to 48 between
+    0 and pi (two weak windows), and the rest are not turned (strong windows)."""
+    turns = np.zeros(SLOT_CHIPS // 16)
+    turns[1:17:2] = angle
+    turns[17:49:2] = np.pi
+    factors = np.exp(1j * turns)
+    factors[0] *= scale
+    return factors
+
+
+def edge_margin(case, lane, angle, scale=1.0):
+    """8 * A - 7 * B of the lane's first window after its start."""
+    case.factors[lane] = edge_factors(angle, scale)
+    transmitter = Transmitter(case.seed, case.order_at, data_gain=case.data_gain)
+    start = case.starts[lane]
+    lines = case.slot_line(lane, start + 1) + 2
+    samples_i, samples_q = case.branch(lane).samples(transmitter, lines)
+    result = run_lane(samples_i, samples_q, lambda slot: case.slot_line(lane, slot), start, case.order_at,
+                      case.lane_config(lane), lines)
+    pair_sum, single_sum, _ = result.windows[0]
+    return COHERENCE_DEN * pair_sum - COHERENCE_NUM * single_sum
+
+
+def edge_setting(case, lane):
+    """A turn that brings the first window near 7/8, then a scale of pilot 0 that leaves it at most
+    EDGE_MARGIN_MAX above."""
+    low, high = np.radians(15.0), np.radians(85.0)
+    if not edge_margin(case, lane, low) > 0 > edge_margin(case, lane, high):
+        raise RuntimeError(f"window_edge: lane {lane} has no tie between the bracketing turns")
+    for _ in range(40):
+        middle = (low + high) / 2.0
+        if edge_margin(case, lane, middle) > 0:
+            low = middle
+        else:
+            high = middle
+    for step in range(400):
+        scale = 1.0 - 0.001 * step
+        margin = edge_margin(case, lane, low, scale)
+        if 0 <= margin <= EDGE_MARGIN_MAX:
+            return low, scale, margin
+    raise RuntimeError(f"window_edge: lane {lane} first window never within {EDGE_MARGIN_MAX} of 7/8")
+
+
+def run_window_edge():
+    case = EdgeCase("window_edge", first_slot=60, first_line=1100, delays=[0, 40, 96, 150],
+                    order=Order.pack({0: 16}), codes=0, noise=0.0)
+    case.lane_settings["lock_threshold"] = EDGE_THRESHOLD
+    start_after, start = simple_start(case)
+    for lane in case.lanes:
+        angle, scale, margin = edge_setting(case, lane)
+        case.factors[lane] = edge_factors(angle, scale)
+        case.notes.append(f"lane {lane}: turn {np.degrees(angle):.4f} degrees, pilot 0 scaled by {scale:.3f}, "
+                          f"8*A - 7*B = {margin} in the first window")
+
+    last = start + 2
+    membership = [(lane, (start, 0), None) for lane in case.lanes]
+    finish(case, membership, start, last, case.lagging_lane())
+    for lane in case.lanes:
+        result = case.results[lane]
+        weak = [window[2] for window in result.windows[:4]]
+        if result.lock_lost is not None or weak != [False, True, True, False]:
+            raise RuntimeError(f"window_edge: lane {lane} windows {result.windows[:4]}, lock lost {result.lock_lost}")
+    case.common_params(0xF, start, start_after)
+    return case
+
+
 def run_join_long():
     # channel 0 alone at SF 256, so that eight pilots a slot keep the steering words of 262 slots
     # within the bench's table
@@ -892,9 +1005,226 @@ def run_join_long():
     return case
 
 
+# lanes off the code
+
+def first_pilot_off_code(case, lane, line):
+    """Last line of the lane's first pilot that takes a sample from line on, and the lines of a pilot."""
+    slot = case.slot_at(lane, line)
+    _, sf, _, _ = case.order_at(slot).channel(0)
+    first = case.slot_line(lane, slot)
+    symbol = -(-(line - first + 1) // (2 * sf)) - 1
+    return first + 2 * sf * (symbol + 1) - 1, 2 * sf
+
+
+def later_pilot_end(case, lane, pilot_end, count):
+    """Last line of the pilot count pilots after the one that ends at pilot_end, each pilot as long as its
+    slot's order makes it."""
+    line = pilot_end
+    for _ in range(count):
+        _, sf, _, _ = case.order_at(case.slot_at(lane, line + 1)).channel(0)
+        line += 2 * sf
+    return line
+
+
+def check_threshold_alone(case, lane, slot_line, start, bound_line):
+    """The threshold test alone must keep the lane locked past the bound, or the run would pass without
+    the coherence test."""
+    samples_i, samples_q = case.sample_data[lane]
+    config = LaneConfig(CARRIER_WORDS[lane], **dict(case.lane_settings, lock_mode=1))
+    result = run_lane(samples_i, samples_q, slot_line, start, case.order_at, config)
+    if result.lock_lost is not None and result.lock_lost[2] <= bound_line:
+        raise RuntimeError(f"{case.name}: the threshold test alone loses lock at line {result.lock_lost[2]}, "
+                           f"before line {bound_line}")
+    if result.lock_lost is None and slot_line(result.last_slot + 1) <= bound_line:
+        raise RuntimeError(f"{case.name}: lane {lane}'s file ends before line {bound_line}")
+
+
+def loss_params(case, lane, after, pilot_lines, first_line=None, model_line=None):
+    params = case.params
+    params["loss_count"] = 1
+    params["loss0_lane"] = lane
+    params["loss0_after"] = after
+    if first_line is not None:
+        params["loss0_line"] = first_line
+    if model_line is not None:
+        params["loss0_model"] = model_line
+    params["loss_pilot_lines"] = pilot_lines
+    params["loss_bound_pilots"] = LOSS_BOUND_PILOTS
+    params["loss_margin_lines"] = LOSS_MARGIN_LINES
+    params["keep_mask"] = case.lane_mask & ~(1 << lane)
+    case.events = event_bit(lane, 1)
+
+
+def slip(case, start, start_after, slip_slot=None, slip_at=1000):
+    """The lagging lane's front end slips by SLIP_LINES in the slot after the start slot, or in slip_slot."""
+    lane = case.lagging_lane()
+    slip_line = case.slot_line(lane, start + 1 if slip_slot is None else slip_slot) + slip_at
+    case.slips = {lane: (slip_line, SLIP_LINES)}
+    pilot_end, pilot_lines = first_pilot_off_code(case, lane, slip_line)
+    bound_line = later_pilot_end(case, lane, pilot_end, LOSS_BOUND_PILOTS - 1)
+    last = case.slot_at(lane, bound_line) + 1
+    membership = [(other, (start, 0), None) for other in case.lanes if other != lane]
+    finish(case, membership, start, last, lane, lost_lane=lane)
+
+    lost = case.results[lane].lock_lost
+    if not pilot_end <= lost[2] <= bound_line:
+        raise RuntimeError(f"{case.name}: lane {lane} loses lock at line {lost[2]}, outside {pilot_end} to {bound_line}")
+    for other in case.lanes:
+        if other != lane and case.results[other].lock_lost is not None:
+            raise RuntimeError(f"{case.name}: lane {other} loses lock on the code")
+    check_threshold_alone(case, lane, lambda slot: case.slot_line(lane, slot), start, bound_line)
+    uniform = bound_line == pilot_end + (LOSS_BOUND_PILOTS - 1) * pilot_lines
+    later = f" ({(lost[2] - pilot_end) // pilot_lines} pilots later)" if uniform else ""
+    case.notes.append(f"lane {lane} slips {SLIP_LINES} lines at line {slip_line}, first pilot off the code ends "
+                      f"at line {pilot_end}, lock lost at line {lost[2]}{later}, bound line {bound_line}")
+
+    case.common_params(0xF, start, start_after)
+    case.params["slip_lane"] = lane
+    case.params["slip_line"] = slip_line
+    case.params["slip_lines"] = SLIP_LINES
+    loss_params(case, lane, slip_line, pilot_lines, pilot_end, lost[2])
+    # under an order change the pilots that the bound counts differ in length
+    if not uniform:
+        case.params["loss0_bound_line"] = bound_line
+    return case
+
+
+def run_slip_sf16():
+    # lane 0 slips here and lane 1 in slip_sf256, so that the coherence test of each ends a loss of lock
+    case = Case("slip_sf16", first_slot=110, first_line=1100, delays=[150, 0, 40, 96],
+                order=PEAK, codes=PEAK_CODES)
+    start_after, start = simple_start(case)
+    return slip(case, start, start_after)
+
+
+def run_slip_sf256():
+    case = Case("slip_sf256", first_slot=140, first_line=1100, delays=[0, 150, 40, 96],
+                order=Order.pack({0: 256}), codes=0)
+
+    # A lock threshold of 16, as for a weak branch. Off the code, channel 0 alone at SF 256 gives a
+    # pilot magnitude of about 20, so the default of 100 would end the slip by the threshold test alone.
+    case.lane_settings["lock_threshold"] = 16
+    start_after, start = simple_start(case)
+    return slip(case, start, start_after)
+
+
+def run_slip_clean():
+    # the pilot alone at SF 64 with no noise, where the coherence test sees the highest SNR
+    case = Case("slip_clean", first_slot=140, first_line=1100, delays=[0, 150, 40, 96],
+                order=Order.pack({0: 64}), codes=0, noise=0.0)
+    case.lane_settings["lock_threshold"] = 16
+    start_after, start = simple_start(case)
+    return slip(case, start, start_after)
+
+
+def run_slip_order():
+    # an order change that activates while the lagging lane is off the code: ORDER is written once the
+    # lanes run, its activation slot is the one after the slot in which the front end slips, late in that
+    # slot, so that the coherence test's windows run across the change from SF 16 to SF 64
+    case = Case("slip_order", first_slot=110, first_line=1100, delays=[150, 0, 40, 96],
+                order=PEAK, codes=PEAK_CODES)
+    # a lock threshold that the branch off the code meets under both orders up to the bound, so that only
+    # the coherence test can end the run within it
+    case.lane_settings["lock_threshold"] = SLIP_ORDER_THRESHOLD
+    start_after, start = simple_start(case)
+    act_after = start_after + 300
+    activation = max(case.start_tag_for(case.lanes, act_after), start + 1)
+    new_order = Order.pack({0: 64, 1: 16, 2: 256})
+    new_codes = Order.pack_codes({1: 2, 2: 100})
+    case.change_order(activation, new_order, new_codes)
+    case = slip(case, start, start_after, slip_slot=activation - 1, slip_at=3600)
+    lane = case.params["slip_lane"]
+    if case.results[lane].lock_lost[0] < activation:
+        raise RuntimeError(f"slip_order: lane {lane} loses lock in slot {case.results[lane].lock_lost[0]}, "
+                           f"before the activation slot {activation}")
+    case.params["act_order"] = new_order
+    case.params["act_codes"] = new_codes
+    case.params["act_tag"] = activation % 256
+    case.params["act_after"] = act_after
+    case.params["act_slot_len"] = case.order_at(activation).slot_len
+    lost_line = case.results[lane].lock_lost[2]
+    pilots = next(count for count in range(LOSS_BOUND_PILOTS)
+                  if later_pilot_end(case, lane, case.params["loss0_line"], count) >= lost_line)
+    case.notes.append(f"order change activates in slot {activation}, lock lost in slot "
+                      f"{case.results[lane].lock_lost[0]}, {pilots} pilots after the first off the code")
+    return case
+
+
+def side_peak_threshold(samples_i, samples_q, window, lane, last_line):
+    """Half the largest, over the dwells, of each dwell's lowest peak over block positions every 16 lines.
+
+    Every dwell's own block gives at least its lowest peak, so a search finds a peak above the threshold
+    wherever its blocks fall.
+    """
+    lowest = None
+    for block_start in range(200, last_line - 512, 16):
+        energies = search_energies(samples_i, samples_q, window, CARRIER_WORDS[lane], block_start)
+        peaks = [int(energies[first:first + SEARCH_PHASES].max()) for first in range(0, 256, SEARCH_PHASES)]
+        lowest = peaks if lowest is None else [min(old, new) for old, new in zip(lowest, peaks)]
+    return max(lowest) // 2
+
+
+def run_side_peak():
+    dwells = -(-256 // SEARCH_PHASES)
+    search_lines = SEARCH_START + dwells * (512 + 64)
+    setup_lines = search_lines + 600
+    case = Case("side_peak", first_slot=230, first_line=setup_lines + 80, delays=[0, 40, 96, 150],
+                order=PEAK, codes=PEAK_CODES, setup_lines=setup_lines)
+
+    # lane 0 searches a window that starts 512 chips past its code phase, so that it locks on a side
+    # peak whose hypothesis depends on where the search's blocks fall; the START waits until the
+    # lane's first tagged slot has begun wherever that peak lies
+    lane = 0
+    true_phase = case.offsets[lane] % SLOT_SAMPLES
+    window = (true_phase + SIDE_WINDOW_OFFSET) % SLOT_SAMPLES
+    start_after = case.slot0_ready() + SIDE_WINDOW_OFFSET + 256
+    start = case.start_tag_for(case.lanes, start_after)
+    case.starts = {other: start for other in case.lanes if other != lane}
+    last = start + 3
+    case.loose = [start]
+    membership = [(other, (start, 0), None) for other in case.starts]
+    finish(case, membership, start, last, case.lagging_lane())
+    for other in case.starts:
+        if case.results[other].lock_lost is not None:
+            raise RuntimeError(f"side_peak: lane {other} loses lock on the code")
+
+    # the lane's slots lie that many lines after those of its code phase, for every hypothesis
+    samples_i, samples_q = case.sample_data[lane]
+    config = case.lane_config(lane)
+    _, sf, _, _ = case.order_at(start).channel(0)
+    pilot_lines = 2 * sf
+    pilots = []
+    for hypothesis in range(256):
+        shift = (window + hypothesis - true_phase) % SLOT_SAMPLES
+        slot_line = lambda slot, shift=shift: case.slot_line(lane, slot) + shift
+        pilot_end = slot_line(start) + pilot_lines - 1
+        bound_line = pilot_end + (LOSS_BOUND_PILOTS - 1) * pilot_lines
+        result = run_lane(samples_i, samples_q, slot_line, start, case.order_at, config)
+        if result.lock_lost is None or result.lock_lost[2] > bound_line:
+            raise RuntimeError(f"side_peak: hypothesis {hypothesis} loses lock at {result.lock_lost}, "
+                               f"after line {bound_line}")
+        if result.lock_lost[0] not in case.loose:
+            raise RuntimeError(f"side_peak: hypothesis {hypothesis} loses lock in slot {result.lock_lost[0]}")
+        check_threshold_alone(case, lane, slot_line, start, bound_line)
+        pilots.append((result.lock_lost[2] - pilot_end) // pilot_lines)
+    threshold = side_peak_threshold(samples_i, samples_q, window, lane, setup_lines)
+    true_energy = int(search_energies(samples_i, samples_q, true_phase, CARRIER_WORDS[lane], setup_lines)[0])
+    case.notes.append(f"lane {lane} searches {SIDE_WINDOW_OFFSET // 2} to {(SIDE_WINDOW_OFFSET + 255) // 2} chips "
+                      f"past its code phase with threshold {threshold} (energy {true_energy} on the code); "
+                      f"lock lost {min(pilots)} to {max(pilots)} pilots after the first over all hypotheses")
+
+    case.common_params(0xF, start, start_after)
+    case.params[f"lane{lane}_win"] = window
+    case.params[f"lane{lane}_nnc"] = 1
+    case.params[f"lane{lane}_thresh"] = threshold
+    case.params[f"lane{lane}_steer_free"] = 1
+    loss_params(case, lane, start_after, pilot_lines)
+    return case
+
+
 RUNS = [run_workload, run_ppm_delay, run_acquire, run_config, run_reset_core, run_reset_lane,
         run_reset_min, run_backpressure, run_reconfig, run_join, run_fade, run_steer_loop,
-        run_join_long]
+        run_slip_sf16, run_slip_sf256, run_slip_clean, run_slip_order, run_side_peak, run_window_edge, run_join_long]
 
 
 def main():

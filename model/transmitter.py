@@ -55,11 +55,13 @@ class Branch:
     Slot t begins at line offset + 4096 * t. The carrier rotates by
     frequency cycles a sample and has phase radians at phase_line.
     timing is the sampling offset in chips (0 puts the even samples on the
-    chip centres and the odd ones halfway between two chips).
+    chip centres and the odd ones halfway between two chips). factors maps a
+    slot to one complex factor for each of its symbols, by which that
+    symbol's chips are scaled and turned.
     """
 
     def __init__(self, offset, gain, frequency, phase, phase_line, noise, seed,
-                 timing=0.0, fade_slot=None):
+                 timing=0.0, fade_slot=None, factors=None):
         self.offset = offset
         self.gain = gain
         self.frequency = frequency
@@ -69,6 +71,7 @@ class Branch:
         self.seed = seed
         self.timing = timing
         self.fade_slot = fade_slot
+        self.factors = factors or {}
 
     def slot_line(self, slot):
         return self.offset + SLOT_SAMPLES * slot
@@ -85,6 +88,9 @@ class Branch:
             chips = transmitter.slot_chips(slot)
             if self.fade_slot is not None and slot >= self.fade_slot:
                 chips = np.zeros_like(chips)
+            if slot in self.factors:
+                factors = self.factors[slot]
+                chips = chips * np.repeat(factors, SLOT_CHIPS // len(factors))
             pieces.append(chips)
         chips = np.concatenate(pieces)
         local = chip_index - first_slot * SLOT_CHIPS

@@ -82,10 +82,21 @@ module lane_source (
   real worst_code_error;
   real worst_settled_code_error;
 
+  // clock control, so that a run of several cases can restart every lane clock at a new origin
+  bit clock_running = 0;
+  bit clock_parked = 1;
+  real clock_origin = 0.0;
+
   initial begin
     clk = 1'b0;
     sample_i = '0;
     sample_q = '0;
+  end
+
+  // fresh state for one case, with the reset pin kept as the request holds it
+  function automatic void reload(string name);
+    run_name = name;
+    rst_n = !reset_request;
     streaming = 0;
     edges = 0;
     release_index = 0;
@@ -98,16 +109,22 @@ module lane_source (
     steer_mismatches = 0;
     steer_unknown = 0;
     steer_last = '0;
-    if (!$value$plusargs("test=%s", run_name))
-      run_name = "workload";
-    rst_n = run_name == "reset_min";
     params = new(run_name);
     params.load();
     load_files();
     period = NominalPeriod / (1.0 + real'(params.get($sformatf("lane%0d_ppm_x10", lane), 0)) * 1.0e-7);
     start_delay = 0.41 + 3.73 * real'(lane);
     setup_front_end();
-  end
+  endfunction
+
+  function automatic void start_clock(real origin);
+    clock_origin = origin;
+    clock_running = 1;
+  endfunction
+
+  function automatic void stop_clock();
+    clock_running = 0;
+  endfunction
 
   function automatic real lane_value(string name, longint fallback = 0);
     return real'(params.get($sformatf("lane%0d_%s", lane, name), fallback));
@@ -200,29 +217,36 @@ module lane_source (
   initial begin
     real next_edge;
 
-    // wait for the period, which the block above reads at time 0
-    #0.001;
-    next_edge = start_delay;
-    rise_time = start_delay;
     forever begin
-      #(next_edge - $realtime);
-      clk = ~clk;
-      if (steered) begin
-        if (clk) begin
-          period = steered_period();
-          rise_time = next_edge + period;
-        end else begin
-          if (following && $isunknown(steer)) begin
-            if (steer_unknown == 0)
-              $display("MISMATCH at %0.3f us: lane %0d steering word %06h has unknown bits", $realtime / 1000.0,
-                       lane, steer);
-            steer_unknown++;
+      wait (clock_running);
+      clock_parked = 0;
+      clk = 1'b0;
+      next_edge = clock_origin + start_delay;
+      rise_time = next_edge;
+      while (clock_running) begin
+        #(next_edge - $realtime);
+        if (!clock_running)
+          break;
+        clk = ~clk;
+        if (steered) begin
+          if (clk) begin
+            period = steered_period();
+            rise_time = next_edge + period;
+          end else begin
+            if (following && $isunknown(steer)) begin
+              if (steer_unknown == 0)
+                $display("MISMATCH at %0.3f us: lane %0d steering word %06h has unknown bits", $realtime / 1000.0,
+                         lane, steer);
+              steer_unknown++;
+            end
+            steer_line[falls % MaxLatency] = following ? steer : steer_base;
+            falls++;
           end
-          steer_line[falls % MaxLatency] = following ? steer : steer_base;
-          falls++;
         end
+        next_edge = next_edge + period / 2.0;
       end
-      next_edge = next_edge + period / 2.0;
+      clk = 1'b0;
+      clock_parked = 1;
     end
   end
   /* verilator lint_on ZERODLY */
@@ -364,7 +388,7 @@ module lane_source (
   function automatic bit near_rise(real window);
     real phase;
 
-    phase = $realtime - start_delay;
+    phase = $realtime - clock_origin - start_delay;
     phase = phase - period * $floor(phase / period);
     return phase < window || period - phase < window;
   endfunction

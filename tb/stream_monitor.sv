@@ -60,8 +60,11 @@ module stream_monitor (
   bit slot_whole [MaxSlots];
   int observed_slots;
 
-  initial begin
+  initial
     tready = 1'b0;
+
+  // fresh state for one case
+  function automatic void reload(string name);
     expected_count = 0;
     has_expected = 0;
     slot_count = 0;
@@ -91,12 +94,11 @@ module stream_monitor (
     stalled = 0;
     stalled_word = '0;
     observed_slots = 0;
-    if (!$value$plusargs("test=%s", run_name))
-      run_name = "workload";
+    run_name = name;
     params = new(run_name);
     params.load();
     load_expected();
-  end
+  endfunction
 
   function automatic void load_expected();
     string file;

@@ -22,6 +22,7 @@ module lane_cfg (
     output logic [4:0]  freq_shift,
     output logic [3:0]  sym_shift,
     output logic [12:0] lock_threshold,
+    output logic        lock_mode,
     input  logic [23:0] steer,
     input  logic        lock_lost,
     input  logic        overflow,
@@ -224,6 +225,7 @@ module lane_cfg (
             freq_shift       <= '0;
             sym_shift        <= 4'd4;
             lock_threshold   <= '0;
+            lock_mode        <= 1'b0;
             search_start     <= 1'b0;
             search_window    <= '0;
             search_blocks    <= '0;
@@ -329,6 +331,7 @@ module lane_cfg (
                         freq_shift     <= held_wdata[9:5];
                         sym_shift      <= held_wdata[15:12];
                         lock_threshold <= held_wdata[28:16];
+                        lock_mode      <= held_wdata[29];
                     end
                     default: ;
                 endcase
@@ -373,7 +376,7 @@ module lane_cfg (
             AddrOrder:           read_value = {16'd0, order};
             AddrCodes:           read_value = {8'd0, codes_written};
             AddrTrack:           read_value = {8'd0, steer_base};
-            AddrLoop:            read_value = {3'd0, lock_threshold, sym_shift, 2'd0, freq_shift, code_shift};
+            AddrLoop:            read_value = {2'd0, lock_mode, lock_threshold, sym_shift, 2'd0, freq_shift, code_shift};
             AddrSampleCount:     read_value = {8'd0, sample_count};
             AddrSteer:           read_value = {8'd0, steer};
             default:             read_value = '0;

@@ -52,6 +52,7 @@ module shc_lane #(
     logic [4:0]         freq_shift;
     logic [3:0]         sym_shift;
     logic [12:0]        lock_threshold;
+    logic               lock_mode;
     logic               lock_lost;
     logic               overflow;
 
@@ -202,6 +203,7 @@ module shc_lane #(
         .code_shift     (code_shift),
         .freq_shift     (freq_shift),
         .lock_threshold (lock_threshold),
+        .lock_mode      (lock_mode),
         .steer          (steer),
         .lock_lost      (lock_lost)
     );
@@ -269,6 +271,7 @@ module shc_lane #(
         .freq_shift       (freq_shift),
         .sym_shift        (sym_shift),
         .lock_threshold   (lock_threshold),
+        .lock_mode        (lock_mode),
         .steer            (steer),
         .lock_lost        (lock_lost),
         .overflow         (overflow),
