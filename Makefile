@@ -15,7 +15,7 @@ SIGNOFF_JOBS := 4
 OPENROAD := openroad -no_splash -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eq eq-place early early-ci bench bench-lane coverage place layout ci signoff signoff-1.0 FORCE
+.PHONY: all synth eq eq-place early early-ci bench bench-lane coverage place layout ci signoff FORCE
 
 all: synth
 
@@ -128,23 +128,20 @@ layout: pnr-final
 # continuous integration, step by step in .ci/run
 ci: bench bench-lane synth eq pnr-ci probes-ci eq-place early-ci
 
-# Release 1.1: release 1.0's databases rebuilt from the committed files,
-# the ECO applied to the lane, the whole sign-off of both ECO configurations
-# and the project's own checks on the ECO'd design (eco/eco.mk)
+# Whole sign-off of every level, the lane first, then the project's own
+# checks; the top is judged against the lane's timing views written from the
+# lane's sign-off extraction at each corner
 signoff: synth layout
-	$(MAKE) eco-signoff
-
-# Release 1.0: whole sign-off of every level, the lane first, then the
-# project's own checks; the top is judged against the lane's timing views
-# written from the lane's sign-off extraction at each corner, not from the
-# layout flow's one SPEF
-signoff-1.0: synth layout
 	$(SIGNOFF) run signoff/shc_lane.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) handoff-shc_lane
 	$(SIGNOFF) run signoff/shc.toml -D lane_views=handoff -j $(SIGNOFF_JOBS)
 	$(MAKE) checks
 
+# the lock detector's figures from the model (a generated file, committed as doc/lock_table.rst)
+.PHONY: lock-table
+lock-table:
+	cd model && $(PYTHON) lock_table.py --processes 4 > ../doc/lock_table.rst.new
+	mv doc/lock_table.rst.new doc/lock_table.rst
+
 FORCE:
 
-include eco/eco.mk
-include eco/checks.mk

@@ -36,17 +36,14 @@ define handoff_session
 	  { tail -n 20 $(HANDOFF_WORK)/$(1)/$(3).log; exit 1; }
 endef
 
-.PHONY: handoff-set handoff-1.0 handoff-views $(addprefix handoff-,$(PNR_LEVELS)) handoff-reports handoff-arc
+.PHONY: handoff handoff-views $(addprefix handoff-,$(PNR_LEVELS)) handoff-reports handoff-arc
 
 # The views are written from the databases that the last whole sign-off run
 # judged, and no layout stage is a prerequisite, so that a hand-off never
-# starts one. handoff-set builds the set that PNR_DIR, HANDOFF_SIGNOFF,
-# HANDOFF_FLAT and HANDOFF_DIR name; handoff-1.0 is release 1.0's, after
-# make signoff-1.0. make handoff (eco/checks.mk) is release 1.1's.
-handoff-set: handoff-views handoff-reports handoff-arc
+# starts one. make handoff builds the set that PNR_DIR, HANDOFF_SIGNOFF,
+# HANDOFF_FLAT and HANDOFF_DIR name, after make signoff.
+handoff: handoff-views handoff-reports handoff-arc
 	@$(PYTHON) flow/handoff/manifest.py $(HANDOFF_DIR)/MANIFEST.txt $(addprefix $(HANDOFF_DIR)/,$(PNR_LEVELS))
-
-handoff-1.0: handoff-set
 
 handoff-views: $(addprefix handoff-,$(PNR_LEVELS))
 
@@ -107,7 +104,7 @@ handoff-arc: handoff-shc
 	@cat $(HANDOFF_WORK)/shc/arc_compare_slow.rpt $(HANDOFF_WORK)/shc/arc_compare_fast.rpt
 
 # Each check of the hand-off on a broken copy under build/probes, run after
-# make handoff-1.0: a LEF without its VDD pin and obstructions, a lane GDS with
+# make handoff: a LEF without its VDD pin and obstructions, a lane GDS with
 # an empty SRAM, an SDC that lost one input delay, the fast Liberty compared
 # at the slow corner, and a sign-off record that does not pass.
 PROBES_HANDOFF := probe-handoff-lef probe-handoff-gds probe-handoff-sdc probe-handoff-arc probe-handoff-record
