@@ -18,7 +18,3 @@ EQUIV_VERSION := $(shell eqcheck --version) $(shell gatesyn --version)
 # scan outputs that the layout stitches, taken off both sides of a proof of a placed netlist
 EQUIV_SCAN_PORTS_shc_lane := scan_out
 EQUIV_SCAN_PORTS_shc := scan_out lane0_scan_out lane1_scan_out lane2_scan_out lane3_scan_out
-
-# the layout's functional ECO: the proc take_netlist FILE, which has the
-# routed layout take on a new netlist
-PNR_ECO_HOOKS := tools/eco_hooks.tcl
