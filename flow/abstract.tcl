@@ -1,5 +1,6 @@
 source flow/lib/design.tcl
 source flow/lib/checks.tcl
+source flow/lib/route.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set_thread_count $::env(THREADS)
 
@@ -17,7 +18,7 @@ set clock_tree_built 1
 read_timing_setup
 rename set_driving_cell {}
 rename flow_set_driving_cell set_driving_cell
-read_spef [stage_path final.spef]
+read_stage_parasitics final
 
 write_timing_model -library_name ${design}_$corner -corner $corner [stage_path ${design}_$corner.lib]
 if {$corner eq "slow"} {

@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 set clock_tree_built 1
 load_stage 7_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef [stage_path 7_route.spef]
+read_stage_parasitics 7_route
 source flow/$::env(LEVEL)/eco.tcl
 
 check_antennas -report_file [stage_path reports/eco_antennas.rpt]

@@ -8,7 +8,7 @@ source flow/$::env(LEVEL)/setup.tcl
 read_lefs
 read_libraries {slow}
 read_def [stage_path $::env(STAGE).def]
-source $platform_dir/setRC.tcl
+set_corner_rc
 
 set out $::env(OUT_DIR)/$::env(STAGE)
 file mkdir $::env(OUT_DIR)

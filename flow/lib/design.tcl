@@ -65,7 +65,64 @@ proc read_timing_setup {} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
-  source $::platform_dir/setRC.tcl
+  set_corner_rc
+}
+
+# Sign-off forms the slow corner's parasitics from one nominal extraction
+# with every capacitance 12% higher and the fast corner's 12% lower, the
+# resistance unchanged, and gives each via cut the resistance below (ohms).
+# The estimates and the flow's own extraction are formed the same way.
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# The platform's wire values, set once for each loaded corner with that
+# corner's capacitance; via values in the session's unit of kilohms.
+proc set_corner_rc {} {
+  set channel [open $::platform_dir/setRC.tcl]
+  set script [string map {set_layer_rc corner_layer_rc set_wire_rc corner_wire_rc} [read $channel]]
+  close $channel
+  foreach corner $::timing_corners {
+    set ::rc_corner $corner
+    eval $script
+  }
+}
+
+proc corner_rc_args {arguments} {
+  set scale [dict get $::corner_capacitance $::rc_corner]
+  set via ""
+  set result {}
+  foreach {option value} $arguments {
+    switch -- $option {
+      -capacitance {
+        set value [expr {$value * $scale}]
+      }
+      -via {
+        set via $value
+      }
+    }
+    lappend result $option $value
+  }
+  if {$via ne "" && [dict exists $::cut_resistance $via]} {
+    dict set result -resistance [expr {[dict get $::cut_resistance $via] / 1000.0}]
+  }
+  return [concat $result [list -corner $::rc_corner]]
+}
+
+proc corner_layer_rc {args} {
+  set_layer_rc {*}[corner_rc_args $args]
+}
+
+proc corner_wire_rc {args} {
+  set flags {}
+  set values {}
+  foreach argument $args {
+    if {$argument in {-signal -clock}} {
+      lappend flags $argument
+    } else {
+      lappend values $argument
+    }
+  }
+  set_wire_rc {*}$flags {*}[corner_rc_args $values]
 }
 
 # Chains pass from one clock to another only through lockup latches, and

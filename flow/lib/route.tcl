@@ -36,13 +36,46 @@ proc protect_block_pins {} {
   puts "antenna diodes at block pins: $count"
 }
 
-# Parasitics from the kit's extraction rules, which sign-off uses too, for
-# every corner loaded. The database must be saved before, since extraction
-# drops the router's patches.
+# Parasitics from the kit's extraction rules with sign-off's cut
+# resistances, written once at nominal and once for each corner with its
+# capacitance scaled by the SPEF's unit, and read for every corner loaded.
+# The database must be saved before, since extraction drops the router's
+# patches.
 proc extract_stage_parasitics {name} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::cut_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::extraction_rules
   write_spef [stage_path $name.spef]
-  read_spef [stage_path $name.spef]
+  foreach corner {slow typ fast} {
+    write_corner_spef [stage_path $name.spef] [stage_path ${name}_$corner.spef] [dict get $::corner_capacitance $corner]
+  }
+  read_stage_parasitics $name
+}
+
+proc write_corner_spef {nominal file scale} {
+  set input [open $nominal]
+  set output [open $file w]
+  set found 0
+  while {[gets $input line] >= 0} {
+    if {!$found && [regexp {^\*C_UNIT (\S+) (\S+)$} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {!$found} {
+    error "$nominal has no C_UNIT line"
+  }
+}
+
+proc read_stage_parasitics {name} {
+  foreach corner $::timing_corners {
+    read_spef -corner $corner [stage_path ${name}_$corner.spef]
+  }
 }
 
 # One round of setup and hold repair on a routed design. The nets whose
