@@ -84,9 +84,8 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60.0
 set clock_tree_options [expr {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne "" ? $::env(CTS_ARGS) : "-max_skew 0.15"}]
 # The SRAM read paths into the stager end near 1 ns of slack at the slow
-# corner. Repair after the tree and at global route works every path within
-# 1.2 ns, which keeps release 1.1's setup slack once the slow corner is timed
-# with maximum RC.
+# corner. Repair after the tree works every path within 1.2 ns, which keeps
+# release 1.1's setup slack once the slow corner is timed with maximum RC.
 set clock_setup_margin 1.2
 set hold_margin 0.1
 set scan_balance_margin 0.1
@@ -94,7 +93,7 @@ set scan_delay_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.2 sg13g2_
 
 # global route
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-set route_setup_margin 1.2
+set route_setup_margin 0.0
 set antenna_margin 10
 
 # routed repair
