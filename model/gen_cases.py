@@ -5,8 +5,8 @@ import zlib
 
 import numpy as np
 
-from shc_model import (COHERENCE_DEN, COHERENCE_NUM, SLOT_CHIPS, SLOT_SAMPLES, LaneConfig, LaneResult,
-                       Order, TopConfig, channel_signs, combine, run_lane, search_energies)
+from shc_model import (COHERENCE_DEN, COHERENCE_NUM, COHERENCE_WEAK, COHERENCE_WINDOW, SLOT_CHIPS, SLOT_SAMPLES,
+                       LaneConfig, LaneResult, Order, TopConfig, channel_signs, combine, run_lane, search_energies)
 from transmitter import SAMPLE_LIMIT, Branch, Transmitter
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -51,6 +51,18 @@ SETTLE_SLOTS = 8
 # a sum B larger by 2 makes it weak, with a lock threshold below every pilot's magnitude
 EDGE_MARGIN_MAX = 6
 EDGE_THRESHOLD = 16
+
+# window_tie: the windows of each lane's start slot, the sixth exactly at 7/8, tuned by the turn of its odd
+# pilots and the scale of its first pilot
+TIE_KINDS = ["strong", "weak", "strong", "weak", "weak", "tie", "strong"]
+TIE_WINDOW = 5
+TIE_PILOT = 80
+
+# window_restart: lanes 2 and 3 run one slot that ends with two weak windows and 15 weak pairs, are disabled
+# and start again; after the restart lane 2 begins with a strong window and lane 3 with a weak one
+RESTART_LANES = (2, 3)
+RESTART_FIRST_KINDS = ["strong"] * 5 + ["weak"] * 3
+RESTART_KINDS = {2: ["strong", "weak", "weak"], 3: ["weak", "weak"]}
 
 
 def lane_search_phases():
@@ -643,6 +655,18 @@ def run_reset_core():
         raise RuntimeError("reset_core: the stream runs past the fixed file length")
     case.notes.append(f"lane 3 loses lock at line {lost_line}, START sent at line {restart_after}")
 
+    # lane 3 is read at the last line of its join slot, which it tracks on noise; with lock_mode 0 the
+    # coherence test would have ended its lock well before that line
+    hold_line = case.slot_line(3, join + 1) - 1
+    coherent_config = LaneConfig(CARRIER_WORDS[3], **dict(LANE_CONFIG, lock_threshold=1))
+    coherent = run_lane(*case.sample_data[3], lambda slot: case.slot_line(3, slot), join, case.order_at,
+                        coherent_config)
+    if coherent.lock_lost is None or coherent.lock_lost[2] + LOSS_MARGIN_LINES > hold_line:
+        raise RuntimeError(f"reset_core: with lock_mode 0 lane 3 loses lock at {coherent.lock_lost}, "
+                           f"not before line {hold_line}")
+    case.notes.append(f"lane 3 tracks noise from line {case.slot_line(3, join)}; with lock_mode 0 it would lose lock "
+                      f"at line {coherent.lock_lost[2]}, and it is read at line {hold_line}")
+
     case.common_params(0xF, start, start_after)
     case.params["core_reset_line"] = reset_line
     case.params["core_reset_cycles"] = 40
@@ -663,6 +687,8 @@ def run_reset_core():
     case.params["stop0_mask"] = 0x7
     case.params["stop0_after"] = stop_line
     case.params["partial_tag"] = restart % 256
+    case.params["hold_line"] = hold_line
+    case.params["hold_loss_line"] = coherent.lock_lost[2]
     return case
 
 
@@ -899,7 +925,7 @@ def run_steer_loop():
 
 
 class EdgeCase(Case):
-    """Noise-free pilot alone, with the pilot symbols of each lane's start slot scaled and turned."""
+    """Noise-free pilot alone, with the pilot symbols of chosen slots of each lane scaled and turned."""
 
     def __init__(self, *args, **kwargs):
         super().__init__(*args, **kwargs)
@@ -907,8 +933,7 @@ class EdgeCase(Case):
 
     def branch(self, lane, delay=0):
         branch = super().branch(lane, delay)
-        if lane in self.factors:
-            branch.factors = {self.starts[lane]: self.factors[lane]}
+        branch.factors = self.factors.get(lane, {})
         return branch
 
 
@@ -925,7 +950,7 @@ def edge_factors(angle, scale):
 
 def edge_margin(case, lane, angle, scale=1.0):
     """8 * A - 7 * B of the lane's first window after its start."""
-    case.factors[lane] = edge_factors(angle, scale)
+    case.factors[lane] = {case.starts[lane]: edge_factors(angle, scale)}
     transmitter = Transmitter(case.seed, case.order_at, data_gain=case.data_gain)
     start = case.starts[lane]
     lines = case.slot_line(lane, start + 1) + 2
@@ -963,7 +988,7 @@ def run_window_edge():
     start_after, start = simple_start(case)
     for lane in case.lanes:
         angle, scale, margin = edge_setting(case, lane)
-        case.factors[lane] = edge_factors(angle, scale)
+        case.factors[lane] = {start: edge_factors(angle, scale)}
         case.notes.append(f"lane {lane}: turn {np.degrees(angle):.4f} degrees, pilot 0 scaled by {scale:.3f}, "
                           f"8*A - 7*B = {margin} in the first window")
 
@@ -976,6 +1001,162 @@ def run_window_edge():
         if result.lock_lost is not None or weak != [False, True, True, False]:
             raise RuntimeError(f"window_edge: lane {lane} windows {result.windows[:4]}, lock lost {result.lock_lost}")
     case.common_params(0xF, start, start_after)
+    return case
+
+
+
+def window_turns(kinds, angle=0.0):
+    """Factors of the 128 pilots of a slot at SF 16, window by window from its first pilot: the odd pilots of a
+    weak window turned by pi, those of a tie window by angle, a strong window's left alone."""
+    turns = np.zeros(SLOT_CHIPS // 16)
+    for index, kind in enumerate(kinds):
+        odd = slice(COHERENCE_WINDOW * index + 1, COHERENCE_WINDOW * (index + 1), 2)
+        if kind == "weak":
+            turns[odd] = np.pi
+        elif kind == "tie":
+            turns[odd] = angle
+    return np.exp(1j * turns)
+
+
+def start_slot_margins(case, lane):
+    """8 * A - 7 * B of each window of the lane's start slot."""
+    transmitter = Transmitter(case.seed, case.order_at, data_gain=case.data_gain)
+    start = case.starts[lane]
+    lines = case.slot_line(lane, start + 1) + 2
+    samples_i, samples_q = case.branch(lane).samples(transmitter, lines)
+    result = run_lane(samples_i, samples_q, lambda slot: case.slot_line(lane, slot), start, case.order_at,
+                      case.lane_config(lane), lines)
+    return [COHERENCE_DEN * pair_sum - COHERENCE_NUM * single_sum for pair_sum, single_sum, _ in result.windows]
+
+
+def tie_setting(case, lane):
+    """A turn of the tie window's odd pilots that brings it near 7/8, then a scale of its first pilot that
+    puts it exactly there."""
+    start = case.starts[lane]
+
+    def margin(angle, scale=1.0):
+        factors = window_turns(TIE_KINDS, angle)
+        factors[TIE_PILOT] *= scale
+        case.factors[lane] = {start: factors}
+        return start_slot_margins(case, lane)[TIE_WINDOW]
+
+    low, high = np.radians(5.0), np.radians(85.0)
+    if not margin(low) > 0 > margin(high):
+        raise RuntimeError(f"window_tie: lane {lane} has no tie between the bracketing turns")
+    for _ in range(40):
+        middle = (low + high) / 2.0
+        if margin(middle) > 0:
+            low = middle
+        else:
+            high = middle
+    for step in range(400):
+        scale = 1.0 - 0.001 * step
+        if margin(low, scale) == 0:
+            return low, scale
+    raise RuntimeError(f"window_tie: lane {lane} never reaches 8 * A = 7 * B exactly")
+
+
+def weak_run(weak, clear_on_strong=True, weak_before=0):
+    """Longest count of weak windows in a row that the lock detector keeps over these windows."""
+    count = weak_before
+    longest = count
+    for flag in weak:
+        if flag:
+            count += 1
+        elif clear_on_strong:
+            count = 0
+        longest = max(longest, count)
+    return longest
+
+
+def run_window_tie():
+    case = EdgeCase("window_tie", first_slot=80, first_line=1100, delays=[0, 40, 96, 150],
+                    order=Order.pack({0: 16}), codes=0, noise=0.0)
+    case.lane_settings["lock_threshold"] = EDGE_THRESHOLD
+    start_after, start = simple_start(case)
+    for lane in case.lanes:
+        angle, scale = tie_setting(case, lane)
+        factors = window_turns(TIE_KINDS, angle)
+        factors[TIE_PILOT] *= scale
+        case.factors[lane] = {start: factors}
+        case.notes.append(f"lane {lane}: turn {np.degrees(angle):.4f} degrees, pilot {TIE_PILOT} scaled by "
+                          f"{scale:.3f}, 8*A = 7*B in window {TIE_WINDOW + 1}")
+
+    last = start
+    membership = [(lane, (start, 0), None) for lane in case.lanes]
+    finish(case, membership, start, last, case.lagging_lane())
+
+    # the lane keeps lock, and loses it if the tie counted as weak or a strong window kept the count
+    expected = [kind == "weak" for kind in TIE_KINDS]
+    for lane in case.lanes:
+        result = case.results[lane]
+        weak = [window[2] for window in result.windows[:len(TIE_KINDS)]]
+        pair_sum, single_sum, _ = result.windows[TIE_WINDOW]
+        if result.lock_lost is not None or weak != expected or COHERENCE_DEN * pair_sum != COHERENCE_NUM * single_sum:
+            raise RuntimeError(f"window_tie: lane {lane} windows {result.windows}, lock lost {result.lock_lost}")
+        tie_weak = [flag or index == TIE_WINDOW for index, flag in enumerate(weak)]
+        if weak_run(tie_weak) < COHERENCE_WEAK or weak_run(weak, clear_on_strong=False) < COHERENCE_WEAK:
+            raise RuntimeError(f"window_tie: lane {lane} windows {weak} would not catch a wrong comparison or count")
+    case.common_params(0xF, start, start_after)
+    return case
+
+
+def run_window_restart():
+    case = EdgeCase("window_restart", first_slot=100, first_line=1100, delays=[0, 40, 96, 150],
+                    order=Order.pack({0: 16}), codes=0, noise=0.0)
+    case.lane_settings["lock_threshold"] = EDGE_THRESHOLD
+    combining = [lane for lane in case.lanes if lane not in RESTART_LANES]
+    start_after = case.slot0_ready(combining)
+    start = case.start_tag_for(combining, start_after)
+
+    # each restarted lane runs one slot on its own ENABLE, is disabled in it and enabled again for the slot
+    # after the start slot, at which the top's START takes it in; the START finds the lane started and
+    # leaves it as it is
+    early = max(case.first_slot_after(lane, case.setup_lines) for lane in RESTART_LANES) + 2
+    restart = start + 1
+    enables = []
+    for number, lane in enumerate(RESTART_LANES):
+        enables += [(start_after + 300 + 100 * number, lane, 0x100 | early % 256),
+                    (case.slot_line(lane, early) + 1500, lane, 0x000),
+                    (case.slot_line(lane, early + 1) + 500, lane, 0x100 | restart % 256)]
+        case.early_runs[lane] = [(early, early)]
+        case.factors[lane] = {early: window_turns(RESTART_FIRST_KINDS), restart: window_turns(RESTART_KINDS[lane])}
+    join_after = start_after + 600
+    case.starts = {lane: start if lane in combining else restart for lane in case.lanes}
+
+    last = restart
+    membership = [(lane, (case.starts[lane], 0), None) for lane in case.lanes]
+    finish(case, membership, start, last, case.lagging_lane())
+
+    # the first run ends with two weak windows and a window of weak pairs; after the restart a lane that
+    # kept its count of weak windows, or its pair count, loses lock in the restart slot
+    for lane in RESTART_LANES:
+        samples_i, samples_q = case.sample_data[lane]
+        slot_line = lambda slot, lane=lane: case.slot_line(lane, slot)
+        first = run_lane(samples_i, samples_q, slot_line, early, case.order_at, case.lane_config(lane),
+                         case.slot_line(lane, early + 1) + 1)
+        second = run_lane(samples_i, samples_q, slot_line, restart, case.order_at, case.lane_config(lane))
+        first_weak = [window[2] for window in first.windows]
+        second_weak = [window[2] for window in second.windows[:len(RESTART_KINDS[lane]) + 1]]
+        if (first.lock_lost is not None or second.lock_lost is not None
+                or first_weak != [kind == "weak" for kind in RESTART_FIRST_KINDS[:-1]]
+                or second_weak != [kind == "weak" for kind in RESTART_KINDS[lane]] + [False]):
+            raise RuntimeError(f"window_restart: lane {lane} windows {first.windows} and {second.windows}")
+        if second_weak[0] and weak_run(second_weak, weak_before=weak_run(first_weak[-2:])) < COHERENCE_WEAK:
+            raise RuntimeError(f"window_restart: lane {lane} would keep lock with its count kept through the restart")
+        case.notes.append(f"lane {lane}: windows {''.join('W' if flag else 'S' for flag in first_weak)} before the "
+                          f"disable, {''.join('W' if flag else 'S' for flag in second_weak)} after the restart")
+
+    case.common_params(0x3, start, start_after)
+    case.params["enable_count"] = len(enables)
+    for index, (line, lane, value) in enumerate(sorted(enables)):
+        case.params[f"enable{index}_lane"] = lane
+        case.params[f"enable{index}_after"] = line
+        case.params[f"enable{index}_value"] = value
+    case.params["join_count"] = 1
+    case.params["join0_mask"] = sum(1 << lane for lane in RESTART_LANES)
+    case.params["join0_tag"] = restart % 256
+    case.params["join0_after"] = join_after
     return case
 
 
@@ -1224,7 +1405,8 @@ def run_side_peak():
 
 RUNS = [run_workload, run_ppm_delay, run_acquire, run_config, run_reset_core, run_reset_lane,
         run_reset_min, run_backpressure, run_reconfig, run_join, run_fade, run_steer_loop,
-        run_slip_sf16, run_slip_sf256, run_slip_clean, run_slip_order, run_side_peak, run_window_edge, run_join_long]
+        run_slip_sf16, run_slip_sf256, run_slip_clean, run_slip_order, run_side_peak, run_window_edge, run_window_tie,
+        run_window_restart, run_join_long]
 
 
 def main():

@@ -48,7 +48,6 @@ module shc_tb;
   localparam logic [31:0] LoopMask = 32'h3FFF_F3FF;
   localparam logic [31:0] LoopDefault = 32'h0000_4000;
   localparam logic [31:0] LockMode = 32'h2000_0000;
-  localparam int LossBoundPilots = 192;
 
   localparam real MinimumReset = 200.0;
   localparam int SlotSamples = 4096;
@@ -1001,8 +1000,8 @@ module shc_tb;
         add_event(lane_key(lane, "lock_line"), EventLock, lane);
     if (params.has("relock_after"))
       add_event(key("relock_after"), EventRelock, key("relock_lane"));
-    if (params.has("relock_after") && (key("relock_loop") & LockMode) != 0)
-      add_event(key("relock_after") + (LossBoundPilots + 8) * pilot_lines(), EventHold, key("relock_lane"));
+    if (params.has("hold_line"))
+      add_event(key("hold_line"), EventHold, key("relock_lane"));
     for (int number = 0; number < key("stop_count"); number++)
       add_event(key($sformatf("stop%0d_after", number)), EventStop, number);
     for (int number = 0; number < key("enable_count"); number++)
@@ -1138,11 +1137,6 @@ module shc_tb;
     expect_register(TargetTop, TopStatus, 32'(1) << lane, 32'h0, "active bit of the reset lane");
   endtask
 
-  // lines of a pilot symbol of channel 0 in the start order
-  function automatic int pilot_lines();
-    return 32 << (key("order") >> 4 & 7);
-  endfunction
-
   // a lane that lost lock locks again, with its own LOOP, and takes a new tag
   task automatic relock_lane(int lane);
     write_ok(4'(lane), LaneLoop, 32'(key("relock_loop")));
@@ -1259,16 +1253,16 @@ module shc_tb;
   endtask
 
   // with lock_mode 1 only the threshold test acts, so a lane that tracks noise above its threshold
-  // keeps lock past the bound of the coherence test
+  // keeps lock past the pilot at which the coherence test would end it
   task automatic hold_check(int lane);
     logic [31:0] data;
 
     read_ok(4'(lane), LaneStatus, data);
-    $display("lane %0d with lock_mode 1: STATUS %08h at line %0d, %0d pilots after it locked again", lane, data,
-             lane_edges(lane), (lane_edges(lane) - key("relock_after")) / pilot_lines());
+    $display("lane %0d with lock_mode 1: STATUS %08h at line %0d, %0d lines past line %0d, where the coherence test would end its lock",
+             lane, data, lane_edges(lane), lane_edges(lane) - key("hold_loss_line"), key("hold_loss_line"));
     if (data[0] !== 1'b1)
-      fail($sformatf("lane %0d with lock_mode 1 unlocked at line %0d, within %0d pilots of tracking noise",
-                     lane, lane_edges(lane), (lane_edges(lane) - key("relock_after")) / pilot_lines()));
+      fail($sformatf("lane %0d with lock_mode 1 unlocked at line %0d, while it tracks noise",
+                     lane, lane_edges(lane)));
   endtask
 
   task automatic run_schedule();
@@ -1333,7 +1327,7 @@ module shc_tb;
           watch_lock_loss(item.number);
         end
         EventHold: begin
-          wait_line(item.line);
+          wait_lane_line(item.number, item.line);
           hold_check(item.number);
         end
         default: ;
@@ -1958,7 +1952,8 @@ module shc_tb;
     if (!$value$plusargs("test=%s", bench_run))
       bench_run = "workload";
     if (bench_run == "lock_loss")
-      case_names = '{"fade", "slip_sf16", "slip_sf256", "slip_clean", "slip_order", "side_peak", "window_edge"};
+      case_names = '{"fade", "slip_sf16", "slip_sf256", "slip_clean", "slip_order", "side_peak", "window_edge",
+                     "window_tie", "window_restart"};
     else
       case_names = '{bench_run};
     foreach (case_names[k]) begin
