@@ -11,7 +11,7 @@ include tools/probes.mk
 # runs, which CI does not make.
 PROBES_CI := probe-xcheck-lane probe-xcheck-top probe-scan-cut probe-scan-shift \
   probe-floorplan-sram probe-floorplan-keepout probe-floorplan-chain probe-floorplan-layers \
-  probe-utilization probe-antenna probe-model
+  probe-utilization probe-antenna probe-model probe-lock-mode
 PROBES_EQ := probe-eq-synth probe-eq-place
 PROBES_LAYOUT := probe-flat-gray probe-flat-tree probe-flat-setup probe-flat-exception \
   probe-flat-corner probe-flat-foreign probe-flat-net probe-flat-stale
@@ -267,3 +267,18 @@ probe-model:
 	  '(z_q = \(x_q \* int\(COSINE\[phase\]\)) - (x_i \* int\(SINE\[phase\]\)\))' '\1 + \2' > /dev/null
 	@$(EXPECT_FAIL) model '^FAIL: test_phase_loop_converges' $(dir)/run.log \
 	  sh -c 'cd $(dir)/model && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) test_model.py'
+
+# reset_core with lock_mode left out of the LOOP write of the lane that locks
+# again on noise, so that the coherence test ends its lock before the hold check
+probe_bench_files = $(CHECK_MODELS) $(call rtl_files,shc) tb/case_params.sv tb/lane_source.sv \
+  tb/stream_monitor.sv tb/shc_tb.sv
+
+probe-lock-mode: dir = $(PROBES_DIR)/lock-mode
+probe-lock-mode:
+	@rm -rf $(dir)
+	@mkdir -p $(dir)
+	@printf '%s\n' $(probe_bench_files) > $(dir)/bench.f
+	@printf '%s\n' +test=reset_core +relock_without_lock_mode +period_ns=8.695 > $(dir)/run.args
+	@$(EXPECT_FAIL) lock-mode '^MISMATCH .*: lane 3 with lock_mode 1 unlocked at line ' $(dir)/run.log \
+	  sh -c 'env SIM="$(SIM)" $(CHECK_SIM) $(dir)/bench.f shc_tb $(dir)/sim.log $(dir)/run.args; \
+	  status=$$?; grep -E "^(lane 3 with|MISMATCH|run |BENCH)" $(dir)/sim.log; exit $$status'

@@ -1137,10 +1137,16 @@ module shc_tb;
     expect_register(TargetTop, TopStatus, 32'(1) << lane, 32'h0, "active bit of the reset lane");
   endtask
 
-  // a lane that lost lock locks again, with its own LOOP, and takes a new tag
+  // a lane that lost lock locks again, with its own LOOP, and takes a new tag; the plusarg
+  // +relock_without_lock_mode clears lock_mode in that LOOP, so that the hold check must fail
   task automatic relock_lane(int lane);
-    write_ok(4'(lane), LaneLoop, 32'(key("relock_loop")));
-    expect_register(4'(lane), LaneLoop, LoopMask, 32'(key("relock_loop")), "LOOP of the lane that locks again");
+    logic [31:0] loop;
+
+    loop = 32'(key("relock_loop"));
+    if ($test$plusargs("relock_without_lock_mode"))
+      loop = loop & ~LockMode;
+    write_ok(4'(lane), LaneLoop, loop);
+    expect_register(4'(lane), LaneLoop, LoopMask, loop, "LOOP of the lane that locks again");
     lock_by_code_phase(lane);
     write_tag_ref(lane, key("relock_slot"), key("relock_tag"));
   endtask
