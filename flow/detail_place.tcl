@@ -4,7 +4,7 @@ source flow/lib/timing.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set_thread_count $::env(THREADS)
 
-load_stage 3_place_global
+load_stage 3_spares
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 # every port gets a buffer of its own, so that no port meets logic directly

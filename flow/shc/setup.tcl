@@ -58,6 +58,48 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 set pin_sides [list west $west_pins east [concat {core_clk} $command_pins $stream_pins] south $test_pins]
 
+# spare cells, one group a grid square and two more over each unit that
+# changes most, inputs tied low and flops on core_clk; the top gates no clock,
+# so its groups hold no clock gate
+set spare_prefix spare
+set spare_group_cells {
+  nand2      sg13g2_nand2_1       2
+  nor2       sg13g2_nor2_1        2
+  inv        sg13g2_inv_1         2
+  xor2       sg13g2_xor2_1        1
+  mux2       sg13g2_mux2_1        1
+  aoi21      sg13g2_a21oi_1       1
+  oai21      sg13g2_o21ai_1       1
+  buf        sg13g2_buf_2         1
+  delay      sg13g2_dlygate4sd3_1 1
+  flop       sg13g2_sdfrbpq_1     2
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_clock core_clk
+set spare_clock_pins {CLK}
+set spare_pitch 250.0
+set spare_sample_step 10.0
+set spare_min_share 0.25
+set spare_min_width 30.0
+set spare_macro_halo $sram_halo
+set spare_channel_max 30.0
+set spare_line_width 30.0
+set unit_patterns {
+  command    {*cmd_parser*}
+  bridge     {*cfg_bridge*}
+  reader     {*buf_reader*}
+  aligner    {*aligner*}
+  phase_loop {*phase_loop*}
+  pilot      {*pilot_history*}
+  combiner   {*mrc*}
+  stager     {*slot_stager*}
+  clocks     {*clock_mux* *reset_sync*}
+}
+set spare_dense_units {command 2 phase_loop 2 combiner 2}
+set spare_groups 20
+set spare_reach 60.0
+
 # power grid
 set rail_width 0.44
 set strap_width 2.2
