@@ -51,7 +51,8 @@ define pnr_level_rules
 $(eval $(call pnr_stage_rule,$(1),1_floorplan,floorplan,$(PNR_SYNTH_DIR)/shc_lane/synth.v $(PNR_SYNTH_DIR)/shc/synth.v flow/$(1)/floorplan.tcl))
 $(eval $(call pnr_stage_rule,$(1),2_scan,scan,$(PNR_DIR)/$(1)/1_floorplan.odb))
 $(eval $(call pnr_stage_rule,$(1),3_place_global,global_place,$(PNR_DIR)/$(1)/2_scan.odb))
-$(eval $(call pnr_stage_rule,$(1),4_place,detail_place,$(PNR_DIR)/$(1)/3_place_global.odb))
+$(eval $(call pnr_stage_rule,$(1),3_spares,spares,$(PNR_DIR)/$(1)/3_place_global.odb))
+$(eval $(call pnr_stage_rule,$(1),4_place,detail_place,$(PNR_DIR)/$(1)/3_spares.odb))
 $(eval $(call pnr_stage_rule,$(1),5_clock,clock,$(PNR_DIR)/$(1)/4_place.odb flow/$(1)/clock.tcl,$(CTS_ARGS)))
 $(eval $(call pnr_stage_rule,$(1),6_route_global,global_route,$(PNR_DIR)/$(1)/5_clock.odb))
 $(eval $(call pnr_stage_rule,$(1),7_route,detail_route,$(PNR_DIR)/$(1)/6_route_global.odb))
@@ -99,10 +100,11 @@ $(PNR_DIR)/%/route.png: $(PNR_DIR)/%/final.odb flow/image.tcl
 
 # targets
 .PHONY: pnr-ci pnr-place pnr-route pnr-final pnr-abstract pnr-pictures pnr-utilization pnr-check \
-  $(foreach stage,floorplan global place clock route final,$(addprefix pnr-$(stage)-,$(PNR_LEVELS)))
+  $(foreach stage,floorplan global spares place clock route final,$(addprefix pnr-$(stage)-,$(PNR_LEVELS)))
 
 $(addprefix pnr-floorplan-,$(PNR_LEVELS)): pnr-floorplan-%: $(PNR_DIR)/%/1_floorplan.odb
 $(addprefix pnr-global-,$(PNR_LEVELS)): pnr-global-%: $(PNR_DIR)/%/3_place_global.odb
+$(addprefix pnr-spares-,$(PNR_LEVELS)): pnr-spares-%: $(PNR_DIR)/%/3_spares.odb
 $(addprefix pnr-place-,$(PNR_LEVELS)): pnr-place-%: $(PNR_DIR)/%/4_place.odb
 $(addprefix pnr-clock-,$(PNR_LEVELS)): pnr-clock-%: $(PNR_DIR)/%/5_clock.odb
 $(addprefix pnr-route-,$(PNR_LEVELS)): pnr-route-%: $(PNR_DIR)/%/7_route.odb
@@ -131,6 +133,105 @@ pnr-utilization: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/$(PNR_CHECK_S
 pnr-check: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/$(PNR_CHECK_STAGE).odb)
 	$(call pnr_script,scripts/check_floorplan.tcl,$(PNR_CHECK_STAGE),$(PNR_LEVELS))
 
-# the lane through global placement for continuous integration, held to its floorplan
-pnr-ci: $(PNR_DIR)/shc_lane/3_place_global.odb
-	$(call pnr_script,scripts/check_floorplan.tcl,3_place_global,shc_lane)
+# The lane through global placement and its spare cells for continuous integration, held to its
+# floorplan. The spare stage takes seconds, and only after it can the check see the spares.
+pnr-ci: $(PNR_DIR)/shc_lane/3_spares.odb
+	$(call pnr_script,scripts/check_floorplan.tcl,3_spares,shc_lane)
+
+# Spare checks on the lane as CI places it: group 5 deleted (count and spread), one spare moved into
+# the halo under an SRAM, one input left open, a tie cell given one load past its fanout limit, one
+# output wired to a net, one flop taken off the clock and one spare left movable. The top's probe
+# moves a spare into the channel between lanes 0 and 1, and runs outside CI.
+PROBE_SPARES_STAGE ?= 3_spares
+probe_spares_def = $(PNR_DIR)/$(1)/$(PROBE_SPARES_STAGE).def
+probe_spares_check = env LEVEL=$(2) PNR_DIR=$(1) STAGE=$(PROBE_SPARES_STAGE) $(PNR) scripts/check_floorplan.tcl
+probe_spares_group := '^[ \t]*- spare_g05_\w+ sg13g2_\w+ .*$$\n?|\( spare_g05_\w+ \w+ \)'
+PROBES_SPARES := probe-spares-count probe-spares-spread probe-spares-keepout probe-spares-tie \
+  probe-spares-fanout probe-spares-output probe-spares-clock probe-spares-fixed
+PROBES_SPARES_TOP := probe-spares-channel
+.PHONY: probes-spares probes-spares-top $(PROBES_SPARES) $(PROBES_SPARES_TOP)
+
+probes-ci: probes-spares
+probes: probes-spares probes-spares-top
+
+probes-spares:
+	$(call probe_all,$(PROBES_SPARES))
+
+probes-spares-top:
+	$(call probe_all,$(PROBES_SPARES_TOP))
+
+# $(call probe_spares_without_group,DIR): the lane's placement without group 5
+define probe_spares_without_group
+	@rm -rf $(1)
+	@$(PROBE_EDIT) $(call probe_spares_def,shc_lane) $(1)/$(PROBE_SPARES_STAGE).def $(probe_spares_group) '' \
+	  --count $$(grep -o -P $(probe_spares_group) $(call probe_spares_def,shc_lane) | wc -l) > /dev/null
+endef
+
+probe-spares-count: dir = $(PROBES_DIR)/spares-count
+probe-spares-count:
+	$(call probe_spares_without_group,$(dir))
+	@$(EXPECT_FAIL) spares-count 'check miss: 19 spare groups, not 20 as planned' \
+	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
+
+probe-spares-spread: dir = $(PROBES_DIR)/spares-spread
+probe-spares-spread:
+	$(call probe_spares_without_group,$(dir))
+	@$(EXPECT_FAIL) spares-spread 'check miss: no spare group within [0-9]+ um of grid square' \
+	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
+
+probe-spares-keepout: dir = $(PROBES_DIR)/spares-keepout
+probe-spares-keepout:
+	@rm -rf $(dir)
+	@$(PROBE_EDIT) $(call probe_spares_def,shc_lane) $(dir)/$(PROBE_SPARES_STAGE).def \
+	  '^([ \t]*- spare_g05_nand2_0 \S+ \+ FIXED \( -?\d+ )-?\d+( \) \w+ ;)' '\g<1>210000\2' > /dev/null
+	@$(EXPECT_FAIL) spares-keepout 'check miss: spare spare_g05_nand2_0 lies in a keep-out, halo or channel' \
+	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
+
+probe-spares-tie: dir = $(PROBES_DIR)/spares-tie
+probe-spares-tie:
+	@rm -rf $(dir)
+	@$(PROBE_EDIT) $(call probe_spares_def,shc_lane) $(dir)/$(PROBE_SPARES_STAGE).def \
+	  ' \( spare_g05_nand2_0 A \)' '' > /dev/null
+	@$(EXPECT_FAIL) spares-tie 'check miss: input spare_g05_nand2_0/A is not tied to a tie cell of its group' \
+	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
+
+probe-spares-fanout: dir = $(PROBES_DIR)/spares-fanout
+probe-spares-fanout:
+	@rm -rf $(dir)
+	@$(PROBE_EDIT) $(call probe_spares_def,shc_lane) $(dir)/$(PROBE_SPARES_STAGE).def \
+	  '(- spare_g05_tie_net_3 \( spare_g05_tie_lo_3 L_LO \))([\s\S]*?- spare_g05_tie_net_4 \( spare_g05_tie_lo_4 L_LO \)) (\( \S+ \S+ \))' \
+	  '\1 \3\2' > /dev/null
+	@$(EXPECT_FAIL) spares-fanout 'check miss: tie cell spare_g05_tie_lo_3 drives 9 inputs, above its fanout limit of 8' \
+	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
+
+probe-spares-output: dir = $(PROBES_DIR)/spares-output
+probe-spares-output:
+	@rm -rf $(dir)
+	@$(PROBE_EDIT) $(call probe_spares_def,shc_lane) $(dir)/$(PROBE_SPARES_STAGE).def \
+	  '(\( spare_g05_tie_lo_0 L_LO \))' '\1 ( spare_g05_nand2_0 Y )' > /dev/null
+	@$(EXPECT_FAIL) spares-output 'check miss: output spare_g05_nand2_0/Y is not open' \
+	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
+
+probe-spares-clock: dir = $(PROBES_DIR)/spares-clock
+probe-spares-clock:
+	@rm -rf $(dir)
+	@$(PROBE_EDIT) $(call probe_spares_def,shc_lane) $(dir)/$(PROBE_SPARES_STAGE).def \
+	  ' \( spare_g05_flop_0 CLK \)' '' > /dev/null
+	@$(EXPECT_FAIL) spares-clock 'check miss: spare_g05_flop_0/CLK is not on lane_clk' \
+	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
+
+probe-spares-fixed: dir = $(PROBES_DIR)/spares-fixed
+probe-spares-fixed:
+	@rm -rf $(dir)
+	@$(PROBE_EDIT) $(call probe_spares_def,shc_lane) $(dir)/$(PROBE_SPARES_STAGE).def \
+	  '^([ \t]*- spare_g05_xor2_0 \S+ \+ )FIXED' '\1PLACED' > /dev/null
+	@$(EXPECT_FAIL) spares-fixed 'check miss: spare spare_g05_xor2_0 is not fixed' \
+	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
+
+probe-spares-channel: dir = $(PROBES_DIR)/spares-channel
+probe-spares-channel:
+	@rm -rf $(dir)
+	@$(PROBE_EDIT) $(call probe_spares_def,shc) $(dir)/$(PROBE_SPARES_STAGE).def \
+	  '^([ \t]*- spare_g05_nand2_0 \S+ \+ FIXED \( )-?\d+ -?\d+( \) \w+ ;)' '\g<1>1000000 446000\2' > /dev/null
+	@$(EXPECT_FAIL) spares-channel 'check miss: spare spare_g05_nand2_0 lies in a keep-out, halo or channel' \
+	  $(dir)/run.log $(call probe_spares_check,$(dir),shc)

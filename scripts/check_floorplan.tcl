@@ -13,6 +13,7 @@ if {![file exists $layout]} {
 read_layout $level $layout
 source flow/lib/design.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/spares.tcl
 source flow/$level/setup.tcl
 
 set targets {
@@ -294,7 +295,13 @@ proc next_in_chain {net {inverted 0} {depth 0}} {
   return $found
 }
 
-set flops [scan_flops]
+# spare flops stay out of scan, since they are held in reset
+set flops {}
+foreach flop [scan_flops] {
+  if {[spare_group_of $flop] eq ""} {
+    lappend flops $flop
+  }
+}
 set loose 0
 foreach flop $flops {
   if {[clock_root [$flop findITerm SCE]] ne $scan_enable} {
@@ -390,6 +397,132 @@ if {$stitched == 0} {
     miss "[expr {[llength $flops] - [dict size $visited]}] scan flops are in no chain"
   }
   pass "[llength $scan_ins] scan chains traced over [dict size $visited] flops"
+}
+
+# spare cells
+proc spare_check {} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst [spare_cells] {
+    dict lappend groups [spare_group_of $inst] $inst
+  }
+  if {[dict size $groups] != $::spare_groups} {
+    miss "[dict size $groups] spare groups, not $::spare_groups as planned"
+  }
+
+  # contents, ties, open outputs and clocks
+  set planned {}
+  foreach {function master count} $::spare_group_cells {
+    dict incr planned $master $count
+  }
+  set centres {}
+  set faults 0
+  dict for {group members} $groups {
+    set held {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set cells 0
+    foreach inst $members {
+      set name [$inst getName]
+      if {[is_spare_tie $inst]} {
+        set loads 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set loads [llength [net_loads [$iterm getNet]]]
+          }
+        }
+        if {$loads > $::spare_tie_fanout} {
+          miss "tie cell $name drives $loads inputs, above its fanout limit of $::spare_tie_fanout"
+        }
+        continue
+      }
+      dict incr held [[$inst getMaster] getName]
+      lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+      set sum_x [expr {$sum_x + ($x0 + $x1) / 2}]
+      set sum_y [expr {$sum_y + ($y0 + $y1) / 2}]
+      incr cells
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            miss "output $name/$pin is not open"
+          }
+        } elseif {![$iterm isInputSignal]} {
+          continue
+        } elseif {$pin in $::spare_clock_pins} {
+          if {[clock_root $iterm] ne $::spare_clock} {
+            miss "$name/$pin is not on $::spare_clock"
+          }
+        } else {
+          set driver [tie_driver $iterm]
+          if {$driver eq "" || [spare_group_of [$driver getInst]] != $group} {
+            miss "input $name/$pin is not tied to a tie cell of its group"
+          }
+        }
+      }
+      if {![$inst isFixed]} {
+        miss "spare $name is not fixed"
+      }
+    }
+    dict for {master count} $planned {
+      set found [expr {[dict exists $held $master] ? [dict get $held $master] : 0}]
+      if {$found != $count} {
+        miss "spare group $group holds $found $master, not $count"
+      }
+    }
+    if {$cells > 0} {
+      dict set centres $group [list [expr {$sum_x / $cells}] [expr {$sum_y / $cells}]]
+    }
+  }
+
+  # keep-outs, halos and channels
+  set forbidden [spare_forbidden_boxes]
+  foreach inst [spare_cells] {
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    foreach box $forbidden {
+      lassign $box bx0 by0 bx1 by1
+      if {$x0 < $bx1 - 0.001 && $bx0 < $x1 - 0.001 && $y0 < $by1 - 0.001 && $by0 < $y1 - 0.001} {
+        miss "spare [$inst getName] lies in a keep-out, halo or channel"
+        break
+      }
+    }
+  }
+
+  # spread: a group near the anchor of every grid square, and the farthest
+  # point of the standard-cell area from any group
+  set samples [spare_area_samples]
+  set squares [spare_grid_squares $samples]
+  foreach square $squares {
+    lassign $square label sx0 sy0 sx1 sy1 x y
+    set nearest 1e12
+    dict for {group centre} $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, hypot($cx - $x, $cy - $y))}]
+    }
+    if {$nearest > $::spare_reach} {
+      miss [format "no spare group within %.0f um of grid square %s at (%.1f, %.1f)" $::spare_reach $label $x $y]
+    }
+  }
+  set farthest 0.0
+  foreach sample $samples {
+    lassign $sample x y
+    set nearest 1e12
+    dict for {group centre} $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, hypot($cx - $x, $cy - $y))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+  puts [format "check spares: %d groups on %d grid squares, every point of the standard-cell area within %.0f um of a group" \
+    [dict size $groups] [llength $squares] $farthest]
+  pass "spare groups checked for count, contents, ties, open outputs, clock, keep-outs and spread"
+}
+
+if {[regexp {^([12]_|3_place_global)} $stage]} {
+  pass "spare cells not placed yet at $stage"
+} else {
+  spare_check
 }
 
 if {$misses > 0} {

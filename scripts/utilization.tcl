@@ -5,6 +5,7 @@
 # them) and less its SRAMs.
 set utilization_target 56.0
 set utilization_margin 2.0
+set spare_pattern {spare_g[0-9]*}
 
 proc um2 {dbu2} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -31,6 +32,8 @@ proc read_layout {level file} {
 proc level_utilization {} {
   set block [ord::get_db_block]
   set cells 0.0
+  set spares 0.0
+  set spare_count 0
   set srams 0.0
   set stack {}
   foreach inst [$block getInsts] {
@@ -50,7 +53,12 @@ proc level_utilization {} {
         }
       }
     } elseif {[$master isCore] && ![string match *fill* $name] && ![string match *decap* $name]} {
-      set cells [expr {$cells + [um2 [expr {double([$master getWidth]) * [$master getHeight]}]]}]
+      set area [um2 [expr {double([$master getWidth]) * [$master getHeight]}]]
+      set cells [expr {$cells + $area}]
+      if {[string match $::spare_pattern [$inst getName]]} {
+        set spares [expr {$spares + $area}]
+        incr spare_count
+      }
     }
   }
   set core [box_area [$block getCoreArea]]
@@ -60,14 +68,16 @@ proc level_utilization {} {
     set lanes [um2 [expr {double($x1 - $x0) * ($y1 - $y0)}]]
   }
   set placeable [expr {$core - $lanes - $srams}]
-  return [list [expr {100.0 * $cells / $placeable}] $cells $placeable $core $lanes $srams]
+  return [list [expr {100.0 * $cells / $placeable}] $cells $placeable $core $lanes $srams $spares $spare_count]
 }
 
 # Before repair and the clock tree, the figure is projected with the share
-# that the flow's outline allows them, and both figures are printed.
+# that the flow's outline allows them, and both figures are printed. Spare
+# cells get no repair, so they are left out of that share, and the figure
+# without them is printed too.
 proc report_utilization {level {growth 0.0}} {
-  lassign [level_utilization] percent cells placeable core lanes srams
-  set projected [expr {$percent * (1 + $growth)}]
+  lassign [level_utilization] percent cells placeable core lanes srams spares spare_count
+  set projected [expr {100.0 * (($cells - $spares) * (1 + $growth) + $spares) / $placeable}]
   set verdict [expr {abs($projected - $::utilization_target) <= $::utilization_margin ? "pass" : "FAIL"}]
   set note ""
   if {$growth > 0} {
@@ -75,6 +85,9 @@ proc report_utilization {level {growth 0.0}} {
   }
   puts [format "utilization %-9s %5.1f%%  %s%s  cells %.0f um2, placeable %.0f um2 (core %.0f, lane stack %.0f, srams %.0f)" \
     $level $projected $verdict $note $cells $placeable $core $lanes $srams]
+  puts [format "utilization %-9s %5.1f%% without its %d spare cells (%.0f um2, %.2f%% of the cells)" \
+    $level [expr {100.0 * ($cells - $spares) / $placeable * (1 + $growth)}] $spare_count $spares \
+    [expr {100.0 * $spares / $cells}]]
   return [expr {$verdict eq "pass"}]
 }
 
