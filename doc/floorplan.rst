@@ -30,7 +30,8 @@ because the floorplan removes them. Repair, port buffers, hold cells, the
 clock trees and antenna diodes then add about 13%, since the kit's fanout
 limit of 8 buffers every wide net. The first routed levels gained 11.9%
 (lane) and 14.2% (top) over the figure before repair. Before repair the
-figure is therefore judged as measured times 1.13.
+figure is therefore judged as measured times 1.13, with the spare cells
+(*Spare cells* below) counted once, since repair adds nothing to them.
 
 Outline
 -------
@@ -226,6 +227,119 @@ puts a buffer on every port, so that no port meets logic directly, then
 repairs slew, capacitance and fanout, and repairs setup at the slow corner
 against ideal clocks. Hold waits for the trees.
 
+Spare cells
+-----------
+
+Both levels hold spare cells, so that a later fix can be made in the metal
+layers alone. They are placed in groups after global placement and keep
+their places through repair, the clock trees, routing and fill.
+
+Contents of a group
+~~~~~~~~~~~~~~~~~~~
+
+============ ========================= ==== === =======================================
+Function     Cell                      Lane Top Use
+============ ========================= ==== === =======================================
+NAND2        ``sg13g2_nand2_1``        2    2   AND and OR trees, with the inverters
+NOR2         ``sg13g2_nor2_1``         2    2   AND and OR trees, with the inverters
+inverter     ``sg13g2_inv_1``          2    2   polarity, and a 1 from the tie net
+XOR2         ``sg13g2_xor2_1``         1    1   counter bits and compares
+MUX2         ``sg13g2_mux2_1``         1    1   selects and next-state logic
+AOI21        ``sg13g2_a21oi_1``        1    1   set or clear with an enable
+OAI21        ``sg13g2_o21ai_1``        1    1   set or clear with an enable
+buffer       ``sg13g2_buf_2``          1    1   a long wire or a large load
+delay        ``sg13g2_dlygate4sd3_1``  1    1   hold on a new short path
+flop         ``sg13g2_sdfrbpq_1``      2    2   state bits
+clock gate   ``sg13g2_slgcp_1``        1    0   a gated branch
+tie cell     ``sg13g2_tielo``          5    4   every input but a clock pin, tied low
+total                                  20   18  310.25 um2 (lane), 272.16 um2 (top)
+============ ========================= ==== === =======================================
+
+The flop is the scan flop with reset that every register of the design
+becomes, so a new state bit has the cell, timing views and reset of its
+neighbours. A lane group holds the clock gate of the searcher bank, so that a
+fix can gate a branch in the same way. The top gates no clock, and its groups
+hold no clock gate.
+
+A group is sized for one small fix, taken as one more state bit and one
+changed comparison in a unit. In the tracker, one more flag beside
+``weak_windows`` and another limit for ``misses`` need a flop, an AOI21 or a
+MUX2 with an inverter for its next state, two NAND2 and a NOR2 for the
+changed compare of the 5-bit count, an XOR2 where a count bit carries, and a
+NAND2 and an inverter where the flag gates ``lose``. That is one flop and
+about eight gates (about 150 um2), with a buffer or delay cell where hold
+needs one. In the command parser, a changed distance in ``well_ahead`` (now
+``distance >= 4``) with one more status bit takes about as much: a flop, an
+OAI21 for its set and clear, two or three gates in the compare and a MUX2
+into the response word. A group covers such a fix with a flop and a few gates
+to spare, and the two more groups over a unit cover two fixes there, or one
+twice that size.
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The area open to spares is the rows less the placement blockages (the
+keep-outs and, at the top, the lane stack with its channels and its east
+keep-out), less every macro with a halo of 10 um and the channels between
+stacked macros, and less any stretch of row narrower than 30 um, such as the
+top's 14.40 um strip of lane clock muxes. A grid of squares near 220 um
+(lane) or 250 um (top) lies over the bounding box of that area. Each square
+that has at least a quarter of its area open gets one group, at the open
+point nearest its centre (its anchor). Two more groups go over each unit that
+changes most: the tracker, ``lane_cfg`` and the despreader in the lane, and
+the command parser, the phase loop and the combiner (``mrc``) at the top. The
+unit's cells, found by the unit patterns of the level's settings where global
+placement left them, are cut into halves along the unit's longer side, and
+the median cell of each half is the anchor of a group.
+
+====== ============================== ====== ====== ====== ===== ========= ======
+Level  Grid                           Grid   Unit   Groups Cells Area      Share
+                                      groups groups              (um2)
+====== ============================== ====== ====== ====== ===== ========= ======
+lane   10 x 2 squares, 228 x 215 um   14     6      20     400   6,205     1.60%
+top    2 x 7 squares, 210 x 260 um    14     6      20     360   5,443     1.71%
+====== ============================== ====== ====== ====== ===== ========= ======
+
+The share is of the level's standard-cell area in layout run P7. The six
+squares of the lane's upper row east of the west region lie over the SRAMs
+and hold no group. In P7 every open point lies within 157 um (lane) and
+169 um (top) of the centre of a group.
+
+The cells of a group are set down in short lines around the anchor, the
+whole design is legalized, and the spares are then fixed (``FIRM``), so that
+repair, the tree builder, the router and fill see them and nothing moves
+them. Each cell is named ``spare_gNN_FUNCTION_K`` and each tie cell
+``spare_gNN_tie_lo_K``, with NN the group. ``reports/spares.rpt`` of the
+spare stage lists every spare with its group, anchor, cell, place and the tie
+cell on each input.
+
+Ties, clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input but a clock pin is tied low through a tie cell of its own group,
+which drives at most eight inputs, the library's fanout limit. Every output
+is left open. A fix moves an input from the tie net onto its signal, and takes
+a 1 from a spare inverter on the tie net, so no ``sg13g2_tiehi`` is placed.
+
+The spare flops and the lane's spare clock gates are joined to the level's
+main clock net before the tree is built: ``lane_clk`` in the lane, and at the
+top the ``core_clk`` net behind its clock mux. The tree builder therefore
+balances them with every other sink, and a metal-only fix finds a balanced
+clock at the flop with no new buffer. Each spare flop is held in reset, with
+``RESET_B``, ``D``, ``SCD`` and ``SCE`` tied low, so its output is a known 0
+in every simulation and it never toggles. The clock gate has ``GATE`` and
+``SCE`` low, and its output stays low.
+
+Spare flops are on no scan chain, because a flop held in reset cannot shift.
+A spare flop that a fix takes into use stays off the chains and is not
+scanned. Stitching it in would change a chain's length and order, and with
+them the test patterns of the released base layers. The record of such a fix
+must say which flops it leaves unscanned.
+
+Spares count as the level's own standard cells in its utilization, and get
+no share for repair before it. In P7 the lane is at 56.4% with its spares and
+55.5% without them, and the top at 56.6% and 55.7%.
+
 Scan chains
 -----------
 
@@ -371,6 +485,7 @@ Database         Script              Work
 1_floorplan      floorplan.tcl       outline, macros, pins, regions, grid
 2_scan           scan.tcl            scan flops swapped in
 3_place_global   global_place.tcl    global placement, chains stitched
+3_spares         spares.tcl          spare cells, legal placement
 4_place          detail_place.tcl    repair, legal placement
 5_clock          clock.tcl           trees, repair at both corners
 6_route_global   global_route.tcl    global routes, repair, antennas
@@ -383,7 +498,7 @@ final            final.tcl           DEF, netlist, SPEF
 =========================== ================================================
 Make target                 Builds
 =========================== ================================================
-``pnr-ci``                  the lane through global placement, checked
+``pnr-ci``                  the lane through its spare cells, checked
 ``pnr-place``               both levels through detailed placement
 ``pnr-route``               both levels through detailed routing
 ``pnr-final``               final DEF, netlist and GDS of both levels, and
@@ -410,13 +525,18 @@ Macro orientation  lane SRAMs R0 with pins south, top SRAMs R90 with pins east,
                    lanes R0
 Lane stack         lanes at the west strip, channels from 10 to 30 um, outline 3:2
 Pin sides          every port on its edge, each lane's ports within its span
-Scan               every scan flop on ``scan_en`` and in exactly one chain, each
-                   chain on its own clocks in their order with a lockup latch
-                   at each change of clock, ending on the last of them and on
-                   no first synchronizer stage, no chain inverted,
+Scan               every scan flop but the spares on ``scan_en`` and in exactly
+                   one chain, each chain on its own clocks in their order with a
+                   lockup latch at each change of clock, ending on the last of
+                   them and on no first synchronizer stage, no chain inverted,
                    ``test_mode`` connected
 Routing layers     signal pins and wires up to Metal5 (lane) or TopMetal1 (top),
                    supply pins on TopMetal1 (lane) or TopMetal2 (top)
+Spare cells        from the spare stage on, 20 groups a level with their planned
+                   cells, every input but a clock pin on a tie cell of its group
+                   with at most 8 loads, every output open, every clock pin on the
+                   main clock, every spare fixed and clear of blockages, halos and
+                   channels, and a group within 60 um of every grid square's anchor
 ================== ================================================================
 
 The layout flow itself stops on an unconnected supply pin at every stage from
