@@ -98,8 +98,13 @@ $(PNR_DIR)/%/route.png: $(PNR_DIR)/%/final.odb flow/image.tcl
 	LEVEL=$* PNR_DIR=$(PNR_DIR)/$* STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
 	  > $(PNR_DIR)/$*/image_route.log 2>&1 || { tail -n 20 $(PNR_DIR)/$*/image_route.log; exit 1; }
 
+# placement with every spare cell marked and every group ringed
+$(PNR_DIR)/%/spares.png: $(PNR_DIR)/%/final.def flow/spares_image.py
+	LEVEL=$* PNR_DIR=$(PNR_DIR)/$* $(KLAYOUT) -zz -r flow/spares_image.py > $(PNR_DIR)/$*/image_spares.log 2>&1 || \
+	  { tail -n 20 $(PNR_DIR)/$*/image_spares.log; exit 1; }
+
 # targets
-.PHONY: pnr-ci pnr-place pnr-route pnr-final pnr-abstract pnr-pictures pnr-utilization pnr-check \
+.PHONY: pnr-spare-pictures pnr-ci pnr-place pnr-route pnr-final pnr-abstract pnr-pictures pnr-utilization pnr-check \
   $(foreach stage,floorplan global spares place clock route final,$(addprefix pnr-$(stage)-,$(PNR_LEVELS)))
 
 $(addprefix pnr-floorplan-,$(PNR_LEVELS)): pnr-floorplan-%: $(PNR_DIR)/%/1_floorplan.odb
@@ -115,6 +120,7 @@ pnr-route: $(addprefix pnr-route-,$(PNR_LEVELS))
 pnr-final: $(addprefix pnr-final-,$(PNR_LEVELS)) pnr-abstract
 pnr-abstract: $(pnr_lane_views)
 pnr-pictures: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/place.png $(PNR_DIR)/$(level)/route.png)
+pnr-spare-pictures: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/spares.png)
 
 # $(call pnr_script,SCRIPT,STAGE,LEVELS)
 define pnr_script
