@@ -159,6 +159,7 @@ class Tracer:
     def __init__(self, modules):
         self.modules = modules
         self.block_chains = {}
+        self.spare_flops = {}
 
     def connections(self, module):
         """The input pins on each net, and the net on each output pin."""
@@ -196,6 +197,15 @@ class Tracer:
         scan_ins = [bit for port, direction in module.ports.items() if direction == "input" and "scan_in" in port
                     for bit in module.bits(port)]
         scan_flops = {instance for cell, instance, pins in module.instances if "SCD" in pins}
+        # Spare flops are held in reset with SCE on a tie cell, so they never
+        # shift and are on no chain. They are counted apart.
+        tied_low = {module.find(pins["L_LO"][0]) for cell, instance, pins in module.instances
+                    if cell == "sg13g2_tielo" and pins.get("L_LO") and pins["L_LO"][0] is not None}
+        spares = {instance for cell, instance, pins in module.instances
+                  if instance in scan_flops and re.match(r"spare_g\d+_", instance)
+                  and pins.get("SCE") and pins["SCE"][0] is not None and module.find(pins["SCE"][0]) in tied_low}
+        scan_flops -= spares
+        self.spare_flops[name] = len(spares)
         result = {}
         reached = set()
         for start in sorted(scan_ins, key=natural_key):
@@ -319,7 +329,9 @@ def trace(netlists, top, order, plusargs, say):
             passed = False
         lines += [f"+length{index}={chain['length']}", f"+inverted{index}={chain['inverted']}"]
     chained = sum(chain["length"] for chain in chains.values())
-    say(f"scan flops: {flop_count}, on chains: {chained}, off every chain: {len(missing)}")
+    spares = tracer.spare_flops[top] + sum(tracer.spare_flops.get(cell, 0) for cell, _, _ in tracer.modules[top].instances)
+    say(f"scan flops: {flop_count}, on chains: {chained}, off every chain: {len(missing)}, "
+        f"spare flops held in reset: {spares}")
     for flop in sorted(missing)[:20]:
         say(f"  off chain: {flop}")
     if missing or chained != flop_count:
