@@ -190,7 +190,7 @@ probe-spares-keepout:
 	@rm -rf $(dir)
 	@$(PROBE_EDIT) $(call probe_spares_def,shc_lane) $(dir)/$(PROBE_SPARES_STAGE).def \
 	  '^([ \t]*- spare_g05_nand2_0 \S+ \+ FIXED \( -?\d+ )-?\d+( \) \w+ ;)' '\g<1>210000\2' > /dev/null
-	@$(EXPECT_FAIL) spares-keepout 'check miss: spare spare_g05_nand2_0 lies in a keep-out, halo or channel' \
+	@$(EXPECT_FAIL) spares-keepout 'check miss: spare spare_g05_nand2_0 lies in .*halo of u_buffer0\.u_macro' \
 	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
 
 probe-spares-tie: dir = $(PROBES_DIR)/spares-tie
@@ -234,10 +234,12 @@ probe-spares-fixed:
 	@$(EXPECT_FAIL) spares-fixed 'check miss: spare spare_g05_xor2_0 is not fixed' \
 	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
 
+# the top's settings find the lane's views beside the level's folder, so the copy has them as a link
 probe-spares-channel: dir = $(PROBES_DIR)/spares-channel
 probe-spares-channel:
 	@rm -rf $(dir)
-	@$(PROBE_EDIT) $(call probe_spares_def,shc) $(dir)/$(PROBE_SPARES_STAGE).def \
+	@$(PROBE_EDIT) $(call probe_spares_def,shc) $(dir)/shc/$(PROBE_SPARES_STAGE).def \
 	  '^([ \t]*- spare_g05_nand2_0 \S+ \+ FIXED \( )-?\d+ -?\d+( \) \w+ ;)' '\g<1>1000000 446000\2' > /dev/null
-	@$(EXPECT_FAIL) spares-channel 'check miss: spare spare_g05_nand2_0 lies in a keep-out, halo or channel' \
-	  $(dir)/run.log $(call probe_spares_check,$(dir),shc)
+	@ln -s $(CURDIR)/$(PNR_DIR)/shc_lane $(dir)/shc_lane
+	@$(EXPECT_FAIL) spares-channel 'check miss: spare spare_g05_nand2_0 lies in .*channel between u_lane0 and u_lane1' \
+	  $(dir)/run.log $(call probe_spares_check,$(dir)/shc,shc)

@@ -480,12 +480,15 @@ proc spare_check {} {
   set forbidden [spare_forbidden_boxes]
   foreach inst [spare_cells] {
     lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    set inside {}
     foreach box $forbidden {
-      lassign $box bx0 by0 bx1 by1
+      lassign $box kind bx0 by0 bx1 by1
       if {$x0 < $bx1 - 0.001 && $bx0 < $x1 - 0.001 && $y0 < $by1 - 0.001 && $by0 < $y1 - 0.001} {
-        miss "spare [$inst getName] lies in a keep-out, halo or channel"
-        break
+        lappend inside $kind
       }
+    }
+    if {[llength $inside] > 0} {
+      miss "spare [$inst getName] lies in [join [lsort -unique $inside] {, }]"
     }
   }
 

@@ -24,31 +24,34 @@ proc is_spare_tie {inst} {
   return [expr {[[$inst getMaster] getName] eq $::spare_tie}]
 }
 
-# Places where no spare may stand: the placement blockages, which hold the
-# keep-outs and the lane stack with its channels, every macro with its halo,
-# and the channels between macros stacked one above the other.
+# Places where no spare may stand, each {kind x0 y0 x1 y1}: the placement
+# blockages, which hold the keep-outs and the lane stack with its channels,
+# every macro with its halo, and the channels between macros stacked one
+# above the other.
 proc spare_forbidden_boxes {} {
   set block [ord::get_db_block]
   set boxes {}
   foreach blockage [$block getBlockages] {
-    lappend boxes [box_microns [$blockage getBBox]]
+    lappend boxes [list blockage {*}[box_microns [$blockage getBBox]]]
   }
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
       set halo $::spare_macro_halo
-      lappend boxes [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
-      lappend macros [list $x0 $y0 $x1 $y1]
+      lappend boxes [list "halo of [$inst getName]" [expr {$x0 - $halo}] [expr {$y0 - $halo}] \
+        [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+      lappend macros [list [$inst getName] $x0 $y0 $x1 $y1]
     }
   }
   foreach low $macros {
     foreach high $macros {
-      lassign $low lx0 ly0 lx1 ly1
-      lassign $high hx0 hy0 hx1 hy1
+      lassign $low low_name lx0 ly0 lx1 ly1
+      lassign $high high_name hx0 hy0 hx1 hy1
       set gap [expr {$hy0 - $ly1}]
       if {$gap > 0 && $gap <= $::spare_channel_max && min($lx1, $hx1) > max($lx0, $hx0)} {
-        lappend boxes [list [expr {max($lx0, $hx0)}] $ly1 [expr {min($lx1, $hx1)}] $hy0]
+        lappend boxes [list "channel between $low_name and $high_name" \
+          [expr {max($lx0, $hx0)}] $ly1 [expr {min($lx1, $hx1)}] $hy0]
       }
     }
   }
@@ -67,7 +70,7 @@ proc spare_runs_at {y forbidden} {
     }
   }
   foreach box $forbidden {
-    lassign $box bx0 by0 bx1 by1
+    lassign $box kind bx0 by0 bx1 by1
     if {$y < $by0 || $y >= $by1} {
       continue
     }
