@@ -708,6 +708,66 @@ the lanes.
      -
      -
      - `eco_lane.rst <eco_lane.rst>`_
+   * - P6
+     - ``shc_lane``
+     - final, on the synthesis of f9a6955 without spare cells
+     - +0.993
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 382,543
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - P6
+     - ``shc``
+     - final, as P6 of the lane, with its views
+     - +1.074
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 312,786
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - P7
+     - ``shc_lane``
+     - final, as P6 with the spare stage: 20 groups, 400 spare cells
+     - +0.902
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 388,928
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - P7
+     - ``shc``
+     - final, as P6 with the spare stage: 20 groups, 360 spare cells, with the lane views of P7
+     - +0.805
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 317,834
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - R34
+     - ``shc_lane``
+     - sign-off of P7, ``--only logic,equiv,rtl,lvs,antenna``: all 7 checks passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - R35
+     - ``shc``
+     - sign-off of P7, ``--only logic,equiv,rtl,lvs,antenna``: 6 checks passed, lvs left the lane unjudged without a whole lane run
+     -
+     -
+     -
+     -
+     -
+     -
+     - `spare_cells.rst <spare_cells.rst>`_
 
 Notes on the rows:
 
@@ -746,3 +806,5 @@ Notes on the rows:
   incremental global route's count of gcell edges over capacity. R18 and R19
   are runs of the sign-off command on E1, with ``signoff/shc_lane_eco.toml``,
   and R20 and R21 on the released top with ``signoff/shc_eco.toml``.
+- P6 and P7 differ by the spare cells alone. Their overflow is 0 because
+  every gcell edge over the router's adjusted capacity still had free tracks.

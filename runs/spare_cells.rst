@@ -1,0 +1,166 @@
+Spare cells in both levels
+==========================
+
+Runs P6 and P7 lay out both levels from one synthesis of the present RTL
+(19,301 cells in the lane, 16,400 in the top), P6 with the flow as it stood
+before the spare stage (f9a6955) and P7 with it, so that the two differ by
+the spares alone. R34 and R35 are quick runs of the sign-off command on P7.
+The plan is in *Wurtzite-SHC floorplan*, section "Spare cells".
+
+What was run
+------------
+
+=====  ==========================================================================
+Run    Commands
+=====  ==========================================================================
+P6     ``make synth``, then ``make layout PNR_THREADS=4`` in a checkout of f9a6955
+P7     ``make synth``, ``make layout PNR_THREADS=4``, ``make pnr-check``,
+       ``make pnr-utilization``, ``make pnr-spare-pictures``
+R34    ``signoff run signoff/shc_lane.toml --only logic,equiv,rtl,lvs,antenna
+       --out build/signoff/shc_lane.spares -j 4``
+R35    ``signoff run signoff/shc.toml --only logic,equiv,rtl,lvs,antenna
+       --out build/signoff/shc.spares -D lane_views=placed -j 4``
+=====  ==========================================================================
+
+Spares placed
+-------------
+
+The spare stage took about a second a level. Each level has 20 groups, 14
+on the grid and 6 over the units that change most::
+
+   cells shc_lane: 18094 function cells 341584 um2, 400 spare cells in 20 groups 6205 um2 (1.78% of the standard-cell area)
+   cells shc: 15792 function cells 278487 um2, 360 spare cells in 20 groups 5443 um2 (1.92% of the standard-cell area)
+
+These are the shares before repair and the trees. Legalizing the whole
+design with the spares in it moved cells by 2.2 um (lane) and 2.5 um (top) on
+average. In the routed levels the spares are 1.60% (lane) and 1.71% (top) of
+the standard-cell area. The floorplan check found every spare in place::
+
+   check spares: 20 groups on 14 grid squares, every point of the standard-cell area within 157 um of a group
+   check pass: spare groups checked for count, contents, ties, open outputs, clock, keep-outs and spread
+
+and 169 um at the top.
+
+Utilization and size
+--------------------
+
+=========  ========================  =========  =========  ===========  ===========
+Level      Run                       Function   Spare      Utilization  Without
+                                     cells      cells                   spares
+=========  ========================  =========  =========  ===========  ===========
+lane       P6, no spares             22,735     0          55.5%        55.5%
+lane       P7                        22,580     400        56.4%        55.5%
+top        P6, no spares             20,071     0          55.7%        55.7%
+top        P7                        19,937     360        56.6%        55.7%
+=========  ========================  =========  =========  ===========  ===========
+
+Both levels stay within 56% +/- 2 points. P7 has 155 function cells fewer
+than P6 in the lane and 134 fewer at the top, all of them repair and tree
+cells, since the logic is the same.
+
+Timing
+------
+
+The flow's own worst slack in ns, setup at the slow corner and hold at the
+worse of the slow and fast corners, at the end of each stage:
+
+=========  ===============  ==========  ==========  ==========  ==========
+Level      Stage            Setup P6    Setup P7    Hold P6     Hold P7
+=========  ===============  ==========  ==========  ==========  ==========
+lane       4_place          +0.735      +0.776      -2.024      -2.023
+lane       5_clock          +0.798      +0.821      +0.101      +0.101
+lane       6_route_global   +1.034      +0.867      +0.100      +0.100
+lane       7_route          +0.993      +0.902      +0.057      +0.067
+lane       final            +0.993      +0.902      +0.057      +0.067
+top        4_place          +1.010      +0.995      -0.409      -0.395
+top        5_clock          +1.101      +0.982      +0.101      +0.100
+top        6_route_global   +0.962      +0.637      +0.104      +0.105
+top        7_route          +1.074      +0.805      +0.077      +0.072
+top        final            +1.074      +0.805      +0.077      +0.072
+=========  ===============  ==========  ==========  ==========  ==========
+
+Hold before the trees is negative in both runs, as planned (hold waits for
+the trees). TNS is 0 at every stage after the trees in both runs, and the
+detailed router reported no violation. The top's worst routed path in P7 is
+an SRAM read of the slot stager into its read register, which meets setup by
+0.805 ns::
+
+   Startpoint: u_slot_stager.g_buffer[1].u_memory.u_macro
+   Endpoint: u_slot_stager.read_word[45]$_DFF_P_
+                                     8.71   data arrival time
+                                     0.81   slack (MET)
+
+The SRAM clock pin arrives 0.06 ns after the read register's, and two
+repair buffers lie on the data wire. The spares do not lie on this path, so
+the loss against P6 is put down to a different tree and placement.
+
+The spare flops and clock gates join the trees, 40 more register sinks on
+``lane_clk`` in the lane and 40 on ``core_clk`` at the top. From the flow's
+clock reports (slow corner, from the level's pin, the lanes' own trees left
+out at the top):
+
+=========  ==========  ====================  ====================
+Level      Clock       P6 insertion, spread  P7 insertion, spread
+=========  ==========  ====================  ====================
+lane       lane_clk    1.472, 0.093 ns       1.494, 0.104 ns
+lane       core_clk    0.548, 0.104 ns       0.776, 0.095 ns
+top        core_clk    1.307, 0.087 ns       1.505, 0.105 ns
+=========  ==========  ====================  ====================
+
+The lane's ``core_clk`` tree has no spare on it, yet its insertion rose by
+0.23 ns, which shows how far the tree builder's result moves with the
+placement around it. Every figure stays far inside the specification's
+insertion and skew targets, but flat timing across both levels, which
+judges those targets, was not run on P7.
+
+Checks and probes
+-----------------
+
+``make pnr-check`` and ``make pnr-utilization`` passed on the final stage
+of both levels, and ``make pnr-ci`` on the lane's spare stage. Every probe of
+the spare check failed the check as it must::
+
+   probe spares-count: the check failed as it must (check miss: 19 spare groups, not 20 as planned; exit 1, 1 s)
+   probe spares-spread: the check failed as it must (check miss: no spare group within 60 um of grid square r0c4 at (1029.8, 108.8); exit 1, 0 s)
+   probe spares-keepout: the check failed as it must (check miss: spare spare_g05_nand2_0 lies in blockage, halo of u_buffer0.u_macro; exit 1, 0 s)
+   probe spares-tie: the check failed as it must (check miss: input spare_g05_nand2_0/A is not tied to a tie cell of its group; exit 1, 1 s)
+   probe spares-fanout: the check failed as it must (check miss: tie cell spare_g05_tie_lo_3 drives 9 inputs, above its fanout limit of 8; exit 1, 1 s)
+   probe spares-output: the check failed as it must (check miss: output spare_g05_nand2_0/Y is not open; exit 1, 1 s)
+   probe spares-clock: the check failed as it must (check miss: spare_g05_flop_0/CLK is not on lane_clk; exit 1, 1 s)
+   probe spares-fixed: the check failed as it must (check miss: spare spare_g05_xor2_0 is not fixed; exit 1, 0 s)
+   probe spares-channel: the check failed as it must (check miss: spare spare_g05_nand2_0 lies in blockage, channel between u_lane0 and u_lane1, halo of u_lane0; exit 1, 0 s)
+
+The floorplan and utilization probes that CI runs on the lane's global
+placement, and the two scan probes, still failed as they must. The scan
+flush passed on both routed levels and counts the spares apart::
+
+   scan flops: 3112, on chains: 3112, off every chain: 0, spare flops held in reset: 40
+   scan flops: 14926, on chains: 14926, off every chain: 0, spare flops held in reset: 200
+
+Sign-off
+--------
+
+R34 passed every check it ran on the lane: size, structure, antenna,
+crossings, equiv, lvs and rtl. The spare flops, held in reset with their
+outputs open, broke neither equiv nor rtl, and structure flagged no constant
+output, unread input or undriven net, so the sign-off configurations needed
+no ``[[allow]]`` entry. R35 passed size, structure, antenna, crossings,
+equiv and rtl at the top. Its lvs compared the top itself (41,381 instances,
+20,137 nets, 342 ports) with no fault, but did not judge the inside of the
+lane::
+
+   ERROR lvs          11 of 12 items passed, 443 s
+           error inside/shc_lane: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The command takes the lane as clean only from a whole sign-off run of the
+lane that passed on the same GDS, and R34 ran part of the checks.
+
+What was not checked
+--------------------
+
+No whole sign-off run has judged P7, so its timing, electrical, DRC, power,
+IR drop and routing checks at sign-off are open, as are flat timing, the Gray
+bounds and the four-state reset check. Equivalence in CI (``make
+eq-place``) still proves the netlist of global placement, which has no
+spares. No fix has yet been made with the spares, so their use in a
+metal-only change is untried.
