@@ -58,9 +58,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 set pin_sides [list west $west_pins east [concat {core_clk} $command_pins $stream_pins] south $test_pins]
 
-# spare cells, one group a grid square and two more over each unit that
-# changes most, inputs tied low and flops on core_clk; the top gates no clock,
-# so its groups hold no clock gate
+# spare cells, without a clock gate, since the top gates no clock
 set spare_prefix spare
 set spare_group_cells {
   nand2      sg13g2_nand2_1       2
@@ -85,6 +83,8 @@ set spare_min_width 30.0
 set spare_macro_halo $sram_halo
 set spare_channel_max 30.0
 set spare_line_width 30.0
+
+# units by instance name, for the groups over the units that change most
 set unit_patterns {
   command    {*cmd_parser*}
   bridge     {*cfg_bridge*}

@@ -55,8 +55,7 @@ set unit_patterns {
 }
 set west_units {capture derotator tracker}
 
-# spare cells, one group a grid square and two more over each unit that
-# changes most, inputs tied low and flops on lane_clk
+# spare cells
 set spare_prefix spare
 set spare_group_cells {
   nand2      sg13g2_nand2_1       2
