@@ -505,6 +505,8 @@ Make target                 Builds
                             the lane's views
 ``pnr-abstract``            the lane's LEF and its three timing views
 ``pnr-pictures``            a placed and a routed picture of each level
+``pnr-spare-pictures``      each level's placement with its spare groups
+                            marked
 ``pnr-check``               the floorplan check on ``PNR_CHECK_STAGE``
                             (``final`` unless given)
 ``pnr-utilization``         utilization alone, on the same stage
