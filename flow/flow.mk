@@ -153,7 +153,8 @@ probe_spares_def = $(PNR_DIR)/$(1)/$(PROBE_SPARES_STAGE).def
 probe_spares_check = env LEVEL=$(2) PNR_DIR=$(1) STAGE=$(PROBE_SPARES_STAGE) $(PNR) scripts/check_floorplan.tcl
 probe_spares_group := '^[ \t]*- spare_g05_\w+ sg13g2_\w+ .*$$\n?|\( spare_g05_\w+ \w+ \)'
 PROBES_SPARES := probe-spares-count probe-spares-spread probe-spares-keepout probe-spares-tie \
-  probe-spares-fanout probe-spares-output probe-spares-clock probe-spares-fixed
+  probe-spares-fanout probe-spares-output probe-spares-clock probe-spares-fixed probe-spares-gray \
+  probe-spares-local-clock
 PROBES_SPARES_TOP := probe-spares-channel
 .PHONY: probes-spares probes-spares-top $(PROBES_SPARES) $(PROBES_SPARES_TOP)
 
@@ -223,7 +224,26 @@ probe-spares-clock:
 	@rm -rf $(dir)
 	@$(PROBE_EDIT) $(call probe_spares_def,shc_lane) $(dir)/$(PROBE_SPARES_STAGE).def \
 	  ' \( spare_g05_flop_0 CLK \)' '' > /dev/null
-	@$(EXPECT_FAIL) spares-clock 'check miss: spare_g05_flop_0/CLK is not on lane_clk' \
+	@$(EXPECT_FAIL) spares-clock 'check miss: spare_g05_flop_0/CLK is not on one of lane_clk core_clk' \
+	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
+
+probe-spares-gray: dir = $(PROBES_DIR)/spares-gray
+probe-spares-gray:
+	@rm -rf $(dir)
+	@$(PROBE_EDIT) $(call probe_spares_def,shc_lane) $(dir)/$(PROBE_SPARES_STAGE).def \
+	  '^([ \t]*- spare_g10_nand2_0 \S+ \+ FIXED \( )-?\d+ -?\d+( \) \w+ ;)' '\g<1>2240000 113400\2' > /dev/null
+	@$(EXPECT_FAIL) spares-gray 'check miss: spare spare_g10_nand2_0 lies in .*Gray registers of rd_gray' \
+	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
+
+# group 10's two flops swap clocks: its first flop then leaves the clock of
+# most flops around it
+probe-spares-local-clock: dir = $(PROBES_DIR)/spares-local-clock
+probe-spares-local-clock:
+	@rm -rf $(dir)
+	@$(PROBE_EDIT) $(call probe_spares_def,shc_lane) $(dir)/step1.def ' \( spare_g10_flop_0 CLK \)' ' ( spare_g10_swap CLK )' > /dev/null
+	@$(PROBE_EDIT) $(dir)/step1.def $(dir)/step2.def ' \( spare_g10_flop_1 CLK \)' ' ( spare_g10_flop_0 CLK )' > /dev/null
+	@$(PROBE_EDIT) $(dir)/step2.def $(dir)/$(PROBE_SPARES_STAGE).def ' \( spare_g10_swap CLK \)' ' ( spare_g10_flop_1 CLK )' > /dev/null
+	@$(EXPECT_FAIL) spares-local-clock 'check miss: spare_g10_flop_0 is clocked by core_clk, the flops around its group by lane_clk' \
 	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
 
 probe-spares-fixed: dir = $(PROBES_DIR)/spares-fixed

@@ -399,7 +399,12 @@ if {$stitched == 0} {
   pass "[llength $scan_ins] scan chains traced over [dict size $visited] flops"
 }
 
-# spare cells
+# spare cells, with the clocks of the flops around them traced in the netlist
+proc flop_clock_root {flop} {
+  return [clock_root [$flop findITerm CLK]]
+}
+set spare_flop_clock flop_clock_root
+
 proc spare_check {} {
   set block [ord::get_db_block]
   set groups {}
@@ -416,6 +421,7 @@ proc spare_check {} {
     dict incr planned $master $count
   }
   set centres {}
+  set pin_clocks {}
   set faults 0
   dict for {group members} $groups {
     set held {}
@@ -451,9 +457,11 @@ proc spare_check {} {
         } elseif {![$iterm isInputSignal]} {
           continue
         } elseif {$pin in $::spare_clock_pins} {
-          if {[clock_root $iterm] ne $::spare_clock} {
-            miss "$name/$pin is not on $::spare_clock"
+          set root [clock_root $iterm]
+          if {$root ni $::spare_clocks} {
+            miss "$name/$pin is not on one of $::spare_clocks"
           }
+          dict set pin_clocks $inst $root
         } else {
           set driver [tie_driver $iterm]
           if {$driver eq "" || [spare_group_of [$driver getInst]] != $group} {
@@ -474,6 +482,35 @@ proc spare_check {} {
     if {$cells > 0} {
       dict set centres $group [list [expr {$sum_x / $cells}] [expr {$sum_y / $cells}]]
     }
+    # The first flop and the clock gate take the clock of most flops around
+    # the group, and a second flop any clock with a flop within reach; the
+    # reach grows by 30 um, since the group's centre is not its anchor.
+    if {$cells > 0} {
+      set centre_x [expr {$sum_x / $cells}]
+      set centre_y [expr {$sum_y / $cells}]
+      set first [lindex [spare_local_clocks $centre_x $centre_y] 0]
+      set near {}
+      foreach place $::spare_flop_places {
+        lassign $place fx fy clock
+        if {hypot($fx - $centre_x, $fy - $centre_y) <= $::spare_clock_reach + 30.0} {
+          dict set near $clock 1
+        }
+      }
+      foreach inst $members {
+        if {![dict exists $pin_clocks $inst]} {
+          continue
+        }
+        set clock [dict get $pin_clocks $inst]
+        regexp {_g[0-9]+_(.+)_([0-9]+)$} [$inst getName] -> function index
+        if {$function eq "flop" && $index > 0} {
+          if {![dict exists $near $clock]} {
+            miss "[$inst getName] is clocked by $clock, which clocks no flop within reach of its group"
+          }
+        } elseif {$clock ne $first} {
+          miss "[$inst getName] is clocked by $clock, the flops around its group by $first"
+        }
+      }
+    }
   }
 
   # keep-outs, halos and channels
@@ -492,10 +529,11 @@ proc spare_check {} {
     }
   }
 
-  # spread: a group near the anchor of every grid square, and the farthest
-  # point of the standard-cell area from any group
+  # spread: a group near the anchor of every grid square, found as the stage
+  # finds them, and the farthest point of the standard-cell area from any
+  # group
   set samples [spare_area_samples]
-  set squares [spare_grid_squares $samples]
+  set squares [spare_grid_squares [spare_area_samples [expr {$::spare_line_width / 2}]]]
   foreach square $squares {
     lassign $square label sx0 sy0 sx1 sy1 x y
     set nearest 1e12

@@ -26,8 +26,8 @@ proc is_spare_tie {inst} {
 
 # Places where no spare may stand, each {kind x0 y0 x1 y1}: the placement
 # blockages, which hold the keep-outs and the lane stack with its channels,
-# every macro with its halo, and the channels between macros stacked one
-# above the other.
+# every macro with its halo, the registers of each Gray bus with a clearance,
+# and the channels between macros stacked one above the other.
 proc spare_forbidden_boxes {} {
   set block [ord::get_db_block]
   set boxes {}
@@ -44,6 +44,12 @@ proc spare_forbidden_boxes {} {
       lappend macros [list [$inst getName] $x0 $y0 $x1 $y1]
     }
   }
+  foreach cluster [gray_register_boxes] {
+    lassign $cluster kind x0 y0 x1 y1
+    set clearance $::spare_gray_clearance
+    lappend boxes [list $kind [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] \
+      [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
+  }
   foreach low $macros {
     foreach high $macros {
       lassign $low low_name lx0 ly0 lx1 ly1
@@ -56,6 +62,150 @@ proc spare_forbidden_boxes {} {
     }
   }
   return $boxes
+}
+
+# The registers that launch or first synchronize each Gray bus, found from
+# the bus's ports in the lane and from the lanes' pins at the top, through
+# any port and repair buffers. A spare legalized among them would push them
+# apart and widen the bus's skew.
+proc gray_register_boxes {} {
+  set block [ord::get_db_block]
+  set buses {}
+  foreach bterm [$block getBTerms] {
+    foreach bus $::spare_gray_buses {
+      if {[string match "$bus\\\[*" [$bterm getName]]} {
+        dict lappend buses "Gray registers of $bus" $bterm
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      foreach bus $::spare_gray_buses {
+        if {[string match "$bus\\\[*" [[$iterm getMTerm] getName]]} {
+          dict lappend buses "Gray registers of [$inst getName]/$bus" $iterm
+        }
+      }
+    }
+  }
+  set boxes {}
+  dict for {kind terms} $buses {
+    set registers [registers_behind_buffers $terms]
+    if {[llength $registers] == 0} {
+      error "no register found at the Gray bus of $kind"
+    }
+    set xs {}
+    set ys {}
+    foreach register $registers {
+      lassign [box_microns [$register getBBox]] x0 y0 x1 y1
+      lappend xs $x0 $x1
+      lappend ys $y0 $y1
+    }
+    lappend boxes [list $kind [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  }
+  return $boxes
+}
+
+# registers whose D or Q reaches one of the terms, directly or through up to
+# four buffers, inverters or delay cells
+proc registers_behind_buffers {terms} {
+  set registers {}
+  set nets {}
+  foreach term $terms {
+    set net [$term getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  set seen {}
+  for {set depth 0} {$depth <= 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {![$master isCore]} {
+          continue
+        }
+        if {[$master findMTerm CLK] ne "NULL"} {
+          if {$pin eq "D" || $pin eq "Q"} {
+            lappend registers $inst
+          }
+        } elseif {[matches_any {*_buf_* *_inv_* *dlygate*} [$master getName]]} {
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net ne "NULL" && ![$other_net isSpecial] && $other_net ne $net} {
+              lappend next $other_net
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $registers]
+}
+
+# The clocks that spares near a point join, most flops first: each clock
+# with at least four flops within the clock reach of the point, or else the
+# clock of the nearest flop. A group's first flop and its clock gate take the
+# first clock and its second flop the second, where there is one, so that a
+# group beside a strip of another clock's logic serves that clock too.
+set spare_flop_clock flop_clock
+proc spare_local_clocks {x y} {
+  if {![info exists ::spare_flop_places]} {
+    set ::spare_flop_places {}
+    foreach flop [scan_flops] {
+      if {[spare_group_of $flop] ne ""} {
+        continue
+      }
+      set clock [$::spare_flop_clock $flop]
+      if {$clock in $::spare_clocks} {
+        lassign [box_microns [$flop getBBox]] x0 y0 x1 y1
+        lappend ::spare_flop_places [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $clock]
+      }
+    }
+  }
+  set counts {}
+  set nearest ""
+  set nearest_distance 1e12
+  foreach place $::spare_flop_places {
+    lassign $place fx fy clock
+    set distance [expr {hypot($fx - $x, $fy - $y)}]
+    if {$distance <= $::spare_clock_reach} {
+      dict incr counts $clock
+    }
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $clock
+    }
+  }
+  set clocks {}
+  foreach {clock count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+    if {$count >= 4} {
+      lappend clocks $clock
+    }
+  }
+  if {[llength $clocks] == 0} {
+    set clocks [list $nearest]
+  }
+  return $clocks
+}
+
+# the clock of a spare's clock pin, by its function and index in the group
+proc spare_pin_clock {clocks function index} {
+  if {$function eq "flop"} {
+    return [lindex $clocks [expr {min($index, [llength $clocks] - 1)}]]
+  }
+  return [lindex $clocks 0]
 }
 
 # Free stretches of row at height y, less the forbidden boxes, and without
@@ -109,10 +259,16 @@ proc spare_runs_at {y forbidden} {
 }
 
 # The standard-cell area as sample points, one for each square of the
-# sample step whose centre lies on a free stretch of row.
-proc spare_area_samples {} {
+# sample step whose centre lies on a free stretch of row. For anchors the
+# forbidden boxes grow by a margin, so that a whole group clears them.
+proc spare_area_samples {{margin 0.0}} {
   set step $::spare_sample_step
-  set forbidden [spare_forbidden_boxes]
+  set forbidden {}
+  foreach box [spare_forbidden_boxes] {
+    lassign $box kind x0 y0 x1 y1
+    lappend forbidden [list $kind [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+      [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
   lassign [box_microns [[ord::get_db_block] getCoreArea]] cx0 cy0 cx1 cy1
   set samples {}
   for {set y [expr {$cy0 + $step / 2}]} {$y < $cy1} {set y [expr {$y + $step}]} {
@@ -233,13 +389,16 @@ proc main_clock_net {clock} {
 # legalizer then spreads onto sites. Clock pins join the clock net, every
 # other input a tie cell of the group, each tie cell taking at most its
 # fanout limit, and outputs stay open.
-proc add_spare_group {group anchor_x anchor_y clock_net} {
+proc add_spare_group {group anchor_x anchor_y clock_nets clocks} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set members {}
+  set clock_of {}
   foreach {function master count} $::spare_group_cells {
     for {set index 0} {$index < $count} {incr index} {
-      lappend members [odb::dbInst_create $block [$db findMaster $master] [spare_name $group $function $index]]
+      set inst [odb::dbInst_create $block [$db findMaster $master] [spare_name $group $function $index]]
+      lappend members $inst
+      dict set clock_of $inst [spare_pin_clock $clocks $function $index]
     }
   }
 
@@ -250,7 +409,7 @@ proc add_spare_group {group anchor_x anchor_y clock_net} {
         continue
       }
       if {[[$iterm getMTerm] getName] in $::spare_clock_pins} {
-        $iterm connect $clock_net
+        $iterm connect [dict get $clock_nets [dict get $clock_of $inst]]
       } else {
         lappend inputs $iterm
       }

@@ -74,11 +74,14 @@ set spare_group_cells {
 }
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
-set spare_clock core_clk
+set spare_clocks {core_clk}
+set spare_clock_reach 120.0
+set spare_gray_buses {wr_gray rd_gray}
+set spare_gray_clearance 10.0
 set spare_clock_pins {CLK}
 set spare_pitch 250.0
 set spare_sample_step 10.0
-set spare_min_share 0.25
+set spare_min_share 0.02
 set spare_min_width 30.0
 set spare_macro_halo $sram_halo
 set spare_channel_max 30.0

@@ -72,7 +72,10 @@ set spare_group_cells {
 }
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
-set spare_clock lane_clk
+set spare_clocks {lane_clk core_clk}
+set spare_clock_reach 120.0
+set spare_gray_buses {wr_gray rd_gray}
+set spare_gray_clearance 10.0
 set spare_clock_pins {CLK}
 set spare_pitch 220.0
 set spare_sample_step 10.0
