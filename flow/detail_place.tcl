@@ -1,6 +1,9 @@
 source flow/lib/design.tcl
 source flow/lib/checks.tcl
 source flow/lib/timing.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+source flow/lib/ties.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set_thread_count $::env(THREADS)
 
@@ -11,6 +14,8 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin $placed_setup_margin
+merge_tie_cells sg13g2_tielo $tie_fanout $tie_reach
+merge_tie_cells sg13g2_tiehi $tie_fanout $tie_reach
 detailed_placement
 check_placement
 optimize_mirroring

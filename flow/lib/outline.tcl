@@ -14,6 +14,11 @@ set outline_channel_preferred 15.0
 set outline_lane_srams {RM_IHPSG13_2P_512x32_c2_bm_bist 2}
 set outline_top_srams {RM_IHPSG13_1P_512x32_c2_bm_bist 3}
 
+# The outline was frozen with the RTL and is worked out from the cell areas
+# of the netlists at RTL freeze (release 1.0, commit b2cd4da), so that a
+# later netlist keeps the die, the pins and the top's channel.
+set outline_frozen_cell_area {lane 331358.43 top 278457.78}
+
 # cell area of a synthesized netlist as it will be placed, with flops as scan
 # flops and without the buffers that the floorplan removes
 proc netlist_cell_area {file} {

@@ -1,5 +1,5 @@
 # die and rows
-set outline [chip_outline [netlist_cell_area $::env(LANE_NETLIST)] [netlist_cell_area $::env(TOP_NETLIST)]]
+set outline [chip_outline [dict get $outline_frozen_cell_area lane] [dict get $outline_frozen_cell_area top]]
 lassign [site_size CoreSite] site_width row_height
 lassign [master_size $lane_master] lane_width lane_height
 if {abs($lane_width - [dict get $outline lane_width]) > 0.001 || abs($lane_height - [dict get $outline lane_height]) > 0.001} {

@@ -119,6 +119,8 @@ set pin_layer_vertical Metal2
 
 # placement
 set place_density 0.64
+set tie_fanout 8
+set tie_reach 80.0
 set placed_setup_margin 0.0
 set placed_slack_targets {core_clk -0.43 lane*_clk -0.81}
 

@@ -1,5 +1,5 @@
 # die and rows
-set outline [chip_outline [netlist_cell_area $::env(LANE_NETLIST)] [netlist_cell_area $::env(TOP_NETLIST)]]
+set outline [chip_outline [dict get $outline_frozen_cell_area lane] [dict get $outline_frozen_cell_area top]]
 lassign [site_size CoreSite] site_width row_height
 set core_x0 $outline_margin_x
 set core_y0 $outline_margin_y

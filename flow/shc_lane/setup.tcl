@@ -77,7 +77,7 @@ set spare_clock_reach 120.0
 set spare_gray_buses {wr_gray rd_gray}
 set spare_gray_clearance 10.0
 set spare_clock_pins {CLK}
-set spare_pitch 220.0
+set spare_pitch 280.0
 set spare_sample_step 10.0
 set spare_min_share 0.25
 set spare_min_width 30.0
@@ -85,7 +85,7 @@ set spare_macro_halo $sram_halo
 set spare_channel_max 30.0
 set spare_line_width 30.0
 set spare_dense_units {tracker 2 config 2 despreader 2}
-set spare_groups 20
+set spare_groups 17
 set spare_reach 60.0
 
 # power grid
@@ -104,6 +104,8 @@ set pin_layer_vertical Metal2
 
 # placement
 set place_density 0.64
+set tie_fanout 8
+set tie_reach 80.0
 set placed_setup_margin 0.0
 set placed_slack_targets {core_clk -0.43 lane*_clk -0.81}
 
