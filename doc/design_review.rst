@@ -241,7 +241,9 @@ covers each; the figures of the model are in *Lock detector figures*.
        (``lock_mode`` 1 keeps a lane locked on noise); ``make
        eco-lock-mode-1``: release 1.0's bench and cases on the patched RTL
        with ``lock_mode`` held at 1 in every lane, all twelve runs of
-       release 1.0's sign-off benches
+       release 1.0's sign-off benches; ``make probe-lock-mode``:
+       ``reset_core`` without its ``lock_mode`` write fails at the hold
+       check
    * - ER-6
      - Expected outcomes at the edges were not derived: ``8*A = 7*B``,
        weak-strong-weak, full-scale sums, fades at window edges, and the
@@ -251,10 +253,14 @@ covers each; the figures of the model are in *Lock detector figures*.
        at most 2^18); the mutant check draws from the new logic and its
        survivors get tests.
      - ``window_edge`` in ``lock_loss`` (a first window a few LSB above
-       7/8, which a sum one bit too large turns weak); the mutant check of
-       the ECO configurations (top 28 of 30 and 17 of 20, lane 28 of 30 and
-       20 of 20 in R30, after ``config``'s read-back caught the lane's
-       survivor in ``code_shift``); the other edges are open
+       7/8, which a sum one bit too large turns weak); ``window_tie`` in
+       ``lock_loss`` (strong, weak, strong, weak, weak windows, then one
+       exactly at ``8*A = 7*B``, which a comparison with ``<=`` or a strong
+       window that keeps the count turns into a loss of lock, both seen
+       with hand mutants of the tracker); the mutant check of both levels
+       (top 28 of 30 and 17 of 20, lane 28 of 30 and 20 of 20, in the run
+       record *Release 1.2: bench cases at the coherence test's edges and
+       restarts*); full-scale sums and fades at window edges are open
    * - ER-7
      - Order changes in mid-window are untested.
      - minor
@@ -268,8 +274,13 @@ covers each; the figures of the model are in *Lock detector figures*.
      - Restarts and late joins are barely covered.
      - minor
      - The coherence test's state clears at every start.
-     - ``join``, ``reconfig``, ``reset_lane`` on the patched RTL; a disable
-       and re-enable after a weak window is open
+     - ``join``, ``reconfig``, ``reset_lane``; ``window_restart`` in
+       ``lock_loss``: lanes 2 and 3 are disabled after two weak windows and
+       15 weak pairs and enabled again, and keep lock through windows that
+       end it where the count, the pair count or the sums survive the
+       restart, each seen with a hand mutant of the tracker (run record
+       *Release 1.2: bench cases at the coherence test's edges and
+       restarts*)
    * - ER-9
      - The plan had no scan or clock-tree step for the new flops.
      - major

@@ -794,6 +794,9 @@ Notes on the rows:
 - The closed steering loop (bench run ``steer_loop``) and its probe with the
   sign reversed are bench runs and have no row; see
   `steer_loop.rst <steer_loop.rst>`_.
+- The bench, mutant and coverage checks of release 1.2, with the cases
+  ``window_tie`` and ``window_restart`` and their hand mutants, are bench
+  runs and have no row; see `bench_release_1_2.rst <bench_release_1_2.rst>`_.
 - R26 to R33 are runs of the sign-off command 1.6d on a new machine of the
   same kind, on which single-threaded simulation took about twice as long.
 - R1 to R3, R5, R7, R9, R12, R14 and R16 are runs of the sign-off command on
