@@ -768,6 +768,16 @@ the lanes.
      -
      -
      - `spare_cells.rst <spare_cells.rst>`_
+   * - R36
+     - ``shc_lane``
+     - whole sign-off run of P7: SIGNOFF FAIL, 24 checks passed; bench, coverage, mutants and two gate-level runs found no case files, goals and record failed on the larger outline of the present synthesis
+     - +0.868
+     -
+     - +0.040
+     -
+     - 0
+     - 388,930
+     - `spare_cells.rst <spare_cells.rst>`_
 
 Notes on the rows:
 

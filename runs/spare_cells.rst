@@ -20,7 +20,11 @@ R34    ``signoff run signoff/shc_lane.toml --only logic,equiv,rtl,lvs,antenna
        --out build/signoff/shc_lane.spares -j 4``
 R35    ``signoff run signoff/shc.toml --only logic,equiv,rtl,lvs,antenna
        --out build/signoff/shc.spares -D lane_views=placed -j 4``
+R36    ``signoff run signoff/shc_lane.toml -j 4``, a whole run of the lane
 =====  ==========================================================================
+
+P7 was made again from the flow as committed with its record, and gave
+the same final DEF, netlist, GDS and lane views, byte for byte.
 
 Spares placed
 -------------
@@ -155,12 +159,36 @@ lane::
 The command takes the lane as clean only from a whole sign-off run of the
 lane that passed on the same GDS, and R34 ran part of the checks.
 
+R36, the whole run of the lane, passed every layout, timing and deck check
+(placement, lvs, parasitics, electrical, corners, slack, grid, routing,
+macros, power, drc, ir, clocks, constrained, sdc, exceptions), with setup
+slack +0.868 ns and hold slack +0.040 ns, 0 DRC violations and 0.06% IR
+drop. The gate-level runs of the routed netlist, spares included, passed all
+twelve bench tests from every start state. The run failed for reasons that
+are not the spares':
+
+- ``bench``, ``coverage``, ``mutants`` and two gate-level runs of the
+  synthesized netlist stopped at the first step, because the testbench reads
+  its cases from ``build/eco/src/tests/cases``, the ECO's patched copy, and
+  no such copy existed. Since the RTL took in the patches, ``make eco-src``
+  can no longer make it (``eco/patches/10_rtl.patch does not apply``). That
+  failed target had left a plain copy of ``tests/cases``, the same as the
+  committed cases, while R36 ran, and the gate-level runs of the routed
+  netlist, which started later, read it. The copy was removed after R36.
+- ``goals`` failed on a die of 1,012,174 um2 against at most 991,400, and
+  ``record`` on figures recorded for release 1.0. The outline is worked out
+  from each synthesis, the present RTL synthesizes 807 cells larger than
+  release 1.0's, and P6 has the same outline without spares.
+
+The top's lvs therefore still has no passing lane run to lean on, and the
+inside of the lane stays unjudged there.
+
 What was not checked
 --------------------
 
-No whole sign-off run has judged P7, so its timing, electrical, DRC, power,
-IR drop and routing checks at sign-off are open, as are flat timing, the Gray
-bounds and the four-state reset check. Equivalence in CI (``make
+No whole sign-off run of the top has judged P7, and the lane's (R36) did
+not pass, so neither level is signed off with spares. Flat timing, the Gray
+bounds and the four-state reset check were not run on P7. Equivalence in CI (``make
 eq-place``) still proves the netlist of global placement, which has no
 spares. No fix has yet been made with the spares, so their use in a
 metal-only change is untried.
