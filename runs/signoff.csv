@@ -13,20 +13,6 @@ shc,setup_slack_ns,1.02362
 shc,synth_cells,16400
 shc,timed_endpoints,12683
 shc,wire_length_um,1.11124e+06
-shc_eco,bench_combined_msym_s,7.68
-shc_eco,cell_area_um2,313294
-shc_eco,core_area_um2,4.87951e+06
-shc_eco,die_area_um2,4.91752e+06
-shc_eco,excepted_endpoints,2164
-shc_eco,exceptions,11
-shc_eco,hold_slack_ns,0.032146
-shc_eco,max_delays_ns,6
-shc_eco,period_ns,8.695
-shc_eco,power_mw,52.2568
-shc_eco,setup_slack_ns,1.02362
-shc_eco,synth_cells,16400
-shc_eco,timed_endpoints,12683
-shc_eco,wire_length_um,1.11124e+06
 shc_lane,bench_combined_msym_s,7.68
 shc_lane,cell_area_um2,375205
 shc_lane,core_area_um2,970087
@@ -41,17 +27,3 @@ shc_lane,setup_slack_ns,0.894801
 shc_lane,synth_cells,18494
 shc_lane,timed_endpoints,16885
 shc_lane,wire_length_um,1.09016e+06
-shc_lane_eco,bench_combined_msym_s,7.68
-shc_lane_eco,cell_area_um2,386017
-shc_lane_eco,core_area_um2,970087
-shc_lane_eco,die_area_um2,991316
-shc_lane_eco,excepted_endpoints,4498
-shc_lane_eco,exceptions,17
-shc_lane_eco,hold_slack_ns,0.081883
-shc_lane_eco,max_delays_ns,6
-shc_lane_eco,period_ns,8.695
-shc_lane_eco,power_mw,8.80031
-shc_lane_eco,setup_slack_ns,0.449324
-shc_lane_eco,synth_cells,19282
-shc_lane_eco,timed_endpoints,17155
-shc_lane_eco,wire_length_um,1.1349e+06

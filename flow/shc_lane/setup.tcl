@@ -124,7 +124,7 @@ set route_setup_margin 0.0
 set antenna_margin 10
 
 # routed repair
-set eco_hold_margin 0.05
+set eco_hold_margin 0.1
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
