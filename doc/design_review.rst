@@ -310,3 +310,114 @@ covers each; the figures of the model are in *Lock detector figures*.
        which reproduced release 1.0's layouts byte for byte in earlier clean
        checkouts; the ECO configurations read ``build/eco/src``.
      - the clean-checkout run of release 1.1 (run record)
+
+Review of the spare-cell plan (release 1.2)
+-------------------------------------------
+
+The spare-cell plan (*Wurtzite-SHC floorplan*, *Spare cells*) was reviewed
+once, after its first layout run, by a reviewer who had no part in it and
+who read only the requirements, the specification and the floorplan
+document. Its findings, with what was changed and what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - resolution
+     - covered by
+   * - SR-1
+     - Spare flops are held in reset and kept off the chains, so a spare
+       flop that a fix uses cannot be controlled or observed in test; spares
+       stitched in with their reset inactive would keep every chain through
+       any fix.
+     - major
+     - Kept as planned: a flop held in reset cannot shift, and the released
+       chains and their patterns stay as they are. The plan says that a fix
+       using a spare flop leaves it unscanned and that the fix's record must
+       name it.
+     - the scan flush of every chain on P12 (spare flops counted apart);
+       the loss of test coverage for a used spare flop is open
+   * - SR-2
+     - Groups anchored in the top's reader strip and beside the lane's Gray
+       cluster push the Gray registers apart when the design is legalized.
+     - major
+     - The registers of every Gray bus, with 10 um of clearance, are closed
+       to spares, and anchors keep half a group's width from any closed
+       area.
+     - the floorplan check's keep-out item on P12 and its probe
+       ``probe-spares-gray``; flat timing's Gray report of all eight buses
+       at both corners on the release layout
+   * - SR-3
+     - Every lane spare was on ``lane_clk``, although the read band runs on
+       ``core_clk``.
+     - major
+     - Each group takes the clocks of the flops around it; the six lane
+       groups beside the read band hold one ``core_clk`` flop each.
+     - the floorplan check's clock item and its probe
+       ``probe-spares-local-clock``; sign-off's clocks check and flat
+       timing's clock report on the release layout
+   * - SR-4
+     - The plan did not say how a metal-only fix is made or proved.
+     - major
+     - The plan states the steps and the checks: tie nets reconnected,
+       touched nets rerouted with every cell in place, sign-off's
+       ``frozen`` check with ``base_layers`` kept, equivalence with the
+       changed RTL and the floorplan check with the used spares listed.
+     - open: no trial fix has been made with the spares
+   * - SR-5
+     - The outline and share figures left the spares out or did not add
+       up, and the plan did not give the rule and tolerance for utilization
+       with spares.
+     - minor
+     - The figures are restated from P12 with and without spares; the
+       outline is frozen at the RTL freeze's cell areas; spares count as
+       standard cells against 56% within 2 points.
+     - ``make pnr-utilization`` on P12: lane 57.9% (57.1% without spares),
+       top 56.6% (55.6%)
+   * - SR-6
+     - The tracker example does not fit one group without substitutions,
+       and every cell but one ``buf_2`` is of the weakest drive for ECO
+       wires up to about 220 um.
+     - minor
+     - Kept: a unit that changes most has two more groups beside the grid's,
+       so one fix can draw on two or three groups.
+     - open: no gate-by-gate mapping or trial route of the example was made
+   * - SR-7
+     - The plan did not state the largest fix that the spares support;
+       release 1.1's change needed 45 flops.
+     - minor
+     - The plan states that a change of that size needs a placed ECO of the
+       base layers.
+     - release 1.1's layout ECO record (E3: 923 cells added, 45 flops)
+   * - SR-8
+     - The reach is a straight-line distance, while ECO wires run along
+       rows and columns.
+     - minor
+     - Kept as a straight-line figure, stated as such.
+     - the floorplan check's farthest point on P12 (175 um lane, 167 um
+       top); a bound along rows and columns is not checked
+   * - SR-9
+     - No routing is reserved near the groups, and a long ECO net has no
+       spare antenna diode.
+     - minor
+     - Not changed.
+     - open: no routing use near the groups and no trial ECO net's antenna
+       ratio were measured
+   * - SR-10
+     - The spare flops add clock sinks that toggle without work and may
+       move the trees' insertion and skew.
+     - minor
+     - Kept, because a balanced clock at a spare is what makes a metal-only
+       fix of state possible.
+     - sign-off's clocks and power checks and flat timing's clock report on
+       the release layout, against release 1.1's
+   * - SR-11
+     - A used spare flop needs the synchronized reset and a used clock gate
+       needs ``test_mode`` on its test enable.
+     - minor
+     - The plan says that a fix moves ``RESET_B`` to the domain's
+       synchronized reset and the gate's ``SCE`` to ``test_mode``.
+     - open: no trial fix has been made with the spares

@@ -45,8 +45,13 @@ of two large ones: one row more of lane height moves it by some five points
 56% with its channel nearest 15 um, and then the channel, on the 0.42 um
 track pitch between 10 and 30 um, that brings the top nearest 56%.
 
-The present synthesis gives 331,358 um2 in a lane and 278,238 um2 in the top
-before repair, and the outline comes out as follows.
+The synthesis at RTL freeze (release 1.0) gave 331,358 um2 in a lane and
+278,458 um2 in the top before repair, and the outline comes out as follows.
+The outline is frozen with those two figures, which the flow keeps as
+settings (``outline_frozen_cell_area``) in place of the present netlists'
+areas. Release 1.1's lock detector added about 800 cells to the lane, and
+an outline worked out from that netlist would have grown the lane to
+2,288.64 x 442.26 um.
 
 ============================ ======================================
 Figure                       Value
@@ -273,37 +278,48 @@ needs one. In the command parser, a changed distance in ``well_ahead`` (now
 OAI21 for its set and clear, two or three gates in the compare and a MUX2
 into the response word. A group covers such a fix with a flop and a few gates
 to spare, and the two more groups over a unit cover two fixes there, or one
-twice that size.
+twice that size. A change the size of release 1.1's lock detector (45
+flops, and 923 cells added by its layout ECO) is far beyond the spares and
+needs a placed ECO of the base layers.
 
 Placement of the groups
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The area open to spares is the rows less the placement blockages (the
 keep-outs and, at the top, the lane stack with its channels and its east
-keep-out), less every macro with a halo of 10 um and the channels between
-stacked macros, and less any stretch of row narrower than 30 um, such as the
-top's 14.40 um strip of lane clock muxes. A grid of squares near 220 um
+keep-out), less every macro with a halo of 10 um, the channels between
+stacked macros and the registers of every Gray bus with a clearance of
+10 um, and less any stretch of row narrower than 30 um, such as the top's
+14.40 um strip of lane clock muxes. The Gray registers are found from the
+bus's ports in the lane and from the lanes' ``wr_gray`` and ``rd_gray`` pins
+at the top, through any buffers, because a spare legalized among them would
+push them apart and widen the bus's skew. A grid of squares near 280 um
 (lane) or 250 um (top) lies over the bounding box of that area. Each square
-that has at least a quarter of its area open gets one group, at the open
-point nearest its centre (its anchor). Two more groups go over each unit that
-changes most: the tracker, ``lane_cfg`` and the despreader in the lane, and
-the command parser, the phase loop and the combiner (``mrc``) at the top. The
-unit's cells, found by the unit patterns of the level's settings where global
-placement left them, are cut into halves along the unit's longer side, and
-the median cell of each half is the anchor of a group.
+with enough open area (a quarter in the lane, 2% at the top, so that the
+top's narrow reader strip beside the lanes keeps its groups) gets one group,
+at the open point nearest its centre (its anchor) whose distance from any
+closed area is at least half a group's width (15 um). Two more groups go
+over each unit that changes most: the tracker, ``lane_cfg`` and the
+despreader in the lane, and the command parser, the phase loop and the
+combiner (``mrc``) at the top. The unit's cells, found by the unit patterns
+of the level's settings where global placement left them, are cut into
+halves along the unit's longer side, and the median cell of each half is the
+anchor of a group.
 
 ====== ============================== ====== ====== ====== ===== ========= ======
 Level  Grid                           Grid   Unit   Groups Cells Area      Share
                                       groups groups              (um2)
 ====== ============================== ====== ====== ====== ===== ========= ======
-lane   10 x 2 squares, 228 x 215 um   14     6      20     400   6,205     1.60%
+lane   8 x 2 squares, 283 x 215 um    11     6      17     340   5,274     1.36%
 top    2 x 7 squares, 210 x 260 um    14     6      20     360   5,443     1.71%
 ====== ============================== ====== ====== ====== ===== ========= ======
 
-The share is of the level's standard-cell area in layout run P7. The six
-squares of the lane's upper row east of the west region lie over the SRAMs
-and hold no group. In P7 every open point lies within 157 um (lane) and
-169 um (top) of the centre of a group.
+The share is of the level's standard-cell area in layout run P12, the
+layout of release 1.2. Five squares of the lane's upper row lie over the
+SRAMs and hold no group. In P12 every open point lies within 175 um (lane)
+and 167 um (top) of the centre of a group. The lane has fewer groups than
+the top because its utilization leaves less room: at 20 groups (1.6%) the
+lane came to 58.6%, above the 58% that *Utilization* allows.
 
 The cells of a group are set down in short lines around the anchor, the
 whole design is legalized, and the spares are then fixed (``FIRM``), so that
@@ -311,7 +327,7 @@ repair, the tree builder, the router and fill see them and nothing moves
 them. Each cell is named ``spare_gNN_FUNCTION_K`` and each tie cell
 ``spare_gNN_tie_lo_K``, with NN the group. ``reports/spares.rpt`` of the
 spare stage lists every spare with its group, anchor, cell, place and the tie
-cell on each input.
+cell or clock net on each input.
 
 Ties, clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,24 +337,52 @@ which drives at most eight inputs, the library's fanout limit. Every output
 is left open. A fix moves an input from the tie net onto its signal, and takes
 a 1 from a spare inverter on the tie net, so no ``sg13g2_tiehi`` is placed.
 
-The spare flops and the lane's spare clock gates are joined to the level's
-main clock net before the tree is built: ``lane_clk`` in the lane, and at the
-top the ``core_clk`` net behind its clock mux. The tree builder therefore
+The spare flops and the lane's spare clock gates are joined to a main clock
+net of the level before the tree is built: the net that clocks most
+``lane_clk`` or ``core_clk`` flops outside the clock gates, which at the top
+is the ``core_clk`` net behind its clock mux. The tree builder therefore
 balances them with every other sink, and a metal-only fix finds a balanced
-clock at the flop with no new buffer. Each spare flop is held in reset, with
-``RESET_B``, ``D``, ``SCD`` and ``SCE`` tied low, so its output is a known 0
-in every simulation and it never toggles. The clock gate has ``GATE`` and
-``SCE`` low, and its output stays low.
+clock at the flop with no new buffer. Each group takes the clocks of the
+flops around it. A clock counts when at least four of its flops lie within
+120 um of the anchor (else the clock of the nearest flop counts), ranked by
+their number. The group's first flop and its clock gate take the first clock
+and its second flop the second, where there is one. In the lane, the six
+groups beside the read band, where the read registers and hold synchronizers
+run on ``core_clk``, thus hold one ``core_clk`` flop each. Each spare flop
+is held in reset, with ``RESET_B``, ``D``, ``SCD`` and ``SCE`` tied low, so
+its output is a known 0 in every simulation and it never toggles. The clock
+gate has ``GATE`` and ``SCE`` low, and its output stays low.
 
 Spare flops are on no scan chain, because a flop held in reset cannot shift.
 A spare flop that a fix takes into use stays off the chains and is not
 scanned. Stitching it in would change a chain's length and order, and with
 them the test patterns of the released base layers. The record of such a fix
-must say which flops it leaves unscanned.
+must say which flops it leaves unscanned. A fix that uses a spare flop moves
+its ``RESET_B`` to the synchronized reset of its clock domain, and one that
+uses the clock gate moves its ``SCE`` to ``test_mode``.
+
+A fix is made in the metal layers alone. It reconnects spare inputs from
+their tie nets to signals and spare outputs to loads, removes the wires of
+every net whose pins change, and routes them again incrementally, with every
+cell, fill cell and tie cell left in its place. Such a fix is judged by the
+sign-off command's ``frozen`` check with ``base_layers`` kept against the
+released layout, by equivalence with the changed RTL, and by the floorplan
+check with the used spares listed. No fix has been made with the spares yet.
 
 Spares count as the level's own standard cells in its utilization, and get
-no share for repair before it. In P7 the lane is at 56.4% with its spares and
-55.5% without them, and the top at 56.6% and 55.7%.
+no share for repair before it. In P12 the lane is at 57.9% with its spares
+and 57.1% without them, and the top at 56.6% and 55.6%.
+
+Tie cells
+~~~~~~~~~
+
+Repair gives every constant input of the design a tie cell of its own, about
+640 in a lane (0.7 points of its utilization). After the first repair in
+detailed placement, each tie cell takes over the loads of the tie cells of
+its kind within 80 um, up to the fanout limit of eight, and the emptied tie
+cells are removed. The rest are kept from later repairs, which would split
+them again. In P12 the lane's 380 ``sg13g2_tielo`` became 48 and its 263
+``sg13g2_tiehi`` 138.
 
 Scan chains
 -----------
@@ -534,11 +578,14 @@ Scan               every scan flop but the spares on ``scan_en`` and in exactly
                    ``test_mode`` connected
 Routing layers     signal pins and wires up to Metal5 (lane) or TopMetal1 (top),
                    supply pins on TopMetal1 (lane) or TopMetal2 (top)
-Spare cells        from the spare stage on, 20 groups a level with their planned
-                   cells, every input but a clock pin on a tie cell of its group
-                   with at most 8 loads, every output open, every clock pin on the
-                   main clock, every spare fixed and clear of blockages, halos and
-                   channels, and a group within 60 um of every grid square's anchor
+Spare cells        from the spare stage on, 17 groups in the lane and 20 at the
+                   top with their planned cells, every input but a clock pin on a
+                   tie cell of its group with at most 8 loads, every output open,
+                   every clock pin on a main clock, the first flop and the clock
+                   gate on the clock of most flops around the group and a second
+                   flop on a clock with a flop within reach, every spare fixed
+                   and clear of blockages, halos, channels and Gray registers,
+                   and a group within 60 um of every grid square's anchor
 ================== ================================================================
 
 The layout flow itself stops on an unconnected supply pin at every stage from

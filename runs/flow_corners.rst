@@ -25,7 +25,7 @@ differ from it in their ``*C_UNIT`` line alone, as sign-off's files do. Each
 corner reads its own file. The lane's timing views, which the top's layout
 reads, are written one corner a session from that corner's file.
 
-The C_UNIT line is honoured by the timer: the routed lane of P7 read at the
+The C_UNIT line is honoured by the timer: the routed lane of P8 read at the
 slow corner gave +0.851 ns of setup slack with ``final_typ.spef`` and
 +0.818 ns with ``final_slow.spef``.
 
@@ -45,25 +45,25 @@ release 1.1 (C5)    lane    +0.730    +0.449    +0.101    +0.082
 release 1.1 (C5)    top     +1.059    +1.024    +0.056    +0.032
 P6, one extraction  lane    +0.993    +0.893    +0.057    +0.025
 P6, one extraction  top     +1.074    +1.043    +0.077    +0.057
-P7, each corner     lane    +0.818    +0.823    +0.105    +0.101
-P7, each corner     top     +0.808    +0.972    +0.092    +0.082
-P8, each corner     top     +1.097    +1.099    +0.094    +0.093
-P9, each corner     top     +0.916    +1.134    +0.097    +0.097
-P10, each corner    top     +1.125    +1.157    +0.065    +0.064
+P8, each corner     lane    +0.818    +0.823    +0.105    +0.101
+P8, each corner     top     +0.808    +0.972    +0.092    +0.082
+P9, each corner     top     +1.097    +1.099    +0.094    +0.093
+P10, each corner     top     +0.916    +1.134    +0.097    +0.097
+P11, each corner    top     +1.125    +1.157    +0.065    +0.064
 =================== ======= ========= ========= ========= =========
 
 Release 1.1's sign-off figures are R30 and R31. The others are runs of
-``signoff run ... --only slack`` on the layouts of this record (R34 to R40
-in the run table). P6 is the flow of commit b374178, with one extraction,
-on the folded netlist of S5. P7 is the same netlist through the flow with
-each corner's parasitics (commit cebd6c1), and P8 to P10 the top of P7 with
+``signoff run ... --only slack`` on the layouts of this record (R37 to R43
+in the run table). P6 is the flow with one extraction (commit b374178, the
+same flow scripts as f9a6955) on the folded netlist of S5. P8 is the same netlist through the flow with
+each corner's parasitics (commit cebd6c1), and P9 to P11 the top of P8 with
 the repair margins below.
 
 With one extraction the flow's hold at the fast corner was 20 to 32 ps
 better than sign-off's, and its lane setup 100 ps better (release 1.1's
 lane, after its functional ECO, 281 ps). With each corner's parasitics the
 flow is within 5 ps of sign-off at both corners on the lane and within 2 ps
-on the top of P8. The top of P7 (and of P9) reads up to 218 ps worse in the flow than in
+on the top of P9. The top of P8 (and of P10) reads up to 218 ps worse in the flow than in
 sign-off because the flow's constraints leave ``scan_en`` free, so that
 shift paths get hold repair, and its worst path in the flow is the 6 ns
 budget of ``scan_en`` into ``u_lane1``. Sign-off holds ``scan_en`` at 0 in
@@ -77,7 +77,7 @@ the flow assumed before, so repair finds more hold misses and inserts more
 delay. On the same netlist:
 
 ========= ======================= ============== ============== ==============
-level     stage                   P6 hold        P7 hold        release 1.1
+level     stage                   P6 hold        P8 hold        release 1.1
                                   buffers        buffers        base (C5)
 ========= ======================= ============== ============== ==============
 lane      after the tree          280            314            286
@@ -88,33 +88,33 @@ top       at global route         1              8              7
 ========= ======================= ============== ============== ==============
 
 The lane's fast-corner hold at sign-off rose from +0.025 ns (P6) to
-+0.101 ns (P7) for 58 more hold buffers, and the top's from +0.057 to
-+0.082 ns for 43 more. The routed repair of P7's lane (stage ``8_eco``)
++0.101 ns (P8) for 58 more hold buffers, and the top's from +0.057 to
++0.082 ns for 43 more. The routed repair of P8's lane (stage ``8_eco``)
 found one endpoint below its 0.05 ns margin at the fast corner, which
 P6's lane, timed on nominal wires, did not see.
 
 Repair margin at the top
 ------------------------
 
-On P7 the top's sign-off setup slack was +0.972 ns, 52 ps below release
+On P8 the top's sign-off setup slack was +0.972 ns, 52 ps below release
 1.1's +1.024 ns. Its worst path is an SRAM read of the slot stager
 (``u_slot_stager.g_buffer[1].u_memory.u_macro`` to ``read_word[41]``),
 6.74 ns from clock to data out, then one ``buf_2`` driving 86 fF, with the
 capture flop clocked 0.1 ns earlier than the SRAM. The repairs after the
 tree and at global route only worked paths below zero slack. Each run below
 sets a setup margin in ``flow/shc/setup.tcl``, so that the repair works every
-path within it. Area is the top's standard-cell area against P7's.
+path within it. Area is the top's standard-cell area against P8's.
 
 ===== ====================== ===================== =========== ========== ======
 run   margin after the tree  margin at global      sign-off    sign-off   cells
                              route                 setup       hold       added
 ===== ====================== ===================== =========== ========== ======
-P7    0                      0                     +0.972      +0.082
-P8    1.2 ns                 1.2 ns                +1.099      +0.093     1,118
-P9    1.2 ns                 0                     +1.134      +0.097     347
-P10   0                      1.2 ns                +1.157      +0.064     1,145
+P8    0                      0                     +0.972      +0.082
+P9    1.2 ns                 1.2 ns                +1.099      +0.093     1,118
+P10    1.2 ns                 0                     +1.134      +0.097     347
+P11   0                      1.2 ns                +1.157      +0.064     1,145
 ===== ====================== ===================== =========== ========== ======
 
-P8 and P10 added about 10,000 um2 (1.8 points of the top's utilization),
-and P10 took 33 ps of hold. The flow keeps P9's settings (1.2 ns after the
+P9 and P11 added about 10,000 um2 (1.8 points of the top's utilization),
+and P11 took 33 ps of hold. The flow keeps P10's settings (1.2 ns after the
 tree, 0 at global route, commit of this record), which added 1,572 um2.
