@@ -338,7 +338,7 @@ document. Its findings, with what was changed and what covers each.
        chains and their patterns stay as they are. The plan says that a fix
        using a spare flop leaves it unscanned and that the fix's record must
        name it.
-     - the scan flush of every chain on P12 (spare flops counted apart);
+     - the scan flush of every chain on P13 (spare flops counted apart);
        the loss of test coverage for a used spare flop is open
    * - SR-2
      - Groups anchored in the top's reader strip and beside the lane's Gray
@@ -347,7 +347,7 @@ document. Its findings, with what was changed and what covers each.
      - The registers of every Gray bus, with 10 um of clearance, are closed
        to spares, and anchors keep half a group's width from any closed
        area.
-     - the floorplan check's keep-out item on P12 and its probe
+     - the floorplan check's keep-out item on P13 and its probe
        ``probe-spares-gray``; flat timing's Gray report of all eight buses
        at both corners on the release layout
    * - SR-3
@@ -372,10 +372,10 @@ document. Its findings, with what was changed and what covers each.
        up, and the plan did not give the rule and tolerance for utilization
        with spares.
      - minor
-     - The figures are restated from P12 with and without spares; the
+     - The figures are restated from P13 with and without spares; the
        outline is frozen at the RTL freeze's cell areas; spares count as
        standard cells against 56% within 2 points.
-     - ``make pnr-utilization`` on P12: lane 57.9% (57.1% without spares),
+     - ``make pnr-utilization`` on P13: lane 57.9% (57.1% without spares),
        top 56.6% (55.6%)
    * - SR-6
      - The tracker example does not fit one group without substitutions,
@@ -397,7 +397,7 @@ document. Its findings, with what was changed and what covers each.
        rows and columns.
      - minor
      - Kept as a straight-line figure, stated as such.
-     - the floorplan check's farthest point on P12 (175 um lane, 167 um
+     - the floorplan check's farthest point on P13 (175 um lane, 167 um
        top); a bound along rows and columns is not checked
    * - SR-9
      - No routing is reserved near the groups, and a long ECO net has no

@@ -314,9 +314,9 @@ lane   8 x 2 squares, 283 x 215 um    11     6      17     340   5,274     1.36%
 top    2 x 7 squares, 210 x 260 um    14     6      20     360   5,443     1.71%
 ====== ============================== ====== ====== ====== ===== ========= ======
 
-The share is of the level's standard-cell area in layout run P12, the
+The share is of the level's standard-cell area in layout run P13, the
 layout of release 1.2. Five squares of the lane's upper row lie over the
-SRAMs and hold no group. In P12 every open point lies within 175 um (lane)
+SRAMs and hold no group. In P13 every open point lies within 175 um (lane)
 and 167 um (top) of the centre of a group. The lane has fewer groups than
 the top because its utilization leaves less room: at 20 groups (1.6%) the
 lane came to 58.6%, above the 58% that *Utilization* allows.
@@ -370,7 +370,7 @@ released layout, by equivalence with the changed RTL, and by the floorplan
 check with the used spares listed. No fix has been made with the spares yet.
 
 Spares count as the level's own standard cells in its utilization, and get
-no share for repair before it. In P12 the lane is at 57.9% with its spares
+no share for repair before it. In P13 the lane is at 57.9% with its spares
 and 57.1% without them, and the top at 56.6% and 55.6%.
 
 Tie cells
@@ -381,7 +381,7 @@ Repair gives every constant input of the design a tie cell of its own, about
 detailed placement, each tie cell takes over the loads of the tie cells of
 its kind within 80 um, up to the fanout limit of eight, and the emptied tie
 cells are removed. The rest are kept from later repairs, which would split
-them again. In P12 the lane's 380 ``sg13g2_tielo`` became 48 and its 263
+them again. In P13 the lane's 380 ``sg13g2_tielo`` became 48 and its 263
 ``sg13g2_tiehi`` 138.
 
 Scan chains
@@ -598,7 +598,7 @@ Pictures
 --------
 
 ``layout.png`` shows the routed top with its four lanes and
-``layout_lane.png`` the routed lane, both from layout run P12 (see the run
+``layout_lane.png`` the routed lane, both from layout run P13 (see the run
 table), drawn by the flow's picture stage (``make pnr-pictures``).
 ``spares_top.png`` and ``spares_lane.png`` show the same layouts with every
 spare cell marked and every group ringed in red (``make

@@ -778,6 +778,236 @@ the lanes.
      - 0
      - 388,930
      - `spare_cells.rst <spare_cells.rst>`_
+   * - S5
+     - both
+     - synthesis of the folded RTL of release 1.1 (commit f9a6955): lane 19,301 cells, top 16,400
+     -
+     -
+     -
+     -
+     -
+     - 306,890 / 247,824
+     - `flow_corners.rst <flow_corners.rst>`_
+   * - P8
+     - ``shc_lane``
+     - final, on S5 with each corner's parasitics (commit cebd6c1), no spares, on the outline that S5 gave (2,288.64 x 442.26 um)
+     - +0.818
+     - 0
+     - +0.105
+     -
+     - 0
+     - not kept
+     - `flow_corners.rst <flow_corners.rst>`_
+   * - P8
+     - ``shc``
+     - final, as P8 of the lane, with its views
+     - +0.808
+     - 0
+     - +0.092
+     -
+     - 0
+     - 314,988
+     - `flow_corners.rst <flow_corners.rst>`_
+   * - P9
+     - ``shc``
+     - final, P8 with a setup margin of 1.2 ns after the tree and at global route
+     - +1.097
+     - 0
+     - +0.094
+     - 377
+     - 0
+     - 325,151
+     - `flow_corners.rst <flow_corners.rst>`_
+   * - P10
+     - ``shc``
+     - final, P8 with a setup margin of 1.2 ns after the tree only
+     - +0.916
+     - 0
+     - +0.097
+     - 20
+     - 0
+     - 316,560
+     - `flow_corners.rst <flow_corners.rst>`_
+   * - P11
+     - ``shc``
+     - final, P8 with a setup margin of 1.2 ns at global route only
+     - +1.125
+     - 0
+     - +0.065
+     - 425
+     - 0
+     - 326,339
+     - `flow_corners.rst <flow_corners.rst>`_
+   * - P12
+     - ``shc_lane``
+     - final, commit 42dd771 less the routed hold margin: the outline of RTL freeze, 17 spare groups clocked by the flops around them and clear of Gray registers, merged tie cells; utilization 57.7%
+     - +0.782
+     - 0
+     - +0.064
+     -
+     - 0
+     - 386,061
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - P12
+     - ``shc``
+     - final, as P12 of the lane: 20 spare groups
+     - +1.143
+     - 0
+     - +0.078
+     -
+     - 0
+     - 323,751
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - P13
+     - ``shc_lane``
+     - final, release 1.2 (commit 5d2a54d): P12 with the routed repair holding hold to 0.1 ns; utilization 57.9% (57.1% without spares)
+     - +0.784
+     - 0
+     - +0.137
+     - 32
+     - 0
+     - 386,897
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - P13
+     - ``shc``
+     - final, release 1.2, with the lane views of P13; utilization 56.6% (55.6% without spares)
+     - +1.117
+     - 0
+     - +0.089
+     - 16
+     - 0
+     - 318,959
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - R37
+     - ``shc_lane``
+     - sign-off of P6, ``--only slack``: PASS; worst hold +0.005 ns in the shift mode, +0.025 ns in the functional mode
+     - +0.893
+     -
+     - +0.005
+     -
+     -
+     -
+     - `flow_corners.rst <flow_corners.rst>`_
+   * - R38
+     - ``shc``
+     - sign-off of P6, ``--only slack``: PASS
+     - +1.043
+     -
+     - +0.057
+     -
+     -
+     -
+     - `flow_corners.rst <flow_corners.rst>`_
+   * - R39
+     - ``shc_lane``
+     - sign-off of P8, ``--only slack``: PASS
+     - +0.823
+     -
+     - +0.101
+     -
+     -
+     -
+     - `flow_corners.rst <flow_corners.rst>`_
+   * - R40
+     - ``shc``
+     - sign-off of P8, ``--only slack``: PASS
+     - +0.972
+     -
+     - +0.082
+     -
+     -
+     -
+     - `flow_corners.rst <flow_corners.rst>`_
+   * - R41
+     - ``shc``
+     - sign-off of P9, ``--only slack``: PASS
+     - +1.099
+     -
+     - +0.093
+     -
+     -
+     -
+     - `flow_corners.rst <flow_corners.rst>`_
+   * - R42
+     - ``shc``
+     - sign-off of P10, ``--only slack``: PASS
+     - +1.134
+     -
+     - +0.097
+     -
+     -
+     -
+     - `flow_corners.rst <flow_corners.rst>`_
+   * - R43
+     - ``shc``
+     - sign-off of P11, ``--only slack``: PASS
+     - +1.157
+     -
+     - +0.064
+     -
+     -
+     -
+     - `flow_corners.rst <flow_corners.rst>`_
+   * - R44
+     - ``shc_lane``
+     - sign-off of P12, ``--only slack,clocks``: PASS; hold 22 ps below release 1.1's, which P13 mends
+     - +0.788
+     -
+     - +0.060
+     -
+     -
+     -
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - R45
+     - ``shc``
+     - sign-off of P12, ``--only slack,clocks``: PASS
+     - +1.140
+     -
+     - +0.072
+     -
+     -
+     -
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - R46
+     - ``shc_lane``
+     - sign-off of P13, ``--only slack``: PASS
+     - +0.790
+     -
+     - +0.137
+     -
+     -
+     -
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - R47
+     - ``shc``
+     - sign-off of P13, ``--only slack``: PASS
+     - +1.119
+     -
+     - +0.092
+     -
+     -
+     -
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - R48
+     - ``shc_lane``
+     - sign-off of P13, ``--only size,placement,routing,power,slack,constrained,exceptions,bench --record``: 8 checks PASS; wrote the lane's rows of ``signoff.csv``
+     - +0.790
+     -
+     - +0.137
+     -
+     -
+     - 386,897
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - R49
+     - ``shc``
+     - sign-off of P13 as R48, with the lane's layout views: 8 checks PASS; wrote the top's rows, its power then set to its own 17.28 mW plus four times the lane's 8.15 mW, which these views do not carry
+     - +1.119
+     -
+     - +0.092
+     -
+     -
+     - 318,959
+     - `spare_cells.rst <spare_cells.rst>`_
 
 Notes on the rows:
 
@@ -821,3 +1051,13 @@ Notes on the rows:
   and R20 and R21 on the released top with ``signoff/shc_eco.toml``.
 - P6 and P7 differ by the spare cells alone. Their overflow is 0 because
   every gcell edge over the router's adjusted capacity still had free tracks.
+- P6 to P11 were laid out on the outline that the folded netlist S5 gave
+  (lane 2,288.64 x 442.26 um), which is above the outline goal; they
+  compare flows and settings on one netlist and none of them is a release
+  candidate. P12 and P13 have the outline of RTL freeze again. Layouts made
+  in the working checkout between P11 and P12 (the spare rules on the grown
+  outline, and the frozen outline at 58.6% with 20 lane groups before the
+  tie cells were merged) were not kept and have no row; their figures are in
+  `spare_cells.rst <spare_cells.rst>`_.
+- The overflow of P9 to P13 is the global router's figure after its last
+  incremental pass.

@@ -48,8 +48,10 @@ P6, one extraction  top     +1.074    +1.043    +0.077    +0.057
 P8, each corner     lane    +0.818    +0.823    +0.105    +0.101
 P8, each corner     top     +0.808    +0.972    +0.092    +0.082
 P9, each corner     top     +1.097    +1.099    +0.094    +0.093
-P10, each corner     top     +0.916    +1.134    +0.097    +0.097
+P10, each corner    top     +0.916    +1.134    +0.097    +0.097
 P11, each corner    top     +1.125    +1.157    +0.065    +0.064
+P13, release 1.2    lane    +0.784    +0.790    +0.137    +0.137
+P13, release 1.2    top     +1.117    +1.119    +0.089    +0.092
 =================== ======= ========= ========= ========= =========
 
 Release 1.1's sign-off figures are R30 and R31. The others are runs of
@@ -57,7 +59,11 @@ Release 1.1's sign-off figures are R30 and R31. The others are runs of
 in the run table). P6 is the flow with one extraction (commit b374178, the
 same flow scripts as f9a6955) on the folded netlist of S5. P8 is the same netlist through the flow with
 each corner's parasitics (commit cebd6c1), and P9 to P11 the top of P8 with
-the repair margins below.
+the repair margins below. P6 to P11 lie on the outline that the folded
+netlist gave, which is above the outline goal; P13, the layout of release
+1.2, has the outline of RTL freeze, the spare cells and the top's margin of
+P10, and its sign-off runs are R46 and R47 (the top with the lane's layout
+views).
 
 With one extraction the flow's hold at the fast corner was 20 to 32 ps
 better than sign-off's, and its lane setup 100 ps better (release 1.1's
@@ -91,7 +97,11 @@ The lane's fast-corner hold at sign-off rose from +0.025 ns (P6) to
 +0.101 ns (P8) for 58 more hold buffers, and the top's from +0.057 to
 +0.082 ns for 43 more. The routed repair of P8's lane (stage ``8_eco``)
 found one endpoint below its 0.05 ns margin at the fast corner, which
-P6's lane, timed on nominal wires, did not see.
+P6's lane, timed on nominal wires, did not see. In P13 the lane's routed
+repair holds every path to 0.1 ns rather than 0.05 ns, because with the
+fast corner on minimum RC its hold into the SRAMs read +0.060 ns at
+sign-off (R44); it added 112 delay cells for 11 endpoints and sign-off's
+hold rose to +0.137 ns (R46).
 
 Repair margin at the top
 ------------------------
@@ -111,7 +121,7 @@ run   margin after the tree  margin at global      sign-off    sign-off   cells
 ===== ====================== ===================== =========== ========== ======
 P8    0                      0                     +0.972      +0.082
 P9    1.2 ns                 1.2 ns                +1.099      +0.093     1,118
-P10    1.2 ns                 0                     +1.134      +0.097     347
+P10   1.2 ns                 0                     +1.134      +0.097     347
 P11   0                      1.2 ns                +1.157      +0.064     1,145
 ===== ====================== ===================== =========== ========== ======
 

@@ -192,3 +192,60 @@ bounds and the four-state reset check were not run on P7. Equivalence in CI (``m
 eq-place``) still proves the netlist of global placement, which has no
 spares. No fix has yet been made with the spares, so their use in a
 metal-only change is untried.
+
+From P7 to the release layout P13
+---------------------------------
+
+P7 was made with the flow that still timed both corners on one extraction
+and on the outline that the folded netlist gave. Five changes followed, each
+judged on a layout in the working checkout, and P13 holds them all.
+
+1. The plan's review (*Design review*, SR-2 and SR-3) found spares beside
+   the Gray registers and no spare flop on the lane's ``core_clk``. The
+   registers of every Gray bus, found through any buffers from the bus's
+   ports or lane pins, are now closed to spares with 10 um of clearance, and
+   each group takes the clocks of the flops around it. A first layout with
+   these rules put a top group inside the box of ``u_lane1/wr_gray``, because
+   only its anchor had been kept clear, so anchors now keep half a group's
+   width (15 um) from any closed area. The top's reader strip then lost its
+   five groups at a quarter of open area a square, and keeps them at 2%.
+   In P13 six lane groups hold one ``core_clk`` flop each, and
+   ``probe-spares-gray`` and ``probe-spares-local-clock`` see the two rules
+   fail.
+2. R36 failed ``goals``: the lane's die was 1,012,174 um2 against at most
+   991,400, because the outline was worked out afresh from each synthesis
+   and release 1.1's lock detector had added about 800 cells. The outline is
+   now worked out from the cell areas of RTL freeze and is release 1.1's
+   again (lane 2,260.80 x 438.48 um, top 2,715.93 x 1,810.62 um).
+3. On that outline the lane came to 58.6% with 20 groups (57.7% without
+   spares), above 56% within 2 points::
+
+      utilization shc_lane   58.6%  FAIL  cells 392083 um2, placeable 668787 um2
+      utilization shc_lane   57.7% without its 400 spare cells (6205 um2, 1.58% of the cells)
+
+   Repair had given each of the lane's 642 constant inputs a tie cell of
+   its own. Merging them back to ties of up to eight loads within 80 um
+   (380 ``tielo`` to 48, 263 ``tiehi`` to 138) and a lane grid of 280 um
+   (17 groups) brought P12 to 57.7%.
+4. R44 gave P12's lane a hold slack of +0.060 ns at the fast corner, 22 ps
+   below release 1.1's, into the SRAMs in both modes. The lane's routed
+   repair now holds every path to 0.1 ns (112 delay cells for 11
+   endpoints); P13's lane is at 57.9% and sign-off's hold at +0.137 ns
+   (R46).
+5. The flow now times each corner on its own parasitics (*Each corner's
+   parasitics in the layout flow*), and the top's repair after the tree
+   keeps a setup margin of 1.2 ns.
+
+=============================== =============== =============== =============== ===============
+figure                          lane P7         lane P13        top P7          top P13
+=============================== =============== =============== =============== ===============
+groups (grid and units)         20 (14 + 6)     17 (11 + 6)     20 (14 + 6)     20 (14 + 6)
+spare cells, area               400, 6,205 um2  340, 5,274 um2  360, 5,443 um2  360, 5,443 um2
+share of standard-cell area     1.60%           1.36%           1.71%           1.71%
+utilization with / without      56.4% / 55.5%   57.9% / 57.1%   56.6% / 55.7%   56.6% / 55.6%
+farthest point from a group     157 um          175 um          169 um          167 um
+sign-off setup / hold (ns)      +0.868 / +0.040 +0.790 / +0.137                 +1.119 / +0.092
+=============================== =============== =============== =============== ===============
+
+P7's utilization is on the larger outline. Its lane slack is R36's; its top
+had no slack run. P13's figures are ``make pnr-check`` and R46 and R47.
