@@ -72,8 +72,8 @@ The corners are those of the sign-off runs:
      - 1.32 V, -55 C
      - capacitance scaled by 0.88
 
-Resistance is the nominal extraction at every corner. Times are in ns and
-capacitances in pF.
+Resistance is the nominal extraction at every corner, with sign-off's via
+cut resistances. Times are in ns and capacitances in pF.
 
 Instantiating the block
 -----------------------
@@ -447,6 +447,19 @@ changes inputs half a period (20 ns) after the rising edge of ``scan_clk``
 and strobes outputs 10 ns before the next rising edge, both counted from the
 mean clock arrival at the block's registers. In operation ``test_mode`` and
 ``scan_en`` must be tied or driven to 0, and the scan inputs held still.
+
+Spare cells
+-----------
+
+Both levels hold spare cells for fixes in the metal layers alone: 17
+groups in each lane and 20 in the top, each of NAND2, NOR2, inverters,
+XOR2, MUX2, AOI21, OAI21, a buffer, a delay cell, two scan flops with reset
+and, in the lanes, a clock gate. Every spare is named ``spare_gNN_*``. Its
+inputs are tied low through tie cells of its group, its outputs are open,
+and its flops sit on a main clock of their level, held in reset and on no
+scan chain. The spares are in the delivered netlists and GDS. A fix with
+them changes metal and vias only and leaves every base layer as delivered
+(*Wurtzite-SHC floorplan*, *Spare cells*).
 
 Metal fill and density
 ----------------------
