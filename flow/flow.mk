@@ -177,7 +177,7 @@ endef
 probe-spares-count: dir = $(PROBES_DIR)/spares-count
 probe-spares-count:
 	$(call probe_spares_without_group,$(dir))
-	@$(EXPECT_FAIL) spares-count 'check miss: 19 spare groups, not 20 as planned' \
+	@$(EXPECT_FAIL) spares-count 'check miss: 16 spare groups, not 17 as planned' \
 	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
 
 probe-spares-spread: dir = $(PROBES_DIR)/spares-spread
@@ -235,15 +235,15 @@ probe-spares-gray:
 	@$(EXPECT_FAIL) spares-gray 'check miss: spare spare_g10_nand2_0 lies in .*Gray registers of rd_gray' \
 	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
 
-# group 10's two flops swap clocks: its first flop then leaves the clock of
+# group 6's two flops swap clocks: its first flop then leaves the clock of
 # most flops around it
 probe-spares-local-clock: dir = $(PROBES_DIR)/spares-local-clock
 probe-spares-local-clock:
 	@rm -rf $(dir)
-	@$(PROBE_EDIT) $(call probe_spares_def,shc_lane) $(dir)/step1.def ' \( spare_g10_flop_0 CLK \)' ' ( spare_g10_swap CLK )' > /dev/null
-	@$(PROBE_EDIT) $(dir)/step1.def $(dir)/step2.def ' \( spare_g10_flop_1 CLK \)' ' ( spare_g10_flop_0 CLK )' > /dev/null
-	@$(PROBE_EDIT) $(dir)/step2.def $(dir)/$(PROBE_SPARES_STAGE).def ' \( spare_g10_swap CLK \)' ' ( spare_g10_flop_1 CLK )' > /dev/null
-	@$(EXPECT_FAIL) spares-local-clock 'check miss: spare_g10_flop_0 is clocked by core_clk, the flops around its group by lane_clk' \
+	@$(PROBE_EDIT) $(call probe_spares_def,shc_lane) $(dir)/step1.def ' \( spare_g06_flop_0 CLK \)' ' ( spare_g06_swap CLK )' > /dev/null
+	@$(PROBE_EDIT) $(dir)/step1.def $(dir)/step2.def ' \( spare_g06_flop_1 CLK \)' ' ( spare_g06_flop_0 CLK )' > /dev/null
+	@$(PROBE_EDIT) $(dir)/step2.def $(dir)/$(PROBE_SPARES_STAGE).def ' \( spare_g06_swap CLK \)' ' ( spare_g06_flop_1 CLK )' > /dev/null
+	@$(EXPECT_FAIL) spares-local-clock 'check miss: spare_g06_flop_0 is clocked by core_clk, the flops around its group by lane_clk' \
 	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
 
 probe-spares-fixed: dir = $(PROBES_DIR)/spares-fixed

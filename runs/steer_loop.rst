@@ -121,6 +121,19 @@ SF 16 the misaligned signal still correlates to a pilot magnitude above the
 lock threshold of 100, so the lock detector does not see such a slip. Only
 lane 3, the weakest, lost lock.
 
+With release 1.1's coherence test, folded into the RTL for release 1.2, the
+lanes that slip off the code lose lock, and the reversed run now fails
+earlier, at its first short slot (``make probe-steer-sign`` on commit
+42dd771 and later)::
+
+    MISMATCH at 495.407 us: stream: word 1539 (slot tag 67 index 3): got last 1 tag 67 data 00000000, expected last 0 tag 67 data 00000000
+    MISMATCH at 495.407 us: stream: slot tag 67 ended after 4 words, expected 512
+    MISMATCH at 2158.000 us: watchdog: run still busy at 2158.0 us, 1540 stream words seen, 4 slots of 20 matched
+
+The probe takes either failure. With the right sign the run passes as
+before (``make bench-steer``, 20 slots matched, lanes within 4.4 ppm from
+the eighth slot).
+
 An earlier version of the bench took the time of line 0 only from falling
 edges after the lane's release. Lanes whose release fell in the second half
 of a cycle then started with a code phase error of 12.7 chips and failed

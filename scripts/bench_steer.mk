@@ -26,7 +26,7 @@ bench-steer:
 probe-steer-sign: dir = $(PROBES_DIR)/steer-sign
 probe-steer-sign:
 	@rm -rf $(dir)
-	@$(EXPECT_FAIL) steer-sign '^MISMATCH .*residual clock error' $(dir)/run.log \
+	@$(EXPECT_FAIL) steer-sign '^MISMATCH .*(residual clock error|stream: slot tag [0-9]+ ended after)' $(dir)/run.log \
 	  $(MAKE) --no-print-directory bench-steer BENCH_STEER_DIR=$(dir)/check BENCH_STEER_PLUSARGS=+steer_sign=-1
 
 PROBES_CI += probe-steer-sign

@@ -81,7 +81,7 @@ proc report_utilization {level {growth 0.0}} {
   set verdict [expr {abs($projected - $::utilization_target) <= $::utilization_margin ? "pass" : "FAIL"}]
   set note ""
   if {$growth > 0} {
-    set note [format " (%.1f%% placed, %.0f%% more for repair and the tree)" $percent [expr {100 * $growth}]]
+    set note [format " (%.1f%% placed, %.1f%% more for repair and the tree)" $percent [expr {100 * $growth}]]
   }
   puts [format "utilization %-9s %5.1f%%  %s%s  cells %.0f um2, placeable %.0f um2 (core %.0f, lane stack %.0f, srams %.0f)" \
     $level $projected $verdict $note $cells $placeable $core $lanes $srams]
@@ -91,10 +91,15 @@ proc report_utilization {level {growth 0.0}} {
   return [expr {$verdict eq "pass"}]
 }
 
+# Before repair the figure is projected with the growth that repair, the
+# trees and the merged tie cells gave each level's functional cells from the
+# spare stage to the routed release layout P13. The outline keeps the 13% of
+# its own calculation.
+set utilization_repair_growth {shc_lane 0.117 shc 0.126}
+
 proc stage_growth {stage} {
   if {[regexp {^[123]_} $stage]} {
-    uplevel #0 source flow/lib/outline.tcl
-    return $::outline_repair_growth
+    return [dict get $::utilization_repair_growth $::level]
   }
   return 0.0
 }
