@@ -29,9 +29,12 @@ flops that replace them, and the buffers that synthesis added are left out,
 because the floorplan removes them. Repair, port buffers, hold cells, the
 clock trees and antenna diodes then add about 13%, since the kit's fanout
 limit of 8 buffers every wide net. The first routed levels gained 11.9%
-(lane) and 14.2% (top) over the figure before repair. Before repair the
-figure is therefore judged as measured times 1.13, with the spare cells
-(*Spare cells* below) counted once, since repair adds nothing to them.
+(lane) and 14.2% (top) over the figure before repair, and the outline is
+worked out with 13%. Since the tie cells are merged after repair (*Tie
+cells* below), the release layout P13 gained 11.7% (lane) and 12.6% (top)
+from the spare stage on, and the floorplan check judges a level before
+repair as measured times 1.117 or 1.126, with the spare cells (*Spare cells*
+below) counted once, since repair adds nothing to them.
 
 Outline
 -------
