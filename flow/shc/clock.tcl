@@ -27,6 +27,20 @@ clock_tree_synthesis -clk_nets [get_nets [$scan_net getName]] \
 # the builder leaves a mux's branch early, shift sees the core and lane
 # trees apart. Delay cells at the early muxes close such a gap.
 balance_clock_inputs $mux_inputs $scan_balance_margin $scan_delay_cells
+
+# Repair times the functional mode, where the scan clock is data, and with a
+# setup margin it rebuilt this tree (the core mux then took scan_clk 1 ns
+# before the lane muxes). The tree's cells and nets are kept from it.
+set scan_tree [get_cells -quiet "clkbuf_*_[$scan_net getName] clock_delay*"]
+set_dont_touch $scan_tree
+set scan_nets {}
+foreach cell $scan_tree {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    lappend scan_nets [get_nets -of_objects $pin]
+  }
+}
+set_dont_touch $scan_nets
+puts "scan clock tree kept: [llength $scan_tree] cells, [llength $scan_nets] nets"
 report_clock_latency -clock scan_clk -corner slow -include_internal_latency
 unset_case_analysis [get_ports test_mode]
 delete_clock [get_clocks scan_clk]
