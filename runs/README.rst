@@ -1008,6 +1008,86 @@ the lanes.
      -
      - 318,959
      - `spare_cells.rst <spare_cells.rst>`_
+   * - P14
+     - ``shc``
+     - final, release 1.2 (commit bef89d8): P13 with the scan clock tree kept from repair; utilization 56.7% (55.7% without spares)
+     - +1.133
+     - 0
+     - +0.095
+     -
+     - 0
+     - 319,835
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - C6
+     - both
+     - clean clone of 42dd771, ``make signoff``: R50, the lane's hand-off, R51, then ``make checks`` stopped at flat timing's shift mode (two hold misses, -0.997 and -0.412 ns); updated in place to bef89d8, where make rebuilt only the top (P14): R53, R54 and ``make checks``, then ``make handoff`` (H7)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - R50
+     - ``shc_lane``
+     - release 1.2: whole sign-off run in C6: SIGNOFF PASS, 30 checks; mutants 28 of 30 and 20 of 20, coverage 99.1% / 98.3%
+     - +0.790
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 386,897
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - R51
+     - ``shc``
+     - whole sign-off run in C6 on P13's top (42dd771): SIGNOFF PASS, 31 checks; flat timing then failed in the shift mode
+     - +1.119
+     - 0
+     - +0.092
+     -
+     - 0
+     - 318,959
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - R52
+     - ``shc_lane``
+     - release run of C6's lane (``--release``): SIGNOFF PASS, 30 checks
+     - +0.790
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 386,897
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - R53
+     - ``shc``
+     - release 1.2: whole sign-off run in C6 on P14: SIGNOFF PASS, 31 checks; mutants 28 of 30 and 17 of 20, coverage 98.7% / 97.3%; hold +0.048 ns in the shift mode, +0.099 ns in the functional mode
+     - +1.131
+     - 0
+     - +0.048
+     -
+     - 0
+     - 319,835
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - R54
+     - ``shc``
+     - release run of P14 (``--release``): SIGNOFF PASS, 31 checks
+     - +1.131
+     - 0
+     - +0.048
+     -
+     - 0
+     - 319,835
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - H7
+     - both
+     - release 1.2: ``make handoff`` in C6, every view of both levels; against H6: H7COMPARE
+     -
+     -
+     -
+     -
+     -
+     -
+     - `spare_cells.rst <spare_cells.rst>`_
 
 Notes on the rows:
 

@@ -51,7 +51,8 @@ P9, each corner     top     +1.097    +1.099    +0.094    +0.093
 P10, each corner    top     +0.916    +1.134    +0.097    +0.097
 P11, each corner    top     +1.125    +1.157    +0.065    +0.064
 P13, release 1.2    lane    +0.784    +0.790    +0.137    +0.137
-P13, release 1.2    top     +1.117    +1.119    +0.089    +0.092
+P13                 top     +1.117    +1.119    +0.089    +0.092
+P14, release 1.2    top     +1.133    +1.131    +0.095    +0.099
 =================== ======= ========= ========= ========= =========
 
 Release 1.1's sign-off figures are R30 and R31. The others are runs of
@@ -61,9 +62,11 @@ same flow scripts as f9a6955) on the folded netlist of S5. P8 is the same netlis
 each corner's parasitics (commit cebd6c1), and P9 to P11 the top of P8 with
 the repair margins below. P6 to P11 lie on the outline that the folded
 netlist gave, which is above the outline goal; P13, the layout of release
-1.2, has the outline of RTL freeze, the spare cells and the top's margin of
-P10, and its sign-off runs are R46 and R47 (the top with the lane's layout
-views).
+1.2 for the lane, has the outline of RTL freeze, the spare cells and the
+top's margin of P10, and its sign-off runs are R46 and R47 (the top with the
+lane's layout views). P14 is release 1.2's top, P13's with its scan clock
+tree kept from repair, judged by R53 with the lane's hand-off views; its
+worst hold, +0.048 ns, is in the shift mode, which the flow does not time.
 
 With one extraction the flow's hold at the fast corner was 20 to 32 ps
 better than sign-off's, and its lane setup 100 ps better (release 1.1's

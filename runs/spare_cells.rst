@@ -249,3 +249,34 @@ sign-off setup / hold (ns)      +0.868 / +0.040 +0.790 / +0.137                 
 
 P7's utilization is on the larger outline. Its lane slack is R36's; its top
 had no slack run. P13's figures are ``make pnr-check`` and R46 and R47.
+
+The release run and the top's scan clock
+----------------------------------------
+
+C6, a clean clone of 42dd771, rebuilt P13 byte for byte. Its ``make
+signoff`` gave SIGNOFF PASS for the lane (R50, 30 checks) and the top (R51,
+31 checks; the record check held the top's power of 49.891 mW within 2% of
+the 49.893 mW recorded), and the four-state reset check and the scan flush
+of every chain passed on both levels. Flat timing then failed in the shift
+mode::
+
+   MISS shift scan_clk hold -0.997 ns at slow, u_slot_stager.queue_data[18]$_DFFE_PP_/Q to axis_tdata[18]
+   MISS shift scan_clk hold -0.412 ns at fast, u_buf_reader0.rd_gray[7]$_DFF_P_/Q to u_lane0/u_buf_writer.u_rd_gray_sync.stage1[7]$_DFF_P_/D
+
+The top's outputs are strobed against the mean arrival of ``scan_clk`` at
+the registers, which in the flat netlist the lanes' registers dominate. In
+P13 the core clock mux took ``scan_clk`` 1 ns before the lane muxes (0.86
+against 1.88 ns at the slow corner on the flow's extraction), where release
+1.1's top had them within 0.07 ns (2.53 and 2.46 ns). The top's repair after
+the tree, which times the functional mode only, treats the scan clock's net
+as data, and with the setup margin of 1.2 ns that P10 introduced it rebuilt
+the scan tree that the clock stage had just built and balanced (P10 showed
+the same, 0.80 against 1.47 ns). Sign-off's own runs time the top against the
+lanes' Liberty views, and the shift mode passed there.
+
+Commit bef89d8 keeps the scan tree's 20 cells and nets from later repair. In
+P14 the muxes take ``scan_clk`` at 1.83 (core) and 1.21 ns (lanes) and the
+top's registers at about 3.1 ns, close to the lanes' registers; the lane is
+unchanged. C6 was updated in place to bef89d8, where make rebuilt the top
+alone (the lane's DEF and GDS kept their dates and contents), and R53, R54
+and the own checks ran on P14.
