@@ -280,3 +280,32 @@ top's registers at about 3.1 ns, close to the lanes' registers; the lane is
 unchanged. C6 was updated in place to bef89d8, where make rebuilt the top
 alone (the lane's DEF and GDS kept their dates and contents), and R53, R54
 and the own checks ran on P14.
+
+Hand-off views of release 1.2
+-----------------------------
+
+``make handoff`` in C6 on bef89d8 (H7) built and checked all 26 views; each
+level's record is its passing whole run (R50, R53). Against release 1.1's
+set (H6) every file changed, because both levels were placed and routed
+afresh:
+
+================================ ==============================================
+views                            reason
+================================ ==============================================
+GDS, netlists (``.v``,           new placement and routing with spares, merged
+``.pg.v``), SPEF at each corner  tie cells, the flow's corner parasitics and,
+                                 at the top, the kept scan clock tree
+Liberty at each corner           the new layouts' timing
+LEF                              the pins' places and antenna areas and the
+                                 obstructions of the new routing
+SDC of each mode                 the registers that the port budgets are
+                                 counted from are those nearest the mean clock
+                                 arrival of the new trees
+``clocks.rpt``, ``gray_skew.rpt`` flat timing of the new layouts
+================================ ==============================================
+
+The pins keep their names, edges and layers, but not their places: against
+H6 they moved along their edges by a median of 5 um (lane) and 23 um (top),
+at most 80.64 um, and the order changed on the lane's two edges and the
+top's west edge. The floorplan places pins afresh from each placement, and
+no check held them to release 1.1's. This is open.
