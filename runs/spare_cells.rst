@@ -289,20 +289,20 @@ level's record is its passing whole run (R50, R53). Against release 1.1's
 set (H6) every file changed, because both levels were placed and routed
 afresh:
 
-================================ ==============================================
-views                            reason
-================================ ==============================================
-GDS, netlists (``.v``,           new placement and routing with spares, merged
-``.pg.v``), SPEF at each corner  tie cells, the flow's corner parasitics and,
-                                 at the top, the kept scan clock tree
-Liberty at each corner           the new layouts' timing
-LEF                              the pins' places and antenna areas and the
-                                 obstructions of the new routing
-SDC of each mode                 the registers that the port budgets are
-                                 counted from are those nearest the mean clock
-                                 arrival of the new trees
-``clocks.rpt``, ``gray_skew.rpt`` flat timing of the new layouts
-================================ ==============================================
+=================================== ==============================================
+views                               reason
+=================================== ==============================================
+GDS, netlists (``.v``, ``.pg.v``),  new placement and routing with spares, merged
+SPEF at each corner                 tie cells, the flow's corner parasitics and,
+                                    at the top, the kept scan clock tree
+Liberty at each corner              the new layouts' timing
+LEF                                 the pins' places and antenna areas and the
+                                    obstructions of the new routing
+SDC of each mode                    the registers that the port budgets are
+                                    counted from are those nearest the mean clock
+                                    arrival of the new trees
+``clocks.rpt``, ``gray_skew.rpt``   flat timing of the new layouts
+=================================== ==============================================
 
 The pins keep their names, edges and layers, but not their places: against
 H6 they moved along their edges by a median of 5 um (lane) and 23 um (top),
