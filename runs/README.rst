@@ -1078,6 +1078,16 @@ the lanes.
      - 0
      - 319,835
      - `spare_cells.rst <spare_cells.rst>`_
+   * - R55
+     - ``shc``
+     - sign-off of P14 in C6 with the lane's hand-off views, ``--only size,placement,routing,power,slack,constrained,exceptions,bench --record``: 8 checks PASS; wrote the top's rows of ``signoff.csv`` in place of R49's
+     - +1.131
+     -
+     - +0.048
+     -
+     -
+     - 319,835
+     - `spare_cells.rst <spare_cells.rst>`_
    * - H7
      - both
      - release 1.2: ``make handoff`` in C6, every view of both levels; against H6: H7COMPARE

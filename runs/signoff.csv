@@ -1,18 +1,18 @@
 name,figure,value
 shc,bench_combined_msym_s,7.68
-shc,cell_area_um2,318959
+shc,cell_area_um2,319835
 shc,core_area_um2,4.87951e+06
 shc,die_area_um2,4.91752e+06
 shc,excepted_endpoints,2164
 shc,exceptions,11
-shc,hold_slack_ns,0.092486
+shc,hold_slack_ns,0.047799
 shc,max_delays_ns,6
 shc,period_ns,8.695
-shc,power_mw,49.8933
-shc,setup_slack_ns,1.11929
+shc,power_mw,49.8947
+shc,setup_slack_ns,1.13082
 shc,synth_cells,16400
 shc,timed_endpoints,12683
-shc,wire_length_um,1.12726e+06
+shc,wire_length_um,1.1271e+06
 shc_lane,bench_combined_msym_s,7.68
 shc_lane,cell_area_um2,386897
 shc_lane,core_area_um2,970087

@@ -279,7 +279,13 @@ P14 the muxes take ``scan_clk`` at 1.83 (core) and 1.21 ns (lanes) and the
 top's registers at about 3.1 ns, close to the lanes' registers; the lane is
 unchanged. C6 was updated in place to bef89d8, where make rebuilt the top
 alone (the lane's DEF and GDS kept their dates and contents), and R53, R54
-and the own checks ran on P14.
+and the own checks ran on P14. R53 and R54 passed with 31 checks; the top's
+worst hold, +0.048 ns, is now in the shift mode (lane 2's ``wr_gray`` into
+the top's first synchronizer stage), and +0.099 ns in the functional mode.
+Flat timing found no miss in either mode, and every Gray bus and clock was
+within its limits. R55 then wrote the top's rows of ``runs/signoff.csv``
+from P14 with the lane's hand-off views, so that the record holds the top's
+power with its lanes as measured.
 
 Hand-off views of release 1.2
 -----------------------------
