@@ -1090,7 +1090,7 @@ the lanes.
      - `spare_cells.rst <spare_cells.rst>`_
    * - H7
      - both
-     - release 1.2: ``make handoff`` in C6, every view of both levels; against H6: H7COMPARE
+     - release 1.2: ``make handoff`` in C6, every view of both levels, 26 files, each level's record its passing whole run (R50, R53); against H6 all 26 changed, the pins moved along their edges
      -
      -
      -
