@@ -2,7 +2,7 @@ PNR_DIR := build/pnr
 PNR_SYNTH_DIR ?= build/synth
 PNR_THREADS ?= 4
 PNR_LEVELS := shc_lane shc
-PNR_LIB := $(wildcard flow/lib/*.tcl)
+PNR_LIB := $(wildcard flow/lib/*.tcl) tools/repair_hooks.tcl
 PNR_STAMPS := build/stamps
 KLAYOUT ?= klayout
 
@@ -48,7 +48,7 @@ endef
 
 # stages of a level, where both outlines come from both netlists
 define pnr_level_rules
-$(eval $(call pnr_stage_rule,$(1),1_floorplan,floorplan,$(PNR_SYNTH_DIR)/shc_lane/synth.v $(PNR_SYNTH_DIR)/shc/synth.v flow/$(1)/floorplan.tcl))
+$(eval $(call pnr_stage_rule,$(1),1_floorplan,floorplan,$(PNR_SYNTH_DIR)/shc_lane/synth.v $(PNR_SYNTH_DIR)/shc/synth.v flow/$(1)/floorplan.tcl flow/$(1)/pins.def))
 $(eval $(call pnr_stage_rule,$(1),2_scan,scan,$(PNR_DIR)/$(1)/1_floorplan.odb))
 $(eval $(call pnr_stage_rule,$(1),3_place_global,global_place,$(PNR_DIR)/$(1)/2_scan.odb))
 $(eval $(call pnr_stage_rule,$(1),3_spares,spares,$(PNR_DIR)/$(1)/3_place_global.odb))
@@ -156,10 +156,19 @@ PROBES_SPARES := probe-spares-count probe-spares-spread probe-spares-keepout pro
   probe-spares-fanout probe-spares-output probe-spares-clock probe-spares-fixed probe-spares-gray \
   probe-spares-local-clock
 PROBES_SPARES_TOP := probe-spares-channel
-.PHONY: probes-spares probes-spares-top $(PROBES_SPARES) $(PROBES_SPARES_TOP)
+.PHONY: probes-spares probes-spares-top probe-pin-table $(PROBES_SPARES) $(PROBES_SPARES_TOP)
 
-probes-ci: probes-spares
-probes: probes-spares probes-spares-top
+probes-ci: probes-spares probe-pin-table
+probes: probes-spares probes-spares-top probe-pin-table
+
+# lane_clk moved 46 um along the west edge, away from the pin table
+probe-pin-table: dir = $(PROBES_DIR)/pin-table
+probe-pin-table:
+	@rm -rf $(dir)
+	@$(PROBE_EDIT) $(call probe_spares_def,shc_lane) $(dir)/$(PROBE_SPARES_STAGE).def \
+	  '(- lane_clk \+ NET lane_clk [^;]*?\+ PLACED \( 360 )\d+( \) N ;)' '\g<1>200340\2' > /dev/null
+	@$(EXPECT_FAIL) pin-table 'check miss: pin table: 1 pins differ from flow/shc_lane/pins.def' \
+	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
 
 probes-spares:
 	$(call probe_all,$(PROBES_SPARES))

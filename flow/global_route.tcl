@@ -3,6 +3,7 @@ source flow/lib/checks.tcl
 source flow/lib/timing.tcl
 source flow/lib/scan.tcl
 source flow/lib/route.tcl
+source tools/repair_hooks.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set_thread_count $::env(THREADS)
 
@@ -19,7 +20,7 @@ report_stage_timing [stage_path reports/route_global_before_repair.rpt]
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin {*}[route_repair_options]
 detailed_placement
 check_placement
 global_route -end_incremental

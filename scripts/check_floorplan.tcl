@@ -196,6 +196,13 @@ foreach {side groups} $pin_sides {
   }
 }
 pass "$sides ports checked for their edge"
+
+# every signal pin as the pin table (release 1.1's pins) has it
+if {[catch {check_pins_against_table flow/$level/pins.def} result]} {
+  miss $result
+} else {
+  pass $result
+}
 foreach {lane patterns} $lane_pin_spans {
   set inst [$block findInst $lane]
   lassign [box_microns [$inst getBBox]] x0 y0 x1 y1

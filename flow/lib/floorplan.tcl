@@ -100,3 +100,118 @@ proc port_span {patterns} {
   }
   return [list $low $high]
 }
+
+# The pin table: a DEF of the die and its pins, written by flow/lib/pin_def.py
+# from a released LEF. Returns a dict of signal pin -> {layer x0 y0 x1 y1}
+# in microns, absolute; supply pins are left to the power grid, which the
+# floorplan check and sign-off's frozen check compare.
+proc read_pin_table {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp {UNITS DISTANCE MICRONS ([0-9]+) ;} $text -> units]} {
+    error "$path: no UNITS"
+  }
+  if {![regexp {\nPINS ([0-9]+) ;(.*)\nEND PINS} $text -> count body]} {
+    error "$path: no PINS section"
+  }
+  set table {}
+  set seen 0
+  # one entry a pin: its first line starts with "    - "
+  set entries {}
+  foreach line [split [string trim $body "\n"] "\n"] {
+    if {[string match "    - *" $line]} {
+      lappend entries $line
+    } elseif {[llength $entries] > 0} {
+      lset entries end "[lindex $entries end]\n$line"
+    } else {
+      error "$path: unread line in PINS: $line"
+    }
+  }
+  foreach entry $entries {
+    if {![regexp {^    - (\S+) \+ NET \S+(?: \+ SPECIAL)? \+ DIRECTION \S+ \+ USE (\S+)\n      \+ PORT\n(.*)$} $entry -> name use rest]} {
+      error "$path: unread pin entry: [lindex [split $entry "\n"] 0]"
+    }
+    incr seen
+    if {$use eq "POWER" || $use eq "GROUND"} {
+      continue
+    }
+    if {![regexp {^        \+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)\n        \+ (?:PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) N ;$} $rest -> layer x0 y0 x1 y1 cx cy]} {
+      error "$path: pin $name is not one shape placed or fixed N"
+    }
+    set box {}
+    foreach {value centre} [list $x0 $cx $y0 $cy $x1 $cx $y1 $cy] {
+      lappend box [expr {double($value + $centre) / $units}]
+    }
+    dict set table $name [concat [list $layer] $box]
+  }
+  if {$seen != $count} {
+    error "$path: PINS says $count, $seen read"
+  }
+  return $table
+}
+
+# Places every signal pin where the table has it, and fails unless each
+# block pin then has exactly the table's one shape, and the table names no
+# pin that the block lacks.
+proc place_pins_from_table {path} {
+  set table [read_pin_table $path]
+  set block [ord::get_db_block]
+  dict for {name shape} $table {
+    lassign $shape layer x0 y0 x1 y1
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pin table $path: no port $name in the design"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  }
+  check_pins_against_table $path
+}
+
+proc check_pins_against_table {path} {
+  set table [read_pin_table $path]
+  set block [ord::get_db_block]
+  set misses 0
+  set checked 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $table $name]} {
+      puts "pin table: port $name is not in $path"
+      incr misses
+      continue
+    }
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [concat [list [[$box getTechLayer] getName]] [box_microns $box]]
+      }
+    }
+    set want [dict get $table $name]
+    set same [expr {[llength $shapes] == 1}]
+    if {$same} {
+      foreach a [lindex $shapes 0] b $want {
+        if {[string is double -strict $b] ? abs($a - $b) > 1e-4 : $a ne $b} {
+          set same 0
+        }
+      }
+    }
+    if {!$same} {
+      puts "pin table: port $name is $shapes, the table has $want"
+      incr misses
+    }
+    incr checked
+  }
+  if {$checked != [dict size $table]} {
+    puts "pin table: $checked ports checked, the table has [dict size $table]"
+    incr misses
+  }
+  if {$misses > 0} {
+    error "pin table: $misses pins differ from $path"
+  }
+  puts "pin table: all $checked signal pins as $path has them"
+  return "all $checked signal pins as $path has them"
+}

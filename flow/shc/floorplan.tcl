@@ -68,23 +68,11 @@ lassign [box_microns [[lindex $lanes 0] getBBox]] x0 stack_y0
 lassign [box_microns [[lindex $lanes end] getBBox]] x0 y0 x1 stack_y1
 create_blockage -region [list $lane_x $stack_y0 [expr {$stack_x1 + $lane_halo}] $stack_y1]
 
-# pins of each lane within its span of the west edge, core_clk at the middle
-# of the east edge with command and response around it, the stream beside
-# the slot buffers and the test pins south under the column
-set middle [expr {$die_height / 2}]
-place_pin -pin_name core_clk -layer $pin_layer_horizontal -location [list $die_width $middle] -force_to_die_boundary
-dict for {index span} $lane_spans {
-  lassign $span y0 y1
-  set groups {}
-  foreach group $lane_pins {
-    lappend groups [string map [list @ $index] $group]
-  }
-  constrain_pin_groups left:[expr {$y0 + 2.0}]-[expr {$y1 - 2.0}] $groups
-}
-constrain_pin_groups right:[expr {$middle - $command_span / 2}]-[expr {$middle + $command_span / 2}] $command_pins
-constrain_pin_groups right:$stream_low-$core_y1 $stream_pins
-constrain_pin_groups bottom:$reader_x0-$core_x1 $test_pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# every pin where release 1.1 put it, from the pin table: the pins of each
+# lane within its span of the west edge, core_clk at the middle of the east
+# edge with command and response around it, the stream beside the slot
+# buffers and the test pins south under the column
+place_pins_from_table flow/shc/pins.def
 
 # regions for each lane's boundary registers against its east edge and for
 # the rest of the column, which leave the west strip to the lane clock muxes

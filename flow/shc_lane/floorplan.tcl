@@ -27,11 +27,10 @@ foreach sram $srams {
   keep_out $sram $sram_halo
 }
 
-# front end pins west, top pins east within the strip
+# every pin where release 1.1 put it (front end pins west, top pins east
+# within the strip), from the pin table
 set strip_top [expr {$sram_y - $sram_halo}]
-constrain_pin_groups left:* $west_pins
-constrain_pin_groups right:[expr {$core_y0 + 2.0}]-[expr {$strip_top - 2.0}] $east_pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+place_pins_from_table flow/shc_lane/pins.def
 
 # unit regions, sized from the cell area of each unit
 set unit_of [units_of_cells $unit_patterns]

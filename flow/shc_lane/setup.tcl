@@ -121,6 +121,11 @@ set hold_margin 0.1
 # global route
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_setup_margin 0.0
+# With release 1.1's pins, one net of the tracker's steering sum reads 1.57 ns
+# short at global route; resizing fixes it, but the repair's closing pass over
+# the whole lane then added 653 buffers (0.8% of the area), which took the
+# lane's utilization to 58.5%. The repair here changes failing paths alone.
+set route_repair_failing_only 1
 set antenna_margin 10
 
 # routed repair
