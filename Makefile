@@ -15,7 +15,7 @@ SIGNOFF_JOBS := 4
 OPENROAD := openroad -no_splash -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eq eq-place early early-ci bench bench-lane coverage place layout ci signoff FORCE
+.PHONY: all synth eq eq-place early early-ci bench bench-lane mutants coverage place layout ci signoff FORCE
 
 all: synth
 
@@ -98,8 +98,10 @@ early: $(foreach level,$(LEVELS),$(STAMPS)/early-$(level).pass)
 early-ci: $(PNR_DIR)/shc_lane/3_place_global.def
 	$(MAKE) early EARLY_shc_lane=$(PNR_DIR)/shc_lane/3_place_global.def
 
-# bench and mutants on the RTL, for each level
-BENCH_CHECKS_shc := lock,design,bench,mutants,coverage
+# bench and coverage on the RTL, for each level. Mutants take about 12 minutes
+# of the top's bench step, which kept CI over its 20 minutes: they run in
+# make mutants and in every whole sign-off run (make signoff), not in CI.
+BENCH_CHECKS_shc := lock,design,bench,coverage
 BENCH_CHECKS_shc_lane := lock,design,bench
 bench_files := $(shell find tb tests/cases -type f 2>/dev/null) $(call rtl_files,shc)
 
@@ -116,7 +118,11 @@ bench: $(STAMPS)/bench-shc.pass
 
 bench-lane: $(STAMPS)/bench-shc_lane.pass
 
-# coverage of the RTL by every bench run, outside CI until the RTL is frozen
+# the mutants of the top's bench, outside CI
+mutants:
+	$(SIGNOFF) run signoff/shc.toml --only lock,design,mutants --out build/signoff/shc.mutants -j $(SIGNOFF_JOBS)
+
+# coverage of the RTL by every bench run
 coverage:
 	$(SIGNOFF) run signoff/shc.toml --only coverage --out build/signoff/shc.coverage -j $(SIGNOFF_JOBS)
 
