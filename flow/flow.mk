@@ -166,7 +166,7 @@ probe-pin-table: dir = $(PROBES_DIR)/pin-table
 probe-pin-table:
 	@rm -rf $(dir)
 	@$(PROBE_EDIT) $(call probe_spares_def,shc_lane) $(dir)/$(PROBE_SPARES_STAGE).def \
-	  '(- lane_clk \+ NET lane_clk [^;]*?\+ PLACED \( 360 )\d+( \) N ;)' '\g<1>200340\2' > /dev/null
+	  '(- lane_clk \+ NET lane_clk [^;]*?\+ FIXED \( 360 )\d+( \) N ;)' '\g<1>200340\2' > /dev/null
 	@$(EXPECT_FAIL) pin-table 'check miss: pin table: 1 pins differ from flow/shc_lane/pins.def' \
 	  $(dir)/run.log $(call probe_spares_check,$(dir),shc_lane)
 
