@@ -617,7 +617,7 @@ Pictures
 --------
 
 ``layout.png`` shows the routed top with its four lanes and
-``layout_lane.png`` the routed lane, both from layout run P13 (see the run
+``layout_lane.png`` the routed lane, from layout runs P17 and P16 (see the run
 table), drawn by the flow's picture stage (``make pnr-pictures``).
 ``spares_top.png`` and ``spares_lane.png`` show the same layouts with every
 spare cell marked and every group ringed in red (``make

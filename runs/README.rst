@@ -1098,6 +1098,126 @@ the lanes.
      -
      -
      - `spare_cells.rst <spare_cells.rst>`_
+   * - R56
+     - ``shc_lane``
+     - ``--only frozen`` with the pin table as start, on P13 (release 1.2 as first routed): FAIL, 148 pins and 8 order changes
+     -
+     -
+     -
+     -
+     -
+     -
+     - `pins_release_1_2.rst <pins_release_1_2.rst>`_
+   * - P15
+     - ``shc_lane``
+     - final, with release 1.1's pins from the pin table (976e4c3 without the repair setting); utilization 58.5%, over the bar (57.7% without spares)
+     - +0.919
+     - 0
+     - +0.139
+     -
+     -
+     - 391,274
+     - `pins_release_1_2.rst <pins_release_1_2.rst>`_
+   * - P16
+     - ``shc_lane``
+     - final, release 1.2 (commit 2d76dca): P15 with the global-route repair kept to failing paths; utilization 57.7% (56.9% without spares)
+     - +0.788
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 385,972
+     - `pins_release_1_2.rst <pins_release_1_2.rst>`_
+   * - P17
+     - ``shc``
+     - final, release 1.2 (commit 2d76dca), with the lane views of P16; utilization 56.7% (55.7% without spares)
+     - +1.119
+     - 0
+     - +0.082
+     - 7
+     - 0
+     - 319,565
+     - `pins_release_1_2.rst <pins_release_1_2.rst>`_
+   * - R57
+     - ``shc_lane``
+     - whole sign-off run of P16, ``--record``: SIGNOFF PASS, 30 checks; wrote the lane's rows of ``signoff.csv``
+     - +0.839
+     - 0
+     - +0.139
+     -
+     - 0
+     - 385,972
+     - `pins_release_1_2.rst <pins_release_1_2.rst>`_
+   * - R58
+     - ``shc``
+     - whole sign-off run of P17 with the lane's hand-off views, ``--record``: SIGNOFF PASS, 31 checks; wrote the top's rows
+     - +1.137
+     - 0
+     - +0.009
+     -
+     - 0
+     - 319,565
+     - `pins_release_1_2.rst <pins_release_1_2.rst>`_
+   * - C7
+     - both
+     - clean clone of 2d76dca, ``make signoff`` (2 h 3 min): P16, P17 byte for byte, R59, the lane's hand-off, R60, ``make checks`` all passed; then R61, R62 and ``make handoff`` (H8)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `pins_release_1_2.rst <pins_release_1_2.rst>`_
+   * - R59
+     - ``shc_lane``
+     - release 1.2: whole sign-off run in C7: SIGNOFF PASS, 31 checks; mutants 28 of 30 and 20 of 20, coverage 99.1% / 98.3%
+     - +0.839
+     - 0
+     - +0.139
+     -
+     - 0
+     - 385,972
+     - `pins_release_1_2.rst <pins_release_1_2.rst>`_
+   * - R60
+     - ``shc``
+     - release 1.2: whole sign-off run in C7: SIGNOFF PASS, 32 checks; mutants 28 of 30 and 17 of 20, coverage 98.7% / 97.3%; hold +0.009 ns in the shift mode, +0.077 ns in the functional mode
+     - +1.137
+     - 0
+     - +0.009
+     -
+     - 0
+     - 319,565
+     - `pins_release_1_2.rst <pins_release_1_2.rst>`_
+   * - R61
+     - ``shc_lane``
+     - release run of R59's databases (``--release``): SIGNOFF PASS, 31 checks
+     - +0.839
+     - 0
+     - +0.139
+     -
+     - 0
+     - 385,972
+     - `pins_release_1_2.rst <pins_release_1_2.rst>`_
+   * - R62
+     - ``shc``
+     - release run of R60's databases (``--release``): SIGNOFF PASS, 32 checks
+     - +1.137
+     - 0
+     - +0.009
+     -
+     - 0
+     - 319,565
+     - `pins_release_1_2.rst <pins_release_1_2.rst>`_
+   * - H8
+     - both
+     - release 1.2: ``make handoff`` in C7, 26 files, records R59 and R60; against H6 all 26 changed, every pin as release 1.1's
+     -
+     -
+     -
+     -
+     -
+     -
+     - `pins_release_1_2.rst <pins_release_1_2.rst>`_
 
 Notes on the rows:
 

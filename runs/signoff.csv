@@ -1,29 +1,29 @@
 name,figure,value
 shc,bench_combined_msym_s,7.68
-shc,cell_area_um2,319835
+shc,cell_area_um2,319565
 shc,core_area_um2,4.87951e+06
 shc,die_area_um2,4.91752e+06
 shc,excepted_endpoints,2164
 shc,exceptions,11
-shc,hold_slack_ns,0.047799
+shc,hold_slack_ns,0.0087
 shc,max_delays_ns,6
 shc,period_ns,8.695
-shc,power_mw,49.8947
-shc,setup_slack_ns,1.13082
+shc,power_mw,49.6911
+shc,setup_slack_ns,1.13726
 shc,synth_cells,16400
 shc,timed_endpoints,12683
-shc,wire_length_um,1.1271e+06
+shc,wire_length_um,1.1257e+06
 shc_lane,bench_combined_msym_s,7.68
-shc_lane,cell_area_um2,386897
+shc_lane,cell_area_um2,385972
 shc_lane,core_area_um2,970087
 shc_lane,die_area_um2,991316
 shc_lane,excepted_endpoints,4498
 shc_lane,exceptions,17
-shc_lane,hold_slack_ns,0.13704
+shc_lane,hold_slack_ns,0.138629
 shc_lane,max_delays_ns,6
 shc_lane,period_ns,8.695
-shc_lane,power_mw,8.1524
-shc_lane,setup_slack_ns,0.790244
+shc_lane,power_mw,8.06744
+shc_lane,setup_slack_ns,0.839152
 shc_lane,synth_cells,19301
 shc_lane,timed_endpoints,17155
-shc_lane,wire_length_um,1.24681e+06
+shc_lane,wire_length_um,1.22657e+06
