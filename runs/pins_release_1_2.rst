@@ -179,3 +179,7 @@ probes step failed on the new ``probe-pin-table``, whose pattern sought a
 PLACED pin where the floorplan fixes them (mended in 2d76dca). Its bench
 step, now without the mutants, took 313 s, against 1,055 to 1,134 s with
 them.
+
+A clean clone of 3dd229b (this record's commit) passed all 10 steps in 783 s
+with an empty HOME on an otherwise idle machine; bench 322 s, bench-lane
+208 s, probes 93 s.
