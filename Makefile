@@ -24,7 +24,7 @@ rtl_files = $(shell sed -e 's@//.*@@' -e 's@#.*@@' -e '/^[[:space:]]*[-+]/d' rtl
 kit_libs := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-signoff_config = signoff/$(1).toml signoff/$(1).limits.toml signoff/pending \
+signoff_config = signoff/$(1).toml signoff/$(1).limits.toml signoff/$(1).common.toml signoff/pending \
   $(if $(filter shc,$(1)),design.json signoff/shc_lane_placed.toml signoff/shc_lane_none.toml signoff/shc_lane_handoff.toml,designs/$(1).json)
 constraints = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/common.sdc
 
