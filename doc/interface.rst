@@ -265,7 +265,7 @@ Top registers (target 8)
    * - 0x00
      - ``ID``
      - R
-     - 0x5348_4301
+     - [31:8] 0x53_4843, [7:0] revision (*Identification*)
    * - 0x01
      - ``STATUS``
      - R
@@ -332,7 +332,7 @@ interface is held the command is answered with status 2.
    * - 0x00
      - ``LANE_ID``
      - R
-     - 0x4C41_4E01
+     - [31:8] 0x4C_414E, [7:0] revision (*Identification*)
    * - 0x01
      - ``STATUS``
      - R, W1C
@@ -414,6 +414,45 @@ Unlisted addresses and writes to read-only lane registers are answered by
 the top with status 1, without a transfer. Register defaults are 0 unless
 stated. ``sf_code`` is checked only for enabled channels. A configuration
 access that reaches the lane exactly on a slot boundary waits one cycle.
+
+Identification
+--------------
+
+The top's ``ID`` and each lane's ``LANE_ID`` hold a fixed code in [31:8] and
+the revision of the layout in [7:0]: the base-layer revision in [7:4] and the
+metal revision in [3:0]. A release that changes the base layers counts the
+base-layer revision up and reads metal revision 0, and a metal-only release
+counts the metal revision up. The byte was given this meaning in release 1.3.
+Releases 1.0 to 1.2 read 0x01 in it, a fixed value that does not follow the
+fields, although 1.1 and 1.2 have new base layers. Software tells release 1.0
+from 1.1 and 1.2 by writing ``lock_mode`` (lane ``LOOP`` [29]) and reading it
+back, since release 1.0 reads it as 0. Releases 1.1 and 1.2 have the same
+function at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - release
+     - ``ID``
+     - ``LANE_ID``
+     - layers
+   * - 1.0
+     - 0x5348_4301
+     - 0x4C41_4E01
+     - first base layers
+   * - 1.1
+     - 0x5348_4301
+     - 0x4C41_4E01
+     - second base layers (the lock detector's change)
+   * - 1.2
+     - 0x5348_4301
+     - 0x4C41_4E01
+     - third base layers (the same function laid out again)
+   * - 1.3
+     - 0x5348_4331
+     - 0x4C41_4E31
+     - base layers of release 1.2, first metal revision
 
 Where requests meet
 -------------------
