@@ -36,13 +36,13 @@ define handoff_session
 	  { tail -n 20 $(HANDOFF_WORK)/$(1)/$(3).log; exit 1; }
 endef
 
-.PHONY: handoff handoff-views $(addprefix handoff-,$(PNR_LEVELS)) handoff-reports handoff-arc
+.PHONY: handoff-set handoff-views $(addprefix handoff-,$(PNR_LEVELS)) handoff-reports handoff-arc
 
 # The views are written from the databases that the last whole sign-off run
 # judged, and no layout stage is a prerequisite, so that a hand-off never
-# starts one. make handoff builds the set that PNR_DIR, HANDOFF_SIGNOFF,
+# starts one. make handoff-set builds the set that PNR_DIR, HANDOFF_SIGNOFF,
 # HANDOFF_FLAT and HANDOFF_DIR name, after make signoff.
-handoff: handoff-views handoff-reports handoff-arc
+handoff-set: handoff-views handoff-reports handoff-arc
 	@$(PYTHON) flow/handoff/manifest.py $(HANDOFF_DIR)/MANIFEST.txt $(addprefix $(HANDOFF_DIR)/,$(PNR_LEVELS))
 
 handoff-views: $(addprefix handoff-,$(PNR_LEVELS))
