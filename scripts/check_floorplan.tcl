@@ -412,6 +412,20 @@ proc flop_clock_root {flop} {
 }
 set spare_flop_clock flop_clock_root
 
+# A metal-only fix (SPARE_FIX, its fix table) moves some spare pins onto
+# signals; those pins are listed as used and left out of the tie and open
+# output items.
+set used_spare_pins {}
+if {[info exists ::env(SPARE_FIX)]} {
+  source $::env(SPARE_FIX)
+  foreach connection $fix_connections {
+    lassign $connection inst_name pin net_name
+    if {[dict exists $fix_spares $inst_name]} {
+      dict set used_spare_pins $inst_name/$pin $net_name
+    }
+  }
+}
+
 proc spare_check {} {
   set block [ord::get_db_block]
   set groups {}
@@ -456,6 +470,13 @@ proc spare_check {} {
       incr cells
       foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
+        if {[dict exists $::used_spare_pins $name/$pin]} {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getName] ne [dict get $::used_spare_pins $name/$pin]} {
+            miss "used spare pin $name/$pin is not on [dict get $::used_spare_pins $name/$pin]"
+          }
+          continue
+        }
         if {[$iterm isOutputSignal]} {
           set net [$iterm getNet]
           if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
@@ -564,6 +585,9 @@ proc spare_check {} {
   }
   puts [format "check spares: %d groups on %d grid squares, every point of the standard-cell area within %.0f um of a group" \
     [dict size $groups] [llength $squares] $farthest]
+  if {[dict size $::used_spare_pins] > 0} {
+    puts "check spares: [dict size $::used_spare_pins] pins of [llength [lsort -unique [lmap pin [dict keys $::used_spare_pins] {file dirname $pin}]]] spares used by the fix, each on its net"
+  }
   pass "spare groups checked for count, contents, ties, open outputs, clock, keep-outs and spread"
 }
 
