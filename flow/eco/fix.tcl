@@ -73,6 +73,9 @@ proc check_fix {connections spares} {
   }
 }
 
+# the library's fanout limit, which sign-off holds every net to
+set eco_max_fanout 8
+
 # Moves each pin to its net, creating the fix's own nets (eco_*), and
 # returns every net whose pins changed.
 proc apply_fix {connections record} {
@@ -97,7 +100,14 @@ proc apply_fix {connections record} {
     puts $channel [format "%-44s %-4s %-24s -> %s" $inst_name $pin [expr {$old eq "NULL" ? "(open)" : [$old getName]}] $net_name]
   }
   close $channel
-  return [lsort -unique $touched]
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    set loads [llength [net_loads $net]]
+    if {$loads > $::eco_max_fanout} {
+      error "eco: [$net getName] drives $loads inputs after the fix, above the fanout limit of $::eco_max_fanout"
+    }
+  }
+  return $touched
 }
 
 proc wire_length {net} {

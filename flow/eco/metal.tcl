@@ -2,6 +2,7 @@ source flow/lib/design.tcl
 source flow/lib/checks.tcl
 source flow/lib/timing.tcl
 source flow/lib/route.tcl
+source flow/lib/scan.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/eco/fix.tcl
 set_thread_count $::env(THREADS)
@@ -15,7 +16,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set cells_before [cell_places]
 
 # the fix: spare pins off their ties, loads onto the spares
-source flow/eco/$::env(LEVEL).tcl
+source [expr {[info exists ::env(FIX_TABLE)] ? $::env(FIX_TABLE) : "flow/eco/$::env(LEVEL).tcl"}]
 check_fix $fix_connections $fix_spares
 set lengths_before [fix_net_lengths $fix_connections]
 global_route -start_incremental
