@@ -169,8 +169,8 @@ eco-layout: eco-layout-shc_lane eco-views eco-layout-shc
 # 1.2's RTL against the same netlist, which must differ at the identification
 # bits and nowhere else. The jobs name the resets, so that a difference is
 # found from reset rather than left undecided.
-ECO_ID_BITS_shc_lane := u_lane_cfg.cfg_rdata[4] u_lane_cfg.cfg_rdata[5]
-ECO_ID_BITS_shc := u_cmd_parser.response_data[4] u_cmd_parser.response_data[5]
+ECO_ID_BITS_shc_lane := cfg_rdata[4] cfg_rdata[5]
+ECO_ID_BITS_shc := rsp_data[4] rsp_data[5] *response_data[4]* *response_data[5]*
 
 define eco_eq_rules
 $(eval $(call stamp_rule,eco-eq-$(1),$(ECO_PNR_DIR)/$(1)/final.v $(ECO_DIR)/synth/$(1)/synth.v $(EQUIV_INPUTS) $(kit_libs),$(EQUIV_VERSION) $(EQUIV_SCAN_PORTS_$(1))))
@@ -235,7 +235,7 @@ eco-signoff:
 	$(MAKE) eco-signoff-lane
 	$(MAKE) eco-handoff-lane
 	$(MAKE) eco-signoff-top
-	$(MAKE) eco-eq eco-eq-on-1.2
+	$(MAKE) eco-eq eco-eq-on-1.2 eco-check-floorplan
 	$(MAKE) eco-checks
 
 # each level's changed nets and used spares
@@ -251,15 +251,27 @@ eco-pictures: $(foreach level,$(ECO_LEVELS),$(ECO_PNR_DIR)/$(level)/eco.png)
 # kit's cell and SRAM models. Each ends with one DONE line that counts its
 # checks and errors.
 ECO_REVIEW_BENCHES := reg combine edge lane overflow
-.PHONY: eco-review
+ECO_REVIEW_RTL ?= $(call rtl_files,shc)
+ECO_REVIEW_OUT ?= $(ECO_DIR)/review
+.PHONY: eco-review probe-eco-review
 eco-review:
-	@mkdir -p $(ECO_DIR)/review; status=0; for bench in $(ECO_REVIEW_BENCHES); do \
-	  $(SIM) sim $(addprefix -v ,$(CHECK_MODELS)) $(call rtl_files,shc) -I eco/review eco/review/$${bench}_tb.sv \
-	    --top $${bench}_tb --threads 4 > $(ECO_DIR)/review/$$bench.log 2>&1; \
-	  line=$$(grep '^DONE checks' $(ECO_DIR)/review/$$bench.log | tail -n 1); \
+	@mkdir -p $(ECO_REVIEW_OUT); status=0; for bench in $(ECO_REVIEW_BENCHES); do \
+	  $(SIM) sim $(addprefix -v ,$(CHECK_MODELS)) $(ECO_REVIEW_RTL) -I eco/review eco/review/$${bench}_tb.sv \
+	    --top $${bench}_tb --threads 4 > $(ECO_REVIEW_OUT)/$$bench.log 2>&1; \
+	  line=$$(grep '^DONE checks' $(ECO_REVIEW_OUT)/$$bench.log | tail -n 1); \
 	  echo "review $$bench: $${line:-no DONE line}"; \
 	  case "$$line" in "DONE checks "*" errors 0") ;; *) status=1;; esac; \
 	done; exit $$status
+
+# the review's register bench on release 1.3's RTL, whose new ID it must
+# report
+probe-eco-review: $(ECO_DIR)/shc.f
+	@if $(MAKE) --no-print-directory eco-review ECO_REVIEW_BENCHES=reg ECO_REVIEW_OUT=$(PROBES_DIR)/eco-review \
+	    ECO_REVIEW_RTL="$$(tr "\n" " " < $(ECO_DIR)/shc.f)" > $(PROBES_DIR)/eco-review.log 2>&1; then \
+	  cat $(PROBES_DIR)/eco-review.log; echo "eco review probe: FAIL, the bench passed release 1.3"; exit 1; fi
+	@grep -q '^FAIL top ID data: got 53484331 expected 53484301' $(PROBES_DIR)/eco-review/reg.log || { \
+	  tail -n 5 $(PROBES_DIR)/eco-review.log; echo "eco review probe: FAIL, not the expected line"; exit 1; }
+	@echo "eco review probe: the bench failed as it must ($$(grep -m 1 '^FAIL top ID' $(PROBES_DIR)/eco-review/reg.log))"
 
 # The net finder on a fix table whose AOI21 takes the top's DECODE state in
 # place of the decode of address 0: it must fail.
@@ -273,3 +285,28 @@ probe-eco-find-nets:
 	@grep -q 'takes _02695_, which is not the decode of address 0' $(dir)/run.log || { \
 	  cat $(dir)/run.log; echo "eco find nets probe: FAIL, not the expected message"; exit 1; }
 	@echo "eco find nets probe: the check failed as it must ($$(grep 'takes _02695_' $(dir)/run.log))"
+
+# the floorplan check on each fixed level, with the fix table's spare pins
+# listed as used
+.PHONY: eco-check-floorplan
+eco-check-floorplan: $(foreach level,$(ECO_LEVELS),$(ECO_PNR_DIR)/$(level)/final.odb)
+	@status=0; for level in $(ECO_LEVELS); do \
+	  LEVEL=$$level PNR_DIR=$(ECO_PNR_DIR)/$$level STAGE=final SPARE_FIX=flow/eco/$$level.tcl \
+	    $(PNR) scripts/check_floorplan.tcl > $(ECO_PNR_DIR)/$$level/check_floorplan.log 2>&1 || status=1; \
+	  grep -E '^(utilization|check|Error)' $(ECO_PNR_DIR)/$$level/check_floorplan.log; \
+	done; exit $$status
+
+# The lane's fix stage with the AOI21 on net3744, a copy of the load
+# condition that already drives eight inputs: it must stop at the fanout
+# limit before routing.
+.PHONY: probe-eco-fanout
+probe-eco-fanout: dir = $(PROBES_DIR)/eco-fanout
+probe-eco-fanout: $(ECO_START_DIR)/shc_lane.odb
+	@rm -rf $(dir) && mkdir -p $(dir)/flow/eco $(dir)/pnr/reports
+	@sed 's/{spare_g05_aoi21_0 A1 _09379_}/{spare_g05_aoi21_0 A1 net3744}/' flow/eco/shc_lane.tcl > $(dir)/shc_lane.tcl
+	@if LEVEL=shc_lane PNR_DIR=$(dir)/pnr THREADS=$(PNR_THREADS) SDC=constraints/shc_lane_func.sdc \
+	    START_ODB=$(ECO_START_DIR)/shc_lane.odb FIX_TABLE=$(dir)/shc_lane.tcl $(PNR) flow/eco/metal.tcl \
+	    > $(dir)/run.log 2>&1; then echo "eco fanout probe: FAIL, the stage passed"; exit 1; fi
+	@grep -q 'net3744 drives 9 inputs after the fix, above the fanout limit of 8' $(dir)/run.log || { \
+	  tail -n 5 $(dir)/run.log; echo "eco fanout probe: FAIL, not the expected error"; exit 1; }
+	@echo "eco fanout probe: the stage stopped as it must ($$(grep -o 'eco: net3744 drives.*' $(dir)/run.log))"

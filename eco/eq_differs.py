@@ -4,9 +4,10 @@
 Usage: eq_differs.py JOB_DIR EXIT_FILE PATTERN...
 
 Passes (exit 0) only if the job ended with exit 1 (not equivalent) and a
-complete witness, and every difference that it lists is at a point that one
-of the PATTERNs (fnmatch, golden names) matches. Equivalence, no answer, a
-refused job or a missing report fails.
+complete witness, and every difference that it lists (a job lists its
+first) is at a point that one of the PATTERNs matches (golden names; *
+stands for any text, and brackets are taken as written). Equivalence, no
+answer, a refused job or a missing report fails.
 """
 import fnmatch
 import json
@@ -33,7 +34,7 @@ def main():
     status = 0
     for difference in differences:
         name = difference.get("golden", "")
-        known = any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+        known = any(fnmatch.fnmatchcase(name, pattern.replace("[", "[[]")) for pattern in patterns)
         complete = difference.get("witness_complete")
         print(f"eq differs: {name} in frame {difference.get('frames')}, witness "
               f"{'complete' if complete else 'incomplete'}, {'expected' if known else 'NOT EXPECTED'}")
