@@ -170,7 +170,7 @@ eco-layout: eco-layout-shc_lane eco-views eco-layout-shc
 # bits and nowhere else. The jobs name the resets, so that a difference is
 # found from reset rather than left undecided.
 ECO_ID_BITS_shc_lane := cfg_rdata[4] cfg_rdata[5]
-ECO_ID_BITS_shc := rsp_data[4] rsp_data[5] *response_data[4]* *response_data[5]*
+ECO_ID_BITS_shc := rsp_data[4] rsp_data[5]
 
 define eco_eq_rules
 $(eval $(call stamp_rule,eco-eq-$(1),$(ECO_PNR_DIR)/$(1)/final.v $(ECO_DIR)/synth/$(1)/synth.v $(EQUIV_INPUTS) $(kit_libs),$(EQUIV_VERSION) $(EQUIV_SCAN_PORTS_$(1))))

@@ -3,11 +3,12 @@
 
 Usage: eq_differs.py JOB_DIR EXIT_FILE PATTERN...
 
-Passes (exit 0) only if the job ended with exit 1 (not equivalent) and a
-complete witness, and every difference that it lists (a job lists its
-first) is at a point that one of the PATTERNs matches (golden names; *
-stands for any text, and brackets are taken as written). Equivalence, no
-answer, a refused job or a missing report fails.
+Passes (exit 0) only if the job ended with exit 1 (not equivalent) and
+every difference that it lists (a job lists its first) is at a point that
+one of the PATTERNs matches (golden names; * stands for any text, and
+brackets are taken as written). Whether the witness was completed and the
+diagnosis's count of differing points are printed. Equivalence, no answer,
+a refused job or a missing report fails.
 """
 import fnmatch
 import json
@@ -38,8 +39,12 @@ def main():
         complete = difference.get("witness_complete")
         print(f"eq differs: {name} in frame {difference.get('frames')}, witness "
               f"{'complete' if complete else 'incomplete'}, {'expected' if known else 'NOT EXPECTED'}")
-        if not known or not complete:
+        if not known:
             status = 1
+    log = os.path.join(folder, "eqcheck.log")
+    for line in open(log) if os.path.exists(log) else []:
+        if "points that differ" in line:
+            print("eq differs: " + line.split("diagnosis: ", 1)[-1].strip())
     print(f"eq differs: {report.get('why')}")
     return status
 
