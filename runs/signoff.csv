@@ -27,3 +27,17 @@ shc_lane,setup_slack_ns,0.839152
 shc_lane,synth_cells,19301
 shc_lane,timed_endpoints,17155
 shc_lane,wire_length_um,1.22657e+06
+shc_lane_eco,bench_combined_msym_s,7.68
+shc_lane_eco,cell_area_um2,385972
+shc_lane_eco,core_area_um2,970087
+shc_lane_eco,die_area_um2,991316
+shc_lane_eco,excepted_endpoints,4498
+shc_lane_eco,exceptions,17
+shc_lane_eco,hold_slack_ns,0.138628
+shc_lane_eco,max_delays_ns,6
+shc_lane_eco,period_ns,8.695
+shc_lane_eco,power_mw,8.06686
+shc_lane_eco,setup_slack_ns,0.839141
+shc_lane_eco,synth_cells,19238
+shc_lane_eco,timed_endpoints,17155
+shc_lane_eco,wire_length_um,1.22715e+06
