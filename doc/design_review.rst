@@ -366,7 +366,11 @@ document. Its findings, with what was changed and what covers each.
        touched nets rerouted with every cell in place, sign-off's
        ``frozen`` check with ``base_layers`` kept, equivalence with the
        changed RTL and the floorplan check with the used spares listed.
-     - open: no trial fix has been made with the spares
+     - release 1.3's fix of both levels (*Metal-only revision, release
+       1.3*): ``frozen`` with ``base_layers`` against release 1.2 and cells
+       added, removed, resized and moved all 0 at sign-off (R63, R64),
+       equivalence with the changed RTL, and the floorplan check with the
+       used spares listed
    * - SR-5
      - The outline and share figures left the spares out or did not add
        up, and the plan did not give the rule and tolerance for utilization
@@ -384,7 +388,10 @@ document. Its findings, with what was changed and what covers each.
      - minor
      - Kept: a unit that changes most has two more groups beside the grid's,
        so one fix can draw on two or three groups.
-     - open: no gate-by-gate mapping or trial route of the example was made
+     - partly: release 1.3's fix was mapped gate by gate (an AOI21 and two
+       NAND2 of one group a level) and routed, its longest new wires about
+       160 um from ``nand2_1`` cells; the tracker example itself was not
+       mapped or routed
    * - SR-7
      - The plan did not state the largest fix that the spares support;
        release 1.1's change needed 45 flops.
@@ -398,14 +405,18 @@ document. Its findings, with what was changed and what covers each.
      - minor
      - Kept as a straight-line figure, stated as such.
      - the floorplan check's farthest point on P13 (175 um lane, 167 um
-       top); a bound along rows and columns is not checked
+       top); a bound along rows and columns is not checked; release 1.3's
+       fix nets are listed with their routed lengths in its record
    * - SR-9
      - No routing is reserved near the groups, and a long ECO net has no
        spare antenna diode.
      - minor
      - Not changed.
-     - open: no routing use near the groups and no trial ECO net's antenna
-       ratio were measured
+     - partly: release 1.3's 12 changed nets a level routed with no other
+       wire moved and no antenna violation found by the router's check and
+       sign-off's antenna check (R63, R64) and the strict deck; routing use
+       near the groups was not measured, and the jumper repair for an
+       antenna was not exercised
    * - SR-10
      - The spare flops add clock sinks that toggle without work and may
        move the trees' insertion and skew.
@@ -420,4 +431,59 @@ document. Its findings, with what was changed and what covers each.
      - minor
      - The plan says that a fix moves ``RESET_B`` to the domain's
        synchronized reset and the gate's ``SCE`` to ``test_mode``.
-     - open: no trial fix has been made with the spares
+     - open: release 1.3's fix needed no flop and no clock gate, and none
+       was used only to try the hookup, so both steps remain untried
+
+Review of release 1.2 at its ports (release 1.3)
+------------------------------------------------
+
+Before the metal-only revision, release 1.2 was reviewed once by a reviewer
+who had no part in the design and who read only the requirements, the
+specification, the interface and the bench's case list. The reviewer looked
+for behaviour at the ports that is wrong against the documents and can be
+shown by a short bench run, and wrote five benches of its own that drive
+``shc`` at its ports (``eco/review``, run by ``make eco-review`` on release
+1.2's RTL). No finding was made: the benches' 1,951 checks all passed
+(review run V1 in the run table). A finding that a spare group could have
+fixed (a flop and about eight gates) would have gone into release 1.3 with a
+run that fails on release 1.2's RTL, so release 1.3 changes the
+identification registers alone, and no spare flop or clock gate is in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - bench
+     - checks
+     - what it covers
+   * - ``reg_tb``
+     - 405
+     - the command port in and out of core reset, the header echo, read and
+       write response lengths, bad opcodes and targets, reset values and
+       access rules of the top's and the lanes' registers, holds and lane
+       resets that cut a transfer
+   * - ``combine_tb``
+     - 230
+     - ``START`` and its refusals, joining, ``EVENTS``, a tagged ``ORDER``
+       at the buffer rule's edge, ``STOP`` and a partial slot
+   * - ``edge_tb``
+     - 247
+     - searches on zero samples, ``START`` at the combining tag, the order
+       buffer rule, a core reset while the stream is stalled
+   * - ``lane_tb``
+     - 974
+     - ``TAG_REF`` at and around a slot start, ``ENABLE`` and disable,
+       lane ``ORDER`` refusals, registers after minimum-length resets
+   * - ``overflow_tb``
+     - 95
+     - buffer overflow, the sticky overflow bit and its clearing write,
+       branches that leave at their gaps
+
+Two answers that the documents allow either way were noted: a write to
+``LANE_ID`` or a read of an unlisted address of a held lane answers status
+1 rather than 2, and a lane command in the first cycles after a reset
+answers status 2 until the interface hold clears. Every lane input was held
+at 0, so the review did not check symbol values and the combined stream,
+loss of lock, the phase loop and the weights, resets in each cycle of a
+Gray pointer crossing, a clearing write in the cycle of a new event, or a
+``START`` that answers status 5.

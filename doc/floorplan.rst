@@ -384,7 +384,38 @@ every net whose pins change, and routes them again incrementally, with every
 cell, fill cell and tie cell left in its place. Such a fix is judged by the
 sign-off command's ``frozen`` check with ``base_layers`` kept against the
 released layout, by equivalence with the changed RTL, and by the floorplan
-check with the used spares listed. No fix has been made with the spares yet.
+check with the used spares listed.
+
+Release 1.3 is the first such fix (*Metal-only revision, release 1.3* in
+``runs/``). It sets bits 4 and 5 of the identification registers, whose
+constants synthesis had folded into the read-data logic, with three cells
+of one group at each level: an AOI21 whose ``B1`` stays on its tie net, for
+the load condition of a read of address 0, and one NAND2 for each bit, between
+the AOI22 that forms the bit's next state and the flop's ``D`` pin. Nets
+equal to the load condition and to the decode of address 0 already stood in
+the netlist (``scripts/eco/find_nets.py`` finds them by function), so no
+spare inverter was needed. Each fix took the group nearest the flops and
+the logic that it joins, group 5 in the lane and group 15 at the top. Only the nets whose pins
+changed were routed again, 12 at each level, and the router moved no other
+wire. The lane's longest new wires are about 160 um, from the AOI22 of bit
+4 to its NAND2 and from the NAND2 to the flop, with 585 um added in all; the
+decode of address 0 took 5 um more, since its net already passed the group.
+The top's fix added 296 um. No
+antenna, routing or timing repair was needed, and no cell was added,
+removed, resized or moved. The fix used no flop and no clock gate, so the
+reset and ``test_mode`` hookup of a used spare remains untried and every
+flop stays on its chain.
+
+============ ============= ============ ===================== ===============
+Level        Groups        Cells used   Groups left untouched Cells left
+============ ============= ============ ===================== ===============
+lane         17            3 (group 5)  16                    337 of 340
+top          20            3 (group 15) 19                    357 of 360
+============ ============= ============ ===================== ===============
+
+Group 5 of the lane and group 15 of the top keep their flops, clock gate
+(lane), inverters, NOR2, XOR2, MUX2, OAI21, buffer and delay cell, and
+their tie cells.
 
 Spares count as the level's own standard cells in its utilization, and get
 no share for repair before it. In P13 the lane is at 57.9% with its spares

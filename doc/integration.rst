@@ -11,13 +11,13 @@ layout P5, whose record is *Hand-off views* in ``runs/``.
 Views
 -----
 
-``make handoff`` writes every view of release 1.1 from the databases that
-the last whole sign-off runs of both ECO configurations judged (R30 for the
-lane and R31 for the top, whose own database is release 1.0's), into
-``build/eco/handoff/shc/`` and ``build/eco/handoff/shc_lane/``, after
-``make signoff``; ``make handoff-1.0`` writes release 1.0's (R14 and R15)
-into ``build/handoff/`` after ``make signoff-1.0``. Each stops if either
-run did not pass or if a routed layout changed after it. The files, their
+``make handoff`` writes every view of release 1.3 from the databases that
+the last whole sign-off runs of both revision configurations judged (R63 for
+the lane and R64 for the top) into ``build/eco/handoff/shc/`` and
+``build/eco/handoff/shc_lane/``, after ``make signoff``; ``make
+handoff-1.2`` writes release 1.2's (R59 and R60) into ``build/handoff/``
+after ``make signoff-1.2``. Each stops if either run did not pass or if a
+routed layout changed after it. The files, their
 sizes and their checksums are listed in ``MANIFEST.txt`` beside them.
 
 .. list-table::

@@ -1218,6 +1218,46 @@ the lanes.
      -
      -
      - `pins_release_1_2.rst <pins_release_1_2.rst>`_
+   * - V1
+     - ``shc``
+     - port review of release 1.2 (2d76dca's RTL) by a reviewer who had no part in the design: five benches of its own, ``make eco-review``; 1,951 checks, no failure, no finding
+     -
+     -
+     -
+     -
+     -
+     -
+     - design review, *Review of release 1.2 at its ports*
+   * - P18
+     - ``shc_lane``
+     - release 1.3: the metal-only fix on a copy of P16 (``make eco-layout``): spares ``spare_g05_aoi21_0``, ``spare_g05_nand2_0`` and ``_1``, 12 nets routed again, 584.6 um of wire added, 0 cells added, removed, resized or moved; flow slack as P16
+     - +0.788
+     - 0
+     - +0.140
+     -
+     - 0
+     - 385,972
+     - `eco_metal_1_3.rst <eco_metal_1_3.rst>`_
+   * - P19
+     - ``shc``
+     - release 1.3: the metal-only fix on a copy of P17, with P18's views: spares ``spare_g15_aoi21_0``, ``spare_g15_nand2_0`` and ``_1``, 12 nets routed again, 295.7 um added, 0 cells changed; flow slack as P17
+     - +1.119
+     - 0
+     - +0.082
+     -
+     - 0
+     - 319,565
+     - `eco_metal_1_3.rst <eco_metal_1_3.rst>`_
+   * - R63
+     - ``shc_lane``
+     - release 1.3: whole sign-off run of P18, ``--record``: SIGNOFF PASS, 30 checks; frozen base layers, ports, pins, pin order, outline and clock tree against P16; mutants 28 of 30 and 20 of 20, coverage 99.1% / 98.3%; wrote the rows of ``shc_lane_eco``. An earlier run of a first P18, whose AOI21 took ``net3744``, failed ``electrical`` (fanout 9 of 8) and was stopped
+     - +0.839
+     - 0
+     - +0.139
+     -
+     - 0
+     - 385,972
+     - `eco_metal_1_3.rst <eco_metal_1_3.rst>`_
 
 Notes on the rows:
 

@@ -53,6 +53,8 @@ P11, each corner    top     +1.125    +1.157    +0.065    +0.064
 P13, release 1.2    lane    +0.784    +0.790    +0.137    +0.137
 P13                 top     +1.117    +1.119    +0.089    +0.092
 P14, release 1.2    top     +1.133    +1.131    +0.095    +0.099
+P16, release 1.2    lane    +0.788    +0.839    +0.140    +0.139
+P17, release 1.2    top     +1.119    +1.137    +0.082    +0.077
 =================== ======= ========= ========= ========= =========
 
 Release 1.1's sign-off figures are R30 and R31. The others are runs of
@@ -67,6 +69,12 @@ top's margin of P10, and its sign-off runs are R46 and R47 (the top with the
 lane's layout views). P14 is release 1.2's top, P13's with its scan clock
 tree kept from repair, judged by R53 with the lane's hand-off views; its
 worst hold, +0.048 ns, is in the shift mode, which the flow does not time.
+P16 and P17 are release 1.2 as signed off (commit 2d76dca, with release
+1.1's pins), judged by R59 and R60 in the clean clone C7. P17's hold at
+sign-off is the functional mode's; its worst, +0.009 ns, is in the shift
+mode at the slow corner. The metal-only fix of release 1.3 leaves each
+level's flow figures as P16 and P17 have them (its runs are in *Metal-only
+revision, release 1.3*).
 
 With one extraction the flow's hold at the fast corner was 20 to 32 ps
 better than sign-off's, and its lane setup 100 ps better (release 1.1's
