@@ -229,6 +229,10 @@ Equivalence names the changed gate but ends with no answer (exit 2) rather
 than a difference, because the proof is given no reset and so finds no run
 from reset that shows the difference. Only exit 0 passes, so the check fails
 as it must. The probe looks for the changed gate's name in the diagnosis.
+Since release 1.3 the jobs name every reset input, and the same probe on
+the synthesized lane ends with a difference (``Verdict: NOT-EQUIVALENT
+(exit 1)``, suspect ``_16433_ (sg13g2_or2_1)``, 86 s), as the release
+1.3 fix's check against release 1.2's RTL does.
 
 The same checks pass on the good inputs:
 

@@ -13,6 +13,20 @@ shc,setup_slack_ns,1.13726
 shc,synth_cells,16400
 shc,timed_endpoints,12683
 shc,wire_length_um,1.1257e+06
+shc_eco,bench_combined_msym_s,7.68
+shc_eco,cell_area_um2,319565
+shc_eco,core_area_um2,4.87951e+06
+shc_eco,die_area_um2,4.91752e+06
+shc_eco,excepted_endpoints,2164
+shc_eco,exceptions,11
+shc_eco,hold_slack_ns,0.008744
+shc_eco,max_delays_ns,6
+shc_eco,period_ns,8.695
+shc_eco,power_mw,49.6794
+shc_eco,setup_slack_ns,1.13726
+shc_eco,synth_cells,16331
+shc_eco,timed_endpoints,12683
+shc_eco,wire_length_um,1.12599e+06
 shc_lane,bench_combined_msym_s,7.68
 shc_lane,cell_area_um2,385972
 shc_lane,core_area_um2,970087
