@@ -75,6 +75,76 @@ The corners are those of the sign-off runs:
 Resistance is the nominal extraction at every corner, with sign-off's via
 cut resistances. Times are in ns and capacitances in pF.
 
+Revisions
+---------
+
+The identification registers tell the releases apart (*Wurtzite-SHC
+interface*, *Identification*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 16 44
+
+   * - release
+     - commit
+     - ``ID``
+     - ``LANE_ID``
+     - layers
+   * - 1.0
+     - b2cd4da
+     - 0x5348_4301
+     - 0x4C41_4E01
+     - first base layers
+   * - 1.1
+     - 3960f5f
+     - 0x5348_4301
+     - 0x4C41_4E01
+     - the lane's base layers changed by the lock detector's ECO
+   * - 1.2
+     - 2d76dca
+     - 0x5348_4301
+     - 0x4C41_4E01
+     - new base layers with spare cells, release 1.1's pins
+   * - 1.3
+     - 0720cec
+     - 0x5348_4331
+     - 0x4C41_4E31
+     - release 1.2's base layers, first metal revision
+
+Release 1.3 changes only metal and via layers, so the chip can take it as a
+metal-only change over release 1.2: no cell, pin, obstruction, outline or
+supply moved. Against release 1.2's views (H8), the views of release 1.3
+(H9) differ as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - change from release 1.2
+   * - ``shc.lef``, ``shc_lane.lef``, ``shc_func.sdc``, ``shc_shift.sdc``
+     - none (the same bytes)
+   * - ``shc_lane_func.sdc``, ``shc_lane_shift.sdc``
+     - the same budgets and clocks; each port budget names the register
+       nearest the mean clock arrival as its reference pin, and the
+       extraction of the changed nets moved that choice to another register
+       of the same arrival
+   * - ``LEVEL.gds``
+     - the wires and vias of the 12 changed nets of each level; the lane in
+       ``shc.gds`` is the changed lane
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - three spare cells of each level joined to the read logic, with the
+       three new nets ``eco_id_select_n``, ``eco_id_bit4`` and
+       ``eco_id_bit5``
+   * - ``LEVEL_*.spef``
+     - the parasitics of the changed nets
+   * - ``LEVEL_*.lib``
+     - the same arcs; values moved by at most 6 ps (lane, slow corner) and
+       1 ps (top), from the new extraction
+   * - ``gray_skew.rpt``, ``clocks.rpt``
+     - the file names of the new layouts and runs; Gray delays within 1 ps
+       of release 1.2's, clock insertion and skew within 1 ps
+
 Instantiating the block
 -----------------------
 

@@ -310,3 +310,15 @@ probe-eco-fanout: $(ECO_START_DIR)/shc_lane.odb
 	@grep -q 'net3744 drives 9 inputs after the fix, above the fanout limit of 8' $(dir)/run.log || { \
 	  tail -n 5 $(dir)/run.log; echo "eco fanout probe: FAIL, not the expected error"; exit 1; }
 	@echo "eco fanout probe: the stage stopped as it must ($$(grep -o 'eco: net3744 drives.*' $(dir)/run.log))"
+
+# setup and hold through every used spare, worst of the slow and fast
+# corners on each level's own extraction after the fix
+.PHONY: eco-fix-paths
+eco-fix-paths:
+	@for level in $(ECO_LEVELS); do \
+	  LEVEL=$$level PNR_DIR=$(ECO_PNR_DIR)/$$level SDC=constraints/$${level}_func.sdc $(PNR) scripts/eco/fix_paths.tcl \
+	    > $(ECO_PNR_DIR)/$$level/reports/fix_paths.log 2>&1 || { tail -n 20 $(ECO_PNR_DIR)/$$level/reports/fix_paths.log; exit 1; }; \
+	  grep '^fix path' $(ECO_PNR_DIR)/$$level/reports/fix_paths.log; \
+	done
+
+PROBES_LAYOUT += probe-eco-find-nets probe-eco-fanout probe-eco-review

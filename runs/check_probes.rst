@@ -37,7 +37,13 @@ copy. One run of ``make probes`` took 13 minutes, and ``make probes-ci``
 17 seconds. The flat timing rows are from a later run, after flat timing
 came to read each corner's parasitics from the sign-off runs (see
 ``flat_timing_corners.rst``). The two ``ppm_delay`` probes were added later and were run alone
-(``make probe-ppm-netlist probe-ppm-netlist-unknown``), not in that run.
+(``make probe-ppm-netlist probe-ppm-netlist-unknown``), not in that run, as
+were the three probes of release 1.3 (``make probe-eco-find-nets
+probe-eco-fanout probe-eco-review``). Release 1.3's other own checks were
+seen to fail on their first runs: the equivalence difference check named an
+unexpected point when its pattern held ``cfg_rdata[6]``, and the floorplan
+check with the fix table reported each used spare pin off its net on
+release 1.2's unfixed top.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +229,32 @@ came to read each corner's parasitics from the sign-off runs (see
        axis_tdata 0000000X``
      - 1
      - 19 s
+     - no
+   * - ``eco-find-nets``
+     - release 1.3's net finder
+     - the top's fix table with the AOI21's ``A2`` on ``_02695_`` (the
+       DECODE state) in place of the decode of address 0
+     - ``find nets: spare_g15_aoi21_0/A2 takes _02695_, which is not the
+       decode of address 0``
+     - 1
+     - 3 s
+     - no
+   * - ``eco-fanout``
+     - release 1.3's fix stage
+     - the lane's fix table with the AOI21's ``A1`` on ``net3744``, which
+       already drives eight inputs
+     - ``eco: net3744 drives 9 inputs after the fix, above the fanout limit
+       of 8``
+     - 1
+     - 20 s
+     - no
+   * - ``eco-review``
+     - the port review's register bench
+     - release 1.3's RTL, whose ``ID`` reads 0x5348_4331
+     - ``FAIL top ID data: got 53484331 expected 53484301`` (10 of 405
+       checks)
+     - 1
+     - 5 s
      - no
 
 Equivalence names the changed gate but ends with no answer (exit 2) rather

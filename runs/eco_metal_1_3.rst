@@ -151,6 +151,21 @@ in its first pass on the lane and none after the second, and
 needed. The flow's timing after the fix equals release 1.2's at both
 corners (lane setup +0.788 ns, hold +0.140 ns; top +1.119 ns, +0.082 ns),
 and no new short path needed a delay cell. The stage takes seconds a level.
+
+The paths through the used spares (``make eco-fix-paths``, the flow's timer
+on each level's own extraction, worst of the slow and fast corners) have
+room at both ends:
+
+========= ========================== ============= =============
+level     spare                      setup slack   hold slack
+========= ========================== ============= =============
+lane      ``spare_g05_aoi21_0``      +8.127 ns     +0.819 ns
+lane      ``spare_g05_nand2_0``      +7.640 ns     +0.474 ns
+lane      ``spare_g05_nand2_1``      +7.908 ns     +0.503 ns
+top       ``spare_g15_aoi21_0``      +3.461 ns     +0.631 ns
+top       ``spare_g15_nand2_0``      +2.778 ns     +0.351 ns
+top       ``spare_g15_nand2_1``      +2.928 ns     +0.387 ns
+========= ========================== ============= =============
 The pictures ``doc/eco_lane.png`` and ``doc/eco_top.png`` show the changed
 nets in yellow and the used spares in green over the cells of the region.
 
