@@ -1258,6 +1258,36 @@ the lanes.
      - 0
      - 385,972
      - `eco_metal_1_3.rst <eco_metal_1_3.rst>`_
+   * - R64
+     - ``shc``
+     - release 1.3: whole sign-off run of P19 with P18's hand-off views (from R63), ``--record``: SIGNOFF PASS, 31 checks; frozen as R63 against P17; mutants 28 of 30 and 17 of 20, coverage 98.7% / 97.3%; hold +0.009 ns in the shift mode (+0.077 ns functional), as release 1.2; wrote the rows of ``shc_eco``
+     - +1.137
+     - 0
+     - +0.009
+     -
+     - 0
+     - 319,565
+     - `eco_metal_1_3.rst <eco_metal_1_3.rst>`_
+   * - R67
+     - ``shc_lane``
+     - release 1.3: release run (``--release``) of R63's databases in the working checkout, beside C8: SIGNOFF PASS, 31 checks
+     - +0.839
+     - 0
+     - +0.139
+     -
+     - 0
+     - 385,972
+     - `eco_metal_1_3.rst <eco_metal_1_3.rst>`_
+   * - R68
+     - ``shc``
+     - release 1.3: release run of R64's databases in the working checkout, beside C8: SIGNOFF PASS, 32 checks
+     - +1.137
+     - 0
+     - +0.009
+     -
+     - 0
+     - 319,565
+     - `eco_metal_1_3.rst <eco_metal_1_3.rst>`_
 
 Notes on the rows:
 

@@ -192,3 +192,79 @@ release 1.2's RTL and netlists (``make eq``,  EQUIVALENT, with the resets
 Before the jobs named their resets, such a difference ended as no answer
 (exit 2). A job lists its first difference; the lane's diagnosis names two
 differing points, bits 4 and 5 of the read register.
+
+Sign-off
+--------
+
+``signoff/shc_lane_eco.toml`` and ``signoff/shc_eco.toml`` include the same
+locked limits as release 1.2 and the same modes, budgets, crossings and
+scan (``signoff/LEVEL.common.toml``). Their ``[frozen]`` table starts from
+release 1.2's routed DEF and keeps ``base_layers``, ``ports``, ``pins``,
+``pin_order``, ``outline`` and ``clock_tree``; goals hold cells added,
+removed, resized and moved to 0. ``files.synth`` is the patched RTL's
+synthesis, so sign-off's ``equiv`` compares the fixed netlist with the
+changed RTL, and ``rtl`` with the patched sources. The top reads the fixed
+lane's views, written one corner a session from the lane's own sign-off
+extraction (``make eco-handoff-lane``).
+
+From R63 (lane) and R64 (top), whole runs in the working checkout with
+``--record``::
+
+    SIGNOFF PASS shc_lane_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.83914 hold_slack_ns=0.13863 ... power_mw=8.0669
+    SIGNOFF PASS shc_eco: 31 passed; not applicable: rebuilt, faults, record
+    figures: ... setup_slack_ns=1.1373 hold_slack_ns=0.008744 ... power_mw=49.679
+
+=============================== ======================= =======================
+figure                          lane (R63)              top (R64)
+=============================== ======================= =======================
+``frozen``                      6 of 6 items passed     6 of 6 items passed
+goals (cells added, removed,    0, 0, 0, 0              0, 0, 0, 0
+resized, moved)
+setup / hold, worst             +0.839 / +0.139 ns      +1.137 / +0.009 ns
+                                                        (shift mode, slow
+                                                        corner; +0.077 ns in
+                                                        the functional mode)
+release 1.2 (R59, R60)          +0.839 / +0.139 ns      +1.137 / +0.009 ns
+mutants, all / control          28 of 30 / 20 of 20     28 of 30 / 17 of 20
+coverage, lines / branches      99.1% / 98.3%           98.7% / 97.3%
+power, workload, typical        8.07 mW                 49.68 mW
+static IR drop                  0.036%                  0.149%
+=============================== ======================= =======================
+
+Every margin equals release 1.2's to the picosecond: the worst paths lie
+away from the changed nets, whose own paths have nanoseconds of setup and
+over 0.35 ns of hold. The top's worst hold is release 1.2's shift-mode path
+(lane 3's ``wr_gray[1]`` into its first synchronizer stage,
+``runs/pins_release_1_2.rst``), which the fix does not touch.
+
+Own checks
+----------
+
+On each corner's parasitics of R63 and R64, through the mirror
+``build/eco/signoff``, in the working checkout (the targets of ``make
+eco-checks`` run one by one, and ``make eco-check-floorplan``):
+
+================================ =================================================
+check                            result
+================================ =================================================
+four-state reset check           PASS, both levels on the patched RTL, the
+                                 patched synthesis and the fixed netlists
+scan flush                       all 4 lane chains and 20 top chains; 3,112 and
+                                 14,926 scan flops on chains, 0 off every chain,
+                                 34 and 176 spare flops held in reset apart, so
+                                 the fix leaves no flop unscanned
+flat timing, functional mode     0 misses; core +0.952 / +0.077 ns, lanes
+                                 +0.984 / +0.139 ns
+flat timing, shift mode          0 misses; +1.668 / +0.011 ns
+clocks, flat                     core 1.457 / 0.206 ns, lanes at most 1.689 /
+                                 0.122 ns (limits 5.1 / 0.6 and 2.7 / 0.5)
+Gray buses, both corners         all eight pass; worst 0.727 ns, spread 0.210 ns
+                                 (limits 6.0 / 1.0)
+strict antennas                  0 markers over 31 rules, both levels
+ppm_delay                        1,665 words, 3 slots, spread 1,003 words, no
+                                 overflow, on the patched RTL and on the fixed
+                                 netlists of both levels
+floorplan check                  all targets met at both levels; 9 pins of 3
+                                 spares used by each fix, each on its net
+================================ =================================================
