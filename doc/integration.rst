@@ -12,8 +12,8 @@ Views
 -----
 
 ``make handoff`` writes every view of release 1.3 from the databases that
-the last whole sign-off runs of both revision configurations judged (R63 for
-the lane and R64 for the top) into ``build/eco/handoff/shc/`` and
+the last whole sign-off runs of both revision configurations judged (R65 for
+the lane and R66 for the top in the clean clone C8) into ``build/eco/handoff/shc/`` and
 ``build/eco/handoff/shc_lane/``, after ``make signoff``; ``make
 handoff-1.2`` writes release 1.2's (R59 and R60) into ``build/handoff/``
 after ``make signoff-1.2``. Each stops if either run did not pass or if a

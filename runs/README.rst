@@ -1288,6 +1288,46 @@ the lanes.
      - 0
      - 319,565
      - `eco_metal_1_3.rst <eco_metal_1_3.rst>`_
+   * - C8
+     - both
+     - clean clone of 0720cec, ``make signoff`` (7,809 s): P16 and P17 rebuilt and P18 and P19 made byte for byte as the working checkout, R65, the lane's hand-off, R66, both equivalence jobs and their difference from release 1.2's RTL, the floorplan check of both fixed levels and ``make eco-checks`` all passed; then ``make handoff`` (H9)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco_metal_1_3.rst <eco_metal_1_3.rst>`_
+   * - R65
+     - ``shc_lane``
+     - release 1.3: whole sign-off run in C8: SIGNOFF PASS, 31 checks, record within 2% of R63's rows
+     - +0.839
+     - 0
+     - +0.139
+     -
+     - 0
+     - 385,972
+     - `eco_metal_1_3.rst <eco_metal_1_3.rst>`_
+   * - R66
+     - ``shc``
+     - release 1.3: whole sign-off run in C8 with R65's hand-off views: SIGNOFF PASS, 32 checks, record within 2% of R64's rows
+     - +1.137
+     - 0
+     - +0.009
+     -
+     - 0
+     - 319,565
+     - `eco_metal_1_3.rst <eco_metal_1_3.rst>`_
+   * - H9
+     - both
+     - release 1.3: ``make handoff`` in C8, 26 files, records R65 and R66; against H8 the LEF files and the top's SDC files are unchanged, the rest changed as the integration notes give
+     -
+     -
+     -
+     -
+     -
+     -
+     - `eco_metal_1_3.rst <eco_metal_1_3.rst>`_
 
 Notes on the rows:
 

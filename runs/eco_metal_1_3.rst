@@ -268,3 +268,47 @@ ppm_delay                        1,665 words, 3 slots, spread 1,003 words, no
 floorplan check                  all targets met at both levels; 9 pins of 3
                                  spares used by each fix, each on its net
 ================================ =================================================
+
+From a clean checkout
+---------------------
+
+C8 is a clean clone of 0720cec with an empty build folder. Its ``make
+signoff`` ran in 7,809 s, beside the release runs and a CI run:
+
+- release 1.2's layouts P16 and P17 were rebuilt, and the fix made P18 and
+  P19; every final DEF and GDS equals the working checkout's, byte for byte;
+- R65 (lane) and R66 (top) gave SIGNOFF PASS (31 and 32 checks), each record
+  check within 2% of the rows of R63 and R64;
+- both equivalence jobs proved the fixed netlists equal to the patched RTL,
+  and against release 1.2's RTL found the difference at ``cfg_rdata[4]``
+  (frame 16, witness complete) and ``rsp_data[4]`` (witness not completed),
+  two differing points each, bits 4 and 5;
+- the floorplan check passed at both levels with 9 used spare pins each;
+- ``make eco-checks`` passed as in the working checkout, with the same
+  figures (flat timing 0 misses in both modes, strict antennas 0 markers,
+  ppm_delay 1,665 words with no overflow).
+
+The release runs R67 (lane, 31 checks) and R68 (top, 32 checks) ran
+``--release`` on the working checkout's databases, which C8 showed equal to
+its own, and passed.
+
+Hand-off
+--------
+
+``make handoff`` in C8 (H9) built all 26 views. Against release 1.2's (H8):
+both LEF files and the top's two SDC files are unchanged; the lane's SDC
+files name other reference registers for the same budgets; the GDS files,
+netlists and SPEF files hold the changed nets; the Liberty files keep their
+arcs, with values moved by at most 6 ps (lane, slow corner); and the Gray and
+clock reports moved by at most 1 ps. The integration notes (*Revisions*)
+give the table.
+
+What stays untried
+------------------
+
+- No spare flop or clock gate was used, so a used flop's reset hookup and a
+  used clock gate's ``test_mode`` are untried (design review SR-11), and no
+  flop was left off a chain.
+- No antenna arose, so the fix stage's jumper repair has not run on a real
+  violation; no hold miss arose, so no spare delay cell was used.
+- Routing use near the groups was not measured (SR-9).
