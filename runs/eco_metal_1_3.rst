@@ -166,6 +166,7 @@ top       ``spare_g15_aoi21_0``      +3.461 ns     +0.631 ns
 top       ``spare_g15_nand2_0``      +2.778 ns     +0.351 ns
 top       ``spare_g15_nand2_1``      +2.928 ns     +0.387 ns
 ========= ========================== ============= =============
+
 The pictures ``doc/eco_lane.png`` and ``doc/eco_top.png`` show the changed
 nets in yellow and the used spares in green over the cells of the region.
 
@@ -183,8 +184,10 @@ patched RTL against the top after the fix     EQUIVALENT (exit 0)
 release 1.2's RTL against the lane after      NOT-EQUIVALENT (exit 1),
 the fix (``make eco-eq-on-1.2``)              ``cfg_rdata[4]`` in frame 16,
                                               suspect ``spare_g05_aoi21_0``
-release 1.2's RTL against the top after the   see below
-fix
+release 1.2's RTL against the top after the   NOT-EQUIVALENT (exit 1),
+fix                                           ``rsp_data[4]``, witness not
+                                              completed, suspect
+                                              ``spare_g15_aoi21_0``
 release 1.2's RTL and netlists (``make eq``,  EQUIVALENT, with the resets
 ``make eq-place``)                            named
 ============================================= ============================
