@@ -15,8 +15,7 @@ SIGNOFF_JOBS := 4
 OPENROAD := openroad -no_splash -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth eq eq-place early early-ci bench bench-lane mutants coverage place layout ci signoff handoff \
-  signoff-1.2 handoff-1.2 FORCE
+.PHONY: all synth eq eq-place early early-ci bench bench-lane mutants coverage place layout ci signoff handoff FORCE
 
 all: synth
 
@@ -133,28 +132,19 @@ place: pnr-place
 layout: pnr-final
 
 # continuous integration, step by step in .ci/run
-ci: eco-bench eco-bench-lane eco-on-1.2 synth eco-synth eq pnr-ci probes-ci eq-place early-ci
+ci: bench bench-lane synth eq pnr-ci probes-ci eq-place early-ci
 
-# Whole sign-off of release 1.3: release 1.2's layouts are rebuilt, the
-# metal-only fix is applied to both levels, and the revision is signed off,
-# the lane first, with the own checks after it (eco/eco.mk)
+# Whole sign-off of every level, the lane first, then the project's own
+# checks; the top is judged against the lane's timing views written from the
+# lane's sign-off extraction at each corner
 signoff: synth layout
-	$(MAKE) eco-signoff
-
-# every hand-off view of release 1.3, after make signoff
-handoff:
-	$(MAKE) eco-handoff
-
-# Release 1.2's own sign-off and views: every level, the lane first, then the
-# project's own checks; the top is judged against the lane's timing views
-# written from the lane's sign-off extraction at each corner
-signoff-1.2: synth layout
 	$(SIGNOFF) run signoff/shc_lane.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) handoff-shc_lane
 	$(SIGNOFF) run signoff/shc.toml -D lane_views=handoff -j $(SIGNOFF_JOBS)
 	$(MAKE) checks
 
-handoff-1.2:
+# every hand-off view, after make signoff
+handoff:
 	$(MAKE) handoff-set
 
 # the lock detector's figures from the model (a generated file, committed as doc/lock_table.rst)
@@ -165,5 +155,3 @@ lock-table:
 
 FORCE:
 
-
-include eco/eco.mk

@@ -5,8 +5,9 @@ import zlib
 
 import numpy as np
 
-from shc_model import (COHERENCE_DEN, COHERENCE_NUM, COHERENCE_WEAK, COHERENCE_WINDOW, SLOT_CHIPS, SLOT_SAMPLES,
-                       LaneConfig, LaneResult, Order, TopConfig, channel_signs, combine, run_lane, search_energies)
+from shc_model import (COHERENCE_DEN, COHERENCE_NUM, COHERENCE_WEAK, COHERENCE_WINDOW, LANE_ID, SLOT_CHIPS,
+                       SLOT_SAMPLES, TOP_ID, LaneConfig, LaneResult, Order, TopConfig, channel_signs, combine,
+                       run_lane, search_energies)
 from transmitter import SAMPLE_LIMIT, Branch, Transmitter
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -232,6 +233,8 @@ class Case:
         params["setup_lines"] = self.setup_lines
         params["own_lines"] = self.own_lines
         params["tready_percent"] = 100
+        params["top_id"] = TOP_ID
+        params["lane_id"] = LANE_ID
 
     def slot0_ready(self, lanes=None):
         lanes = self.lanes if lanes is None else lanes

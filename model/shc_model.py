@@ -15,6 +15,18 @@ COHERENCE_DEN = 8
 COHERENCE_WEAK = 3
 HISTORY_LENGTH = 128
 
+# identification registers: the low byte holds the base-layer revision in
+# [7:4] and the metal revision in [3:0] from release 1.3 on; releases 1.0 to
+# 1.2 read 0x01, which predates these fields
+IDENTIFICATION = {
+    "1.0": (0x5348_4301, 0x4C41_4E01),
+    "1.1": (0x5348_4301, 0x4C41_4E01),
+    "1.2": (0x5348_4301, 0x4C41_4E01),
+    "1.3": (0x5348_4331, 0x4C41_4E31),
+}
+RELEASE = "1.3"
+TOP_ID, LANE_ID = IDENTIFICATION[RELEASE]
+
 
 def sat(value, bits):
     low = -(1 << (bits - 1))

@@ -5,8 +5,8 @@ import numpy as np
 
 import gen_tables
 from gen_cases import check_codes
-from shc_model import (CODE_I, CODE_Q, COSINE, SINE, SLOT_SAMPLES, BranchState, LaneConfig, Order,
-                       TopConfig, channel_signs, combine, run_lane)
+from shc_model import (CODE_I, CODE_Q, COSINE, IDENTIFICATION, LANE_ID, RELEASE, SINE, SLOT_SAMPLES, TOP_ID,
+                       BranchState, LaneConfig, Order, TopConfig, channel_signs, combine, run_lane)
 from steer_loop import closed_loop, loop_coefficients
 from transmitter import Branch, Transmitter
 
@@ -229,6 +229,17 @@ class SteerLoop(unittest.TestCase):
     def test_reversed_sign_runs_away(self):
         residuals, errors, lost = closed_loop(50.0, 1.0, 0.2, slots=8, sign=-1)
         self.assertGreater(residuals[-1], 200.0)
+
+
+class Identification(unittest.TestCase):
+    def test_release_reads_its_own_revision(self):
+        self.assertEqual((TOP_ID, LANE_ID), IDENTIFICATION[RELEASE])
+        for release, (top, lane) in IDENTIFICATION.items():
+            if release != RELEASE:
+                self.assertNotEqual(top, TOP_ID)
+                self.assertNotEqual(lane, LANE_ID)
+        self.assertEqual((TOP_ID >> 8, LANE_ID >> 8), (0x53_4843, 0x4C_414E))
+        self.assertEqual((TOP_ID & 0xFF, LANE_ID & 0xFF), (0x31, 0x31))
 
 
 if __name__ == "__main__":

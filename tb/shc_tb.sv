@@ -172,6 +172,8 @@ module shc_tb;
   logic [31:0] search_result_seen [4];
   logic [31:0] peak_energy_seen [4];
   logic [11:0] found_line_phase [4];
+  logic [31:0] top_id;
+  logic [31:0] lane_id;
 
   // lane access by number
   function automatic int lane_edges(int lane);
@@ -273,6 +275,14 @@ module shc_tb;
   function automatic void note(string text);
     $display("NOTE %s", text);
     notes++;
+  endfunction
+
+  // identification registers against the values of the release under test
+  function automatic void check_id(logic [3:0] target, logic [31:0] data, string when);
+    if (target == TargetTop && data !== top_id)
+      fail($sformatf("top ID reads %08h %s, expected %08h", data, when, top_id));
+    if (target != TargetTop && data !== lane_id)
+      fail($sformatf("lane %0d LANE_ID reads %08h %s, expected %08h", target, data, when, lane_id));
   endfunction
 
   function automatic logic [31:0] next_random();
@@ -599,13 +609,15 @@ module shc_tb;
     while (!lane_rst_n[lane])
       @(negedge core_clk);
     read_register(4'(lane), LaneId, data, Ok | Held, status);
-    if (status == 0 && data !== 32'h4C41_4E01)
-      fail($sformatf("lane %0d LANE_ID reads %08h in the first access after its reset", lane, data));
+    if (status == 0)
+      check_id(4'(lane), data, "in the first access after its reset");
     repeat (200) begin
       if (status == 0)
         break;
       wait_core_cycles(4);
       read_register(4'(lane), LaneId, data, Ok | Held, status);
+      if (status == 0)
+        check_id(4'(lane), data, "in the first access after its interface is no longer held");
     end
     if (status != 0)
       fail($sformatf("lane %0d still held after 200 reads following its reset", lane));
@@ -751,6 +763,20 @@ module shc_tb;
     return key("search") != 0 || params.has($sformatf("lane%0d_win", lane));
   endfunction
 
+  // identification of the release under test
+  task automatic check_identification();
+    logic [31:0] data;
+
+    $display("identification: ID %08h and LANE_ID %08h expected", top_id, lane_id);
+    read_ok(TargetTop, TopId, data);
+    check_id(TargetTop, data, "in the identification check");
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane]) begin
+        read_ok(4'(lane), LaneId, data);
+        check_id(4'(lane), data, "in the identification check");
+      end
+  endtask
+
   task automatic standard_setup();
     for (int lane = 0; lane < 4; lane++)
       if (lanes[lane])
@@ -769,6 +795,7 @@ module shc_tb;
       if (lanes[lane] && !has_lock_line(lane))
         write_tag_ref(lane, lane_key(lane, "slot0"), lane_key(lane, "tag0"));
     configure_top();
+    check_identification();
   endtask
 
   // final checks
@@ -1104,8 +1131,8 @@ module shc_tb;
     // presented during the reset, so that it is there in the first cycle after it
     #(core_period);
     read_register(TargetTop, TopId, data, Ok, status);
-    if (status == 0 && data !== 32'h5348_4301)
-      fail($sformatf("ID reads %08h in the first access after the core reset", data));
+    if (status == 0)
+      check_id(TargetTop, data, "in the first access after the core reset");
     wait_pulse_done();
     if (cycles < 23)
       note($sformatf("core reset of %0d cycles is shorter than the minimum", cycles));
@@ -1374,13 +1401,13 @@ module shc_tb;
   endtask
 
   task automatic check_defaults();
-    expect_register(TargetTop, TopId, 32'hFFFF_FFFF, 32'h5348_4301, "top ID");
+    expect_register(TargetTop, TopId, 32'hFFFF_FFFF, top_id, "top ID");
     expect_register(TargetTop, TopLoop, 32'h0000_0FFF, 32'h0000_0873, "top LOOP default");
     expect_register(TargetTop, TopScratch, 32'hFFFF_FFFF, 32'h0, "top SCRATCH default");
     expect_register(TargetTop, TopStatus, 32'hFFFF_FFFF, 32'h0, "top STATUS after reset");
     expect_register(TargetTop, TopEvents, 32'hFFFF_FFFF, 32'h0, "top EVENTS after reset");
     for (int lane = 0; lane < 4; lane++) begin
-      expect_register(4'(lane), LaneId, 32'hFFFF_FFFF, 32'h4C41_4E01, "LANE_ID");
+      expect_register(4'(lane), LaneId, 32'hFFFF_FFFF, lane_id, "LANE_ID");
       expect_register(4'(lane), LaneStatus, 32'h0000_00FF, 32'h0, "lane STATUS flags after reset");
       expect_register(4'(lane), LaneCarrierFreq, 32'h00FF_FFFF, 32'h0, "CARRIER_FREQ default");
       expect_register(4'(lane), LaneSearch, 32'h0001_FFFF, 32'h0, "SEARCH default");
@@ -1493,14 +1520,14 @@ module shc_tb;
     write_register(TargetTop, TopPosition, 32'hFFFF_FFFF, Bad, status);
     for (int fill = 0; fill < 4; fill++)
       write_register(TargetTop, TopFill0 + 8'(fill), 32'h7FF, Bad, status);
-    expect_register(TargetTop, TopId, 32'hFFFF_FFFF, 32'h5348_4301, "top ID after a write");
+    expect_register(TargetTop, TopId, 32'hFFFF_FFFF, top_id, "top ID after a write");
     for (int lane = 0; lane < 4; lane++) begin
       write_register(4'(lane), LaneId, 32'h0, Bad, status);
       write_register(4'(lane), LaneSearchResult, 32'hFFFF_FFFF, Bad, status);
       write_register(4'(lane), LanePeakEnergy, 32'hFFFF_FFFF, Bad, status);
       write_register(4'(lane), LaneSampleCount, 32'h0, Bad, status);
       write_register(4'(lane), LaneSteer, 32'h0, Bad, status);
-      expect_register(4'(lane), LaneId, 32'hFFFF_FFFF, 32'h4C41_4E01, "LANE_ID after a write");
+      expect_register(4'(lane), LaneId, 32'hFFFF_FFFF, lane_id, "LANE_ID after a write");
     end
   endtask
 
@@ -1801,8 +1828,8 @@ module shc_tb;
     start_pulse(1, 4'h0, 0.0, length);
     #(core_period);
     read_register(TargetTop, TopId, data, Ok, status);
-    if (status == 0 && data !== 32'h5348_4301)
-      fail($sformatf("ID reads %08h in the first access after the core reset", data));
+    if (status == 0)
+      check_id(TargetTop, data, "in the first access after the core reset");
     wait_pulse_done();
   endtask
 
@@ -1905,8 +1932,8 @@ module shc_tb;
     // first access, no phantom write, handshake in step
     if (kind != 0) begin
       read_register(TargetTop, TopId, data, Ok, status);
-      if (data !== 32'h5348_4301 && status == 0)
-        fail($sformatf("ID reads %08h in the first access after the core reset", data));
+      if (status == 0)
+        check_id(TargetTop, data, "in the first access after the core reset");
     end
     first_access_after_lane_reset(lane);
     read_ok(4'(lane), LaneSearchThreshold, data);
@@ -1979,6 +2006,17 @@ module shc_tb;
       fail($sformatf("%s/params.txt not found", params.folder));
       return;
     end
+
+    // a missing key fails the case, since a default would accept any release
+    if (!params.has("top_id"))
+      fail($sformatf("%s/params.txt gives no top_id", params.folder));
+    if (!params.has("lane_id"))
+      fail($sformatf("%s/params.txt gives no lane_id", params.folder));
+    if (!params.has("top_id") || !params.has("lane_id"))
+      return;
+    top_id = 32'(params.get("top_id"));
+    lane_id = 32'(params.get("lane_id"));
+
     lanes = 4'(key("lanes"));
     lowest_lane = 0;
     while (lowest_lane < 3 && !lanes[lowest_lane])
@@ -2005,7 +2043,7 @@ module shc_tb;
     power_up = (run_name == "reset_min") ? MinimumReset : 2.0 * MinimumReset;
     start_pulse(1, 4'hF, 0.0, power_up);
     #(core_period);
-    expect_register(TargetTop, TopId, 32'hFFFF_FFFF, 32'h5348_4301, "ID in the first access after power-up");
+    expect_register(TargetTop, TopId, 32'hFFFF_FFFF, top_id, "ID in the first access after power-up");
     wait_pulse_done();
     if (run_name == "reset_min") begin
       for (int lane = 0; lane < 4; lane++)

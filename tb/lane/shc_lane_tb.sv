@@ -6,6 +6,7 @@ module shc_lane_tb;
   localparam real MinimumReset = 200.0;
   localparam int SlotWords = 512;
   localparam int BufferWords = 1024;
+  localparam string ParamsFile = "tests/cases/config/params.txt";
 
   // lane registers
   localparam logic [7:0] LaneId = 8'h00;
@@ -64,6 +65,7 @@ module shc_lane_tb;
   );
 
   real core_period;
+  logic [31:0] lane_id;
   int failures;
   bit ack_seen;
   logic [7:0] start_tag;
@@ -100,6 +102,29 @@ module shc_lane_tb;
   // the lane writes every symbol of zero samples as I = Q = 0 and the slot's tag
   function automatic logic [31:0] word_of(int index);
     return {24'h0, 8'(start_tag + 8'(index / SlotWords))};
+  endfunction
+
+  // LANE_ID of the release under test, as the model writes it for the top's bench
+  function automatic bit read_lane_id(output logic [31:0] value);
+    int fd;
+    string line;
+    string key;
+    longint number;
+
+    value = 'x;
+    fd = $fopen(ParamsFile, "r");
+    if (fd == 0)
+      return 0;
+    while ($fgets(line, fd) > 0) begin
+      key = "";
+      if ($sscanf(line, "%s %d", key, number) == 2 && key == "lane_id") begin
+        value = 32'(number);
+        $fclose(fd);
+        return 1;
+      end
+    end
+    $fclose(fd);
+    return 0;
   endfunction
 
   // clocks
@@ -267,6 +292,10 @@ module shc_lane_tb;
     shown = 0;
     reads_checked = 0;
     hold_cycles = 0;
+    if (!read_lane_id(lane_id)) begin
+      fail($sformatf("%s gives no lane_id", ParamsFile));
+      finish_run();
+    end
 
     #(MinimumReset);
     lane_rst_n = 1'b1;
@@ -276,8 +305,8 @@ module shc_lane_tb;
 
     // four channels at SF 16, 512 words a slot, locked at code phase 0
     read_register(LaneId, data);
-    if (data !== 32'h4C41_4E01)
-      fail($sformatf("LANE_ID reads %08h", data));
+    if (data !== lane_id)
+      fail($sformatf("LANE_ID reads %08h, expected %08h", data, lane_id));
     write_ok(LaneOrder, 32'h0100_000F);
     write_ok(LaneCodePhase, 32'h0001_0000);
     read_register(LaneSampleCount, data);
