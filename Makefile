@@ -6,6 +6,7 @@ include flow/handoff.mk
 include scripts/ppm_netlist.mk
 include scripts/bench_steer.mk
 include scripts/bench_long.mk
+include scripts/power/power.mk
 
 LEVELS := shc_lane shc
 STAMPS := build/stamps
