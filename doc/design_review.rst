@@ -487,3 +487,128 @@ at 0, so the review did not check symbol values and the combined stream,
 loss of lock, the phase loop and the weights, resets in each cycle of a
 Gray pointer crossing, a clearing write in the cycle of a new event, or a
 ``START`` that answers status 5.
+
+Review of the power plan (release 1.4)
+--------------------------------------
+
+The power plan (specification, *Power*) was read once, before any RTL
+change, by a reviewer who had no part in it. The reviewer read the
+requirements, the plan, release 1.3's power tables and the RTL, and ran no
+tool. Its 14 findings, with what was changed and what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - resolution
+     - covered by
+   * - PR-1
+     - The pilot history's SRAM is read on every pilot, and the word is
+       dropped for the first 128 pilots after a branch becomes active. The
+       plan claimed no SRAM read is dropped.
+     - major
+     - Stated in the plan as an open conflict. Qualifying the read changes
+       the SRAM's enable and address registers, so the equivalence job
+       against release 1.3 would differ beyond the identification bits.
+       The read is kept and listed.
+     - open; the equivalence job against release 1.3
+   * - PR-2
+     - ``test_mode`` as the test enable leaves every gate open in capture,
+       so no enable logic is observable in scan test.
+     - major
+     - Changed: the new gates take ``scan_en``. Each bank keeps its load
+       condition, so capture loads exactly as release 1.3 does. The
+       searcher's gate keeps ``test_mode``, because its bank has no load
+       condition of its own.
+     - the scan flush of every chain; sign-off's crossings and timing in
+       both modes
+   * - PR-3
+     - After each combining point the aligner falls back to branch 0, so
+       the phase loop's and the combiner's multipliers work on a stale word.
+       Holding them changes registers whose values are never used.
+     - major
+     - Stated in the plan, with the measured logic power, as left for
+       equivalence: those registers keep release 1.3's next state.
+     - the power tables by unit before and after
+   * - PR-4
+     - Banks written on every edge that hold their value on most edges (the
+       despreader's and tracker's sums) are worth a gate whose enable is
+       the condition under which they change.
+     - minor
+     - Changed: a bank that keeps its value on a known condition is gated
+       with the opposite condition when that saves more than the gate costs,
+       since its next state is unchanged.
+     - the equivalence job against release 1.3; the workload power run
+   * - PR-5
+     - The plan gave no estimate that the targets are reachable.
+     - minor
+     - Added: about 6.1 mW a lane and 36 mW for the block.
+     - the workload power run of release 1.4
+   * - PR-6
+     - Synchronous clears (the interface hold, ``activate``, the start of
+       tracking) are load conditions too, and an enable without them leaves
+       a register stale after a lane reset.
+     - major
+     - The plan says that a gate's enable is the OR of every condition
+       under which a register behind it is written, clears included.
+     - the equivalence job against release 1.3; the bench's reset runs
+   * - PR-7
+     - The identification values and the way the equivalence job models a
+       gate were not defined.
+     - minor
+     - Defined: release 1.4 reads 0x40 in the low byte of ``ID`` and
+       ``LANE_ID``. The job models each gate as its enable, and a run with
+       one enable term dropped must fail.
+     - the equivalence job and its probe
+   * - PR-8
+     - Registers that capture data from the other clock domain (the lane's
+       held write data and address, the bridge's read data) would sit
+       behind gates.
+     - minor
+     - Kept: sign-off takes a capture whose clock gate follows from a
+       listed synchronizer as qualified.
+     - sign-off's crossings check
+   * - PR-9
+     - Port registers split between gated and free branches skew the
+       output buses against their valid flags.
+     - minor
+     - Kept, with port timing judged from the routed top.
+     - sign-off's port budgets and timing
+   * - PR-10
+     - A gate closes at its own clock pin, earlier than its bank, so each
+       enable loses the gated branch's delay; ``!rst_n`` in an enable is a
+       new data path from each reset synchronizer.
+     - major
+     - Enables are timed at every gate in both modes and corners.
+     - sign-off's gating checks
+   * - PR-11
+     - One gate over registers spread across the lane drives a long gated
+       net.
+     - minor
+     - A gate may be copied for each group of loads that its bank's
+       consumers pull apart.
+     - the clock report of each gated branch
+   * - PR-12
+     - No own test of the enables was planned, so a gate left open passes
+       the bench and the equivalence job.
+     - major
+     - Added: a monitor counts each gate's open edges in a bench run and
+       fails where a gate opens more often than its recorded bound; hand
+       mutants that close and open gates are run against it.
+     - the enable test and the hand mutants
+   * - PR-13
+     - The table would select the searcher's registers, which are already
+       behind its gate, and some of its shares are inexact (synchronizer
+       edge counts).
+     - minor
+     - Enables come from the RTL; the table ranks only.
+     - release 1.4's tables
+   * - PR-14
+     - The shift-mode hold goal had no method.
+     - minor
+     - The layout repairs hold in the shift mode as a stage of its own,
+       after the functional repair, with a margin of 0.06 ns.
+     - sign-off's shift-mode hold at the fast corner; the Gray report

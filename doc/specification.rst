@@ -711,6 +711,118 @@ counted. Each lane clock has insertion at most 2.7 ns from the top's pin and
 skew at most 0.5 ns. The searcher bank hangs behind one clock gate with a
 test enable.
 
+Power
+-----
+
+Release 1.4 is a new base layer of release 1.3 whose one aim is lower power,
+with the same function, ports, pins, outlines and targets. The figures behind
+this section are those of release 1.3's sign-off runs of its routed layouts,
+in the workload run at the typical corner (*Power of release 1.3* in the run
+records). There every register but the searcher's bank was clocked on every
+edge of its clock: registers took 4.48 mW of the lane's 8.07 mW and 11.54 mW
+of the top's own 17.41 mW, the clock trees 1.94 and 4.86 mW, and most of the
+register power is the clock pin's, paid whether the register loads or not.
+
+Targets, in the workload run at the typical corner with release 1.3's
+stimulus:
+
+- block: the top's power with its four lanes at the lane's own figure at most
+  39.7 mW, 20% below release 1.3's 49.68 mW;
+- lane: at most 6.86 mW, 15% below release 1.3's 8.07 mW;
+- by class (clock, registers, logic, macros, leakage): none rises above
+  release 1.3's at either level except by the clock gates' own cells.
+
+Clock gates
+^^^^^^^^^^^
+
+A register bank of at least 8 bits that loads on fewer than 35% of its
+clock's edges in the workload gets a clock gate. So does a bank that is
+written on every edge but keeps its value on a known condition (the
+despreader's channel sums, which add nothing on samples without a chip),
+where the gate saves more than it costs. Banks of one unit whose write
+conditions all imply one enable may share a gate, and a gate may be copied
+for each group of loads that placement pulls apart. The gate is an explicit
+``clock_gate`` (``sg13g2_slgcp_1``) in the RTL, as the searcher's bank has
+had since release 1.0. Synthesis infers none.
+
+- Enable: the OR of every condition under which a register behind the gate
+  is written, synchronous clears included (the interface hold, a branch's
+  activation, the start of tracking). A bank with an asynchronous reset also
+  opens in reset (``|| !rst_n``), as the searcher's does.
+- The bank keeps its load condition inside its ``always_ff`` block. So a gate
+  that is open too often changes power alone, and the next state of every
+  register is release 1.3's. Only the identification bits differ.
+- Smallest bank: 8 bits. A gate's clock pin toggles on every edge and costs
+  about as much as one or two registers' clock pins. With its enable logic and
+  the tree below it, a gate is about three registers' area. At a share under
+  35%, 8 bits save at least five registers' clock power, twice the cost.
+  Smaller registers go behind a gate only where they share its enable.
+- Test enable: ``scan_en``. In shift every gate is open, so each chain
+  reaches every register. In capture each gate follows its enable, which
+  covers every load of its bank, so every register loads as in release 1.3
+  and the enable logic is observable. The searcher's gate keeps
+  ``test_mode``, because its bank has no load condition of its own.
+- A register that loads a new value on every edge gets no gate.
+
+Registers take about 2.6 uW a bit at the lane clock and 4.5 uW at the core
+clock whether they load or not. The banks under the rule hold 2.1 mW of a
+lane's register power and 6.7 mW of the top's. Gating them, less the gates'
+own clock pins, brings a lane to about 6.1 mW and the block to about 36 mW.
+
+Idle logic
+^^^^^^^^^^
+
+Logic after a gated bank is still between loads, since its inputs are. Two
+places switch while their result is unused, and both are left as they are,
+since holding them would change the next state of registers whose values are
+never used, and the equivalence with release 1.3 would then differ beyond
+the identification bits:
+
+- After each combining point the aligner's branch select falls back to
+  branch 0, so the phase loop's derotation and the combiner's weighting work
+  on a stale word until the next symbol.
+- A despreader channel that the order leaves out keeps adding to its sum.
+  In the workload all four channels are in use.
+
+Their logic power is given by unit in the run records, before and after.
+
+Memories
+^^^^^^^^
+
+The SRAMs stay enabled per access, as in release 1.3. Their clock pins are
+not gated. The pilot history's SRAM is read on every pilot, and its word is
+dropped for the first 128 pilots after a branch becomes active. That read is
+kept, for the equivalence above, and is listed as open.
+
+Identification
+^^^^^^^^^^^^^^
+
+Release 1.4 is base-layer revision 4, metal revision 0: ``ID`` reads
+0x5348_4340 and ``LANE_ID`` 0x4C41_4E40. The project's equivalence job
+compares release 1.4's RTL with release 1.3's with each gate modelled as its
+enable, and must find them different at the identification bits alone.
+
+Clock trees with gates
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each gate is placed near the centre of its bank, and the tree is built with
+every gate on its path. The limits of *Clock trees* hold at every sink from
+the pin, through the gates: core insertion at most 5.1 ns and skew at most
+0.6 ns over the top, every lane's ``core_clk`` sinks and the 11 SRAM clock
+pins; lane insertion at most 2.7 ns and skew at most 0.5 ns. The enable's
+setup and hold at each gate are met in both modes at the slow and fast
+corners.
+
+Shift-mode hold at the top
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3's top holds by +0.009 ns in the shift mode, at the D pin of a Gray
+bus synchronizer, because the top's layout repaired hold in the functional
+mode alone. In the shift mode one scan clock reaches both ends of each Gray
+bus, so the bus becomes a timed path. The new base layer's layout repairs
+hold in the shift mode after the functional repair, in a stage of its own,
+with a margin of 0.06 ns, so that sign-off sees at least +0.030 ns.
+
 Timing budget
 -------------
 
