@@ -300,3 +300,27 @@ level.
 Banks under 35% hold 1,477 of the top's 2,194 register bits in banks of
 8 bits or more, and 6.7 mW of its register power. The lane's, outside the
 searcher's already gated bank, hold 813 bits and 2.0 mW.
+
+The release goals on release 1.3
+---------------------------------
+
+The power goals stand in the project's release configurations
+(``signoff/shc_lane.toml`` and ``signoff/shc.toml``), beside the locked
+limits that both include: ``power_mw`` at most 6.86 mW (lane) and 39.7 mW
+(block), and each class (``clock_power_mw``, ``sequential_power_mw``,
+``combinational_power_mw``) at most release 1.3's figure. Run G1 and G2
+judged release 1.3's layouts, the netlists of C8, with these configurations
+(``--only power,goals``, ``-D pnr=``, ``-D synth=`` and, at the top, C8's
+hand-off views and R65's run). Both fail on power, as they must, and both
+meet the class goals, which equal release 1.3's figures::
+
+    G1 shc_lane   PASS  power        4 of 4 items passed, 395 s
+                  FAIL  goals        3 of 5 items passed, 0 s
+                          fail power_mw: 8.0669 (at most 6.86)
+    G2 shc        PASS  power        7 of 7 items passed, 211 s
+                          note: each shc_lane counts with the 8.067 mW of its own run
+                  FAIL  goals        3 of 6 items passed, 0 s
+                          fail power_mw: 49.679 (at most 39.7)
+
+G2's other two goals (throughput and die area) name figures that a power run
+does not measure, and fail as not measured.

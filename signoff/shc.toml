@@ -5,11 +5,15 @@ design = "design.json"
 # judges the top), or its RTL's ports alone for an early run before it has any ("none")
 [vars]
 lane_views = "placed"
+pnr = "build/pnr"
+synth = "build/synth"
+handoff = "build/handoff"
+lane_run = "build/signoff/shc_lane"
 
 [files]
-synth = "build/synth/shc/synth.v"
-def = "build/pnr/shc/final.def"
-gds = "build/pnr/shc/final.gds"
+synth = "$synth/shc/synth.v"
+def = "$pnr/shc/final.def"
+gds = "$pnr/shc/final.gds"
 
 
 # Release 1.1's pins: the final layout keeps every pin's shape and the order
@@ -17,5 +21,23 @@ gds = "build/pnr/shc/final.gds"
 # 1.1's hand-off LEF.
 [frozen]
 start = "flow/shc/pins.def"
-keep = ["pins", "pin_order"]
-reason = "pins and their order as release 1.1 gave them to chip integration"
+keep = ["pins", "pin_order", "outline"]
+reason = "outline, pins and their order as release 1.1 gave them to chip integration, kept by every release since"
+
+# release 1.4: block power in the workload run with the four lanes at the lane's own figure: 20% below release 1.3's 49.68 mW
+[[goal]]
+figure = "power_mw"
+max = 39.7
+
+# release 1.4: no class above release 1.3's (its sign-off figures, typical corner)
+[[goal]]
+figure = "clock_power_mw"
+max = 4.8589
+
+[[goal]]
+figure = "sequential_power_mw"
+max = 11.5432
+
+[[goal]]
+figure = "combinational_power_mw"
+max = 0.9453

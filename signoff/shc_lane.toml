@@ -1,10 +1,15 @@
 include = ["signoff/shc_lane.limits.toml", "signoff/shc_lane.common.toml"]
 design = "designs/shc_lane.json"
 
+# the netlists and layouts judged: another release's with -D synth=FOLDER -D pnr=FOLDER
+[vars]
+pnr = "build/pnr"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/shc_lane/synth.v"
-def = "build/pnr/shc_lane/final.def"
-gds = "build/pnr/shc_lane/final.gds"
+synth = "$synth/shc_lane/synth.v"
+def = "$pnr/shc_lane/final.def"
+gds = "$pnr/shc_lane/final.gds"
 
 # the buffer read port at the lane's own pins, which the top's bench cannot see
 [[extra_bench]]
@@ -18,5 +23,23 @@ plusargs = ["+test=read_port"]
 # 1.1's hand-off LEF.
 [frozen]
 start = "flow/shc_lane/pins.def"
-keep = ["pins", "pin_order"]
-reason = "pins and their order as release 1.1 gave them to chip integration"
+keep = ["pins", "pin_order", "outline"]
+reason = "outline, pins and their order as release 1.1 gave them to chip integration, kept by every release since"
+
+# release 1.4: lane power in the workload run, typical corner: 15% below release 1.3's 8.07 mW
+[[goal]]
+figure = "power_mw"
+max = 6.86
+
+# release 1.4: no class above release 1.3's (its sign-off figures, typical corner)
+[[goal]]
+figure = "clock_power_mw"
+max = 1.9392
+
+[[goal]]
+figure = "sequential_power_mw"
+max = 4.4775
+
+[[goal]]
+figure = "combinational_power_mw"
+max = 1.6166
