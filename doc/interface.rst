@@ -453,6 +453,10 @@ function at the ports.
      - 0x5348_4331
      - 0x4C41_4E31
      - base layers of release 1.2, first metal revision
+   * - 1.4
+     - 0x5348_4340
+     - 0x4C41_4E40
+     - fourth base layers (clock gates for power, the same function)
 
 Where requests meet
 -------------------
