@@ -239,7 +239,7 @@ class Identification(unittest.TestCase):
                 self.assertNotEqual(top, TOP_ID)
                 self.assertNotEqual(lane, LANE_ID)
         self.assertEqual((TOP_ID >> 8, LANE_ID >> 8), (0x53_4843, 0x4C_414E))
-        self.assertEqual((TOP_ID & 0xFF, LANE_ID & 0xFF), (0x31, 0x31))
+        self.assertEqual((TOP_ID & 0xFF, LANE_ID & 0xFF), (0x40, 0x40))
 
 
 if __name__ == "__main__":
