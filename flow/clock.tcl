@@ -7,6 +7,9 @@ set_thread_count $::env(THREADS)
 
 load_stage 4_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
+center_clock_gates [stage_path reports/clock_gates.rpt]
+detailed_placement
+check_placement
 estimate_parasitics -placement
 source flow/$::env(LEVEL)/clock.tcl
 

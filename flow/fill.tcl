@@ -4,7 +4,7 @@ source flow/$::env(LEVEL)/setup.tcl
 set_thread_count $::env(THREADS)
 
 # fill cells only: the kit's decap cells break its Metal1 spacing rule
-read_db [stage_path 8_eco.odb]
+read_db [stage_path 8_shift.odb]
 filler_placement $fill_cells
 global_connect
 check_placement

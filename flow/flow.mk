@@ -57,7 +57,10 @@ $(eval $(call pnr_stage_rule,$(1),5_clock,clock,$(PNR_DIR)/$(1)/4_place.odb flow
 $(eval $(call pnr_stage_rule,$(1),6_route_global,global_route,$(PNR_DIR)/$(1)/5_clock.odb))
 $(eval $(call pnr_stage_rule,$(1),7_route,detail_route,$(PNR_DIR)/$(1)/6_route_global.odb))
 $(eval $(call pnr_stage_rule,$(1),8_eco,eco,$(PNR_DIR)/$(1)/7_route.odb flow/$(1)/eco.tcl))
-$(eval $(call pnr_stage_rule,$(1),9_fill,fill,$(PNR_DIR)/$(1)/8_eco.odb))
+$(eval $(call pnr_stamp_rule,$(1)-8_shift,$(PNR_DIR)/$(1)/8_eco.odb flow/shift_hold.tcl constraints/$(1)_shift.sdc $(call pnr_common,$(1))))
+$(PNR_DIR)/$(1)/8_shift.odb: $(call pnr_stamp,$(1)-8_shift)
+	$$(call pnr_stage,$(1),shift_hold,,SDC=constraints/$(1)_shift.sdc)
+$(eval $(call pnr_stage_rule,$(1),9_fill,fill,$(PNR_DIR)/$(1)/8_shift.odb))
 $(eval $(call pnr_stage_rule,$(1),final,final,$(PNR_DIR)/$(1)/9_fill.odb))
 
 $(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.v: $(PNR_DIR)/$(1)/final.odb ;

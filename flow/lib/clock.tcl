@@ -176,3 +176,43 @@ proc join_clock_inputs {port pins} {
   puts "clock inputs joined on [$net getName], $removed repeaters removed"
   return $net
 }
+
+# Each used clock gate moves to the centre of the clock pins it drives, so
+# that its branch of the tree starts among its bank; detailed_placement then
+# puts it in a legal site near there.
+proc center_clock_gates {file} {
+  set block [ord::get_db_block]
+  set lines {}
+  foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+    set box [$inst getBBox]
+    set before [expr {hypot([$box xMin] - $x, [$box yMin] - $y) / [$block getDbUnitsPerMicron]}]
+    $inst setLocation $x $y
+    lappend lines [format "%-48s %4d loads  moved %8.1f um" [$inst getName] [llength $xs] $before]
+  }
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts "clock gates centred: [llength $lines]"
+}

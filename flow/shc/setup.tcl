@@ -146,6 +146,9 @@ set antenna_margin 10
 # routed repair
 set eco_hold_margin 0.05
 
+# hold in the shift mode, repaired after the functional mode
+set shift_hold_margin 0.06
+
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

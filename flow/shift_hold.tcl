@@ -1,0 +1,33 @@
+source flow/lib/design.tcl
+source flow/lib/checks.tcl
+source flow/lib/timing.tcl
+source flow/lib/route.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set_thread_count $::env(THREADS)
+
+# The shift mode times paths that the functional mode leaves untimed: with
+# one scan clock on every root, the Gray buses from the lanes reach the top's
+# synchronizers as a same-clock path. The stage runs with the shift mode's
+# constraints (SDC) and repairs hold alone, with the functional margin.
+set clock_tree_built 1
+load_stage 8_eco
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_stage_parasitics 8_eco
+
+set hold [worst_slack_of min]
+puts [format "shift mode hold before repair: %.3f ns" $hold]
+if {$hold < $shift_hold_margin} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $shift_hold_margin
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc [stage_path reports/shift_drc.rpt]
+}
+
+check_antennas -report_file [stage_path reports/shift_antennas.rpt]
+check_supply_pins
+save_stage 8_shift
+
+extract_stage_parasitics 8_shift
+report_stage_timing [stage_path reports/shift_timing.rpt]
