@@ -56,7 +56,7 @@ module lane_cfg (
     localparam logic [7:0] AddrSampleCount     = 8'h0E;
     localparam logic [7:0] AddrSteer           = 8'h0F;
 
-    localparam logic [31:0] LaneId        = 32'h4C41_4E31;
+    localparam logic [31:0] LaneId        = 32'h4C41_4E40;
     localparam logic [7:0]  StatusDone    = 8'd0;
     localparam logic [7:0]  StatusRefused = 8'd3;
 

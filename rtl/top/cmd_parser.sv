@@ -181,7 +181,7 @@ module cmd_parser (
         top_read = 32'd0;
         top_read_legal = 1'b1;
         case (address)
-            8'h00: top_read = 32'h5348_4331;
+            8'h00: top_read = 32'h5348_4340;
             8'h01: top_read = {19'd0, combining, held, joining, active};
             8'h02: top_read = {8'd0, cp_tag, 7'd0, cp_index};
             8'h03: top_read = {12'd0, events};
