@@ -156,3 +156,5 @@ lock-table:
 
 FORCE:
 
+
+include scripts/release/release.mk

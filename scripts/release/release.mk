@@ -1,0 +1,63 @@
+# The previous release's RTL against this one: the locked bench must fail on
+# it, and the equivalence job must find the two different at the
+# identification bits alone, with every clock gate of this release taken as
+# the enable of its registers. Release 1.3's RTL is that of commit 2ca02c9,
+# which folded it into the sources; the checkout's history must hold it.
+PREVIOUS := 1.3
+PREVIOUS_COMMIT := 2ca02c9
+PREVIOUS_DIR := build/release_$(PREVIOUS)
+PREVIOUS_SRC := $(PREVIOUS_DIR)/src
+# ID and LANE_ID: 0x31 in release 1.3 and 0x40 in release 1.4 differ in bits 0, 4, 5 and 6, which the
+# job finds as at most four points of the read data
+ID_BITS_shc_lane := *cfg_rdata[0] *cfg_rdata[4] *cfg_rdata[5] *cfg_rdata[6]
+ID_BITS_shc := *rsp_data[0] *rsp_data[4] *rsp_data[5] *rsp_data[6] *response_data[0] *response_data[4] \
+  *response_data[5] *response_data[6]
+PREVIOUS_RUNS := config
+
+.PHONY: previous-src on-previous eq-previous
+
+# the previous RTL with this release's bench, model, cases and designs
+$(PREVIOUS_SRC)/.ready:
+	@rm -rf $(PREVIOUS_SRC) && mkdir -p $(PREVIOUS_SRC)
+	@git cat-file -e $(PREVIOUS_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "release $(PREVIOUS): commit $(PREVIOUS_COMMIT) is not in this checkout's history"; exit 1; }
+	@git archive $(PREVIOUS_COMMIT) rtl | tar -x -C $(PREVIOUS_SRC)
+	@cp -r tb model tests designs design.json $(PREVIOUS_SRC)/
+	@touch $@
+
+previous-src: $(PREVIOUS_SRC)/.ready
+
+# file lists of the previous RTL that count from the project's root
+$(PREVIOUS_DIR)/%.f: $(PREVIOUS_SRC)/.ready
+	@sed -e 's@//.*@@' -e 's@#.*@@' -e '/^[[:space:]]*$$/d' -e 's@^[[:space:]]*\([^-+]\)@$(PREVIOUS_SRC)/\1@' \
+	  $(PREVIOUS_SRC)/rtl/$*.f > $@
+
+# the locked bench's identification check on the previous RTL: every run must fail
+on-previous: $(PREVIOUS_SRC)/.ready
+	@rm -rf build/signoff/shc.on_$(PREVIOUS)
+	@$(PYTHON) scripts/release/design_json.py $(PREVIOUS_SRC)/design.json $(PREVIOUS_SRC) \
+	  $(PREVIOUS_DIR)/shc_on_previous.json $(PREVIOUS_RUNS)
+	@sed 's@^design = .*@design = "$(PREVIOUS_DIR)/shc_on_previous.json"@' signoff/shc.toml > $(PREVIOUS_DIR)/shc_on_previous.toml
+	-$(SIGNOFF) run $(PREVIOUS_DIR)/shc_on_previous.toml --only bench --out build/signoff/shc.on_$(PREVIOUS) \
+	  -j $(SIGNOFF_JOBS) > $(PREVIOUS_DIR)/on_previous.log 2>&1
+	@$(PYTHON) scripts/release/on_previous.py build/signoff/shc.on_$(PREVIOUS) $(PREVIOUS_RUNS)
+
+# synthesis of the previous RTL, whose stages the equivalence job takes as hints
+define previous_rules
+$(PREVIOUS_DIR)/synth/$(1)/synth.v: $(PREVIOUS_DIR)/$(1).f
+	@mkdir -p $$(@D)
+	$(SYNTH) $(SYNTH_SCRIPT) $(1) $(PREVIOUS_DIR)/$(1).f $$(@D) > $$(@D)/synth.log 2>&1 || \
+	  { tail -n 40 $$(@D)/synth.log; exit 1; }
+
+$(eval $(call stamp_rule,eq-previous-$(1),build/synth/$(1)/synth.v scripts/release/eq_differs.py $(EQUIV_INPUTS) $(kit_libs),$(EQUIV_VERSION) $(PREVIOUS_COMMIT)))
+$(STAMPS)/eq-previous-$(1).pass: $(call stamp,eq-previous-$(1)) $(PREVIOUS_DIR)/synth/$(1)/synth.v
+	@mkdir -p build/eq
+	@rm -f $$@
+	-$(EQUIV) $(1) $(PREVIOUS_DIR)/$(1).f build/synth/$(1)/synth.v $(PREVIOUS_DIR)/synth/$(1)/stages \
+	  build/eq/on-$(PREVIOUS)-$(1) > build/eq/on-$(PREVIOUS)-$(1).log 2>&1; echo $$$$? > build/eq/on-$(PREVIOUS)-$(1).exit
+	$(PYTHON) scripts/release/eq_differs.py build/eq/on-$(PREVIOUS)-$(1) build/eq/on-$(PREVIOUS)-$(1).exit 4 $(ID_BITS_$(1))
+	@touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call previous_rules,$(level))))
+
+eq-previous: $(foreach level,$(LEVELS),$(STAMPS)/eq-previous-$(level).pass)
