@@ -11,7 +11,8 @@ module code_gen (
     output logic [3:0]  chip_sign,
     output logic [3:0]  symbol_first,
     output logic [3:0]  symbol_last,
-    output logic [11:0] slot_sf_codes
+    output logic [11:0] slot_sf_codes,
+    input  logic        scan_en
 );
 
     localparam logic [10:0] SeedA = 11'h001;
@@ -43,6 +44,7 @@ module code_gen (
     logic [3:0]  next_sign;
     logic [3:0]  next_first;
     logic [3:0]  next_last;
+    logic        slot_clk;
 
     assign next_offset = count - code_phase;
     assign next_chip = next_offset[8:1];
@@ -60,16 +62,13 @@ module code_gen (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            offset        <= '0;
-            code_now      <= SeedCode;
-            lfsr_a        <= SeedA;
-            lfsr_b        <= SeedB;
-            chip_sign     <= '0;
-            symbol_first  <= '0;
-            symbol_last   <= '0;
-            slot_enables  <= 4'b0001;
-            slot_sf_codes <= '0;
-            slot_masks    <= '{default: '0};
+            offset       <= '0;
+            code_now     <= SeedCode;
+            lfsr_a       <= SeedA;
+            lfsr_b       <= SeedB;
+            chip_sign    <= '0;
+            symbol_first <= '0;
+            symbol_last  <= '0;
         end else begin
             offset       <= next_offset;
             chip_sign    <= next_sign;
@@ -86,15 +85,28 @@ module code_gen (
                 lfsr_a   <= step_a(lfsr_a);
                 lfsr_b   <= step_b(lfsr_b);
             end
+        end
+    end
 
-            // order of the slot, taken at its first sample
-            if (next_offset == 12'd0) begin
-                slot_enables  <= order[3:0];
-                slot_sf_codes <= order[15:4];
-                slot_masks[0] <= '0;
-                for (int channel = 1; channel < 4; channel++)
-                    slot_masks[channel] <= code_mask(codes[8 * (channel - 1) +: 8], order[4 + 3 * channel +: 3]);
-            end
+    // order of the slot, taken at its first sample
+    clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (next_offset == 12'd0 || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_enables  <= 4'b0001;
+            slot_sf_codes <= '0;
+            slot_masks    <= '{default: '0};
+        end else if (next_offset == 12'd0) begin
+            slot_enables  <= order[3:0];
+            slot_sf_codes <= order[15:4];
+            slot_masks[0] <= '0;
+            for (int channel = 1; channel < 4; channel++)
+                slot_masks[channel] <= code_mask(codes[8 * (channel - 1) +: 8], order[4 + 3 * channel +: 3]);
         end
     end
 

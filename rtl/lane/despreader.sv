@@ -17,7 +17,8 @@ module despreader (
     output logic               pilot_ready,
     output logic signed [20:0] pilot_i,
     output logic signed [20:0] pilot_q,
-    output logic [2:0]         pilot_sf_code
+    output logic [2:0]         pilot_sf_code,
+    input  logic               scan_en
 );
 
     function automatic logic signed [11:0] saturate(input logic signed [20:0] value);
@@ -51,6 +52,8 @@ module despreader (
     logic               batch_first;
     logic [7:0]         batch_tag;
     logic [11:0]        batch_sf_codes;
+    logic               sum_clk;
+    logic               held_clk;
 
     assign prompt = !offset[0];
     assign capture = prompt ? symbol_last : 4'b0000;
@@ -96,14 +99,40 @@ module despreader (
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (prompt),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
         for (int channel = 0; channel < 4; channel++) begin
             sum_i[channel] <= total_i[channel];
             sum_q[channel] <= total_q[channel];
+        end
+    end
+
+    // symbol ends, and the tags and spreading factors of a batch
+    clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (|capture || offset == 12'd0),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+        for (int channel = 0; channel < 4; channel++) begin
             if (capture[channel]) begin
                 held_i[channel] <= total_i[channel];
                 held_q[channel] <= total_q[channel];
             end
+        end
+        if (offset == 12'd0)
+            slot_tag <= current_tag;
+        if (|capture) begin
+            batch_tag      <= slot_tag;
+            batch_sf_codes <= slot_sf_codes;
         end
     end
 
@@ -146,12 +175,6 @@ module despreader (
     end
 
     always_ff @(posedge clk) begin
-        if (offset == 12'd0)
-            slot_tag <= current_tag;
-        if (|capture) begin
-            batch_tag      <= slot_tag;
-            batch_sf_codes <= slot_sf_codes;
-        end
         word_data <= {scaled_i, scaled_q, batch_tag};
     end
 

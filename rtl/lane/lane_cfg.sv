@@ -36,7 +36,8 @@ module lane_cfg (
     input  logic [7:0]  search_peak,
     input  logic [27:0] search_energy,
     input  logic        search_lock,
-    input  logic [11:0] search_phase
+    input  logic [11:0] search_phase,
+    input  logic        scan_en
 );
 
     localparam logic [7:0] AddrLaneId          = 8'h00;
@@ -121,6 +122,11 @@ module lane_cfg (
     logic        overflow_flag;
     logic        lose_tag;
 
+    logic        held_clk;
+    logic        write_clk;
+    logic        slot_clk;
+    logic        reply_clk;
+
     // request toggle
     sync_2ff u_req_sync (
         .clk      (clk),
@@ -141,7 +147,14 @@ module lane_cfg (
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (req_sync != req_taken),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
         if (req_sync != req_taken) begin
             held_we    <= cfg_we;
             held_addr  <= cfg_addr;
@@ -201,21 +214,43 @@ module lane_cfg (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            alive            <= 1'b0;
-            locked           <= 1'b0;
-            code_phase       <= '0;
-            current_tag      <= '0;
-            tag_valid        <= 1'b0;
-            tag_waiting      <= 1'b0;
+            alive         <= 1'b0;
+            search_start  <= 1'b0;
+            overflow_flag <= 1'b0;
+        end else begin
+            alive <= 1'b1;
+            search_start <= 1'b0;
+
+            if (accepted) begin
+                case (held_addr)
+                    AddrStatus:
+                        if (held_wdata[6])
+                            overflow_flag <= 1'b0;
+                    AddrSearch:
+                        search_start <= held_wdata[16];
+                    default: ;
+                endcase
+            end
+
+            // a new overflow wins over a clearing write
+            if (overflow)
+                overflow_flag <= 1'b1;
+        end
+    end
+
+    // registers that only a write loads
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_access || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
             ref_tag          <= '0;
             ref_sample       <= '0;
             ref_slot         <= '0;
-            state            <= Stopped;
-            start_tag        <= '0;
-            slot_run         <= 1'b0;
-            order            <= 16'h0001;
-            codes            <= '0;
-            order_waiting    <= 1'b0;
             order_pending    <= '0;
             order_tag        <= '0;
             codes_written    <= '0;
@@ -226,15 +261,68 @@ module lane_cfg (
             sym_shift        <= 4'd4;
             lock_threshold   <= '0;
             lock_mode        <= 1'b0;
-            search_start     <= 1'b0;
             search_window    <= '0;
             search_blocks    <= '0;
             search_threshold <= '0;
-            overflow_flag    <= 1'b0;
-        end else begin
-            alive <= 1'b1;
-            search_start <= 1'b0;
+        end else if (accepted) begin
+            case (held_addr)
+                AddrCarrierFreq:
+                    carrier_freq <= held_wdata[23:0];
+                AddrSearch: begin
+                    search_window <= held_wdata[11:0];
+                    search_blocks <= held_wdata[15:12];
+                end
+                AddrSearchThreshold:
+                    search_threshold <= held_wdata[27:0];
+                AddrTagRef: begin
+                    ref_tag    <= held_wdata[7:0];
+                    ref_sample <= held_wdata[31:8];
+                    ref_slot   <= written_slot;
+                end
+                AddrOrder:
+                    if (!held_wdata[24]) begin
+                        order_pending <= held_wdata[15:0];
+                        order_tag     <= held_wdata[23:16];
+                    end
+                AddrCodes:
+                    codes_written <= held_wdata[23:0];
+                AddrTrack:
+                    steer_base <= held_wdata[23:0];
+                AddrLoop: begin
+                    code_shift     <= held_wdata[4:0];
+                    freq_shift     <= held_wdata[9:5];
+                    sym_shift      <= held_wdata[15:12];
+                    lock_threshold <= held_wdata[28:16];
+                    lock_mode      <= held_wdata[29];
+                end
+                default: ;
+            endcase
+        end
+    end
 
+    // lock point, tag, run state and order, which change at a slot boundary,
+    // on a write or with the lock
+    clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (boundary || write_access || search_lock || lock_lost || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            locked        <= 1'b0;
+            code_phase    <= '0;
+            current_tag   <= '0;
+            tag_valid     <= 1'b0;
+            tag_waiting   <= 1'b0;
+            state         <= Stopped;
+            start_tag     <= '0;
+            slot_run      <= 1'b0;
+            order         <= 16'h0001;
+            codes         <= '0;
+            order_waiting <= 1'b0;
+        end else begin
             // slot boundary: tag, start and stop, order activation
             if (boundary) begin
                 if (tag_valid) begin
@@ -267,28 +355,14 @@ module lane_cfg (
             // register writes
             if (accepted) begin
                 case (held_addr)
-                    AddrStatus:
-                        if (held_wdata[6])
-                            overflow_flag <= 1'b0;
-                    AddrCarrierFreq:
-                        carrier_freq <= held_wdata[23:0];
-                    AddrSearch: begin
-                        search_window <= held_wdata[11:0];
-                        search_blocks <= held_wdata[15:12];
-                        search_start  <= held_wdata[16];
+                    AddrSearch:
                         if (held_wdata[16])
                             locked <= 1'b0;
-                    end
-                    AddrSearchThreshold:
-                        search_threshold <= held_wdata[27:0];
                     AddrCodePhase: begin
                         code_phase <= held_wdata[11:0];
                         locked     <= held_wdata[16];
                     end
-                    AddrTagRef: begin
-                        ref_tag    <= held_wdata[7:0];
-                        ref_sample <= held_wdata[31:8];
-                        ref_slot   <= written_slot;
+                    AddrTagRef:
                         if (!written_behind) begin
                             tag_valid   <= 1'b1;
                             tag_waiting <= 1'b0;
@@ -297,7 +371,6 @@ module lane_cfg (
                             tag_valid   <= 1'b0;
                             tag_waiting <= 1'b1;
                         end
-                    end
                     AddrEnable:
                         if (held_wdata[8]) begin
                             if (state == Stopped) begin
@@ -318,21 +391,8 @@ module lane_cfg (
                             codes         <= codes_written;
                             order_waiting <= 1'b0;
                         end else begin
-                            order_pending <= held_wdata[15:0];
-                            order_tag     <= held_wdata[23:16];
                             order_waiting <= 1'b1;
                         end
-                    AddrCodes:
-                        codes_written <= held_wdata[23:0];
-                    AddrTrack:
-                        steer_base <= held_wdata[23:0];
-                    AddrLoop: begin
-                        code_shift     <= held_wdata[4:0];
-                        freq_shift     <= held_wdata[9:5];
-                        sym_shift      <= held_wdata[15:12];
-                        lock_threshold <= held_wdata[28:16];
-                        lock_mode      <= held_wdata[29];
-                    end
                     default: ;
                 endcase
             end
@@ -351,10 +411,6 @@ module lane_cfg (
                 slot_run      <= 1'b0;
                 order_waiting <= 1'b0;
             end
-
-            // a new overflow wins over a clearing write
-            if (overflow)
-                overflow_flag <= 1'b1;
         end
     end
 
@@ -383,15 +439,27 @@ module lane_cfg (
         endcase
     end
 
-    // handshake state, cleared by the hold only
+    // handshake state, cleared by the hold only; the toggle stays on the free
+    // clock, since the top synchronises it
     always_ff @(posedge clk) begin
-        if (hold) begin
-            cfg_ack   <= 1'b0;
+        if (hold)
+            cfg_ack <= 1'b0;
+        else if (access)
+            cfg_ack <= !cfg_ack;
+    end
+
+    clock_gate u_reply_gate (
+        .clk         (clk),
+        .enable      (hold || access),
+        .test_enable (scan_en),
+        .gated_clk   (reply_clk)
+    );
+
+    always_ff @(posedge reply_clk) begin
+        if (hold)
             cfg_rdata <= '0;
-        end else if (access) begin
-            cfg_ack   <= !cfg_ack;
+        else if (access)
             cfg_rdata <= held_we ? {24'd0, refused ? StatusRefused : StatusDone} : read_value;
-        end
     end
 
 endmodule

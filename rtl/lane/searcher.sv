@@ -4,6 +4,7 @@ module searcher #(
     input  logic               clk,
     input  logic               rst_n,
     input  logic               test_mode,
+    input  logic               scan_en,
     input  logic signed [11:0] rotated_i,
     input  logic signed [11:0] rotated_q,
     input  logic [11:0]        rotated_count,
@@ -90,6 +91,7 @@ module searcher #(
     logic [RingWidth-1:0] block_turn;
     logic               block_ready;
     logic               bank_clk;
+    logic               search_clk;
 
     logic [11:0]        generator_index;
     logic [10:0]        generator_a;
@@ -143,21 +145,14 @@ module searcher #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state           <= Idle;
-            window_start    <= '0;
-            block_limit     <= '0;
-            step_count      <= '0;
-            block_index     <= '0;
-            dwell_index     <= '0;
-            dwell_base      <= '0;
-            ring_turn       <= '0;
-            block_turn      <= '0;
-            busy            <= 1'b0;
-            done            <= 1'b0;
-            found           <= 1'b0;
-            lock            <= 1'b0;
-            peak_hypothesis <= '0;
-            peak_energy     <= '0;
+            state      <= Idle;
+            step_count <= '0;
+            ring_turn  <= '0;
+            block_turn <= '0;
+            busy       <= 1'b0;
+            done       <= 1'b0;
+            found      <= 1'b0;
+            lock       <= 1'b0;
         end else begin
             lock <= 1'b0;
             step_count <= step_count + 10'd1;
@@ -166,17 +161,10 @@ module searcher #(
             case (state)
                 Idle:
                     if (start) begin
-                        state           <= Align;
-                        window_start    <= window;
-                        block_limit     <= blocks;
-                        block_index     <= '0;
-                        dwell_index     <= '0;
-                        dwell_base      <= '0;
-                        busy            <= 1'b1;
-                        done            <= 1'b0;
-                        found           <= 1'b0;
-                        peak_hypothesis <= '0;
-                        peak_energy     <= '0;
+                        state <= Align;
+                        busy  <= 1'b1;
+                        done  <= 1'b0;
+                        found <= 1'b0;
                     end
                 Align:
                     if (generator_load) begin
@@ -198,17 +186,10 @@ module searcher #(
                 Shift:
                     if (step_count == 10'(2 * Pairs - 1)) begin
                         step_count <= '0;
-                        if (!last_block) begin
-                            state       <= Fill;
-                            block_index <= block_index + 4'd1;
-                        end else if (!last_dwell) begin
-                            state       <= Fill;
-                            block_index <= '0;
-                            dwell_index <= dwell_index + 5'd1;
-                            dwell_base  <= dwell_base + 9'(Phases);
-                        end else begin
+                        if (!last_block || !last_dwell)
+                            state <= Fill;
+                        else
                             state <= Drain;
-                        end
                     end
                 Drain:
                     if (step_count == 10'd2)
@@ -220,6 +201,51 @@ module searcher #(
                     found <= peak_energy >= threshold;
                     lock  <= peak_energy >= threshold;
                 end
+            endcase
+        end
+    end
+
+    // window, block and dwell counts and the peak, loaded at the start, at the
+    // end of each block and from the last block's energies
+    clock_gate u_search_gate (
+        .clk         (clk),
+        .enable      (start || state == Shift || (busy && energy_valid && energy_last) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (search_clk)
+    );
+
+    always_ff @(posedge search_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_start    <= '0;
+            block_limit     <= '0;
+            block_index     <= '0;
+            dwell_index     <= '0;
+            dwell_base      <= '0;
+            peak_hypothesis <= '0;
+            peak_energy     <= '0;
+        end else begin
+            case (state)
+                Idle:
+                    if (start) begin
+                        window_start    <= window;
+                        block_limit     <= blocks;
+                        block_index     <= '0;
+                        dwell_index     <= '0;
+                        dwell_base      <= '0;
+                        peak_hypothesis <= '0;
+                        peak_energy     <= '0;
+                    end
+                Shift:
+                    if (step_count == 10'(2 * Pairs - 1)) begin
+                        if (!last_block) begin
+                            block_index <= block_index + 4'd1;
+                        end else if (!last_dwell) begin
+                            block_index <= '0;
+                            dwell_index <= dwell_index + 5'd1;
+                            dwell_base  <= dwell_base + 9'(Phases);
+                        end
+                    end
+                default: ;
             endcase
 
             // peak over the last block of each dwell, lowest hypothesis first

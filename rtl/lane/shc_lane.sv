@@ -25,9 +25,7 @@ module shc_lane #(
     output logic        cfg_ack,
     output logic [31:0] cfg_rdata,
     output logic        locked,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  logic        scan_en,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  logic        test_mode
 );
 
@@ -159,7 +157,8 @@ module shc_lane #(
         .chip_sign     (chip_sign),
         .symbol_first  (symbol_first),
         .symbol_last   (symbol_last),
-        .slot_sf_codes (slot_sf_codes)
+        .slot_sf_codes (slot_sf_codes),
+        .scan_en       (scan_en)
     );
 
     searcher #(
@@ -168,6 +167,7 @@ module shc_lane #(
         .clk             (lane_clk),
         .rst_n           (lane_rst_sync_n),
         .test_mode       (test_mode),
+        .scan_en         (scan_en),
         .rotated_i       (rotated_i),
         .rotated_q       (rotated_q),
         .rotated_count   (rotated_count),
@@ -205,7 +205,8 @@ module shc_lane #(
         .lock_threshold (lock_threshold),
         .lock_mode      (lock_mode),
         .steer          (steer),
-        .lock_lost      (lock_lost)
+        .lock_lost      (lock_lost),
+        .scan_en        (scan_en)
     );
 
     despreader u_despreader (
@@ -227,7 +228,8 @@ module shc_lane #(
         .pilot_ready   (pilot_ready),
         .pilot_i       (pilot_i),
         .pilot_q       (pilot_q),
-        .pilot_sf_code (pilot_sf_code)
+        .pilot_sf_code (pilot_sf_code),
+        .scan_en       (scan_en)
     );
 
     buf_writer u_buf_writer (
@@ -285,7 +287,8 @@ module shc_lane #(
         .search_peak      (search_peak),
         .search_energy    (search_energy),
         .search_lock      (search_lock),
-        .search_phase     (search_phase)
+        .search_phase     (search_phase),
+        .scan_en          (scan_en)
     );
 
     // elastic buffer: port A on the lane clock, port B on the core clock

@@ -19,7 +19,8 @@ module tracker (
     input  logic [12:0]        lock_threshold,
     input  logic               lock_mode,
     output logic [23:0]        steer,
-    output logic               lock_lost
+    output logic               lock_lost,
+    input  logic               scan_en
 );
 
     localparam int MissLimit = 16;
@@ -106,6 +107,10 @@ module tracker (
     logic [18:0]        single_acc;
     logic [1:0]         weak_windows;
     logic               window_end;
+    logic               sum_clk;
+    logic               magnitude_clk;
+    logic               cross_clk;
+    logic               loop_clk;
 
     assign odd = offset[0];
     assign sample_sum = 14'(rotated_i) + 14'(rotated_q);
@@ -117,11 +122,28 @@ module tracker (
 
     // early and late sums; the even samples add nothing, so the sums hold,
     // and the late sum keeps the pilot's total until the next late sample
-    always_ff @(posedge clk) begin
+    clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (odd),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
         late_sum_i  <= late_total_i;
         late_sum_q  <= late_total_q;
         early_sum_i <= (odd && pilot_last ? 21'sd0 : early_sum_i) + 21'(early_i);
         early_sum_q <= (odd && pilot_last ? 21'sd0 : early_sum_q) + 21'(early_q);
+    end
+
+    clock_gate u_magnitude_gate (
+        .clk         (clk),
+        .enable      (odd && pilot_last),
+        .test_enable (scan_en),
+        .gated_clk   (magnitude_clk)
+    );
+
+    always_ff @(posedge magnitude_clk) begin
         if (odd && pilot_last)
             early_magnitude <= magnitude(early_sum_i, early_sum_q);
     end
@@ -155,7 +177,14 @@ module tracker (
     assign cross_term = pilot_step == StepCrossLast ? 14'(cross_b) - 14'(cross_a) : 14'(cross_a) - 14'(cross_b);
     assign cross_sum = cross_high + 16'(cross_term);
 
-    always_ff @(posedge clk) begin
+    clock_gate u_cross_gate (
+        .clk         (clk),
+        .enable      (pilot_ready || crossing),
+        .test_enable (scan_en),
+        .gated_clk   (cross_clk)
+    );
+
+    always_ff @(posedge cross_clk) begin
         if (pilot_ready) begin
             prompt_i   <= 13'(pilot_i >>> pilot_shift);
             prompt_q   <= 13'(pilot_q >>> pilot_shift);
@@ -175,22 +204,10 @@ module tracker (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pilot_step    <= '0;
-            tracking      <= 1'b0;
-            code_acc      <= '0;
-            freq_acc      <= '0;
-            previous_i    <= '0;
-            previous_q    <= '0;
-            have_previous <= 1'b0;
-            misses        <= '0;
-            lose          <= 1'b0;
-            lock_lost     <= 1'b0;
-            pair_count    <= '0;
-            pair_acc      <= '0;
-            single_acc    <= '0;
-            weak_windows  <= '0;
-            steer_partial <= '0;
-            steer         <= '0;
+            pilot_step <= '0;
+            tracking   <= 1'b0;
+            lock_lost  <= 1'b0;
+            steer      <= '0;
         end else begin
             if (pilot_ready && tracking)
                 pilot_step <= 5'd1;
@@ -199,6 +216,45 @@ module tracker (
             else if (pilot_step != 5'd0)
                 pilot_step <= pilot_step + 5'd1;
 
+            lock_lost <= pilot_step == StepSteer && lose;
+
+            if (offset == 12'd0)
+                tracking <= slot_run;
+            if (pilot_step == StepSteer && lose)
+                tracking <= 1'b0;
+
+            // a pilot in flight still steers once after tracking stops
+            if (pilot_step == StepSteer)
+                steer <= steer_partial + shifted;
+            else if (!tracking && pilot_step == 5'd0)
+                steer <= steer_base;
+        end
+    end
+
+    // loop state, loaded at three steps of each pilot and at the first tracked slot
+    clock_gate u_loop_gate (
+        .clk         (clk),
+        .enable      (pilot_step == StepCode || pilot_step == StepFreq || pilot_step == StepSteerCode
+                      || (offset == 12'd0 && slot_run && !tracking) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (loop_clk)
+    );
+
+    always_ff @(posedge loop_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            code_acc      <= '0;
+            freq_acc      <= '0;
+            previous_i    <= '0;
+            previous_q    <= '0;
+            have_previous <= 1'b0;
+            misses        <= '0;
+            lose          <= 1'b0;
+            pair_count    <= '0;
+            pair_acc      <= '0;
+            single_acc    <= '0;
+            weak_windows  <= '0;
+            steer_partial <= '0;
+        end else begin
             if (pilot_step == StepCode) begin
                 code_acc <= code_acc + 32'(early_magnitude) - 32'(magnitude(late_sum_i, late_sum_q));
                 misses   <= weak_pilot ? misses + 5'd1 : 5'd0;
@@ -222,11 +278,9 @@ module tracker (
             end
             if (pilot_step == StepSteerCode)
                 steer_partial <= steer_base + shifted;
-            lock_lost <= pilot_step == StepSteer && lose;
 
             // loops restart with the first tracked slot
             if (offset == 12'd0) begin
-                tracking <= slot_run;
                 if (slot_run && !tracking) begin
                     code_acc      <= '0;
                     freq_acc      <= '0;
@@ -238,14 +292,6 @@ module tracker (
                     weak_windows  <= '0;
                 end
             end
-            if (pilot_step == StepSteer && lose)
-                tracking <= 1'b0;
-
-            // a pilot in flight still steers once after tracking stops
-            if (pilot_step == StepSteer)
-                steer <= steer_partial + shifted;
-            else if (!tracking && pilot_step == 5'd0)
-                steer <= steer_base;
         end
     end
 

@@ -43,7 +43,9 @@ module aligner (
     output logic            entry_cp_last,
     output logic            entry_slot_last,
     output logic            entry_close,
-    output logic [7:0]      entry_tag
+    output logic [7:0]      entry_tag,
+
+    input  logic            scan_en
 );
 
     function automatic logic ahead(input logic [7:0] a, input logic [7:0] b);
@@ -75,6 +77,8 @@ module aligner (
     logic [3:0]      peek_busy;
     logic [3:0][2:0] pilot_wait;
     logic            pilot_issued;
+    logic            start_tag_clk;
+    logic            pilot_wait_clk;
 
     // combining point and schedule
     logic [15:0]     pending_order;
@@ -85,6 +89,8 @@ module aligner (
     logic            position_valid;
     logic            slot_open;
     logic [1:0]      credits;
+    logic            point_clk;
+    logic            order_clk;
 
     // combining point being issued
     logic [3:0]      issue_mask;
@@ -276,7 +282,6 @@ module aligner (
             joining <= '0;
             arrived <= '0;
             peek_busy <= '0;
-            start_tag <= '0;
         end else begin
             for (int b = 0; b < 4; b++) begin
                 if (leave[b]) begin
@@ -286,7 +291,6 @@ module aligner (
                     peek_busy[b] <= 1'b0;
                 end else if (join_request[b]) begin
                     joining[b] <= 1'b1;
-                    start_tag[b] <= join_tag;
                     arrived[b] <= 1'b0;
                     peek_busy[b] <= 1'b0;
                 end else if (activate[b]) begin
@@ -307,11 +311,36 @@ module aligner (
         end
     end
 
+    clock_gate u_start_tag_gate (
+        .clk         (clk),
+        .enable      (join_request != 4'd0 || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (start_tag_clk)
+    );
+
+    always_ff @(posedge start_tag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_tag <= '0;
+        end else begin
+            for (int b = 0; b < 4; b++) begin
+                if (!leave[b] && join_request[b]) begin
+                    start_tag[b] <= join_tag;
+                end
+            end
+        end
+    end
+
     // pilot spacing
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_pilot_wait_gate (
+        .clk         (clk),
+        .enable      ((|read && current_pilot) || pilot_wait != '0 || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pilot_wait_clk)
+    );
+
+    always_ff @(posedge pilot_wait_clk or negedge rst_n) begin
         if (!rst_n) begin
             pilot_wait <= '0;
-            pilot_issued <= 1'b0;
         end else begin
             for (int b = 0; b < 4; b++) begin
                 if (read[b] && current_pilot) begin
@@ -320,50 +349,47 @@ module aligner (
                     pilot_wait[b] <= pilot_wait[b] - 3'd1;
                 end
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pilot_issued <= 1'b0;
+        end else begin
             pilot_issued <= |read && current_pilot;
         end
     end
 
     // combining point
+    logic order_due;
+
+    assign order_due = combining && !position_valid && pending_due;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             combining <= 1'b0;
-            cp_tag <= '0;
-            cp_index <= '0;
             group <= '0;
             channel <= '0;
             position_valid <= 1'b0;
-            order <= 16'h0001;
-            pending_order <= '0;
-            pending_tag <= '0;
             pending_valid <= 1'b0;
             slot_open <= 1'b0;
             credits <= 2'd2;
             issue_mask <= '0;
-            issue_cp_pilot <= 1'b0;
-            issue_cp_slot_last <= 1'b0;
-            issue_cp_tag <= '0;
         end else begin
             if (rebase) begin
                 combining <= 1'b1;
-                cp_tag <= nearest_tag;
-                cp_index <= '0;
                 position_valid <= 1'b0;
             end else if (stop_combining) begin
                 combining <= 1'b0;
             end else if (start) begin
                 if (slot_last_now) begin
-                    cp_tag <= cp_tag + 8'd1;
-                    cp_index <= '0;
                     position_valid <= 1'b0;
                 end else begin
-                    cp_index <= cp_index + 9'd1;
                     group <= later_exists ? group : next_group;
                     channel <= later_exists ? later_channel : first_channel;
                 end
             end else if (combining && !position_valid) begin
                 if (pending_due) begin
-                    order <= pending_order;
                     pending_valid <= 1'b0;
                 end else begin
                     group <= next_group;
@@ -373,11 +399,8 @@ module aligner (
             end
 
             if (order_immediate) begin
-                order <= order_value;
                 pending_valid <= 1'b0;
             end else if (order_arm) begin
-                pending_order <= order_value;
-                pending_tag <= order_tag;
                 pending_valid <= 1'b1;
             end
 
@@ -390,10 +413,66 @@ module aligner (
             credits <= credits - 2'(start && cp_index == 9'd0) + credit_return;
 
             issue_mask <= issue ? rest : mask_now;
+        end
+    end
+
+    clock_gate u_point_gate (
+        .clk         (clk),
+        .enable      (rebase || start || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (point_clk)
+    );
+
+    always_ff @(posedge point_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cp_tag <= '0;
+            cp_index <= '0;
+            issue_cp_pilot <= 1'b0;
+            issue_cp_slot_last <= 1'b0;
+            issue_cp_tag <= '0;
+        end else begin
+            if (rebase) begin
+                cp_tag <= nearest_tag;
+                cp_index <= '0;
+            end else if (!stop_combining && start) begin
+                if (slot_last_now) begin
+                    cp_tag <= cp_tag + 8'd1;
+                    cp_index <= '0;
+                end else begin
+                    cp_index <= cp_index + 9'd1;
+                end
+            end
+
             if (start) begin
                 issue_cp_pilot <= channel == 2'd0;
                 issue_cp_slot_last <= slot_last_now;
                 issue_cp_tag <= cp_tag;
+            end
+        end
+    end
+
+    clock_gate u_order_gate (
+        .clk         (clk),
+        .enable      (order_immediate || order_arm || order_due || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (order_clk)
+    );
+
+    always_ff @(posedge order_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            order <= 16'h0001;
+            pending_order <= '0;
+            pending_tag <= '0;
+        end else begin
+            if (!rebase && !stop_combining && !start && order_due) begin
+                order <= pending_order;
+            end
+
+            if (order_immediate) begin
+                order <= order_value;
+            end else if (order_arm) begin
+                pending_order <= order_value;
+                pending_tag <= order_tag;
             end
         end
     end

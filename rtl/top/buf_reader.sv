@@ -20,7 +20,9 @@ module buf_reader (
     input  logic [7:0]  rd_tag,
     input  logic [10:0] wr_gray,
     output logic [10:0] rd_gray,
-    input  logic        locked
+    input  logic        locked,
+
+    input  logic        scan_en
 );
 
     logic        hold_n;
@@ -31,6 +33,7 @@ module buf_reader (
     logic [10:0] wr_ptr;
     logic [10:0] rd_ptr;
     logic [2:0]  read_stage;
+    logic        read_clk;
 
     // interface hold
     sync_2ff #(.WIDTH(1)) u_hold_sync (
@@ -88,8 +91,18 @@ module buf_reader (
     assign near_full = fill >= 11'd1012;
 
     // read port
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read || peek || read_stage[1]),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
     always_ff @(posedge clk) begin
         rd_en <= read | peek;
+    end
+
+    always_ff @(posedge read_clk) begin
         if (read | peek) begin
             rd_addr <= rd_ptr[9:0];
         end
@@ -97,6 +110,9 @@ module buf_reader (
 
     always_ff @(posedge clk) begin
         read_stage <= {read_stage[1:0], rd_en};
+    end
+
+    always_ff @(posedge read_clk) begin
         if (read_stage[1]) begin
             head_tag <= rd_tag;
         end

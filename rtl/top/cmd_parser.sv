@@ -36,7 +36,9 @@ module cmd_parser (
     output logic [7:0]       order_tag,
     output logic [3:0]       k1,
     output logic [3:0]       k2,
-    output logic [3:0]       out_shift
+    output logic [3:0]       out_shift,
+
+    input  logic             scan_en
 );
 
     localparam logic [3:0] OPCODE_WRITE = 4'd1;
@@ -135,6 +137,8 @@ module cmd_parser (
     logic [19:0] events;
     logic [11:0] loop;
     logic [31:0] scratch;
+    logic        command_clk;
+    logic        register_clk;
 
     logic [3:0]  opcode;
     logic [3:0]  target;
@@ -225,16 +229,12 @@ module cmd_parser (
             stop_request <= '0;
             order_immediate <= 1'b0;
             order_arm <= 1'b0;
-            events <= '0;
-            loop <= 12'h873;
-            scratch <= '0;
         end else begin
             bridge_start <= '0;
             join_request <= '0;
             stop_request <= '0;
             order_immediate <= 1'b0;
             order_arm <= 1'b0;
-            events <= events | event_set;
 
             case (state)
                 IDLE: begin
@@ -278,8 +278,8 @@ module cmd_parser (
                             end
                         end else begin
                             case (address)
-                                8'h03: begin
-                                    events <= (events & ~data[19:0]) | event_set;
+                                // loaded by the register block
+                                8'h03, 8'h0c: begin
                                 end
                                 8'h04: begin
                                     if (start_mask == 4'd0) begin
@@ -310,12 +310,7 @@ module cmd_parser (
                                 8'h07: begin
                                     if (combining) begin
                                         status <= STATUS_REFUSED;
-                                    end else begin
-                                        loop <= data[11:0];
                                     end
-                                end
-                                8'h0c: begin
-                                    scratch <= data;
                                 end
                                 default: begin
                                     status <= STATUS_BAD;
@@ -421,8 +416,6 @@ module cmd_parser (
                         lane_mask <= write_mask;
                         state <= NEXT;
                     end else begin
-                        remaining <= fill[check_branch];
-                        total <= 11'(new_length);
                         state <= CHECK_STEP;
                     end
                 end
@@ -434,22 +427,17 @@ module cmd_parser (
                     end else if (remaining == 11'd0) begin
                         branch_mask[check_branch] <= 1'b0;
                         state <= CHECK_LOAD;
-                    end else begin
-                        remaining <= remaining > 11'(old_length) ? remaining - 11'(old_length) : 11'd0;
-                        total <= total + 11'(new_length);
                     end
                 end
 
                 RESPOND: begin
                     rsp_valid <= 1'b1;
-                    rsp_data <= {header[31:8], 5'd0, status};
                     state <= RESPOND_HEADER;
                 end
 
                 RESPOND_HEADER: begin
                     if (rsp_ready) begin
                         if (is_read) begin
-                            rsp_data <= status == STATUS_DONE ? response_data : 32'd0;
                             state <= RESPOND_DATA;
                         end else begin
                             rsp_valid <= 1'b0;
@@ -468,8 +456,46 @@ module cmd_parser (
         end
     end
 
-    // command words and lane transfer fields
-    always_ff @(posedge clk) begin
+    // top registers
+    logic top_write;
+
+    assign top_write = state == DECODE && settled && is_write && target == TARGET_TOP;
+
+    clock_gate u_register_gate (
+        .clk         (clk),
+        .enable      (top_write || event_set != 20'd0 || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (register_clk)
+    );
+
+    always_ff @(posedge register_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            events <= '0;
+            loop <= 12'h873;
+            scratch <= '0;
+        end else begin
+            events <= events | event_set;
+            if (top_write && address == 8'h03) begin
+                events <= (events & ~data[19:0]) | event_set;
+            end
+            if (top_write && address == 8'h07 && !combining) begin
+                loop <= data[11:0];
+            end
+            if (top_write && address == 8'h0c) begin
+                scratch <= data;
+            end
+        end
+    end
+
+    // command words, lane transfer fields and responses
+    clock_gate u_command_gate (
+        .clk         (clk),
+        .enable      (state != IDLE || cmd_valid),
+        .test_enable (scan_en),
+        .gated_clk   (command_clk)
+    );
+
+    always_ff @(posedge command_clk) begin
         if (state == IDLE && cmd_valid && cmd_ready) begin
             header <= cmd_data[31:8];
         end
@@ -505,6 +531,24 @@ module cmd_parser (
                     bridge_write_data <= {7'd0, data[24:0]};
                 end
             endcase
+        end
+
+        // these hold in reset, as in the state machine's block
+        if (rst_n) begin
+            if (state == CHECK_LOAD && (branch_mask & active) != 4'd0) begin
+                remaining <= fill[check_branch];
+                total <= 11'(new_length);
+            end
+            if (state == CHECK_STEP && !(total > 11'd1008) && remaining != 11'd0) begin
+                remaining <= remaining > 11'(old_length) ? remaining - 11'(old_length) : 11'd0;
+                total <= total + 11'(new_length);
+            end
+            if (state == RESPOND) begin
+                rsp_data <= {header[31:8], 5'd0, status};
+            end
+            if (state == RESPOND_HEADER && rsp_ready && is_read) begin
+                rsp_data <= status == STATUS_DONE ? response_data : 32'd0;
+            end
         end
     end
 

@@ -17,7 +17,9 @@ module lane_cfg_bridge (
     output logic [7:0]  cfg_addr,
     output logic [31:0] cfg_wdata,
     input  logic        cfg_ack,
-    input  logic [31:0] cfg_rdata
+    input  logic [31:0] cfg_rdata,
+
+    input  logic        scan_en
 );
 
     typedef enum logic [1:0] {
@@ -106,8 +108,21 @@ module lane_cfg_bridge (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (state == WAIT && !held && ack_change) begin
+    // read data capture
+    logic capture;
+    logic read_data_clk;
+
+    assign capture = state == WAIT && !held && ack_change;
+
+    clock_gate u_read_data_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk) begin
+        if (capture) begin
             read_data <= cfg_rdata;
         end
     end

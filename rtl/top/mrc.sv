@@ -19,7 +19,9 @@ module mrc (
     output logic               combined_slot_end,
     output logic [7:0]         combined_tag,
     output logic [15:0]        combined_i,
-    output logic [15:0]        combined_q
+    output logic [15:0]        combined_q,
+
+    input  logic               scan_en
 );
 
     function automatic logic [15:0] saturate(input logic signed [26:0] value);
@@ -68,6 +70,7 @@ module mrc (
     logic               event7;
     logic               slot_end7;
     logic [7:0]         tag7;
+    logic               sum_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -81,7 +84,14 @@ module mrc (
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (present6),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
         if (present6) begin
             sum_i <= (fresh ? 27'sd0 : sum_i) + (valid6 ? 27'(product_i) : 27'sd0);
             sum_q <= (fresh ? 27'sd0 : sum_q) + (valid6 ? 27'(product_q) : 27'sd0);

@@ -33,7 +33,9 @@ module phase_loop (
     output logic                    z_close,
     output logic [7:0]              z_tag,
     output logic signed [12:0]      z_i,
-    output logic signed [12:0]      z_q
+    output logic signed [12:0]      z_q,
+
+    input  logic                    scan_en
 );
 
     // per-branch oscillator
@@ -41,6 +43,9 @@ module phase_loop (
     logic [3:0][15:0]        nu;
     logic [3:0][11:0]        cosine;
     logic [3:0][11:0]        sine;
+    logic                    phi_clk;
+    logic                    nu_clk;
+    logic                    cosine_clk;
 
     // one input register for all lanes; the branch is selected ahead of it so that the multiply starts from a local register
     logic [31:0]             read_word;
@@ -216,30 +221,71 @@ module phase_loop (
     end
 
     // branch state
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic activating;
+
+    assign activating = activate != 4'd0;
+
+    clock_gate u_phi_gate (
+        .clk         (clk),
+        .enable      (activating || filter_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (phi_clk)
+    );
+
+    clock_gate u_nu_gate (
+        .clk         (clk),
+        .enable      (activating || error_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (nu_clk)
+    );
+
+    clock_gate u_cosine_gate (
+        .clk         (clk),
+        .enable      (activating || table_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (cosine_clk)
+    );
+
+    always_ff @(posedge phi_clk or negedge rst_n) begin
         if (!rst_n) begin
             phi <= '0;
+        end else begin
+            for (int b = 0; b < 4; b++) begin
+                if (activate[b]) begin
+                    phi[b] <= '0;
+                end else if (filter_valid && filter_branch == 2'(b)) begin
+                    phi[b] <= next_phi;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge nu_clk or negedge rst_n) begin
+        if (!rst_n) begin
             nu <= '0;
+        end else begin
+            for (int b = 0; b < 4; b++) begin
+                if (activate[b]) begin
+                    nu[b] <= '0;
+                end else if (error_valid && error_branch == 2'(b)) begin
+                    nu[b] <= nu[b] + 16'(error_k2);
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge cosine_clk or negedge rst_n) begin
+        if (!rst_n) begin
             cosine <= {4{12'sd2047}};
             sine <= '0;
         end else begin
             for (int b = 0; b < 4; b++) begin
                 if (activate[b]) begin
-                    phi[b] <= '0;
-                    nu[b] <= '0;
                     cosine[b] <= 12'sd2047;
                     sine[b] <= '0;
-                end else begin
-                    if (error_valid && error_branch == 2'(b)) begin
-                        nu[b] <= nu[b] + 16'(error_k2);
-                    end
-                    if (filter_valid && filter_branch == 2'(b)) begin
-                        phi[b] <= next_phi;
-                    end
-                    if (table_valid && table_branch == 2'(b)) begin
-                        cosine[b] <= table_cos;
-                        sine[b] <= table_sin;
-                    end
+                end else if (table_valid && table_branch == 2'(b)) begin
+                    cosine[b] <= table_cos;
+                    sine[b] <= table_sin;
                 end
             end
         end

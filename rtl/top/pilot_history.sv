@@ -9,12 +9,16 @@ module pilot_history (
     input  logic [1:0]         pilot_branch,
     input  logic signed [12:0] pilot_value,
 
-    output logic [3:0][11:0]   weight
+    output logic [3:0][11:0]   weight,
+
+    input  logic               scan_en
 );
 
     logic [3:0][6:0]          position;
     logic [3:0]               wrapped;
     logic [3:0][19:0]         sum;
+    logic                     sum_clk;
+    logic                     weight_clk;
 
     // history memory, one value a word
     logic                     memory_en;
@@ -22,6 +26,7 @@ module pilot_history (
     logic [8:0]               memory_addr;
     logic [12:0]              memory_wdata;
     logic [31:0]              memory_rdata;
+    logic                     memory_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -33,8 +38,15 @@ module pilot_history (
         end
     end
 
+    clock_gate u_memory_gate (
+        .clk         (clk),
+        .enable      (pilot_valid || pilot_read_valid),
+        .test_enable (scan_en),
+        .gated_clk   (memory_clk)
+    );
+
     // the old value is read one cycle before the new one is written to the same address
-    always_ff @(posedge clk) begin
+    always_ff @(posedge memory_clk) begin
         if (pilot_valid) begin
             memory_addr <= {pilot_branch, position[pilot_branch]};
             memory_wdata <= pilot_value;
@@ -104,19 +116,24 @@ module pilot_history (
     assign scaled_sum = 13'(weight_sum >>> 7);
 
     // branch state
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (activate != 4'd0 || old_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
         if (!rst_n) begin
             position <= '0;
             wrapped <= '0;
             sum <= '0;
-            weight <= '0;
         end else begin
             for (int b = 0; b < 4; b++) begin
                 if (activate[b]) begin
                     position[b] <= '0;
                     wrapped[b] <= 1'b0;
                     sum[b] <= '0;
-                    weight[b] <= '0;
                 end else begin
                     if (old_valid && old_branch == 2'(b)) begin
                         sum[b] <= next_sum;
@@ -125,9 +142,27 @@ module pilot_history (
                             wrapped[b] <= 1'b1;
                         end
                     end
-                    if (weight_valid && weight_branch == 2'(b)) begin
-                        weight[b] <= scaled_sum[12] ? 12'd0 : scaled_sum[11:0];
-                    end
+                end
+            end
+        end
+    end
+
+    clock_gate u_weight_gate (
+        .clk         (clk),
+        .enable      (activate != 4'd0 || weight_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            weight <= '0;
+        end else begin
+            for (int b = 0; b < 4; b++) begin
+                if (activate[b]) begin
+                    weight[b] <= '0;
+                end else if (weight_valid && weight_branch == 2'(b)) begin
+                    weight[b] <= scaled_sum[12] ? 12'd0 : scaled_sum[11:0];
                 end
             end
         end

@@ -311,7 +311,8 @@ module shc (
         .rd_tag         (rd_data[0][7:0]),
         .wr_gray        (wr_gray[0]),
         .rd_gray        (rd_gray[0]),
-        .locked         (locked[0])
+        .locked         (locked[0]),
+        .scan_en        (scan_en)
     );
 
     lane_cfg_bridge u_cfg_bridge0 (
@@ -331,7 +332,8 @@ module shc (
         .cfg_addr   (cfg_addr[0]),
         .cfg_wdata  (cfg_wdata[0]),
         .cfg_ack    (cfg_ack[0]),
-        .cfg_rdata  (cfg_rdata[0])
+        .cfg_rdata  (cfg_rdata[0]),
+        .scan_en    (scan_en)
     );
 
     buf_reader u_buf_reader1 (
@@ -354,7 +356,8 @@ module shc (
         .rd_tag         (rd_data[1][7:0]),
         .wr_gray        (wr_gray[1]),
         .rd_gray        (rd_gray[1]),
-        .locked         (locked[1])
+        .locked         (locked[1]),
+        .scan_en        (scan_en)
     );
 
     lane_cfg_bridge u_cfg_bridge1 (
@@ -374,7 +377,8 @@ module shc (
         .cfg_addr   (cfg_addr[1]),
         .cfg_wdata  (cfg_wdata[1]),
         .cfg_ack    (cfg_ack[1]),
-        .cfg_rdata  (cfg_rdata[1])
+        .cfg_rdata  (cfg_rdata[1]),
+        .scan_en    (scan_en)
     );
 
     buf_reader u_buf_reader2 (
@@ -397,7 +401,8 @@ module shc (
         .rd_tag         (rd_data[2][7:0]),
         .wr_gray        (wr_gray[2]),
         .rd_gray        (rd_gray[2]),
-        .locked         (locked[2])
+        .locked         (locked[2]),
+        .scan_en        (scan_en)
     );
 
     lane_cfg_bridge u_cfg_bridge2 (
@@ -417,7 +422,8 @@ module shc (
         .cfg_addr   (cfg_addr[2]),
         .cfg_wdata  (cfg_wdata[2]),
         .cfg_ack    (cfg_ack[2]),
-        .cfg_rdata  (cfg_rdata[2])
+        .cfg_rdata  (cfg_rdata[2]),
+        .scan_en    (scan_en)
     );
 
     buf_reader u_buf_reader3 (
@@ -440,7 +446,8 @@ module shc (
         .rd_tag         (rd_data[3][7:0]),
         .wr_gray        (wr_gray[3]),
         .rd_gray        (rd_gray[3]),
-        .locked         (locked[3])
+        .locked         (locked[3]),
+        .scan_en        (scan_en)
     );
 
     lane_cfg_bridge u_cfg_bridge3 (
@@ -460,7 +467,8 @@ module shc (
         .cfg_addr   (cfg_addr[3]),
         .cfg_wdata  (cfg_wdata[3]),
         .cfg_ack    (cfg_ack[3]),
-        .cfg_rdata  (cfg_rdata[3])
+        .cfg_rdata  (cfg_rdata[3]),
+        .scan_en    (scan_en)
     );
 
     // commands and registers
@@ -498,7 +506,8 @@ module shc (
         .order_tag         (order_tag),
         .k1                (k1),
         .k2                (k2),
-        .out_shift         (out_shift)
+        .out_shift         (out_shift),
+        .scan_en           (scan_en)
     );
 
     // alignment and reading
@@ -542,7 +551,8 @@ module shc (
         .entry_cp_last   (entry_cp_last),
         .entry_slot_last (entry_slot_last),
         .entry_close     (entry_close),
-        .entry_tag       (entry_tag)
+        .entry_tag       (entry_tag),
+        .scan_en         (scan_en)
     );
 
     // derotation and phase tracking
@@ -577,7 +587,8 @@ module shc (
         .z_close           (z_close),
         .z_tag             (z_tag),
         .z_i               (z_i),
-        .z_q               (z_q)
+        .z_q               (z_q),
+        .scan_en           (scan_en)
     );
 
     pilot_history u_pilot_history (
@@ -589,7 +600,8 @@ module shc (
         .pilot_valid       (z_valid && z_pilot),
         .pilot_branch      (z_branch),
         .pilot_value       (z_i),
-        .weight            (weight)
+        .weight            (weight),
+        .scan_en           (scan_en)
     );
 
     // combining and output
@@ -612,7 +624,8 @@ module shc (
         .combined_slot_end (combined_slot_end),
         .combined_tag      (combined_tag),
         .combined_i        (combined_i),
-        .combined_q        (combined_q)
+        .combined_q        (combined_q),
+        .scan_en           (scan_en)
     );
 
     slot_stager u_slot_stager (
@@ -629,7 +642,8 @@ module shc (
         .axis_tuser        (axis_tuser),
         .axis_tlast        (axis_tlast),
         .axis_tvalid       (axis_tvalid),
-        .axis_tready       (axis_tready)
+        .axis_tready       (axis_tready),
+        .scan_en           (scan_en)
     );
 
 endmodule

@@ -14,7 +14,9 @@ module slot_stager (
     output logic [7:0]  axis_tuser,
     output logic        axis_tlast,
     output logic        axis_tvalid,
-    input  logic        axis_tready
+    input  logic        axis_tready,
+
+    input  logic        scan_en
 );
 
     localparam int QUEUE_DEPTH = 4;
@@ -28,6 +30,9 @@ module slot_stager (
     logic [7:0]       fill_tag;
     logic             stream_select;
     logic [9:0]       stream_addr;
+    logic             fill_clk;
+    logic             address_clk;
+    logic             buffer_clk;
 
     // memory ports, one register set a macro
     logic [1:0]       memory_en;
@@ -63,9 +68,7 @@ module slot_stager (
         if (!rst_n) begin
             complete <= '0;
             fill_select <= 1'b0;
-            fill_count <= '0;
             stream_select <= 1'b0;
-            stream_addr <= '0;
             reserved <= '0;
             memory_en <= '0;
             memory_we <= '0;
@@ -73,21 +76,11 @@ module slot_stager (
             if (close && closing_count != 10'd0) begin
                 complete[fill_select] <= 1'b1;
                 fill_select <= ~fill_select;
-                fill_count <= '0;
-            end else if (close) begin
-                fill_count <= '0;
-            end else if (write) begin
-                fill_count <= fill_count + 10'd1;
             end
 
-            if (stream_issue) begin
-                if (stream_last) begin
-                    complete[stream_select] <= 1'b0;
-                    stream_select <= ~stream_select;
-                    stream_addr <= '0;
-                end else begin
-                    stream_addr <= stream_addr + 10'd1;
-                end
+            if (stream_issue && stream_last) begin
+                complete[stream_select] <= 1'b0;
+                stream_select <= ~stream_select;
             end
 
             reserved <= reserved + 3'(stream_issue) - 3'(pop);
@@ -99,21 +92,72 @@ module slot_stager (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // filling and streaming positions
+    clock_gate u_fill_gate (
+        .clk         (clk),
+        .enable      (write || close || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (fill_clk)
+    );
+
+    clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (write || stream_issue || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge fill_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill_count <= '0;
+        end else if (close) begin
+            fill_count <= '0;
+        end else if (write) begin
+            fill_count <= fill_count + 10'd1;
+        end
+    end
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stream_addr <= '0;
+        end else if (stream_issue) begin
+            if (stream_last) begin
+                stream_addr <= '0;
+            end else begin
+                stream_addr <= stream_addr + 10'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge fill_clk) begin
         if (write) begin
             fill_tag <= combined_tag;
             memory_wdata <= {combined_i, combined_q};
         end
-        if (close && closing_count != 10'd0) begin
-            length[fill_select] <= closing_count;
-            buffer_tag[fill_select] <= closing_tag;
-        end
+    end
+
+    always_ff @(posedge address_clk) begin
         for (int k = 0; k < 2; k++) begin
             if (write && fill_select == 1'(k)) begin
                 memory_addr[k] <= fill_count[8:0];
             end else if (stream_issue && stream_select == 1'(k)) begin
                 memory_addr[k] <= stream_addr[8:0];
             end
+        end
+    end
+
+    // closed slot lengths and tags
+    clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (close && closing_count != 10'd0),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+        if (close && closing_count != 10'd0) begin
+            length[fill_select] <= closing_count;
+            buffer_tag[fill_select] <= closing_tag;
         end
     end
 
@@ -161,6 +205,7 @@ module slot_stager (
     logic [QUEUE_DEPTH-1:0]       shifted_valid;
     logic [QUEUE_DEPTH-1:0]       load;
     logic                         push;
+    logic                         queue_clk;
 
     assign push = read_stage[2];
 
@@ -179,7 +224,14 @@ module slot_stager (
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (push || pop),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
         for (int e = 0; e < QUEUE_DEPTH; e++) begin
             if (load[e]) begin
                 queue_data[e] <= read_word[read_select[2]];
