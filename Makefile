@@ -7,6 +7,7 @@ include scripts/ppm_netlist.mk
 include scripts/bench_steer.mk
 include scripts/bench_long.mk
 include scripts/power/power.mk
+include scripts/gates/gates.mk
 
 LEVELS := shc_lane shc
 STAMPS := build/stamps
