@@ -9,6 +9,10 @@ set_thread_count $::env(THREADS)
 # one scan clock on every root, the Gray buses from the lanes reach the top's
 # synchronizers as a same-clock path. The stage runs with the shift mode's
 # constraints (SDC) and repairs hold alone, with the functional margin.
+# The scan clock reaches each lane's two clock pins, and scan_en and
+# test_mode are tied, which a lane's timing view cannot follow inside.
+# Sign-off times the lanes in the shift mode from the same views.
+set allowed_sdc_warnings {STA-3792 STA-3793}
 set clock_tree_built 1
 load_stage 8_eco
 set_routing_layers -signal $signal_layers -clock $clock_layers

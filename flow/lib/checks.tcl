@@ -1,10 +1,16 @@
 # Constraint warnings stop the flow, because every warning of read_sdc is a
 # constraint that matches nothing or does nothing.
+# warnings that a stage expects of its constraints, by code
+set allowed_sdc_warnings {}
+
 proc read_constraints {sdc} {
   tee -variable messages -quiet [list read_sdc $sdc]
-  set warnings [regexp -all -inline -line {^\[WARNING [^\n]*} $messages]
-  foreach warning $warnings {
+  set warnings {}
+  foreach warning [regexp -all -inline -line {^\[WARNING [^\n]*} $messages] {
     puts $warning
+    if {![regexp {^\[WARNING (\S+)\]} $warning -> code] || $code ni $::allowed_sdc_warnings} {
+      lappend warnings $warning
+    }
   }
   if {[llength $warnings] > 0} {
     error "$sdc: [llength $warnings] constraint warnings"
