@@ -5,7 +5,7 @@ import zlib
 
 import numpy as np
 
-from shc_model import (COHERENCE_DEN, COHERENCE_NUM, COHERENCE_WEAK, COHERENCE_WINDOW, LANE_ID, SLOT_CHIPS,
+from shc_model import (COHERENCE_DEN, COHERENCE_NUM, COHERENCE_WEAK, COHERENCE_WINDOW, IDENTIFICATION, LANE_ID, SLOT_CHIPS,
                        SLOT_SAMPLES, TOP_ID, LaneConfig, LaneResult, Order, TopConfig, channel_signs, combine,
                        run_lane, search_energies)
 from transmitter import SAMPLE_LIMIT, Branch, Transmitter
@@ -497,6 +497,28 @@ def run_workload():
     case.common_params(0xF, start, start_after)
     case.params["figure_tag"] = (start + 1) % 256
     case.params["figure_slots"] = 4
+    return case
+
+
+def run_light(name="light"):
+    """The workload's timing with the pilot channel alone at SF 256, the
+    lightest order, for the power of a light load."""
+    case = Case("light", first_slot=250, first_line=1100, delays=[0, 40, 96, 150],
+                order=Order.pack({0: 256}), codes=0)
+    start_after, start = simple_start(case)
+    last = start + 5
+    membership = [(lane, (start, 0), None) for lane in case.lanes]
+    finish(case, membership, start, last, case.lagging_lane())
+    case.common_params(0xF, start, start_after)
+    case.name = name
+    return case
+
+
+def run_light_1_3():
+    """The light case with release 1.3's identification, whose layouts it
+    measures for comparison."""
+    case = run_light("light_1_3")
+    case.params["top_id"], case.params["lane_id"] = IDENTIFICATION["1.3"]
     return case
 
 
@@ -1409,7 +1431,7 @@ def run_side_peak():
 RUNS = [run_workload, run_ppm_delay, run_acquire, run_config, run_reset_core, run_reset_lane,
         run_reset_min, run_backpressure, run_reconfig, run_join, run_fade, run_steer_loop,
         run_slip_sf16, run_slip_sf256, run_slip_clean, run_slip_order, run_side_peak, run_window_edge, run_window_tie,
-        run_window_restart, run_join_long]
+        run_window_restart, run_join_long, run_light, run_light_1_3]
 
 
 def main():
