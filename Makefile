@@ -134,7 +134,7 @@ place: pnr-place
 layout: pnr-final
 
 # continuous integration, step by step in .ci/run
-ci: bench bench-lane synth eq pnr-ci probes-ci eq-place early-ci
+ci: bench bench-lane on-previous gate-test synth eq pnr-ci probes-ci eq-place early-ci
 
 # Whole sign-off of every level, the lane first, then the project's own
 # checks; the top is judged against the lane's timing views written from the
@@ -144,6 +144,7 @@ signoff: synth layout
 	$(MAKE) handoff-shc_lane
 	$(SIGNOFF) run signoff/shc.toml -D lane_views=handoff -j $(SIGNOFF_JOBS)
 	$(MAKE) checks
+	$(MAKE) on-previous eq-previous gate-test
 
 # every hand-off view, after make signoff
 handoff:
