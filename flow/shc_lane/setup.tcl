@@ -116,7 +116,11 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60.0
 set clock_tree_options [expr {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne "" ? $::env(CTS_ARGS) : "-max_skew 0.15"}]
 set clock_setup_margin 0.0
-set hold_margin 0.1
+# The gated branches' trees added about 2,800 um2 of buffers to the lane,
+# which took it past 58%. Hold margins of 0.05 ns (0.1 ns before) and 0.03 ns
+# in the shift mode give back 1,500 um2; sign-off's hold followed the flow's
+# within 0.01 ns in release 1.3.
+set hold_margin 0.05
 
 # global route
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -129,10 +133,10 @@ set route_repair_failing_only 1
 set antenna_margin 10
 
 # routed repair
-set eco_hold_margin 0.1
+set eco_hold_margin 0.05
 
 # hold in the shift mode, repaired after the functional mode
-set shift_hold_margin 0.06
+set shift_hold_margin 0.03
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
