@@ -138,11 +138,13 @@ ci: bench bench-lane on-previous gate-test synth eq pnr-ci probes-ci eq-place ea
 
 # Whole sign-off of every level, the lane first, then the project's own
 # checks; the top is judged against the lane's timing views written from the
-# lane's sign-off extraction at each corner
+# lane's sign-off extraction at each corner. SIGNOFF_RECORD=--record renews
+# runs/signoff.csv from these runs.
+SIGNOFF_RECORD ?=
 signoff: synth layout
-	$(SIGNOFF) run signoff/shc_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/shc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	$(MAKE) handoff-shc_lane
-	$(SIGNOFF) run signoff/shc.toml -D lane_views=handoff -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/shc.toml -D lane_views=handoff -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	$(MAKE) checks
 	$(MAKE) on-previous eq-previous gate-test
 
