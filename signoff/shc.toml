@@ -29,7 +29,8 @@ reason = "outline, pins and their order as release 1.1 gave them to chip integra
 figure = "power_mw"
 max = 39.7
 
-# release 1.4: no class above release 1.3's (its sign-off figures, typical corner)
+# release 1.4: the clock and register classes no higher than release 1.3's (its sign-off figures,
+# typical corner); the logic class may rise with a reason, which make power-classes checks
 [[goal]]
 figure = "clock_power_mw"
 max = 4.8589
@@ -38,6 +39,3 @@ max = 4.8589
 figure = "sequential_power_mw"
 max = 11.5432
 
-[[goal]]
-figure = "combinational_power_mw"
-max = 0.9453

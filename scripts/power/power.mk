@@ -21,3 +21,12 @@ power-tables:
 	    $$scope 8 > $$base.banks.tsv || exit 1; \
 	  echo "power tables of $$level ($(POWER_TAG)) from $$out in $$base.*.tsv"; \
 	done
+
+# each class against release 1.3's, every rise with its reason in runs/power/class_rises.tsv
+.PHONY: power-classes
+power-classes:
+	@status=0; for level in shc_lane shc; do \
+	  case $$level in shc_lane) out=$(POWER_OUT_shc_lane);; shc) out=$(POWER_OUT_shc);; esac; \
+	  $(PYTHON) scripts/power/class_rise.py $$level $$out runs/power/1.3_$$level.classes.tsv \
+	    runs/power/class_rises.tsv || status=1; \
+	done; exit $$status
