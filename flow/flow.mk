@@ -107,7 +107,7 @@ $(PNR_DIR)/%/spares.png: $(PNR_DIR)/%/final.def flow/spares_image.py
 	  { tail -n 20 $(PNR_DIR)/$*/image_spares.log; exit 1; }
 
 # targets
-.PHONY: pnr-spare-pictures pnr-ci pnr-place pnr-route pnr-final pnr-abstract pnr-pictures pnr-utilization pnr-check \
+.PHONY: pnr-gate-pictures pnr-spare-pictures pnr-ci pnr-place pnr-route pnr-final pnr-abstract pnr-pictures pnr-utilization pnr-check \
   $(foreach stage,floorplan global spares place clock route final,$(addprefix pnr-$(stage)-,$(PNR_LEVELS)))
 
 $(addprefix pnr-floorplan-,$(PNR_LEVELS)): pnr-floorplan-%: $(PNR_DIR)/%/1_floorplan.odb
@@ -124,6 +124,14 @@ pnr-final: $(addprefix pnr-final-,$(PNR_LEVELS)) pnr-abstract
 pnr-abstract: $(pnr_lane_views)
 pnr-pictures: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/place.png $(PNR_DIR)/$(level)/route.png)
 pnr-spare-pictures: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/spares.png)
+
+# each used clock gate ringed, with the registers behind it in its colour
+$(PNR_DIR)/%/gates.png: $(PNR_DIR)/%/final.def $(PNR_DIR)/%/final.v flow/gates_image.py
+	LEVEL=$* PNR_DIR=$(PNR_DIR)/$* $(KLAYOUT) -zz -r flow/gates_image.py > $(PNR_DIR)/$*/image_gates.log 2>&1 || \
+	  { tail -n 20 $(PNR_DIR)/$*/image_gates.log; exit 1; }
+	@tail -n 1 $(PNR_DIR)/$*/image_gates.log
+
+pnr-gate-pictures: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/gates.png)
 
 # $(call pnr_script,SCRIPT,STAGE,LEVELS)
 define pnr_script
