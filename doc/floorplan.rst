@@ -485,15 +485,18 @@ own skew limit is held at 0.15 ns a tree among the tool settings in
 their read registers, which helps the read paths but breaks the skew targets.
 
 In a lane, ``lane_clk`` reaches the SRAM write ports and every lane register,
-the searcher bank behind its clock gate, and ``core_clk`` the SRAM read
-ports, the read registers and the synchronizers into the core. The tree
-builder balances the gated bank against the free branch. The clock report of
+13 banks behind their clock gates, and ``core_clk`` the SRAM read ports, the
+read registers and the synchronizers into the core. Before the tree is
+built, each used clock gate is moved to the centre of the clock pins that it
+drives and placed legally there (``reports/clock_gates.rpt`` gives each
+gate's loads and move), so that its branch starts among its bank. The tree
+builder balances the gated banks against the free branch. The clock report of
 the stage lists the arrival at every sink by the gate it hangs behind, so a
 bank left early or late shows as a group of its own, and is then balanced by
 hand.
 
-At the top, ``core_clk`` reaches the top's registers, its three SRAMs and each
-lane's ``core_clk`` pin. The tree builder counts the lane's own tree into the
+At the top, ``core_clk`` reaches the top's registers, 25 of their banks
+behind clock gates, its three SRAMs and each lane's ``core_clk`` pin. The tree builder counts the lane's own tree into the
 arrival at that pin, as the lane's timing view gives it, so every core sink
 of the top and the lanes is balanced together. Each lane clock runs from its
 pin through its clock mux to the lane's ``lane_clk`` pin in the west strip.
@@ -579,10 +582,12 @@ Database         Script              Work
 3_place_global   global_place.tcl    global placement, chains stitched
 3_spares         spares.tcl          spare cells, legal placement
 4_place          detail_place.tcl    repair, legal placement
-5_clock          clock.tcl           trees, repair at both corners
+5_clock          clock.tcl           gates centred, trees, repair at both
+                                     corners
 6_route_global   global_route.tcl    global routes, repair, antennas
 7_route          detail_route.tcl    detailed routes, extraction
 8_eco            eco.tcl             repair on the routed layout
+8_shift          shift_hold.tcl      hold repair in the shift mode
 9_fill           fill.tcl            fill cells
 final            final.tcl           DEF, netlist, SPEF
 ================ =================== ========================================

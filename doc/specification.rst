@@ -708,8 +708,9 @@ Clock trees
 ``core_clk`` pin; its insertion is at most 5.1 ns from the pin and its skew at
 most 0.6 ns over every core sink in the top and all lanes, SRAM clock pins
 counted. Each lane clock has insertion at most 2.7 ns from the top's pin and
-skew at most 0.5 ns. The searcher bank hangs behind one clock gate with a
-test enable.
+skew at most 0.5 ns. From release 1.4 the register banks of *Power* hang
+behind clock gates with a test enable, 13 in a lane and 25 in the top, and
+these limits hold at every sink through them.
 
 Power
 -----

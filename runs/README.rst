@@ -1328,6 +1328,146 @@ the lanes.
      -
      -
      - `eco_metal_1_3.rst <eco_metal_1_3.rst>`_
+   * - G1
+     - ``shc_lane``
+     - release 1.3's P18 judged with release 1.4's configuration (``--only power,goals``): power 8.067 mW, the goal of 6.86 mW fails as it must
+     -
+     -
+     -
+     -
+     -
+     -
+     - `power_1_3.rst <power_1_3.rst>`_
+   * - G2
+     - ``shc``
+     - release 1.3's P19 with C8's lane views and R65 (``--only power,goals``): power 49.679 mW, the goal of 39.7 mW fails as it must
+     -
+     -
+     -
+     -
+     -
+     -
+     - `power_1_3.rst <power_1_3.rst>`_
+   * - G3
+     - ``shc_lane``
+     - release 1.3's P18 with the light case ``light_1_3`` (``--only power``, a checkout of 7a66029 with that case and the light configurations): 7.609 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - G4
+     - ``shc``
+     - release 1.3's P19 with the light case ``light_1_3`` (``--only power``, as G3): top's own cells 16.192 mW; the lanes' light runs are partial, so the command counts them at 0
+     -
+     -
+     -
+     -
+     -
+     -
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - S6
+     - both
+     - release 1.4: synthesis with 13 clock gates in the lane and 25 in the top: lane 19,330 cells (3,112 flops), top 16,494 (2,478 flops)
+     -
+     -
+     -
+     -
+     -
+     - 307,409 / 249,612
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - P20
+     - ``shc_lane``
+     - release 1.4, final, on S6, with the flow of 1f76ca1 and 92788c0 (gates centred, shift-mode hold stage); utilization 58.3% at the final stage
+     - +0.026
+     - 0
+     - +0.128
+     - 24
+     - 0
+     - 389,929
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - P21
+     - ``shc_lane``
+     - trial of P20 in a second checkout with sink clusters of 16 within 80 um: 58.4%, more repair than the tree saved
+     - +0.232
+     - 0
+     - +0.128
+     -
+     - 0
+     - 390,824
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - P22
+     - ``shc_lane``
+     - trial with ``-max_skew 0.3`` and a hold margin of 0.06 ns: global routing ends with congestion near the SRAMs (GRT-0116)
+     -
+     -
+     -
+     - congested
+     - not routed
+     -
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - P23
+     - ``shc_lane``
+     - trial with hold margins of 0.05 ns (0.03 ns in the shift mode): 58.1%
+     - +0.183
+     - 0
+     - +0.092
+     -
+     - 0
+     - 388,470
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - P24
+     - ``shc_lane``
+     - trial of P23 with sink clusters of 12: global routing ends with congestion (GRT-0116)
+     -
+     -
+     -
+     - congested
+     - not routed
+     -
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - P25
+     - ``shc_lane``
+     - trial of P23 with clock buffers limited to ``sg13g2_buf_2`` and ``sg13g2_buf_4``: global routing ends with congestion (GRT-0116)
+     -
+     -
+     -
+     - congested
+     - not routed
+     -
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - P26
+     - ``shc_lane``
+     - trial of P23 with hold margins of 0.03 ns: 58.1%, no gain
+     - +0.365
+     - 0
+     - +0.062
+     -
+     - 0
+     - 388,338
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - P27
+     - ``shc_lane``
+     - release 1.4, final, with P23's margins (commit 41c36d5 and on): the release layout
+     - +0.183
+     - 0
+     - +0.092
+     -
+     - 0
+     - 388,470
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - P28
+     - ``shc``
+     - release 1.4, final, with P27's views; shift-mode hold +0.101 ns before its repair stage, which then had nothing to do; utilization 57.2%
+     - +1.073
+     - 0
+     - +0.101
+     -
+     - 0
+     - 322,764
+     - `power_1_4.rst <power_1_4.rst>`_
 
 Notes on the rows:
 
