@@ -16,13 +16,13 @@ def = "$pnr/shc/final.def"
 gds = "$pnr/shc/final.gds"
 
 
-# Release 1.1's pins: the final layout keeps every pin's shape and the order
-# on each edge of the pin table, which flow/lib/pin_def.py wrote from release
-# 1.1's hand-off LEF.
+# Release 1.3's outline, core rows, pins and pin order, which a new base layer
+# keeps (pins and order as release 1.1 gave them); flow/shc/outline_1_3.def
+# was written by scripts/frozen_def.py from release 1.3's routed DEF.
 [frozen]
-start = "flow/shc/pins.def"
+start = "flow/shc/outline_1_3.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "outline, pins and their order as release 1.1 gave them to chip integration, kept by every release since"
+reason = "outline, core, pins and pin order of release 1.3, which release 1.4 keeps"
 
 # release 1.4: block power in the workload run with the four lanes at the lane's own figure: 20% below release 1.3's 49.68 mW
 [[goal]]
