@@ -653,8 +653,12 @@ Pictures
 --------
 
 ``layout.png`` shows the routed top with its four lanes and
-``layout_lane.png`` the routed lane, from layout runs P17 and P16 (see the run
-table), drawn by the flow's picture stage (``make pnr-pictures``).
-``spares_top.png`` and ``spares_lane.png`` show the same layouts with every
-spare cell marked and every group ringed in red (``make
-pnr-spare-pictures``).
+``layout_lane.png`` the routed lane of release 1.4, from layout runs P28 and
+P27 (see the run table), drawn by the flow's picture stage (``make
+pnr-pictures``). ``gates_top.png`` and ``gates_lane.png`` show the same
+layouts with every used clock gate ringed in black and the registers behind
+it in its colour (``make pnr-gate-pictures``; the top's picture shows its own
+logic beside the lane stack). ``spares_top.png`` and ``spares_lane.png`` show
+release 1.2's layouts P17 and P16 with every spare cell marked and every
+group ringed in red (``make pnr-spare-pictures``); release 1.4 keeps the same
+groups.
