@@ -28,19 +28,19 @@ shc_eco,synth_cells,16331
 shc_eco,timed_endpoints,12683
 shc_eco,wire_length_um,1.12599e+06
 shc_lane,bench_combined_msym_s,7.68
-shc_lane,cell_area_um2,385972
+shc_lane,cell_area_um2,388470
 shc_lane,core_area_um2,970087
 shc_lane,die_area_um2,991316
-shc_lane,excepted_endpoints,4498
+shc_lane,excepted_endpoints,4508
 shc_lane,exceptions,17
-shc_lane,hold_slack_ns,0.138629
+shc_lane,hold_slack_ns,0.089579
 shc_lane,max_delays_ns,6
 shc_lane,period_ns,8.695
-shc_lane,power_mw,8.06744
-shc_lane,setup_slack_ns,0.839152
-shc_lane,synth_cells,19301
-shc_lane,timed_endpoints,17155
-shc_lane,wire_length_um,1.22657e+06
+shc_lane,power_mw,5.45952
+shc_lane,setup_slack_ns,0.4244
+shc_lane,synth_cells,19330
+shc_lane,timed_endpoints,17179
+shc_lane,wire_length_um,1.25275e+06
 shc_lane_eco,bench_combined_msym_s,7.68
 shc_lane_eco,cell_area_um2,385972
 shc_lane_eco,core_area_um2,970087
