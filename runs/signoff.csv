@@ -1,18 +1,18 @@
 name,figure,value
 shc,bench_combined_msym_s,7.68
-shc,cell_area_um2,319565
+shc,cell_area_um2,322764
 shc,core_area_um2,4.87951e+06
 shc,die_area_um2,4.91752e+06
-shc,excepted_endpoints,2164
+shc,excepted_endpoints,2188
 shc,exceptions,11
-shc,hold_slack_ns,0.0087
+shc,hold_slack_ns,0.093615
 shc,max_delays_ns,6
 shc,period_ns,8.695
-shc,power_mw,49.6911
-shc,setup_slack_ns,1.13726
-shc,synth_cells,16400
-shc,timed_endpoints,12683
-shc,wire_length_um,1.1257e+06
+shc,power_mw,31.9085
+shc,setup_slack_ns,1.07607
+shc,synth_cells,16494
+shc,timed_endpoints,12733
+shc,wire_length_um,1.15735e+06
 shc_eco,bench_combined_msym_s,7.68
 shc_eco,cell_area_um2,319565
 shc_eco,core_area_um2,4.87951e+06
