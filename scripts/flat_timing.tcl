@@ -385,6 +385,8 @@ foreach clock $clocks {
       }
       set slack [get_property $path slack]
       append row [format " %9.3f" $slack]
+      puts [format "worst %s %s %s %.3f ns: %s to %s" $clock $corner [expr {$delay eq "max" ? "setup" : "hold"}] \
+        $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
       if {$slack < 0.0} {
         lappend failing [list $clock $corner [expr {$delay eq "max" ? "setup" : "hold"}] $slack $path]
       }
