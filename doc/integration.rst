@@ -110,6 +110,12 @@ interface*, *Identification*):
      - 0x5348_4331
      - 0x4C41_4E31
      - release 1.2's base layers, first metal revision
+   * - 1.4
+     - ace07bd
+     - 0x5348_4340
+     - 0x4C41_4E40
+     - fourth base layers: clock gates for power, release 1.3's function,
+       pins and outlines
 
 Release 1.3 changes only metal and via layers, so the chip can take it as a
 metal-only change over release 1.2: no cell, pin, obstruction, outline or

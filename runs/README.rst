@@ -1468,6 +1468,46 @@ the lanes.
      - 0
      - 322,764
      - `power_1_4.rst <power_1_4.rst>`_
+   * - C9
+     - both
+     - release 1.4: clean clone of ace07bd, ``make signoff SIGNOFF_RECORD=--record``: S6, P27 and P28 byte for byte as the working checkout, R69, the lane's hand-off, R70 and the own checks (a first start with ``--release`` beside ``--record`` was refused by the command, and one of 6e3fa55 stopped at the lane's frozen outline, read from the pin table without rows)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - R69
+     - ``shc_lane``
+     - release 1.4: whole sign-off run in C9, ``--record``: SIGNOFF PASS, 30 checks; power 5.460 mW; mutants 26 of 30 and 18 of 20, coverage 99.3% / 97.6%
+     - +0.424
+     - 0
+     - +0.090
+     -
+     - 0
+     - 388,470
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - R70
+     - ``shc``
+     - release 1.4: whole sign-off run in C9 with R69's hand-off views, ``--record``: SIGNOFF PASS, 31 checks; block power 31.909 mW; shift-mode hold +0.099 ns; mutants 29 of 30 and 17 of 20, coverage 98.9% / 96.4%
+     - +1.076
+     - 0
+     - +0.094
+     -
+     - 0
+     - 322,764
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - R71
+     - ``shc_lane``
+     - release 1.4: release run (``--release``) in the working checkout on P27, byte for byte C9's, with R69's record: SIGNOFF PASS, 31 checks, record 16 of 16
+     - +0.424
+     - 0
+     - +0.090
+     -
+     - 0
+     - 388,470
+     - `power_1_4.rst <power_1_4.rst>`_
 
 Notes on the rows:
 
