@@ -1,26 +1,28 @@
 #!/usr/bin/env python3
 """Reads an equivalence job that must find a difference.
 
-Usage: eq_differs.py JOB_DIR EXIT_FILE MAX_POINTS PATTERN...
+Usage: eq_differs.py JOB_DIR EXIT_FILE PATTERN...
 
-Passes (exit 0) only if the job ended with exit 1 (not equivalent), every
+Passes (exit 0) only if the job ended with exit 1 (not equivalent) and every
 difference that it lists (a job lists its first) is at a point that one of
 the PATTERNs matches (golden names; * stands for any text, and brackets are
-taken as written), and its diagnosis counts at most MAX_POINTS points that
-differ. Whether the witness was completed and the
+taken as written). The diagnosis's count of points that differ is printed,
+not judged: it pairs registers within a time budget, and the same job gave
+4 points in one run and 809 in another on a loaded machine. That nothing
+else differs is shown by the equivalent job with the identification made
+equal. Whether the witness was completed and the
 diagnosis's count of differing points are printed. Equivalence, no answer,
 a refused job or a missing report fails.
 """
 import fnmatch
 import json
 import os
-import re
 import sys
 
 
 def main():
-    folder, exit_file, most = sys.argv[1], sys.argv[2], int(sys.argv[3])
-    patterns = sys.argv[4:]
+    folder, exit_file = sys.argv[1], sys.argv[2]
+    patterns = sys.argv[3:]
     code = open(exit_file).read().strip() if os.path.exists(exit_file) else "missing"
     report_path = os.path.join(folder, "report.json")
     if not os.path.exists(report_path):
@@ -44,19 +46,9 @@ def main():
         if not known:
             status = 1
     log = os.path.join(folder, "eqcheck.log")
-    counts = []
     for line in open(log) if os.path.exists(log) else []:
         if "points that differ" in line:
             print("eq differs: " + line.split("diagnosis: ", 1)[-1].strip())
-            found = re.search(r"\((\d+)\):", line)
-            if found:
-                counts.append(int(found.group(1)))
-    if not counts:
-        print("eq differs: the diagnosis gives no count of points that differ")
-        status = 1
-    elif max(counts) > most:
-        print(f"eq differs: {max(counts)} points differ, more than the {most} expected")
-        status = 1
     print(f"eq differs: {report.get('why')}")
     return status
 

@@ -8,8 +8,7 @@ PREVIOUS := 1.3
 PREVIOUS_COMMIT := 2ca02c9
 PREVIOUS_DIR := build/release_$(PREVIOUS)
 PREVIOUS_SRC := $(PREVIOUS_DIR)/src
-# ID and LANE_ID: 0x31 in release 1.3 and 0x40 in release 1.4 differ in bits 0, 4, 5 and 6, which the
-# job finds as at most four points of the read data
+# ID and LANE_ID: 0x31 in release 1.3 and 0x40 in release 1.4 differ in bits 0, 4, 5 and 6 of the read data
 ID_BITS_shc_lane := *cfg_rdata[0] *cfg_rdata[4] *cfg_rdata[5] *cfg_rdata[6]
 ID_BITS_shc := *rsp_data[0] *rsp_data[4] *rsp_data[5] *rsp_data[6] *response_data[0] *response_data[4] \
   *response_data[5] *response_data[6]
@@ -75,7 +74,7 @@ $(STAMPS)/eq-previous-$(1).pass: $(call stamp,eq-previous-$(1)) $(PREVIOUS_DIR)/
 	@rm -f $$@
 	-$(EQUIV) $(1) $(PREVIOUS_DIR)/$(1).f build/synth/$(1)/synth.v $(PREVIOUS_DIR)/synth/$(1)/stages \
 	  build/eq/on-$(PREVIOUS)-$(1) > build/eq/on-$(PREVIOUS)-$(1).log 2>&1; echo $$$$? > build/eq/on-$(PREVIOUS)-$(1).exit
-	$(PYTHON) scripts/release/eq_differs.py build/eq/on-$(PREVIOUS)-$(1) build/eq/on-$(PREVIOUS)-$(1).exit 4 $(ID_BITS_$(1))
+	$(PYTHON) scripts/release/eq_differs.py build/eq/on-$(PREVIOUS)-$(1) build/eq/on-$(PREVIOUS)-$(1).exit $(ID_BITS_$(1))
 	@touch $$@
 
 $(eval $(call stamp_rule,eq-same-$(1),build/synth/$(1)/synth.v $(EQUIV_INPUTS) $(kit_libs),$(EQUIV_VERSION) $(PREVIOUS_COMMIT) $(ID_EDITS)))
