@@ -151,6 +151,30 @@ supply moved. Against release 1.2's views (H8), the views of release 1.3
      - the file names of the new layouts and runs; Gray delays within 1 ps
        of release 1.2's, clock insertion and skew within 1 ps
 
+Release 1.4 has new base layers, so every one of its 26 views (H10, from
+the clean checkout C9) differs from release 1.3's (H9), with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - change from release 1.3
+   * - ``shc.lef``, ``shc_lane.lef``
+     - every pin the same (name, direction, use, layer and shape: 342 and
+       201 pins, ``scripts/lef_pins.py``); the pins' antenna values and the
+       obstructions follow the new routing
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the same clocks and budgets; each port budget's reference pin is the
+       register nearest the mean clock arrival of the new layout
+   * - ``LEVEL_*.lib``
+     - the same cells, pins and arcs; values from the new layouts
+   * - ``LEVEL.gds``, ``LEVEL.v``, ``LEVEL.pg.v``, ``LEVEL_*.spef``
+     - new base layers: the clock gates, their trees and a new placement
+       and routing
+   * - ``gray_skew.rpt``, ``clocks.rpt``
+     - the new layouts' figures (*Power recovery, release 1.4*)
+
 Instantiating the block
 -----------------------
 

@@ -1508,6 +1508,16 @@ the lanes.
      - 0
      - 388,470
      - `power_1_4.rst <power_1_4.rst>`_
+   * - H10
+     - both
+     - release 1.4: ``make handoff`` in C9, 26 files, records R69 and R70; against H9 all 26 changed, every LEF pin as release 1.3's
+     -
+     -
+     -
+     -
+     -
+     -
+     - `power_1_4.rst <power_1_4.rst>`_
 
 Notes on the rows:
 
