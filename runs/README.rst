@@ -1470,7 +1470,7 @@ the lanes.
      - `power_1_4.rst <power_1_4.rst>`_
    * - C9
      - both
-     - release 1.4: clean clone of ace07bd, ``make signoff SIGNOFF_RECORD=--record``: S6, P27 and P28 byte for byte as the working checkout, R69, the lane's hand-off, R70 and the own checks (a first start with ``--release`` beside ``--record`` was refused by the command, and one of 6e3fa55 stopped at the lane's frozen outline, read from the pin table without rows)
+     - release 1.4: clean clone of ace07bd, ``make signoff SIGNOFF_RECORD=--record``: S6, P27 and P28 byte for byte as the working checkout, R69, the lane's hand-off, R70 and every own check (reset check, scan flush, flat timing, strict antennas, ppm_delay), the locked bench on release 1.3's RTL and the equivalence jobs, but for the lane's difference job, whose count of points that differ read 809 and stopped the target; run again in C9 it read 4 and passed, and with the enable test that followed every step passed (the count is no longer judged since f08cd65) (a first start with ``--release`` beside ``--record`` was refused by the command, and one of 6e3fa55 stopped at the lane's frozen outline, read from the pin table without rows)
      -
      -
      -
