@@ -1508,6 +1508,16 @@ the lanes.
      - 0
      - 388,470
      - `power_1_4.rst <power_1_4.rst>`_
+   * - R72
+     - ``shc``
+     - release 1.4: release run (``--release``) in the working checkout on P28, byte for byte C9's, with R71's hand-off views and R70's record: SIGNOFF PASS, 32 checks, record 16 of 16
+     - +1.076
+     - 0
+     - +0.094
+     -
+     - 0
+     - 322,764
+     - `power_1_4.rst <power_1_4.rst>`_
    * - H10
      - both
      - release 1.4: ``make handoff`` in C9, 26 files, records R69 and R70; against H9 all 26 changed, every LEF pin as release 1.3's
