@@ -45,8 +45,12 @@ def main():
               f"{'complete' if complete else 'incomplete'}, {'expected' if known else 'NOT EXPECTED'}")
         if not known:
             status = 1
-    log = os.path.join(folder, "eqcheck.log")
-    for line in open(log) if os.path.exists(log) else []:
+    log = ""
+    job = os.path.join(folder, "job.yaml")
+    for line in open(job) if os.path.exists(job) else []:
+        if line.startswith("log_file:"):
+            log = os.path.join(folder, line.split(":", 1)[1].strip().strip("'\""))
+    for line in open(log) if log and os.path.exists(log) else []:
         if "points that differ" in line:
             print("eq differs: " + line.split("diagnosis: ", 1)[-1].strip())
     print(f"eq differs: {report.get('why')}")

@@ -84,7 +84,7 @@ $(STAMPS)/eq-same-$(1).pass: $(call stamp,eq-same-$(1)) $(PREVIOUS_DIR)/synth/$(
 	$(EQUIV) $(1) $(PREVIOUS_SAME)/$(1).f build/synth/$(1)/synth.v $(PREVIOUS_DIR)/synth/$(1)/stages \
 	  build/eq/same-$(PREVIOUS)-$(1) > build/eq/same-$(PREVIOUS)-$(1).log 2>&1 || \
 	  { tail -n 20 build/eq/same-$(PREVIOUS)-$(1).log; exit 1; }
-	@grep -h 'Verdict' build/eq/same-$(PREVIOUS)-$(1)/eqcheck.log | cut -c 1-160
+	@job=build/eq/same-$(PREVIOUS)-$(1); grep -h 'Verdict' $$$$job/$$$$(sed -n "s/^log_file: *//p" $$$$job/job.yaml) | cut -c 1-160
 	@touch $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call previous_rules,$(level))))
