@@ -96,6 +96,35 @@ proc repair_routed_design {drc_report} {
   detailed_route -output_drc $drc_report
 }
 
+# Area and power recovery on a routed design: the cells on paths with slack
+# to spare are sized down while setup keeps the given margin, hold is
+# repaired to its routed margin again, and the nets whose pins changed are
+# routed again from incremental global routes.
+proc recover_routed_area {setup_margin drc_report} {
+  set before [standard_cell_area]
+  global_route -start_incremental
+  repair_timing -recover_power 100 -setup_margin $setup_margin
+  repair_timing -setup -hold -setup_margin 0.0 -hold_margin $::eco_hold_margin
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report
+  puts [format "area recovery: standard cells %.0f um2 before, %.0f um2 after; setup %.3f ns, hold %.3f ns by the routed wires kept" \
+    $before [standard_cell_area] [worst_slack_of max] [worst_slack_of min]]
+}
+
+proc standard_cell_area {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  return $area
+}
+
 proc worst_slack_of {delay} {
   set worst 1e9
   foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {

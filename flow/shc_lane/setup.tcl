@@ -134,6 +134,8 @@ set antenna_margin 10
 
 # routed repair
 set eco_hold_margin 0.05
+# setup margin kept by the routed area recovery (eco.tcl)
+set recover_setup_margin 0.1
 
 # hold in the shift mode, repaired after the functional mode
 set shift_hold_margin 0.03
