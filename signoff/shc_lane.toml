@@ -17,6 +17,12 @@ top = "shc_lane_tb"
 files = ["tb/lane/shc_lane_tb.sv"]
 plusargs = ["+test=read_port"]
 
+# an overflow decided by a slot's first symbol, a write before an order's activation slot and search peaks on a dwell's last hypotheses
+[[extra_bench]]
+top = "shc_lane_detail_tb"
+files = ["tb/lane/shc_lane_detail_tb.sv"]
+plusargs = ["+test=edges"]
+
 
 # Release 1.3's outline, core rows, pins and pin order, which a new base layer
 # keeps (pins and order as release 1.1 gave them); flow/shc_lane/outline_1_3.def
