@@ -18,6 +18,14 @@ load_stage 8_eco
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_stage_parasitics 8_eco
 
+# The whole block's mean clock arrival takes in the lanes' registers, which
+# the clock reaches later than the top's own, and the tester's strobe of the
+# outputs counts from it. A level with a guard repairs its outputs' hold
+# against a strobe that much later than its own mean arrival.
+if {[info exists shift_output_hold_guard]} {
+  set_output_delay {*}[at_mean_arrival scan_clk] -min [expr {-$shift_output_hold_guard}] [all_outputs]
+}
+
 set hold [worst_slack_of min]
 puts [format "shift mode hold before repair: %.3f ns" $hold]
 if {$hold < $shift_hold_margin} {

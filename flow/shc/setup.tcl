@@ -148,6 +148,10 @@ set eco_hold_margin 0.05
 
 # hold in the shift mode, repaired after the functional mode
 set shift_hold_margin 0.06
+# Flat timing of the block read the outputs' shift-mode hold 0.171 ns below
+# the top's own at the fast corner (axis_tuser[3] in C10), since its mean
+# clock arrival counts the lanes' registers too.
+set shift_output_hold_guard 0.2
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
