@@ -653,8 +653,8 @@ Pictures
 --------
 
 ``layout.png`` shows the routed top with its four lanes and
-``layout_lane.png`` the routed lane of release 1.4, from layout runs P28 and
-P27 (see the run table), drawn by the flow's picture stage (``make
+``layout_lane.png`` the routed lane of release 1.4, from layout runs P30 and
+P29 (see the run table), drawn by the flow's picture stage (``make
 pnr-pictures``). ``gates_top.png`` and ``gates_lane.png`` show the same
 layouts with every used clock gate ringed in black and the registers behind
 it in its colour (``make pnr-gate-pictures``; the top's picture shows its own
