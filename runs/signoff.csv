@@ -1,18 +1,18 @@
 name,figure,value
 shc,bench_combined_msym_s,7.68
-shc,cell_area_um2,322764
+shc,cell_area_um2,325961
 shc,core_area_um2,4.87951e+06
 shc,die_area_um2,4.91752e+06
 shc,excepted_endpoints,2188
 shc,exceptions,11
-shc,hold_slack_ns,0.093615
+shc,hold_slack_ns,0.097818
 shc,max_delays_ns,6
 shc,period_ns,8.695
-shc,power_mw,31.9085
-shc,setup_slack_ns,1.07607
+shc,power_mw,31.8921
+shc,setup_slack_ns,1.13601
 shc,synth_cells,16494
 shc,timed_endpoints,12733
-shc,wire_length_um,1.15735e+06
+shc,wire_length_um,1.17033e+06
 shc_eco,bench_combined_msym_s,7.68
 shc_eco,cell_area_um2,319565
 shc_eco,core_area_um2,4.87951e+06
@@ -28,19 +28,19 @@ shc_eco,synth_cells,16331
 shc_eco,timed_endpoints,12683
 shc_eco,wire_length_um,1.12599e+06
 shc_lane,bench_combined_msym_s,7.68
-shc_lane,cell_area_um2,388470
+shc_lane,cell_area_um2,386821
 shc_lane,core_area_um2,970087
 shc_lane,die_area_um2,991316
 shc_lane,excepted_endpoints,4508
 shc_lane,exceptions,17
-shc_lane,hold_slack_ns,0.089579
+shc_lane,hold_slack_ns,0.089578
 shc_lane,max_delays_ns,6
 shc_lane,period_ns,8.695
-shc_lane,power_mw,5.45952
-shc_lane,setup_slack_ns,0.4244
+shc_lane,power_mw,5.44632
+shc_lane,setup_slack_ns,0.143318
 shc_lane,synth_cells,19330
 shc_lane,timed_endpoints,17179
-shc_lane,wire_length_um,1.25275e+06
+shc_lane,wire_length_um,1.25033e+06
 shc_lane_eco,bench_combined_msym_s,7.68
 shc_lane_eco,cell_area_um2,385972
 shc_lane_eco,core_area_um2,970087
