@@ -1528,6 +1528,136 @@ the lanes.
      -
      -
      - `power_1_4.rst <power_1_4.rst>`_
+   * - P29
+     - ``shc_lane``
+     - release 1.4, final, on S6 with the routed area recovery of 3f786c3 (369 cells sized down, 127 up, 23 buffers added, setup margin 0.1 ns); utilization 57.8%
+     - +0.215
+     - 0
+     - +0.092
+     - 
+     - 0
+     - 386,821
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - P30
+     - ``shc``
+     - release 1.4, final, with P29's views; shift-mode hold +0.089 ns before its repair stage, which then had nothing to do; utilization 57.2%
+     - +1.130
+     - 0
+     - +0.089
+     - 
+     - 0
+     - 322,784
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - C10
+     - both
+     - release 1.4: clean clone of 3f786c3 in a folder with no lock beside it, ``make signoff SIGNOFF_RECORD=--record``: S6, P29 and P30 byte for byte as the working checkout, R73, the lane's hand-off and R74 passed, and so did the reset check and the scan flush of both levels and flat timing in the functional mode, but flat timing in the shift mode missed by 8 ps (-0.008 ns at the fast corner at the top's output ``axis_tuser[3]``) and stopped the target. C10 was then brought to 629dde3 in place, where ``make layout`` rebuilt the top alone (P31) and left the lane's files byte for byte; R77, ``make checks``, ``make on-previous eq-previous gate-test`` and ``make handoff`` (H11) ran there. The lock check was not applicable in C10 and ran in R75, R76 and R78
+     -
+     -
+     -
+     -
+     -
+     -
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - R73
+     - ``shc_lane``
+     - release 1.4: whole sign-off run in C10, ``--record``: SIGNOFF PASS, 29 checks (lock not applicable in C10); power 5.446 mW; mutants 26 of 30 and 18 of 20, coverage 99.3% / 97.6%
+     - +0.143
+     - 0
+     - +0.090
+     - 
+     - 0
+     - 386,821
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - R74
+     - ``shc``
+     - release 1.4: whole sign-off run in C10 on P30 with R73's hand-off views, ``--record``: SIGNOFF PASS, 30 checks (lock not applicable in C10); block power 31.888 mW; superseded by P31 and R77
+     - +1.136
+     - 0
+     - +0.097
+     - 
+     - 0
+     - 322,784
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - P31
+     - ``shc``
+     - release 1.4, final, with P29's views and the outputs' shift-mode hold repaired against a strobe 0.2 ns late (629dde3): 76 outputs below, 234 hold buffers; utilization 57.8%
+     - +1.130
+     - 0
+     - +0.089
+     - 
+     - 0
+     - 325,961
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - G5
+     - ``shc_lane``
+     - P29 with the light case ``light`` (``--only power``, working checkout): 4.791 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - G6
+     - ``shc``
+     - P30 with the light case ``light`` (``--only power``, working checkout): top's own cells 8.512 mW; again on P31: 30.299 mW with each lane counted at R76's full run (5.446 mW, since the lane's folder then held a whole run), so the top's own cells 8.512 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - R75
+     - ``shc_lane``
+     - release 1.4: ``--only lock,design,bench,coverage,mutants`` in the working checkout at 5160fe9 with nothing changed, with the lane detail bench: lock passed, mutants 28 of 30 and 20 of 20 (survivors 14 and 20; 26 and 18 by the locked bench alone), coverage 99.3% / 97.6%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - R76
+     - ``shc_lane``
+     - release 1.4: release run (``--release``) in the working checkout on P29, byte for byte C10's, with R73's record: SIGNOFF PASS, 31 checks with the lock, record 16 of 16; mutants 26 of 30 and 18 of 20 by the locked bench
+     - +0.143
+     - 0
+     - +0.090
+     - 
+     - 0
+     - 386,821
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - R77
+     - ``shc``
+     - release 1.4: whole sign-off run in C10 at 629dde3 on P31 with R73's hand-off views, ``--record``: SIGNOFF PASS, 30 checks (lock not applicable in C10); block power 31.892 mW; shift-mode hold +0.109 ns, output hold +0.376 ns; IR 0.163%; mutants 29 of 30 and 17 of 20, coverage 98.9% / 96.4%; then ``make checks`` there: reset check, scan flush, flat timing (func core +0.632 / +0.096, lanes +0.451 / +0.090; shift +1.823 / +0.014 ns), strict antennas (0 markers) and ppm_delay passed
+     - +1.136
+     - 0
+     - +0.098
+     - 
+     - 0
+     - 325,961
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - R78
+     - ``shc``
+     - release 1.4: release run (``--release``) in the working checkout on P31, byte for byte C10's, with R73's hand-off views and R77's record: SIGNOFF PASS, 32 checks with the lock, record 16 of 16
+     - +1.136
+     - 0
+     - +0.098
+     - 
+     - 0
+     - 325,961
+     - `power_1_4.rst <power_1_4.rst>`_
+   * - H11
+     - both
+     - release 1.4: ``make handoff`` in C10 at 629dde3, 26 files, records R73 and R77; against H10 all 26 changed and every LEF pin is as before (``scripts/lef_pins.py``: 201 lane pins and 342 top pins, only antenna values differ), so as release 1.3's; the changes are those of P29 and P31
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `power_1_4.rst <power_1_4.rst>`_
 
 Notes on the rows:
 

@@ -14,6 +14,13 @@ workload run at the typical corner with release 1.3's stimulus. The tables
 under ``runs/power/`` named ``1.4_*`` were written from those runs by the
 scripts of ``make power-tables``.
 
+The release layouts are P29 and P31, from the clean clone C10 (commits
+3f786c3 and 629dde3). They differ from P27 and P28 by the lane's area
+recovery on the routed layout (*Area*) and by the repair of the top's
+outputs' hold in the shift mode (*Timing*). Their sign-off runs R73 and R77
+give the release's figures: the lane at 5.446 mW and the block at 31.89
+mW. The tables by class and unit stay those of R69 and R70.
+
 Clock gates
 -----------
 
@@ -142,7 +149,9 @@ layouts: ``signoff/shc_lane_light.toml`` and ``signoff/shc_light.toml``
 with ``--only power``. Release 1.3's layouts read the same stimulus with
 its own identification (``light_1_3``), in a checkout of 7a66029 (G3, G4).
 Those runs are partial, so the command counts the lanes at 0 in the top's
-run, and the block is the top's own figure plus four lanes.
+run, and the block is the top's own figure plus four lanes. The release 1.4
+column is from P29 and P30 (G5, G6; P31 gives the top the same 8.512 mW);
+P27 and P28 read 4.802 and 8.470 mW.
 
 .. list-table:: Light case, typical corner, mW
    :header-rows: 1
@@ -152,10 +161,10 @@ run, and the block is the top's own figure plus four lanes.
      - release 1.4
    * - lane
      - 7.609
-     - 4.802
+     - 4.791
    * - top's own cells
      - 16.192
-     - 8.470
+     - 8.512
    * - block
      - 46.63
      - 27.68
@@ -219,38 +228,104 @@ in both modes at the slow, typical and fast corners. The top's hold in the
 shift mode is +0.099 ns at the fast corner (R70), against +0.009 ns in
 release 1.3. The new shift-mode stage had nothing to repair at the top
 (+0.101 ns before it), and repaired the lane from -0.247 ns to its margin.
-Flat timing of the whole block in the shift mode reads +0.009 ns at the fast
-corner, at the top's output ``rsp_data[12]`` from its register, which is now
-behind the command parser's gate: an output hold against the tester's strobe
-at the mean clock arrival of every register, the lanes' included, which the
-top's own run does not count. Release 1.3's flat figure was +0.011 ns.
+Flat timing of the whole block in the shift mode read +0.009 ns at the fast
+corner in C9, at the top's output ``rsp_data[12]``, and -0.008 ns in C10 on
+P30, at ``axis_tuser[3]`` from the slot stager's ``queue_tag[3]``. Both are
+output holds against the tester's strobe, which counts from the mean clock
+arrival of every register. In the whole block that mean takes in the lanes'
+registers, which the scan clock reaches later than the top's own, so the
+strobe falls later than in the top's own run, where the same output read
++0.163 ns (R74). The top's shift-mode stage now repairs its outputs' hold
+against a strobe 0.2 ns later than its own mean arrival (629dde3): 76
+outputs were below, and 234 hold buffers were added (P31). Flat timing then
+reads +0.014 ns (C10 after R77). Release 1.3's flat figure was +0.011 ns.
 
 Area
 ----
 
 The gated branches' trees added about 2,800 um2 of clock buffers to the
 lane, and its hold repair more. With hold margins of 0.05 ns (0.03 ns in the
-shift mode) the lane ends at 58.1% utilization (388,470 um2 of 668,787 um2,
-57.3% without spares), 0.07 points above the 56% +/- 2 points of the plan;
-release 1.3's lane was at 57.7%. Trials with larger sink clusters, a looser
-skew bound or clock buffers up to ``sg13g2_buf_4`` (P21, P22, P24, P25)
-either grew the lane or left global routing congested near the SRAMs. The
-top is at 57.2%. The spare plan is kept: 17 groups (340 cells, 1.36%) in the
-lane and 20 (360 cells, 1.69%) in the top.
+shift mode) P27 ended at 58.1% utilization (388,470 um2 of 668,787 um2),
+0.07 points above the 56% +/- 2 points of the plan, where release 1.3's
+lane was at 57.7%. Trials with larger sink clusters, a looser skew bound or
+clock buffers up to ``sg13g2_buf_4`` (P21, P22, P24, P25) either grew the
+lane or left global routing congested near the SRAMs.
+
+Most of the lane's cell area is registers (3,146 scan flops, 52%) and
+single-drive logic, which no repair can shrink. P29 therefore sizes down
+the cells on paths with slack to spare after routing, keeping 0.1 ns of
+setup against the extracted wires, repairs hold again to its routed margin
+and reroutes the nets whose pins changed (``recover_routed_area`` in
+``flow/lib/route.tcl``, called by the lane's routed repair stage). The
+repair sized 369 cells down and 127 up, and added 23 buffers:
+
+.. code-block:: text
+
+   routed slack before repair: setup 0.183 ns, hold 0.044 ns
+   area recovery: standard cells 387977 um2 before, 386327 um2 after; setup 0.138 ns, hold 0.092 ns by the routed wires kept
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - P27
+     - P29
+   * - standard cells (utilization's count)
+     - 388,470 um2
+     - 386,821 um2
+   * - utilization (without spares)
+     - 58.1% (57.3%)
+     - 57.8% (57.1%)
+   * - sign-off setup / hold, worst
+     - +0.424 / +0.090 ns (R69)
+     - +0.143 / +0.090 ns (R73)
+   * - power in the workload run
+     - 5.460 mW (R69)
+     - 5.446 mW (R73)
+
+The lane's setup slack at sign-off falls from +0.424 ns to +0.143 ns, since
+the repair gives away the slack above its margin. The top is at 57.2%
+in P30 and 57.8% in P31, whose outputs' hold repair in the shift mode
+added 3,177 um2. The spare plan is kept: 17 groups (340 cells, 1.36%) in the lane and
+20 (360 cells, 1.67% in P31) in the top.
+
+Mutants
+-------
+
+Sign-off's draw of the lane left four new survivors on the bench of release
+1.3 (R69): 32 (a searcher bank bit stuck), 33 (``|pending`` stuck at 0 in
+the despreader's ``batch_first``), 90 (``energy_last`` inverted in the
+searcher's control gate) and 100 (``boundary`` stuck at 1 for ``order``,
+which the gate now opens on slot and write edges alone). The locked bench
+cannot change, so a third bench of the lane's pins answers them
+(``shc_lane_detail_tb``, *Lane detail bench* in ``tb/README.rst``). It runs
+in under a second and counts in the mutant check as an extra bench, though
+not at a release. Mutant 90 changes the function, not only the power: the
+energies of a dwell's last two hypotheses arrive after the shift state, so
+with the gate closed on them neither can be the peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane mutants, all / control
+     - R69 (bench of release 1.3)
+     - R75 (with the lane detail bench)
+   * - caught
+     - 26 of 30 / 18 of 20
+     - 28 of 30 / 20 of 20
+   * - survivors
+     - 14, 20, 32, 33, 90, 100
+     - 14, 20
+
+Survivors 14 (an SRAM clock pin inverted) and 20 (the sign of the
+searcher's saturated level) are older than release 1.4 and were not
+answered. The top is at 29 of 30 and 17 of 20 (R70).
 
 Not done
 --------
 
 - Idle logic was left as it was (specification, *Idle logic*), and so was
   the pilot history's SRAM read for the first 128 pilots (PR-1).
-- The lane's mutants are 26 of 30 and 18 of 20 (R69), against release
-  1.3's 28 and 20; the top's 29 of 30 and 17 of 20 (R70). New survivors
-  in the lane: 32 (a searcher bank bit stuck), 33 (``|pending`` stuck at 0
-  in the despreader's ``batch_first``), 90 (``energy_last`` inverted in the
-  searcher's control gate, which the enable test's ``config`` run does not
-  see either) and 100 (``boundary`` stuck at 1 for ``order``, which the gate
-  now opens only on slot and write edges). No better test was written for
-  them in this release.
 - The lane's bench takes about 75 s in the sign-off runs, against 46 s in
   release 1.3 and the 40 s that the command advises: the gated clocks slow
   the simulator.
