@@ -610,5 +610,9 @@ tool. Its 14 findings, with what was changed and what covers each.
      - The shift-mode hold goal had no method.
      - minor
      - The layout repairs hold in the shift mode as a stage of its own,
-       after the functional repair, with a margin of 0.06 ns.
-     - sign-off's shift-mode hold at the fast corner; the Gray report
+       after the functional repair, with a margin of 0.06 ns. The top's
+       outputs are repaired against a strobe 0.2 ns later than its own
+       mean clock arrival, because the whole block's mean takes in the
+       lanes' registers (flat timing had missed by 8 ps on P30).
+     - sign-off's shift-mode hold at the fast corner; flat timing in the
+       shift mode; the Gray report

@@ -151,8 +151,13 @@ supply moved. Against release 1.2's views (H8), the views of release 1.3
      - the file names of the new layouts and runs; Gray delays within 1 ps
        of release 1.2's, clock insertion and skew within 1 ps
 
-Release 1.4 has new base layers, so every one of its 26 views (H10, from
-the clean checkout C9) differs from release 1.3's (H9), with its reason:
+Release 1.4 has new base layers, so every one of its 26 views (H11, from
+the clean checkout C10) differs from release 1.3's (H9), with its reason.
+H11 also differs in every view from the first candidate's H10, because the
+lane's cells were sized down after routing and the top's outputs got hold
+buffers in the shift mode; its pins are H10's and release 1.3's.
+
+
 
 .. list-table::
    :header-rows: 1
