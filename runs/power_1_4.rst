@@ -321,6 +321,34 @@ Survivors 14 (an SRAM clock pin inverted) and 20 (the sign of the
 searcher's saturated level) are older than release 1.4 and were not
 answered. The top is at 29 of 30 and 17 of 20 (R70).
 
+Release runs
+------------
+
+Excerpts of the release runs in the working checkout, on P29 and P31 byte
+for byte as C10's:
+
+.. code-block:: text
+
+   R76  PASS  lock         3 of 3 items passed, 0 s
+   R76  PASS  frozen       3 of 3 items passed, 122 s
+   R76  PASS  slack        39 of 39 items passed, 613 s
+   R76  PASS  goals        4 of 4 items passed, 0 s
+   R76  SIGNOFF PASS shc_lane: 31 passed; not applicable: rebuilt, levels, faults
+   R78  PASS  lock         3 of 3 items passed, 0 s
+   R78  PASS  frozen       3 of 3 items passed, 121 s
+   R78  PASS  slack        45 of 45 items passed, 335 s
+   R78  PASS  goals        5 of 5 items passed, 0 s
+   R78  PASS  record       16 of 16 items passed, 0 s
+   R78  SIGNOFF PASS shc: 32 passed; not applicable: rebuilt, faults
+
+Flat timing in C10 after R77 (``make checks``):
+
+.. code-block:: text
+
+   flat timing func: 0 misses
+   worst scan_clk fast hold 0.014 ns: u_buf_reader0.rd_gray[1]$_DFF_P_/Q to u_lane0/u_buf_writer.u_rd_gray_sync.stage1[1]$_DFF_P_/D
+   flat timing shift: 0 misses
+
 Not done
 --------
 
