@@ -207,17 +207,17 @@ module aligner (
         end
     end
 
-    // nearest start tag among joining branches
+    // nearest start tag among joining branches, over all 256 distances from the combining point's tag
     logic [7:0] nearest_tag;
-    logic [7:0] nearest_distance;
+    logic [8:0] nearest_distance;
     logic       any_joining;
 
     always_comb begin
         nearest_tag = cp_tag;
-        nearest_distance = 8'hff;
+        nearest_distance = 9'h100;
         for (int b = 0; b < 4; b++) begin
-            if (joining[b] && 8'(start_tag[b] - cp_tag) < nearest_distance) begin
-                nearest_distance = start_tag[b] - cp_tag;
+            if (joining[b] && {1'b0, 8'(start_tag[b] - cp_tag)} < nearest_distance) begin
+                nearest_distance = {1'b0, 8'(start_tag[b] - cp_tag)};
                 nearest_tag = start_tag[b];
             end
         end

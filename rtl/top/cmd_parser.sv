@@ -132,6 +132,7 @@ module cmd_parser (
     logic [3:0]  branch_mask;
     logic [1:0]  lane;
     logic        taken;
+    logic        declined;
     logic [10:0] remaining;
     logic [10:0] total;
     logic [19:0] events;
@@ -185,7 +186,7 @@ module cmd_parser (
         top_read = 32'd0;
         top_read_legal = 1'b1;
         case (address)
-            8'h00: top_read = 32'h5348_4340;
+            8'h00: top_read = 32'h5348_4350;
             8'h01: top_read = {19'd0, combining, held, joining, active};
             8'h02: top_read = {8'd0, cp_tag, 7'd0, cp_index};
             8'h03: top_read = {12'd0, events};
@@ -224,6 +225,7 @@ module cmd_parser (
             write_mask <= '0;
             branch_mask <= '0;
             taken <= 1'b0;
+            declined <= 1'b0;
             bridge_start <= '0;
             join_request <= '0;
             stop_request <= '0;
@@ -296,6 +298,7 @@ module cmd_parser (
                                 end
                                 8'h06: begin
                                     taken <= 1'b0;
+                                    declined <= 1'b0;
                                     if (!order_legal(data[15:0]) || (immediate && combining)) begin
                                         status <= STATUS_REFUSED;
                                     end else if (immediate) begin
@@ -348,8 +351,8 @@ module cmd_parser (
                                 end
                             end
                             ORDER_WRITE: begin
-                                order_arm <= 1'b1;
-                                status <= STATUS_DONE;
+                                order_arm <= taken;
+                                status <= !taken ? STATUS_REFUSED : declined ? STATUS_PARTLY : STATUS_DONE;
                                 state <= RESPOND;
                             end
                             default: begin
@@ -388,22 +391,22 @@ module cmd_parser (
                                     state <= RESPOND;
                                 end
                             end
+                            // a lane without a valid tag (STATUS[2]) is neither active nor joining, and is not written
                             ORDER_READ: begin
-                                if (result_status == STATUS_DONE) begin
+                                if (result_status == STATUS_DONE && result_data[2]) begin
                                     write_mask[lane] <= 1'b1;
-                                    if (result_data[2] && !well_ahead(activation_tag, result_data[15:8])) begin
+                                    if (!well_ahead(activation_tag, result_data[15:8])) begin
                                         status <= STATUS_REFUSED;
                                         state <= RESPOND;
                                     end
                                 end
                             end
+                            // a lane's refusal does not stop the writes to the lanes after it
                             default: begin
                                 if (result_status == STATUS_DONE) begin
                                     taken <= 1'b1;
                                 end else if (result_status == STATUS_REFUSED) begin
-                                    order_arm <= taken;
-                                    status <= taken ? STATUS_PARTLY : STATUS_REFUSED;
-                                    state <= RESPOND;
+                                    declined <= 1'b1;
                                 end
                             end
                         endcase

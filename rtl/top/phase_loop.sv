@@ -136,8 +136,8 @@ module phase_loop (
     // pilot phase error
     logic                    error_valid;
     logic [1:0]              error_branch;
-    logic signed [12:0]      error_k1;
-    logic signed [12:0]      error_k2;
+    logic signed [15:0]      error_k1;
+    logic signed [15:0]      error_k2;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -147,16 +147,28 @@ module phase_loop (
         end
     end
 
+    // The error is taken eight times zQ, which suits the reset values of k1 and k2 to the pilot levels
+    // that the front end's gain control holds.
+    logic signed [15:0] error_scaled;
+
+    assign error_scaled = {z_q, 3'b000};
+
+    // The frequency term rounds to nearest, half up, so that an error turning round the circle adds no
+    // bias to nu. Adding 2^(k2-1) before the shift is the same as adding bit k2-1 of the error after it,
+    // which goes in as the carry of nu's adder.
+    logic error_round;
+
     always_ff @(posedge clk) begin
         error_branch <= z_branch;
-        error_k1 <= z_q >>> k1;
-        error_k2 <= z_q >>> k2;
+        error_k1 <= error_scaled >>> k1;
+        error_k2 <= error_scaled >>> k2;
+        error_round <= k2 != 4'd0 && error_scaled[k2 - 4'd1];
     end
 
     // loop filter
     logic                    filter_valid;
     logic [1:0]              filter_branch;
-    logic signed [12:0]      filter_k1;
+    logic signed [15:0]      filter_k1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -268,7 +280,7 @@ module phase_loop (
                 if (activate[b]) begin
                     nu[b] <= '0;
                 end else if (error_valid && error_branch == 2'(b)) begin
-                    nu[b] <= nu[b] + 16'(error_k2);
+                    nu[b] <= nu[b] + 16'(error_k2) + 16'(error_round);
                 end
             end
         end
