@@ -280,8 +280,7 @@ total                                  20   18  310.25 um2 (lane), 272.16 um2 (t
 The flop is the scan flop with reset that every register of the design
 becomes, so a new state bit has the cell, timing views and reset of its
 neighbours. A lane group holds the clock gate of the searcher bank, so that a
-fix can gate a branch in the same way. The top gates no clock, and its groups
-hold no clock gate.
+fix can gate a branch in the same way. The top's groups hold no clock gate.
 
 A group is sized for one small fix, taken as one more state bit and one
 changed comparison in a unit. In the tracker, one more flag beside

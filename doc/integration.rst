@@ -516,11 +516,15 @@ and ``freq_shift`` must follow it, one step for each factor of two. The
 specification derives the loop under *Steering convention*.
 
 The bench run ``steer_loop`` checks the convention with the design's own
-words: lanes that run free at +50, -50, 0 and +50 ppm are within 4.4 ppm of
-the transmitted rate from the eighth slot after their start, with a code
-phase error of at most 0.225 chip, and within 0.027 chip from the eighth
-slot. The same run with the sign reversed fails. The bench's front end has
-no phase noise and an exact slope; slope, latency and a separate LO were
+words. Its four lanes run free at +50, -50, 0 and +50 ppm and receive four
+channels at SF 16 at gains of 1.0, 0.85, 0.7 and 0.55 (pilot levels ``|p|``
+from 256 down to 141), with Gaussian noise of standard deviation 48 on each
+component of every sample. Every lane must stay within 8 ppm of the
+transmitted rate in each slot from the eighth after its start slot, and its
+code phase error within 0.3 chip throughout and 0.1 chip from that slot.
+These bounds hold with the case's own noise seed and with five others. The
+same run with the sign reversed fails. The bench's front end has no phase
+noise and an exact slope; slope, latency and a separate LO were
 tried in the reference model only (*Closed steering loop*, run record).
 With four channels at SF 16 the lock detector does not see a code slip of
 several chips, so a wrong sign or a broken front end shows in the residual

@@ -2,7 +2,8 @@ Wurtzite-SHC interface
 ======================
 
 This is what the block shows at its ports and registers. The function behind
-the registers is given in *Wurtzite-SHC specification*.
+the registers is given in *Wurtzite-SHC specification*. Register defaults, in
+the top and in the lanes, are 0 unless stated.
 
 Ports of ``shc``
 ----------------
@@ -163,7 +164,9 @@ Ports of ``shc_lane``
      - out
      - east
      - ``lane_clk``
-     - acknowledge toggle and its held result
+     - acknowledge toggle and its held result, which for a write is the
+       status in [2:0] (0 done, 3 refused) with the other bits 0, and for a
+       read the register
    * - ``locked``
      - out
      - east
@@ -238,17 +241,22 @@ has taken effect in its target, a read's once the data are known.
    * - 2
      - the target lane's interface is held in reset
    * - 3
-     - refused: the register cannot take this value in the present state
+     - refused: the register cannot take this value, or not in the present
+       state
    * - 4
      - the configuration transfer was cut by a reset
    * - 5
-     - partly done: a fanned-out write was refused by a lane after others
-       had taken it
+     - partly done: a fanned-out write was refused by a lane while another
+       took it
 
 A fanned-out command (``START``, a tagged ``ORDER``) reads the named lanes'
-``STATUS`` first, checks them, and then writes the lanes in branch order,
-stopping at the first refusal. A tagged ``ORDER`` skips lanes that answer 2 or
-4 and takes effect at the top on status 0 or 5. A bad opcode still carries one
+``STATUS`` first, checks them, and then writes the lanes in branch order. A
+``START`` stops at the first refusal. A tagged ``ORDER`` skips lanes that
+answer 2 or 4, does not write a lane whose tag is not valid (``STATUS`` [2]
+clear), and writes every other lane out of reset, whatever the lanes before
+it answered; it answers 0 when every written lane took it, 5 when some did,
+3 when none did, and takes effect at the top on status 0 or 5 (*Order
+changes at the top* in the specification). A bad opcode still carries one
 data word.
 
 Top registers (target 8)
@@ -274,7 +282,8 @@ Top registers (target 8)
    * - 0x02
      - ``POSITION``
      - R
-     - [8:0] combining index, [23:16] combining tag, other bits 0
+     - [8:0] combining index, [23:16] combining tag, other bits 0. After
+       combining stops the register holds the point after the last one read.
    * - 0x03
      - ``EVENTS``
      - R, W1C
@@ -291,8 +300,8 @@ Top registers (target 8)
    * - 0x05
      - ``STOP``
      - W
-     - [3:0] branches that leave the active or joining state (no event);
-       reads answer status 1
+     - [3:0] branches that leave the active or joining state (no event),
+       while their lanes stay started; reads answer status 1
    * - 0x06
      - ``ORDER``
      - R/W
@@ -339,7 +348,8 @@ interface is held the command is answered with status 2.
      - [0] locked, [1] started, [2] tag valid, [3] search busy, [4] search
        done, [5] search found, [6] overflow (sticky, write 1 to clear; a new
        overflow in the cycle of the write stays set), [7] order change
-       pending, [15:8] current tag, [27:16] code phase
+       pending, [15:8] current tag, [27:16] code phase; a search that locks
+       sets [0] one lane cycle after [4] and [5]
    * - 0x02
      - ``CARRIER_FREQ``
      - R/W
@@ -411,9 +421,9 @@ interface is held the command is answered with status 2.
      - [23:0] present steering word, as on the pins
 
 Unlisted addresses and writes to read-only lane registers are answered by
-the top with status 1, without a transfer. Register defaults are 0 unless
-stated. ``sf_code`` is checked only for enabled channels. A configuration
-access that reaches the lane exactly on a slot boundary waits one cycle.
+the top with status 1, without a transfer. ``sf_code`` is checked only for
+enabled channels. A configuration access that reaches the lane exactly on a
+slot boundary waits one cycle.
 
 Identification
 --------------
@@ -422,7 +432,9 @@ The top's ``ID`` and each lane's ``LANE_ID`` hold a fixed code in [31:8] and
 the revision of the layout in [7:0]: the base-layer revision in [7:4] and the
 metal revision in [3:0]. A release that changes the base layers counts the
 base-layer revision up and reads metal revision 0, and a metal-only release
-counts the metal revision up. The byte was given this meaning in release 1.3.
+counts the metal revision up. Each register counts its own level's layout, so
+a release that keeps a level's layout keeps that level's byte. The byte was
+given this meaning in release 1.3.
 Releases 1.0 to 1.2 read 0x01 in it, a fixed value that does not follow the
 fields, although 1.1 and 1.2 have new base layers. Software tells release 1.0
 from 1.1 and 1.2 by writing ``lock_mode`` (lane ``LOOP`` [29]) and reading it
@@ -457,6 +469,11 @@ function at the ports.
      - 0x5348_4340
      - 0x4C41_4E40
      - fourth base layers (clock gates for power, the same function)
+   * - 1.5
+     - 0x5348_4350
+     - 0x4C41_4E40
+     - fifth base layers of the top (nearest start tag, tagged order fan-out,
+       phase loop error scale and rounding), release 1.4's lane
 
 Where requests meet
 -------------------
@@ -477,7 +494,9 @@ Where requests meet
      - the command is checked against the state after the removal
    * - a lane command and the lane's reset
      - status 2 if the hold was in force when the command reached the
-       bridge, status 4 if it came during the transfer
+       bridge, status 4 if it came during the transfer. The hold stays in
+       force for up to 8 core cycles after both of the lane's reset pins are
+       high.
    * - write and read of one buffer word
      - never in one cycle: a word is read only after its write pointer has
        crossed and written only after its read has finished

@@ -158,8 +158,10 @@ Tracker
 
    ``code_acc``, ``freq_acc``, the miss count, the pair count, ``A``, ``B``
    and the record of the last window are cleared when the lane starts. While the lane is not tracking, ``steer`` equals ``steer_base``.
-   The steering word changes once per pilot symbol, 17 lane cycles after its
-   last late sample. The last pilot of a stopping slot still shows its value
+   Each pilot symbol's ``steer`` appears at the 19th rising edge of
+   ``lane_clk`` after the edge that registers the pilot's last late sample
+   (the sample register and the derotator's two stages, then the tracker's
+   16 steps). The last pilot of a stopping slot still shows its value
    before ``steer`` returns to ``steer_base``.
 
 Lock detector
@@ -332,7 +334,9 @@ Start and tags
    256. A ``TAG_REF`` write with tag ``S`` and count ``N`` gives tag ``S`` to
    the first slot whose first sample has a count at or after ``N`` (24-bit
    counts compared modulo 2^24 within half their range); each later slot has
-   the next tag. The *current* tag is that of the slot in progress.
+   the next tag. When that slot is still to come, the tag is invalid from the
+   write until the slot begins. The *current* tag is that of the slot in
+   progress.
 
    An ``ENABLE`` write with start tag ``T`` is accepted only when the lane is
    locked, its tag is valid and ``T`` is ahead of the current tag by 2 to 127
@@ -350,11 +354,12 @@ Start and tags
    lock invalidates the tag and cancels a pending order change.
 
 Whole slots and overflow
-   A lane writes whole slots only. Writing is decided at each slot boundary:
-   it writes the slot when it is started, not stopping, and its buffer is not
-   full. When a symbol finds the buffer full (1,024 words unread), that symbol
-   and the rest of the slot are dropped, the sticky ``overflow`` status bit is
-   set, and writing resumes at the first slot boundary that finds space. A
+   A lane writes whole slots only. Writing is decided at each slot's first
+   symbol: the lane writes the slot when it is started for it, its interface
+   is not held and its buffer is not full. When a symbol finds the buffer full
+   (1,024 words unread), that symbol and the rest of the slot are dropped, the
+   sticky ``overflow`` status bit is set, and writing resumes with the first
+   slot whose first symbol finds space. A
    slot whose first symbol finds the buffer full sets the bit too. A
    lane that locks, is enabled or overflows therefore always resumes at the
    first symbol of a slot, and a symbol's index in its slot is its count since
@@ -364,12 +369,12 @@ Loss of lock
    Loss of lock (16 weak pilots in a row; from release 1.1, the end of the
    third weak window in a row of the coherence test, unless
    ``lock_mode`` is 1; a ``CODE_PHASE`` write with the lock bit clear; or a
-   new search) clears ``locked``, invalidates the tag and stops the lane at
-   once: the symbols that end on the chip of the last weak pilot are still
-   written, the rest of the slot is not, and tracking stops. For the
-   coherence test the last weak pilot is the one whose pair ends the third
-   weak window. Where both tests end on the same pilot, that pilot is the
-   last.
+   new search) clears ``locked``, invalidates the tag, cancels a pending order
+   change and stops the lane at once: the symbols that end on the chip of
+   the last weak pilot are still written, the rest of the slot is not, and
+   tracking stops. For the coherence test the last weak pilot is the one
+   whose pair ends the third weak window. Where both tests end on the same
+   pilot, that pilot is the last.
 
 Order changes
    The enabled channels and their spreading factors (the lane's ``ORDER``
@@ -416,22 +421,29 @@ Start and join
    every named lane is locked with a valid tag and ``T`` is ahead of each
    current tag by 4 to 127 slots (2 more than the lane demands, to cover the
    configuration crossings), and, while combining, ahead of the combining
-   point. It then enables each named lane with ``T``, in branch order. When
-   a lane refuses its write after earlier lanes took theirs (status 5), the
-   lanes already enabled keep ``T`` and their branches join as below, and
-   the rest stay inactive. With no branch active the combining point becomes
-   ``(T, 0)``. A joining branch discards every head symbol whose tag is
-   behind ``T``. When its head is the first symbol of slot ``T`` it waits; it becomes active when the combining point reaches
-   ``(T, 0)``. If the combining point is at ``(T, 0)`` and a joining branch
-   has not arrived yet, combining pauses and the active branches hold the
-   difference in their buffers. A join is refused (the branch returns to
-   inactive and an event is recorded) when its head is already past
-   ``(T, 0)``, when the combining point has passed ``(T, 0)`` before the
-   branch's lane was enabled, or when, during that pause, the fill of an
-   active or arrived branch reaches 1,012. A joining branch also leaves on its
-   lane's hold, on loss of lock and on ``STOP``. When the last active branch
-   leaves while others are still joining, the combining point moves to the
-   nearest start tag.
+   point, or at its tag while its index is 0. It then enables each named lane
+   with ``T``, in branch order. When a lane refuses its write after earlier
+   lanes took theirs (status 5), or answers 2 or 4, which ends the fan-out
+   with that status, the lanes already enabled keep ``T`` and their branches
+   join as below, and the rest stay inactive. With no branch active the
+   combining point becomes ``(T, 0)``. A joining branch discards every head
+   symbol whose tag is behind ``T``. When its head is the first symbol of slot ``T`` it waits; it becomes active when the combining point reaches
+   ``(T, 0)``. A joining branch may lead the combining point by at most 1,000
+   symbols. With a larger lead its lane overflows, and active branches can
+   leave with event [3] of ``EVENTS``. If the combining point is at
+   ``(T, 0)`` and a joining branch has not arrived yet, combining pauses and
+   the active branches hold the difference in their buffers. A join is
+   refused (the branch returns to inactive and an event is recorded) when
+   its head is already past ``(T, 0)``, when the combining point has passed
+   ``(T, 0)`` before the branch's lane was enabled, or when, during that
+   pause, the fill of an active or arrived branch reaches 1,012. A joining
+   branch also leaves on its lane's hold, on loss of lock and on ``STOP``.
+   When the last active branch leaves while others are still joining, the
+   combining point moves to the nearest start tag. The nearest start tag, here
+   and when no branch is active, is that of the joining branch whose ``T`` is
+   the fewest slots after the combining point's tag, counted modulo 256 over
+   all 256 distances (0 for the point's own tag), so a ``T`` one slot behind
+   the point is 255 slots after it.
 
 Leaving the active set
    A branch leaves the active set, with an event that names the cause, when:
@@ -455,12 +467,27 @@ Phase loop
    ``zI = (xI*cos(p) + xQ*sin(p)) >>> 11``, ``zQ = (xQ*cos(p) - xI*sin(p)) >>> 11``
 
    (13 bits). When ``x`` is a pilot (channel 0 in the top's order), after its
-   own derotation: ``e = zQ``, ``nu = wrap_16(nu + (e >>> k2))``,
+   own derotation: ``e = 8 * zQ`` (16 bits),
+   ``nu = wrap_16(nu + ((e + h) >>> k2))`` with ``h = 2^(k2-1)`` (0 for
+   ``k2 = 0``), so that the frequency term rounds to nearest, and
    ``phi = wrap_16(phi + (e >>> k1) + nu)``, using the new ``nu``. The new
    phase applies to the branch's next symbol. ``k1``, ``k2`` are in the top's
-   ``LOOP`` register. Because the shifts round toward minus infinity, the
-   frequency term ignores positive errors below ``2^k2``, which leaves a small
-   steady phase error (about 0.04 rad at the bench's pilot level).
+   ``LOOP`` register.
+
+   The loop's gains scale with the pilot level ``|z|`` at the top, and the
+   factor 8 suits the reset values to the levels that the front end's gain
+   control holds. The rounding keeps a phase error that turns round the
+   circle during acquisition from pushing ``nu`` one way. At the reset values
+   (``k1`` 3, ``k2`` 7) the loop acquires from every carrier phase for pilot levels
+   ``|z|`` at the top from 100 to 1,600, with Gaussian noise of standard
+   deviation 24 on each component of ``x`` and a residual carrier rotation
+   of up to 0.01 rad a pilot: every one of 64 start phases, with two noise
+   seeds each, holds an average ``zI`` of at least 0.9 ``|z|`` over pilots
+   1,800 to 2,000 after activation (``model/phase_loop_range.py``). With
+   the lane's ``sym_shift`` at its reset value 4 a pilot reaches the top at
+   about the front end's pilot level ``|p|``, which its gain control holds
+   from 141 to 256 (*Steering the front end* in the integration notes),
+   inside that range.
 
    The pipeline, counted in core cycles from the read address leaving
    ``buf_reader``:
@@ -482,8 +509,8 @@ Phase loop
    The bound is 12 cycles from a branch symbol's read to its corrected phase
    applying, so two cycles are spare. After a pilot of branch ``b`` is read,
    the aligner reads ``b`` again no earlier than 7 cycles later, so that the
-   next symbol reaches derotation (cycle 4) after the new phase applies
-   (cycle 11). Pilots of any branches enter the phase loop at least two
+   next symbol reaches derotation (its cycle 4, the pilot's cycle 11) after
+   the new phase applies (cycle 10). Pilots of any branches enter the phase loop at least two
    cycles apart, because the pilot-history SRAM has one port and each pilot
    needs a read and a write. Assertions in ``phase_loop`` check both the bound
    and the ordering in every bench run. At one read of a branch every 12 cycles a
@@ -521,15 +548,24 @@ Slot staging and output
 
 Order changes at the top
    The top's ``ORDER`` command carries the new order and either the immediate
-   bit (refused while combining) or an activation tag ``A``. The command
-   parser refuses a tagged change unless combining, ``A`` is ahead of the
-   combining point, ``A`` is ahead of the current tag of every lane out of
-   reset by 4 to 127 slots, and the change keeps the present differential
-   delay within the buffer: with ``F`` the largest fill of an active branch,
-   ``len`` and ``len'`` the old and new slot lengths,
+   bit (refused while combining) or an activation tag ``A``. For a tagged
+   change the command parser reads the ``STATUS`` of every lane out of reset.
+   A lane that answers 2 or 4 is skipped. A lane whose tag is not valid (one
+   that is not locked) is neither active nor joining; it is not written and
+   keeps its order. The parser refuses the change unless combining, ``A`` is
+   ahead of the combining point, ``A`` is ahead of the current tag of every
+   lane with a valid tag by 4 to 127 slots, and the change keeps the present
+   differential delay within the buffer: with ``F`` the largest fill of an
+   active branch, ``len`` and ``len'`` the old and new slot lengths,
    ``(ceil(F / len) + 1) * len'`` must not exceed 1,008. It then writes the
-   order to every lane out of reset with the same tag, and switches its own
-   schedule when the combining point moves to ``(A, 0)``.
+   order with the same tag to every lane with a valid tag, in branch order; a
+   lane's refusal does not stop the writes to the lanes after it. The command
+   answers 0 when every written lane took the change, 5 when some took it and
+   others refused, and 3 when none took it. On 0 or 5 the top switches its own
+   schedule when the combining point moves to ``(A, 0)``. After the checks a
+   lane refuses only when it has lost its lock since its ``STATUS`` read, and
+   its branch then leaves on that loss of lock, so an accepted change reaches
+   the lane of every active and joining branch that keeps its lock.
 
 Throughput
    The combiner takes one branch symbol a core cycle. At the peak (four
@@ -638,8 +674,8 @@ Core reset alone
    combiner, the slot stager (any slot not yet streamed is lost) and all four
    lane interfaces. Inside the lanes only the interface and the read port are
    cleared: search, lock, tags, tracking and the lanes' registers keep
-   running, and a started lane resumes writing at the next slot boundary that
-   follows its interface's release. ``cmd_ready``, ``rsp_valid`` and
+   running, and a started lane resumes writing with the first slot whose
+   first symbol follows its interface's release. ``cmd_ready``, ``rsp_valid`` and
    ``axis_tvalid`` are low while the core is in reset.
 
 Lane reset alone
@@ -798,10 +834,10 @@ kept, for the equivalence above, and is listed as open.
 Identification
 ^^^^^^^^^^^^^^
 
-Release 1.4 is base-layer revision 4, metal revision 0: ``ID`` reads
-0x5348_4340 and ``LANE_ID`` 0x4C41_4E40. The project's equivalence job
-compares release 1.4's RTL with release 1.3's with each gate modelled as its
-enable, and must find them different at the identification bits alone.
+Release 1.4 was base-layer revision 4, metal revision 0 (``ID``
+0x5348_4340, ``LANE_ID`` 0x4C41_4E40), and its RTL differed from release
+1.3's at the identification bits alone, with each gate modelled as its
+enable. The top of release 1.5 (*Release 1.5*) is base-layer revision 5.
 
 Clock trees with gates
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -835,3 +871,16 @@ Lane-side ports are timed from the forwarded clock's pin (samples in: 7.3 ns
 max, 0.5 ns min; steering out: 6.5 ns); core-side ports from the mean clock
 arrival (command and response 3.5 ns, stream 4.3 ns). Every port, clocks
 included, is driven as by ``sg13g2_buf_4`` and loads 20 fF.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new base layer of the top, laid out again from release
+1.4's floorplan, pins and outline. It changes the top's function where
+release 1.4 broke a rule of this specification or left one open: the nearest
+start tag (*Start and join*), the fan-out of a tagged order change (*Order
+changes at the top*), and the phase loop's error scale and rounding (*Phase
+loop*). ``ID`` reads 0x5348_4350 (base-layer revision 5, metal revision 0).
+The lane's RTL and layout are release 1.4's, so ``LANE_ID`` still reads
+0x4C41_4E40, and the project's equivalence job must find the lane's netlist
+equivalent to release 1.4's lane RTL.
