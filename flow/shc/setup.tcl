@@ -58,7 +58,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 set pin_sides [list west $west_pins east [concat {core_clk} $command_pins $stream_pins] south $test_pins]
 
-# spare cells, without a clock gate, since the top gates no clock
+# spare cells, without a clock gate
 set spare_prefix spare
 set spare_group_cells {
   nand2      sg13g2_nand2_1       2
@@ -130,10 +130,9 @@ set clock_layers Metal3-TopMetal1
 set clock_cluster_size 8
 set clock_cluster_diameter 60.0
 set clock_tree_options [expr {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne "" ? $::env(CTS_ARGS) : "-max_skew 0.15"}]
-# The SRAM read paths into the stager end near 1 ns of slack at the slow
-# corner. Repair after the tree works every path within 1.2 ns, which keeps
-# release 1.1's setup slack once the slow corner is timed with maximum RC.
-set clock_setup_margin 1.2
+# Repair after the tree works every path within 0.5 ns, of which the routed
+# area recovery keeps 0.3 ns (eco.tcl).
+set clock_setup_margin 0.5
 set hold_margin 0.1
 set scan_balance_margin 0.1
 set scan_delay_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_2 0.12}
@@ -141,10 +140,16 @@ set scan_delay_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.2 sg13g2_
 # global route
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set route_setup_margin 0.0
+# The repair's closing pass over the whole top at global route upsized about
+# 800 cells on paths that already met (release 1.5), for 3,000 um2; it
+# changes failing paths alone, as in the lane.
+set route_repair_failing_only 1
 set antenna_margin 10
 
 # routed repair
 set eco_hold_margin 0.05
+# setup margin kept by the routed area recovery (eco.tcl)
+set recover_setup_margin 0.3
 
 # hold in the shift mode, repaired after the functional mode
 set shift_hold_margin 0.06
