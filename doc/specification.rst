@@ -481,7 +481,7 @@ Phase loop
    (``k1`` 3, ``k2`` 7) the loop acquires from every carrier phase for pilot levels
    ``|z|`` at the top from 100 to 1,600, with Gaussian noise of standard
    deviation 24 on each component of ``x`` and a residual carrier rotation
-   of up to 0.01 rad a pilot: every one of 64 start phases, with two noise
+   of 0, +0.003 or -0.01 rad a pilot: every one of 64 start phases, with two noise
    seeds each, holds an average ``zI`` of at least 0.9 ``|z|`` over pilots
    1,800 to 2,000 after activation (``model/phase_loop_range.py``). With
    the lane's ``sym_shift`` at its reset value 4 a pilot reaches the top at

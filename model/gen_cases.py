@@ -5,9 +5,10 @@ import zlib
 
 import numpy as np
 
-from shc_model import (COHERENCE_DEN, COHERENCE_NUM, COHERENCE_WEAK, COHERENCE_WINDOW, IDENTIFICATION, LANE_ID, SLOT_CHIPS,
-                       SLOT_SAMPLES, TOP_ID, LaneConfig, LaneResult, Order, TopConfig, channel_signs, combine,
-                       run_lane, search_energies)
+from shc_model import (COHERENCE_DEN, COHERENCE_NUM, COHERENCE_WEAK, COHERENCE_WINDOW, IDENTIFICATION, LANE_ID,
+                       LANE_LOOP_RESET, SLOT_CHIPS, SLOT_SAMPLES, TOP_ID, TOP_LOOP_RESET, LaneConfig, LaneResult, Order,
+                       TopConfig, channel_signs, combine, nearest_start_tag, run_lane, search_energies, tagged_order_check,
+                       tagged_order_fanout)
 from transmitter import SAMPLE_LIMIT, Branch, Transmitter
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -84,10 +85,6 @@ PEAK = Order.pack({0: 16, 1: 16, 2: 16, 3: 16})
 PEAK_CODES = Order.pack_codes({1: 1, 2: 2, 3: 3})
 
 
-def carrier_frequency(lane):
-    return (CARRIER_WORDS[lane] + RESIDUAL_WORDS[lane]) / float(1 << 24)
-
-
 class Case:
     """One bench run: branches, orders, starts and the expected outputs."""
 
@@ -121,6 +118,10 @@ class Case:
         self.early_runs = {}
         self.notes = []
         self.steer_limits = {}
+        self.carrier_words = list(CARRIER_WORDS)
+        self.residual_words = list(RESIDUAL_WORDS)
+        self.gains = list(GAINS)
+        self.phases = list(START_PHASES)
 
     # geometry
 
@@ -145,7 +146,7 @@ class Case:
         return max(self.slot_at(lane, line + margin) for lane in lanes) + 4
 
     def lane_config(self, lane):
-        return LaneConfig(CARRIER_WORDS[lane], **self.lane_settings)
+        return LaneConfig(self.carrier_words[lane], **self.lane_settings)
 
     # orders
 
@@ -165,8 +166,9 @@ class Case:
     def branch(self, lane, delay=0):
         start = self.starts.get(lane, self.first_slot)
         return Branch(
-            offset=self.offsets[lane] + delay, gain=GAINS[lane], frequency=carrier_frequency(lane),
-            phase=START_PHASES[lane], phase_line=self.slot_line(lane, start) - 2,
+            offset=self.offsets[lane] + delay, gain=self.gains[lane],
+            frequency=(self.carrier_words[lane] + self.residual_words[lane]) / float(1 << 24),
+            phase=self.phases[lane], phase_line=self.slot_line(lane, start) - 2,
             noise=self.noise, seed=[self.seed, lane], timing=self.timing,
             fade_slot=self.fade.get(lane))
 
@@ -217,7 +219,7 @@ class Case:
             params[f"lane{lane}_phase"] = self.offsets[lane] % SLOT_SAMPLES
             params[f"lane{lane}_slot0"] = self.slot_line(lane, slot0)
             params[f"lane{lane}_tag0"] = slot0 % 256
-            params[f"lane{lane}_freq"] = CARRIER_WORDS[lane]
+            params[f"lane{lane}_freq"] = self.carrier_words[lane]
             params[f"lane{lane}_thresh"] = SEARCH_THRESHOLD
         params["search"] = int(search)
         first = self.order_at(self.first_slot)
@@ -1211,6 +1213,163 @@ def run_join_long():
     return case
 
 
+def run_nearest_start():
+    """A START at tag 255 from reset, where the combining point is (0, 0)."""
+    case = Case("nearest_start", first_slot=251, first_line=1100, delays=[0, 40, 96, 150],
+                order=PEAK, codes=PEAK_CODES)
+    start_after, start = simple_start(case)
+    current = {case.slot_at(lane, start_after) % 256 for lane in case.lanes}
+    if start % 256 != 255 or not current <= {250, 251}:
+        raise RuntimeError(f"nearest_start: START at tag {start % 256} with lanes at tags {current}")
+    if nearest_start_tag(0, [start % 256]) != start % 256:
+        raise RuntimeError("nearest_start: the START does not move the combining point to its tag")
+    last = start + 1
+    membership = [(lane, (start, 0), None) for lane in case.lanes]
+    finish(case, membership, start, last, case.lagging_lane())
+    case.common_params(0xF, start, start_after)
+    return case
+
+
+def run_nearest_restart():
+    """A STOP of lane 0 while it waits at its start tag leaves the combining point there, and a START one
+    slot behind it follows."""
+    case = Case("nearest_restart", first_slot=70, first_line=1100, delays=[0, 40, 96, 150], lanes=0x1,
+                order=PEAK, codes=PEAK_CODES)
+    start_after = case.slot0_ready()
+
+    # two slots more than the least lead, so that one slot behind it is still 4 ahead at the restart
+    start = case.start_tag_for(case.lanes, start_after) + 2
+
+    # The STOP comes while the branch still waits, so that no slot streams before the restart tag and the
+    # stream keeps its tag order.
+    stop_after = start_after + 400
+    disable_after = stop_after + 400
+    restart_after = disable_after + 400
+    restart = start - 1
+    if nearest_start_tag(start % 256, [restart % 256]) != restart % 256:
+        raise RuntimeError("nearest_restart: the START does not move the combining point to its tag")
+
+    case.starts = {0: restart}
+    last = restart + 1
+    membership = [(0, (restart, 0), None)]
+    finish(case, membership, restart, last, 0)
+    case.common_params(0x1, start, start_after)
+    case.params["stop_count"] = 1
+    case.params["stop0_mask"] = 0x1
+    case.params["stop0_after"] = stop_after
+    case.params["enable_count"] = 1
+    case.params["enable0_lane"] = 0
+    case.params["enable0_after"] = disable_after
+    case.params["enable0_value"] = 0
+    case.params["restart_mask"] = 0x1
+    case.params["restart_tag"] = restart % 256
+    case.params["restart_after"] = restart_after
+    case.notes.append(f"stop while waiting at tag {start % 256}, restart at tag {restart % 256}")
+    return case
+
+
+FANOUT_ORDER = Order.pack({0: 32, 1: 16, 3: 64})
+FANOUT_CODES = Order.pack_codes({1: 3, 3: 5})
+
+
+def run_order_fanout(name, unlocked, while_combining):
+    """A tagged top ORDER while a lane out of reset has no tag, sent while the other branches combine or
+    while they wait at the start tag."""
+    case = Case(name, first_slot=30 + 40 * unlocked, first_line=1100, delays=[0, 40, 96, 150],
+                lanes=0xF & ~(1 << unlocked), order=PEAK, codes=PEAK_CODES)
+    combining = case.lanes
+    start_after = case.slot0_ready(combining)
+    start = case.start_tag_for(combining, start_after)
+    case.starts = {lane: start for lane in combining}
+    lagging = case.lagging_lane(combining)
+    if while_combining:
+        act_after = case.slot_line(lagging, start) + 1000
+        spread = max(case.offsets[lane] for lane in combining) - min(case.offsets[lane] for lane in combining)
+        fill = spread * 512 // SLOT_SAMPLES + 64
+    else:
+        act_after = start_after + 300
+        fill = 0
+    activation = max(case.start_tag_for(combining, act_after), start + 1)
+    case.change_order(activation, FANOUT_ORDER, FANOUT_CODES)
+
+    # the command parser takes the change, writes the lanes with a tag alone and answers 0
+    lane_tags = [case.slot_at(lane, act_after) % 256 for lane in combining]
+    new_length = case.order_at(activation).slot_len
+    if not tagged_order_check(True, start % 256, activation % 256, lane_tags, fill, 512, new_length):
+        raise RuntimeError(f"{name}: the tagged ORDER would be refused")
+    states = {lane: "valid" if lane in combining else "none" for lane in range(4)}
+    written, status = tagged_order_fanout(states)
+    if written != combining or status != 0:
+        raise RuntimeError(f"{name}: ORDER writes lanes {written} with status {status}")
+
+    last = activation
+    membership = [(lane, (start, 0), None) for lane in combining]
+    finish(case, membership, start, last, lagging)
+    case.common_params(case.lane_mask, start, start_after)
+    case.params["act_order"] = FANOUT_ORDER
+    case.params["act_codes"] = FANOUT_CODES
+    case.params["act_tag"] = activation % 256
+    case.params["act_after"] = act_after
+    case.params["act_slot_len"] = new_length
+    case.notes.append(f"lane {unlocked} unlocked, ORDER at line {act_after} for tag {activation % 256}, "
+                      f"start tag {start % 256}")
+    return case
+
+
+def run_fanout_lane1():
+    return run_order_fanout("fanout_lane1", 1, True)
+
+
+def run_fanout_lane2():
+    return run_order_fanout("fanout_lane2", 2, False)
+
+
+PHASE_LOOP_PHASES = [0.5, 2.0, 3.6, 3.9]
+PHASE_LOOP_SLOTS = 2
+PHASE_LOOP_HELD = 0.9
+
+
+def run_phase_loop():
+    """Every LOOP register at its reset value, carrier phases held apart at the top, pilot level 256."""
+    case = Case("phase_loop", first_slot=10, first_line=1100, delays=[0, 40, 96, 150],
+                order=PEAK, codes=PEAK_CODES, noise=24.0)
+    case.carrier_words = [0, 0, 0, 0]
+    case.residual_words = [0, 0, 0, 0]
+    case.gains = [1.0, 1.0, 1.0, 1.0]
+    case.phases = list(PHASE_LOOP_PHASES)
+    case.lane_settings = dict(LANE_LOOP_RESET, steer_base=LANE_CONFIG["steer_base"])
+    case.top_config = TOP_LOOP_RESET
+    start_after, start = simple_start(case)
+    last = start + PHASE_LOOP_SLOTS - 1
+    membership = [(lane, (start, 0), None) for lane in case.lanes]
+    finish(case, membership, start, last, case.lagging_lane())
+
+    # at reset values the lanes keep lock on the zero samples past the files, so the bench resets them there
+    resets = [(lane, case.samples + 100 + 400 * lane) for lane in case.lanes]
+    case.events = sum(event_bit(lane, 0) for lane in case.lanes)
+
+    # every branch must weigh about its pilot level at the end, which only a loop that acquired gives
+    states = {}
+    symbols = {lane: result.symbols for lane, result in case.results.items()}
+    combine(symbols, membership, case.order_at, start, last, case.top_config, states)
+    pilot = case.order_at(last).pilot
+    for lane in case.lanes:
+        values_i, values_q = case.results[lane].symbols[last]
+        level = abs(np.mean(values_i[pilot] + 1j * values_q[pilot]))
+        weight = int(states[(lane, (start, 0))].weight)
+        if not PHASE_LOOP_HELD * level <= weight <= 1.05 * level:
+            raise RuntimeError(f"phase_loop: branch {lane} weighs {weight} at the end, pilot level {level:.1f}")
+        case.notes.append(f"branch {lane} at {PHASE_LOOP_PHASES[lane]} rad weighs {weight} after "
+                          f"{PHASE_LOOP_SLOTS * len(np.flatnonzero(pilot))} pilots, pilot level {level:.1f}")
+    case.common_params(0xF, start, start_after)
+    case.params["reset_count"] = len(resets)
+    for index, (lane, line) in enumerate(resets):
+        case.params[f"reset{index}_lane"] = lane
+        case.params[f"reset{index}_line"] = line
+        case.params[f"reset{index}_cycles"] = 12
+    return case
+
+
 # lanes off the code
 
 def first_pilot_off_code(case, lane, line):
@@ -1431,7 +1590,8 @@ def run_side_peak():
 RUNS = [run_workload, run_ppm_delay, run_acquire, run_config, run_reset_core, run_reset_lane,
         run_reset_min, run_backpressure, run_reconfig, run_join, run_fade, run_steer_loop,
         run_slip_sf16, run_slip_sf256, run_slip_clean, run_slip_order, run_side_peak, run_window_edge, run_window_tie,
-        run_window_restart, run_join_long, run_light, run_light_1_3]
+        run_window_restart, run_join_long, run_light, run_light_1_3, run_nearest_start, run_nearest_restart,
+        run_fanout_lane1, run_fanout_lane2, run_phase_loop]
 
 
 def main():

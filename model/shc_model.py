@@ -24,8 +24,9 @@ IDENTIFICATION = {
     "1.2": (0x5348_4301, 0x4C41_4E01),
     "1.3": (0x5348_4331, 0x4C41_4E31),
     "1.4": (0x5348_4340, 0x4C41_4E40),
+    "1.5": (0x5348_4350, 0x4C41_4E40),
 }
-RELEASE = "1.4"
+RELEASE = "1.5"
 TOP_ID, LANE_ID = IDENTIFICATION[RELEASE]
 
 
@@ -42,6 +43,11 @@ def wrap(value, bits):
 
 def tag_ahead(a, b):
     return 1 <= (a - b) % 256 <= 127
+
+
+def tag_distance(a, b):
+    """Slots from tag b forward to tag a, 0 to 255."""
+    return (a - b) % 256
 
 
 # sine table
@@ -174,6 +180,10 @@ class LaneConfig:
     def loop_word(self):
         return (self.code_shift | self.freq_shift << 5 | self.sym_shift << 12
                 | self.lock_threshold << 16 | self.lock_mode << 29)
+
+
+# the lane's LOOP register at reset
+LANE_LOOP_RESET = dict(code_shift=0, freq_shift=0, sym_shift=4, lock_threshold=0, lock_mode=0)
 
 
 class LaneResult:
@@ -349,6 +359,12 @@ class TopConfig:
         return self.k1 | self.k2 << 4 | self.out_shift << 8
 
 
+TOP_LOOP_RESET = TopConfig(k1=3, k2=7, out_shift=8)
+
+# the phase loop's error is this many times zQ
+ERROR_SCALE = 8
+
+
 class BranchState:
     def __init__(self):
         self.phi = 0
@@ -358,33 +374,66 @@ class BranchState:
         self.total = 0
         self.weight = 0
 
+    # x_i and x_q may also be arrays of independent branches with the same pilot flag
     def step(self, x_i, x_q, pilot, config):
         phase = (self.phi & 0xFFFF) >> 6
-        z_i = (x_i * int(COSINE[phase]) + x_q * int(SINE[phase])) >> 11
-        z_q = (x_q * int(COSINE[phase]) - x_i * int(SINE[phase])) >> 11
+        z_i = (x_i * COSINE[phase] + x_q * SINE[phase]) >> 11
+        z_q = (x_q * COSINE[phase] - x_i * SINE[phase]) >> 11
         weight = self.weight
         if pilot:
-            error = z_q
-            self.nu = int(wrap(self.nu + (error >> config.k2), 16))
+            error = ERROR_SCALE * z_q
+            half = 1 << (config.k2 - 1) if config.k2 > 0 else 0
+            self.nu = wrap(self.nu + ((error + half) >> config.k2), 16)
             self.phi = (self.phi + (error >> config.k1) + self.nu) & 0xFFFF
             position = self.count % HISTORY_LENGTH
             old = self.history[position] if self.count >= HISTORY_LENGTH else 0
             self.history[position] = z_i
             self.count += 1
-            self.total = int(wrap(self.total + z_i - old, 20))
-            self.weight = min(max(self.total >> 7, 0), 4095)
+            self.total = wrap(self.total + z_i - old, 20)
+            self.weight = np.clip(self.total >> 7, 0, 4095)
         return z_i, z_q, weight
 
 
-def combine(symbols, membership, top_order_at, first_slot, last_slot, config):
+def nearest_start_tag(point_tag, start_tags):
+    """Start tag of the joining branch that the combining point moves to, None without one."""
+    if not start_tags:
+        return None
+    return min(start_tags, key=lambda tag: tag_distance(tag, point_tag))
+
+
+def tagged_order_check(combining, point_tag, activation, lane_tags, fill, length, new_length):
+    """Whether the command parser takes a tagged top ORDER; lane_tags holds the current tags of the
+    lanes with a valid tag."""
+    if not combining or not tag_ahead(activation, point_tag):
+        return False
+    if any(not 4 <= tag_distance(activation, tag) <= 127 for tag in lane_tags):
+        return False
+    return (-(-fill // length) + 1) * new_length <= 1008
+
+
+def tagged_order_fanout(lane_states, refusing=()):
+    """Lanes written by a tagged top ORDER that passed its checks, and the status it answers.
+
+    lane_states maps every lane out of reset to its STATUS answer: "held" or "cut" (status 2 or 4),
+    "valid" for a valid tag, anything else for none. Lanes in refusing refuse the write.
+    """
+    written = [lane for lane in sorted(lane_states) if lane_states[lane] == "valid"]
+    taken = [lane for lane in written if lane not in refusing]
+    if not taken:
+        return written, 3
+    return written, 0 if len(taken) == len(written) else 5
+
+
+def combine(symbols, membership, top_order_at, first_slot, last_slot, config, states=None):
     """Stream words for combining points from first_slot to last_slot.
 
     symbols[b][t] holds branch b's (I, Q) arrays of slot t. membership is a
     list of (branch, join, leave) with combining points (slot, index); a
     branch is active from join up to but not including leave (None for the
-    end), and its loops are cleared at join.
+    end), and its loops are cleared at join. states, when given, receives
+    each (branch, join)'s BranchState.
     """
-    states = {}
+    states = {} if states is None else states
     words = []
     points = []
     for slot in range(first_slot, last_slot + 1):

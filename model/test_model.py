@@ -5,8 +5,9 @@ import numpy as np
 
 import gen_tables
 from gen_cases import check_codes
-from shc_model import (CODE_I, CODE_Q, COSINE, IDENTIFICATION, LANE_ID, RELEASE, SINE, SLOT_SAMPLES, TOP_ID,
-                       BranchState, LaneConfig, Order, TopConfig, channel_signs, combine, run_lane)
+from shc_model import (CODE_I, CODE_Q, COSINE, IDENTIFICATION, LANE_ID, LANE_LOOP_RESET, RELEASE, SINE, SLOT_SAMPLES,
+                       TOP_ID, TOP_LOOP_RESET, BranchState, LaneConfig, Order, TopConfig, channel_signs, combine,
+                       nearest_start_tag, run_lane, tagged_order_check, tagged_order_fanout)
 from steer_loop import closed_loop, loop_coefficients
 from transmitter import Branch, Transmitter
 
@@ -159,11 +160,56 @@ class Top(unittest.TestCase):
         self.assertGreater(abs(errors[0]), 2.0)
         self.assertLess(max(abs(error) for error in errors[-100:]), 0.05)
 
-        # floor shifts leave the integrator idle for errors in [0, 2^k2), so the
-        # proportional term carries up to 2^(k2 - k1) units of the step
+        # the rounded frequency term is idle for errors in [-2^(k2 - 1), 2^(k2 - 1)), so the
+        # proportional term carries up to 2^(k2 - 1 - k1) units of the step either way
         expected = step * 65536 / (2 * np.pi)
-        self.assertGreaterEqual(state.nu, expected - (1 << (config.k2 - config.k1)))
-        self.assertLessEqual(state.nu, expected + 1)
+        self.assertLessEqual(abs(state.nu - expected), (1 << (config.k2 - 1 - config.k1)) + 1)
+
+    def test_frequency_term_rounds_to_nearest(self):
+        # at phase 0, x_q of 8, 9, -8 and -9 gives zQ of 7, 8, -8 and -9 and errors of 56, 64, -64 and -72
+        for x_q, nu in ((8, 0), (9, 1), (-8, 0), (-9, -1)):
+            state = BranchState()
+            state.step(0, x_q, True, TopConfig(k1=3, k2=7, out_shift=8))
+            self.assertEqual(state.nu, nu)
+        state = BranchState()
+        state.step(0, 9, True, TopConfig(k1=3, k2=0, out_shift=8))
+        self.assertEqual(state.nu, 64)
+
+    def test_loop_reset_values(self):
+        self.assertEqual(TOP_LOOP_RESET.loop_word(), 0x873)
+        self.assertEqual(LaneConfig(0, steer_base=0, **LANE_LOOP_RESET).loop_word(), 0x4000)
+
+    def test_loop_acquires_from_every_phase_at_reset_values(self):
+        config = TOP_LOOP_RESET
+        # without noise a loop started exactly at pi stays there, so the phases avoid it
+        phases = 2 * np.pi * (np.arange(32) + 0.5) / 32
+        state = BranchState()
+        for pilot in range(1000):
+            value = 256 * np.exp(1j * phases)
+            z_i, _, _ = state.step(np.round(value.real).astype(np.int64), np.round(value.imag).astype(np.int64),
+                                   True, config)
+        self.assertGreater(z_i.min(), 0.95 * 256)
+
+    def test_nearest_start_tag(self):
+        self.assertEqual(nearest_start_tag(0, [255]), 255)
+        self.assertEqual(nearest_start_tag(10, [9, 12]), 12)
+        self.assertEqual(nearest_start_tag(10, [11, 10]), 10)
+        self.assertEqual(nearest_start_tag(250, [3, 120]), 3)
+        self.assertIsNone(nearest_start_tag(10, []))
+
+    def test_tagged_order_checks(self):
+        self.assertTrue(tagged_order_check(True, 20, 25, [20, 21], 100, 512, 168))
+        self.assertFalse(tagged_order_check(False, 20, 25, [20, 21], 100, 512, 168))
+        self.assertFalse(tagged_order_check(True, 25, 25, [20, 21], 100, 512, 168))
+        self.assertFalse(tagged_order_check(True, 20, 25, [20, 22], 100, 512, 168))
+        self.assertFalse(tagged_order_check(True, 20, 25, [20, 21], 600, 512, 384))
+
+    def test_tagged_order_fanout(self):
+        states = {0: "valid", 1: "none", 2: "valid", 3: "valid"}
+        self.assertEqual(tagged_order_fanout(states), ([0, 2, 3], 0))
+        self.assertEqual(tagged_order_fanout(states, refusing=[2]), ([0, 2, 3], 5))
+        self.assertEqual(tagged_order_fanout(states, refusing=[0, 2, 3]), ([0, 2, 3], 3))
+        self.assertEqual(tagged_order_fanout({0: "held", 1: "valid", 2: "cut"}), ([1], 0))
 
     def test_weight_follows_pilot_amplitude(self):
         config = TopConfig(k1=1, k2=6, out_shift=8)
@@ -234,12 +280,13 @@ class SteerLoop(unittest.TestCase):
 class Identification(unittest.TestCase):
     def test_release_reads_its_own_revision(self):
         self.assertEqual((TOP_ID, LANE_ID), IDENTIFICATION[RELEASE])
+        # release 1.5 keeps release 1.4's lane
         for release, (top, lane) in IDENTIFICATION.items():
             if release != RELEASE:
                 self.assertNotEqual(top, TOP_ID)
-                self.assertNotEqual(lane, LANE_ID)
+                self.assertEqual(lane == LANE_ID, release == "1.4")
         self.assertEqual((TOP_ID >> 8, LANE_ID >> 8), (0x53_4843, 0x4C_414E))
-        self.assertEqual((TOP_ID & 0xFF, LANE_ID & 0xFF), (0x40, 0x40))
+        self.assertEqual((TOP_ID & 0xFF, LANE_ID & 0xFF), (0x50, 0x40))
 
 
 if __name__ == "__main__":

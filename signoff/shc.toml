@@ -39,3 +39,10 @@ max = 4.8589
 figure = "sequential_power_mw"
 max = 11.5432
 
+
+# release 1.5's cases, on the same testbench beside its twelve runs
+[[extra_bench]]
+top = "shc_tb"
+files = ["tb/case_params.sv", "tb/lane_source.sv", "tb/stream_monitor.sv", "tb/shc_tb.sv"]
+plusargs = ["+test=nearest_start", "+test=nearest_restart", "+test=fanout_lane1", "+test=fanout_lane2",
+            "+test=phase_loop"]
