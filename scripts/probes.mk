@@ -11,7 +11,7 @@ include tools/probes.mk
 # runs, which CI does not make.
 PROBES_CI := probe-xcheck-lane probe-xcheck-top probe-scan-cut probe-scan-shift \
   probe-floorplan-sram probe-floorplan-keepout probe-floorplan-chain probe-floorplan-layers \
-  probe-utilization probe-antenna probe-model probe-lock-mode
+  probe-utilization probe-antenna probe-model probe-lock-mode probe-on-previous-cases
 PROBES_EQ := probe-eq-synth probe-eq-place
 PROBES_LAYOUT := probe-flat-gray probe-flat-tree probe-flat-setup probe-flat-exception \
   probe-flat-corner probe-flat-foreign probe-flat-net probe-flat-stale
@@ -282,3 +282,14 @@ probe-lock-mode:
 	@$(EXPECT_FAIL) lock-mode '^MISMATCH .*: lane 3 with lock_mode 1 unlocked at line ' $(dir)/run.log \
 	  sh -c 'env SIM="$(SIM)" $(CHECK_SIM) $(dir)/bench.f shc_tb $(dir)/sim.log $(dir)/run.args; \
 	  status=$$?; grep -E "^(lane 3 with|MISMATCH|run |BENCH)" $(dir)/sim.log; exit $$status'
+
+# the cases of release 1.5's rules on this release's RTL, where they pass, so
+# the check that they fail on the previous RTL must fail
+probe-on-previous-cases: dir = $(PROBES_DIR)/on-previous-cases
+probe-on-previous-cases:
+	@rm -rf $(dir) && mkdir -p $(dir)
+	@$(PYTHON) scripts/release/design_json.py design.json . $(dir)/design.json $(PREVIOUS_CASES)
+	@sed -e 's@^design = .*@design = "$(dir)/design.json"@' signoff/shc.toml > $(dir)/shc.toml
+	-@$(SIGNOFF) run $(dir)/shc.toml --only bench --out $(dir)/run -j $(SIGNOFF_JOBS) > $(dir)/run.log 2>&1
+	@$(EXPECT_FAIL) on-previous-cases 'the bench check gave pass' $(dir)/check.log \
+	  $(PYTHON) scripts/release/on_previous.py --function $(dir)/run $(PREVIOUS_CASES)

@@ -1,22 +1,19 @@
-# The previous release's RTL against this one: the locked bench must fail on
-# it, and the two must differ at the identification bits alone. The
-# equivalence job finds this release's netlist different from the previous
-# RTL at those bits, and equivalent to it once the previous RTL takes this
-# release's identification constants. Release 1.3's RTL is that of commit 2ca02c9,
-# which folded it into the sources; the checkout's history must hold it.
-PREVIOUS := 1.3
-PREVIOUS_COMMIT := 2ca02c9
+# The previous release's RTL against this one. The locked bench must fail on
+# it: the identification check in the config run, and the cases of the top's
+# changed rules. The lane's function and layout are the previous release's, so
+# this release's lane netlist must be equivalent to the previous lane RTL. The
+# top's function changes, so its netlist is not compared. Release 1.4's RTL is
+# that of commit 629dde3; the checkout's history must hold it.
+PREVIOUS := 1.4
+PREVIOUS_COMMIT := 629dde3
 PREVIOUS_DIR := build/release_$(PREVIOUS)
 PREVIOUS_SRC := $(PREVIOUS_DIR)/src
-# ID and LANE_ID: 0x31 in release 1.3 and 0x40 in release 1.4 differ in bits 0, 4, 5 and 6 of the read data
-ID_BITS_shc_lane := *cfg_rdata[0] *cfg_rdata[4] *cfg_rdata[5] *cfg_rdata[6]
-ID_BITS_shc := *rsp_data[0] *rsp_data[4] *rsp_data[5] *rsp_data[6] *response_data[0] *response_data[4] \
-  *response_data[5] *response_data[6]
 PREVIOUS_RUNS := config
 # the identification constants of the previous release and of this one
-ID_EDITS := rtl/lane/lane_cfg.sv:h4C41_4E31:h4C41_4E40 rtl/top/cmd_parser.sv:h5348_4331:h5348_4340
+ID_EDITS := rtl/top/cmd_parser.sv:h5348_4340:h5348_4350
+EQ_PREVIOUS_LEVELS := shc_lane
 
-.PHONY: previous-src on-previous eq-previous
+.PHONY: previous-src on-previous on-previous-cases eq-previous
 
 # the previous RTL with this release's bench, model, cases and designs
 $(PREVIOUS_SRC)/.ready:
@@ -61,21 +58,28 @@ on-previous: $(PREVIOUS_SRC)/.ready
 	  -j $(SIGNOFF_JOBS) > $(PREVIOUS_DIR)/on_previous.log 2>&1
 	@$(PYTHON) scripts/release/on_previous.py build/signoff/shc.on_$(PREVIOUS) $(PREVIOUS_RUNS)
 
+# the cases of the top's changed rules on the previous RTL with this release's
+# identification: each must fail on function
+PREVIOUS_CASES := nearest_start nearest_restart fanout_lane1 fanout_lane2 phase_loop
+PREVIOUS_CASES_SRC := $(PREVIOUS_DIR)/cases
+
+on-previous-cases: $(PREVIOUS_SAME)/.ready
+	@rm -rf $(PREVIOUS_CASES_SRC) build/signoff/shc.cases_on_$(PREVIOUS) && mkdir -p $(PREVIOUS_CASES_SRC)
+	@cp -r $(PREVIOUS_SAME)/rtl tb model tests designs design.json $(PREVIOUS_CASES_SRC)/
+	@$(PYTHON) scripts/release/design_json.py $(PREVIOUS_CASES_SRC)/design.json $(PREVIOUS_CASES_SRC) \
+	  $(PREVIOUS_DIR)/shc_cases_on_previous.json $(PREVIOUS_CASES)
+	@sed -e 's@^design = .*@design = "$(PREVIOUS_DIR)/shc_cases_on_previous.json"@' signoff/shc.toml \
+	  > $(PREVIOUS_DIR)/shc_cases_on_previous.toml
+	-$(SIGNOFF) run $(PREVIOUS_DIR)/shc_cases_on_previous.toml --only bench --out build/signoff/shc.cases_on_$(PREVIOUS) \
+	  -j $(SIGNOFF_JOBS) > $(PREVIOUS_DIR)/cases_on_previous.log 2>&1
+	@$(PYTHON) scripts/release/on_previous.py --function build/signoff/shc.cases_on_$(PREVIOUS) $(PREVIOUS_CASES)
+
 # synthesis of the previous RTL, whose stages the equivalence job takes as hints
 define previous_rules
 $(PREVIOUS_DIR)/synth/$(1)/synth.v: $(PREVIOUS_DIR)/$(1).f
 	@mkdir -p $$(@D)
 	$(SYNTH) $(SYNTH_SCRIPT) $(1) $(PREVIOUS_DIR)/$(1).f $$(@D) > $$(@D)/synth.log 2>&1 || \
 	  { tail -n 40 $$(@D)/synth.log; exit 1; }
-
-$(eval $(call stamp_rule,eq-previous-$(1),build/synth/$(1)/synth.v scripts/release/eq_differs.py $(EQUIV_INPUTS) $(kit_libs),$(EQUIV_VERSION) $(PREVIOUS_COMMIT)))
-$(STAMPS)/eq-previous-$(1).pass: $(call stamp,eq-previous-$(1)) $(PREVIOUS_DIR)/synth/$(1)/synth.v
-	@mkdir -p build/eq
-	@rm -f $$@
-	-$(EQUIV) $(1) $(PREVIOUS_DIR)/$(1).f build/synth/$(1)/synth.v $(PREVIOUS_DIR)/synth/$(1)/stages \
-	  build/eq/on-$(PREVIOUS)-$(1) > build/eq/on-$(PREVIOUS)-$(1).log 2>&1; echo $$$$? > build/eq/on-$(PREVIOUS)-$(1).exit
-	$(PYTHON) scripts/release/eq_differs.py build/eq/on-$(PREVIOUS)-$(1) build/eq/on-$(PREVIOUS)-$(1).exit $(ID_BITS_$(1))
-	@touch $$@
 
 $(eval $(call stamp_rule,eq-same-$(1),build/synth/$(1)/synth.v $(EQUIV_INPUTS) $(kit_libs),$(EQUIV_VERSION) $(PREVIOUS_COMMIT) $(ID_EDITS)))
 $(STAMPS)/eq-same-$(1).pass: $(call stamp,eq-same-$(1)) $(PREVIOUS_DIR)/synth/$(1)/synth.v $(PREVIOUS_SAME)/$(1).f
@@ -89,5 +93,5 @@ $(STAMPS)/eq-same-$(1).pass: $(call stamp,eq-same-$(1)) $(PREVIOUS_DIR)/synth/$(
 endef
 $(foreach level,$(LEVELS),$(eval $(call previous_rules,$(level))))
 
-# different at the identification bits, and equivalent once they are the same
-eq-previous: $(foreach level,$(LEVELS),$(STAMPS)/eq-previous-$(level).pass $(STAMPS)/eq-same-$(level).pass)
+# the lane equivalent to the previous release's
+eq-previous: $(foreach level,$(EQ_PREVIOUS_LEVELS),$(STAMPS)/eq-same-$(level).pass)
