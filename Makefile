@@ -100,18 +100,18 @@ early: $(foreach level,$(LEVELS),$(STAMPS)/early-$(level).pass)
 early-ci: $(PNR_DIR)/shc_lane/3_place_global.def
 	$(MAKE) early EARLY_shc_lane=$(PNR_DIR)/shc_lane/3_place_global.def
 
-# bench and coverage on the RTL, for each level. Mutants take about 12 minutes
-# of the top's bench step, which kept CI over its 20 minutes: they run in
-# make mutants and in every whole sign-off run (make signoff), not in CI.
-BENCH_CHECKS_shc := lock,design,bench,coverage
-BENCH_CHECKS_shc_lane := lock,design,bench
+# bench, coverage and mutants on the RTL, for each level
+BENCH_CHECKS_shc := lock,design,bench,coverage,mutants
+BENCH_CHECKS_shc_lane := lock,design,bench,coverage,mutants
+# CI runs both levels' steps side by side
+BENCH_JOBS := 7
 bench_files := $(shell find tb tests/cases -type f 2>/dev/null) $(call rtl_files,shc)
 
 define bench_rules
 $(eval $(call stamp_rule,bench-$(1),rtl/shc.f $(bench_files) $(call signoff_config,$(1)),$(SIGNOFF_VERSION) $(BENCH_CHECKS_$(1))))
 $(STAMPS)/bench-$(1).pass: $(call stamp,bench-$(1))
 	@rm -f $$@
-	$(SIGNOFF) run signoff/$(1).toml --only $(BENCH_CHECKS_$(1)) --out build/signoff/$(1).bench -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(1).toml --only $(BENCH_CHECKS_$(1)) --out build/signoff/$(1).bench -j $(BENCH_JOBS)
 	@touch $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call bench_rules,$(level))))
@@ -120,7 +120,7 @@ bench: $(STAMPS)/bench-shc.pass
 
 bench-lane: $(STAMPS)/bench-shc_lane.pass
 
-# the mutants of the top's bench, outside CI
+# the mutants of the top's bench alone
 mutants:
 	$(SIGNOFF) run signoff/shc.toml --only lock,design,mutants --out build/signoff/shc.mutants -j $(SIGNOFF_JOBS)
 
@@ -134,7 +134,7 @@ place: pnr-place
 layout: pnr-final
 
 # continuous integration, step by step in .ci/run
-ci: bench bench-lane on-previous gate-test synth eq pnr-ci probes-ci eq-place early-ci
+ci: bench bench-lane on-previous on-previous-cases gate-test synth eq pnr-ci probes-ci eq-place early-ci
 
 # Whole sign-off of every level, the lane first, then the project's own
 # checks; the top is judged against the lane's timing views written from the
@@ -146,7 +146,7 @@ signoff: synth layout
 	$(MAKE) handoff-shc_lane
 	$(SIGNOFF) run signoff/shc.toml -D lane_views=handoff -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	$(MAKE) checks
-	$(MAKE) on-previous eq-previous gate-test
+	$(MAKE) on-previous on-previous-cases eq-previous gate-test
 
 # every hand-off view, after make signoff
 handoff:
