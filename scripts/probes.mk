@@ -264,7 +264,7 @@ probe-model:
 	@ln -s $(CURDIR)/rtl $(dir)/rtl
 	@cp model/*.py $(dir)/model/
 	@$(PROBE_EDIT) model/shc_model.py $(dir)/model/shc_model.py \
-	  '(z_q = \(x_q \* int\(COSINE\[phase\]\)) - (x_i \* int\(SINE\[phase\]\)\))' '\1 + \2' > /dev/null
+	  '(z_q = \(x_q \* COSINE\[phase\]) - (x_i \* SINE\[phase\]\))' '\1 + \2' > /dev/null
 	@$(EXPECT_FAIL) model '^FAIL: test_phase_loop_converges' $(dir)/run.log \
 	  sh -c 'cd $(dir)/model && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) test_model.py'
 
