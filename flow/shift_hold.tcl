@@ -28,8 +28,25 @@ if {[info exists shift_output_hold_guard]} {
 
 set hold [worst_slack_of min]
 puts [format "shift mode hold before repair: %.3f ns" $hold]
-if {$hold < $shift_hold_margin} {
+set balanced_nets {}
+if {[info exists shift_hold_balance_pins]} {
+  set balanced_nets [get_nets -of_objects [get_pins $shift_hold_balance_pins]]
+}
+if {$hold < $shift_hold_margin || [llength $balanced_nets] > 0} {
   global_route -start_incremental
+
+  # A bus whose spread is bounded takes the same delay cell on every bit,
+  # and the repair leaves its nets alone.
+  foreach net $balanced_nets {
+    insert_buffer -buffer_cell $shift_hold_balance_cell -net $net -buffer_name shift_balance -net_name shift_balance
+  }
+  if {[llength $balanced_nets] > 0} {
+    set balance_cells [get_cells shift_balance*]
+    puts "shift mode: [llength $balance_cells] delay cells on the balanced nets"
+    set_dont_touch $balanced_nets
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $balance_cells -filter "direction == output"]]
+  }
+
   repair_timing -hold -hold_margin $shift_hold_margin
   detailed_placement
   check_placement

@@ -153,6 +153,13 @@ set recover_setup_margin 0.3
 
 # hold in the shift mode, repaired after the functional mode
 set shift_hold_margin 0.06
+# The Gray write pointers run straight from the lanes' pins to the first
+# synchronizer flops, whose D pins the shift mode times at hold, and their
+# spread is bounded at 1.0 ns. The repair put delay cells on single bits,
+# which took the spread to 1.47 ns in flat timing at the slow corner, so
+# every bit takes the same delay cell here instead.
+set shift_hold_balance_pins {u_lane*/wr_gray[*]}
+set shift_hold_balance_cell sg13g2_dlygate4sd1_1
 # Flat timing of the block read the outputs' shift-mode hold 0.171 ns below
 # the top's own at the fast corner (axis_tuser[3] in C10), since its mean
 # clock arrival counts the lanes' registers too.
