@@ -1,18 +1,18 @@
 name,figure,value
 shc,bench_combined_msym_s,7.68
-shc,cell_area_um2,325961
+shc,cell_area_um2,326320
 shc,core_area_um2,4.87951e+06
 shc,die_area_um2,4.91752e+06
-shc,excepted_endpoints,2188
+shc,excepted_endpoints,2190
 shc,exceptions,11
-shc,hold_slack_ns,0.097818
+shc,hold_slack_ns,0.094424
 shc,max_delays_ns,6
 shc,period_ns,8.695
-shc,power_mw,31.8921
-shc,setup_slack_ns,1.13601
-shc,synth_cells,16494
-shc,timed_endpoints,12733
-shc,wire_length_um,1.17033e+06
+shc,power_mw,31.9588
+shc,setup_slack_ns,0.389239
+shc,synth_cells,16548
+shc,timed_endpoints,12779
+shc,wire_length_um,1.1721e+06
 shc_eco,bench_combined_msym_s,7.68
 shc_eco,cell_area_um2,319565
 shc_eco,core_area_um2,4.87951e+06
