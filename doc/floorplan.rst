@@ -651,13 +651,13 @@ on an illegal macro placement at the floorplan and after global placement.
 Pictures
 --------
 
-``layout.png`` shows the routed top with its four lanes and
-``layout_lane.png`` the routed lane of release 1.4, from layout runs P30 and
-P29 (see the run table), drawn by the flow's picture stage (``make
-pnr-pictures``). ``gates_top.png`` and ``gates_lane.png`` show the same
-layouts with every used clock gate ringed in black and the registers behind
-it in its colour (``make pnr-gate-pictures``; the top's picture shows its own
-logic beside the lane stack). ``spares_top.png`` and ``spares_lane.png`` show
-release 1.2's layouts P17 and P16 with every spare cell marked and every
-group ringed in red (``make pnr-spare-pictures``); release 1.4 keeps the same
-groups.
+``layout.png`` shows the routed top of release 1.5 with its four lanes and
+``layout_lane.png`` the routed lane of releases 1.4 and 1.5, from layout runs
+P45 and P29 (see the run table; P33 is P29 byte for byte), drawn by the
+flow's picture stage (``make pnr-pictures``). ``gates_top.png`` and
+``gates_lane.png`` show the same layouts with every used clock gate ringed
+in black and the registers behind it in its colour (``make
+pnr-gate-pictures``; the top's picture shows its own logic beside the lane
+stack). ``spares_top.png`` shows P45 and ``spares_lane.png`` release 1.2's
+lane P16, whose groups the lane keeps, with every spare cell marked and
+every group ringed in red (``make pnr-spare-pictures``).

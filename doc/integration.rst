@@ -11,14 +11,12 @@ layout P5, whose record is *Hand-off views* in ``runs/``.
 Views
 -----
 
-``make handoff`` writes every view of release 1.3 from the databases that
-the last whole sign-off runs of both revision configurations judged (R65 for
-the lane and R66 for the top in the clean clone C8) into ``build/eco/handoff/shc/`` and
-``build/eco/handoff/shc_lane/``, after ``make signoff``; ``make
-handoff-1.2`` writes release 1.2's (R59 and R60) into ``build/handoff/``
-after ``make signoff-1.2``. Each stops if either run did not pass or if a
-routed layout changed after it. The files, their
-sizes and their checksums are listed in ``MANIFEST.txt`` beside them.
+``make handoff`` writes every view of the release from the databases that
+the last whole sign-off runs of both levels judged into
+``build/handoff/shc/`` and ``build/handoff/shc_lane/``, after ``make
+signoff``. It stops if either run did not pass or if a routed layout changed
+after it. The files, their sizes and their checksums are listed in
+``MANIFEST.txt`` beside them.
 
 .. list-table::
    :header-rows: 1
@@ -111,11 +109,23 @@ interface*, *Identification*):
      - 0x4C41_4E31
      - release 1.2's base layers, first metal revision
    * - 1.4
-     - ace07bd
+     - 629dde3
      - 0x5348_4340
      - 0x4C41_4E40
      - fourth base layers: clock gates for power, release 1.3's function,
        pins and outlines
+   * - 1.5
+     - b333f7b
+     - 0x5348_4350
+     - 0x4C41_4E40
+     - fifth base layers of the top, with three rules mended (*Release 1.5*
+       in the specification); release 1.4's lane, pins and outlines
+
+Release 1.5 keeps release 1.4's lane layout, so its lane views come from the
+same layout, and the top's pins, pin order and outline are release 1.3's by
+sign-off's frozen check (R86). Its views (H12) were not compared file by file
+with release 1.4's (H11), whose files were not on the machine that built
+them.
 
 Release 1.3 changes only metal and via layers, so the chip can take it as a
 metal-only change over release 1.2: no cell, pin, obstruction, outline or
