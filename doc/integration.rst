@@ -462,7 +462,8 @@ A typical start, all through the command stream:
 5. Join a further branch later with another ``START`` naming it alone.
 
 Order changes while combining go to the top's ``ORDER`` with an activation
-tag, and the top forwards them to every lane. The top's ``EVENTS`` register
+tag, and the top forwards them to every lane that has a valid tag (*Order
+changes at the top* in the specification). The top's ``EVENTS`` register
 tells why a branch left.
 
 Steering the front end

@@ -307,7 +307,8 @@ Top registers (target 8)
      - R/W
      - [15:0] order as in the lane's ``ORDER``, [23:16] activation tag,
        [24] immediate; an immediate change (refused while combining) sets
-       the top's order alone, a tagged one is forwarded to every lane; reads
+       the top's order alone, a tagged one is forwarded to the lanes as
+       *Command packets* gives; reads
        return the active order in [15:0] (reset value: channel 0 alone at
        SF 16)
    * - 0x07
